@@ -1,0 +1,513 @@
+=====================================================
+Avocet-PDM polarization-diversity phase demodulator
+=====================================================
+
+.. sectnum::
+
+Overview
+========
+
+The block takes the range-transformed spectra of two polarization-diverse
+detector channels (X and Y) from the range-transform block and returns the
+optical phase of each fiber segment to the packetizer. For every range bin it
+multiplies the bin by the complex conjugate of the same bin of the previous
+sweep, sums both channels' products over a segment of 4, 8 or 16 bins, takes
+the angle of the segment sum by CORDIC and adds that angle, the phase
+increment, to the segment's running phase.
+
+The block runs on ``clk_core`` at 135 MHz and sustains one bin pair per cycle,
+so a sweep of 512 bins takes 512 cycles. A register port on its own clock
+``clk_cfg`` (50 MHz) sets the segment length, the per-channel shifts and the
+fade threshold, and clears the running phases. The ports and registers are
+specified in the interface specification. This document fixes the function
+bit-exactly, the pipeline, the sweep rules, flow control, clocks and resets,
+the floorplan and the power grid.
+
+The reference model (``model/pdm_model.sv``) implements sections 2 to 4
+and is the scoreboard of the testbench.
+
+Function
+========
+
+Input word
+----------
+
+Each accepted input beat carries one range bin of each channel. The fields are
+two's complement.
+
+=========== ======= =====================================
+Bits        Name    Meaning
+=========== ======= =====================================
+[63:48]     xi      channel X, in-phase
+[47:32]     xq      channel X, quadrature
+[31:16]     yi      channel Y, in-phase
+[15:0]      yq      channel Y, quadrature
+=========== ======= =====================================
+
+``in_sweep_start`` is high with bin 0 of a sweep.
+
+Prior-sweep store
+-----------------
+
+Bin *k* (0 to 511) of a processed sweep is written to word ``k[7:0]`` of bank
+``k[8]`` of its channel's store, as ``{i, q}``. Banks X0 and Y0 hold bins 0 to
+255, X1 and Y1 bins 256 to 511. Before a bin is written, the word of the same
+slot is read. That word is the prior value of the bin, ``c + jd``.
+
+Conjugate product
+-----------------
+
+With the current bin ``a + jb`` and the prior value ``c + jd`` of one channel,
+the product with the conjugate is exact in 33 bits:
+
+.. code-block:: text
+
+   re = a*c + b*d
+   im = b*c - a*d
+
+Both lie in -2^31 .. 2^31, so no product can overflow.
+
+Shift with rounding
+-------------------
+
+Each channel's ``re`` and ``im`` are divided by ``2^s``, where ``s`` (0 to 7) is
+that channel's shift, and rounded to the nearest integer, ties to even. With
+``q = p >>> s`` (floor) and ``r = p - q * 2^s``, the result is ``q + 1`` when
+``r > 2^(s-1)``, or when ``r = 2^(s-1)`` and ``q`` is odd, and ``q`` otherwise.
+For ``s = 0`` the product passes unchanged. The result keeps 33 bits.
+
+Segment sums
+------------
+
+A segment of length *L* (4, 8 or 16 bins) holds bins ``n*L`` to ``n*L + L - 1``
+of a sweep, and *n* is its index (0 to 512/L - 1). For each segment two 38-bit
+sums are formed:
+
+.. code-block:: text
+
+   A = sum over the segment's bins of (re_X + re_Y)
+   B = sum over the segment's bins of (im_X + im_Y)
+
+Each product is at most 2^31 in magnitude and a segment holds at most 32
+products, so ``|A|`` and ``|B|`` stay within 2^36 and the 38-bit sums are
+exact.
+
+Magnitude estimate, amplitude and fade flag
+-------------------------------------------
+
+The magnitude estimate is
+
+.. code-block:: text
+
+   M = max(|A|, |B|) + floor(min(|A|, |B|) / 2)
+
+an unsigned value below 2^38. The amplitude is ``M`` in a floating form with a
+5-bit exponent ``e`` and an 18-bit mantissa ``m``. When ``M < 2^18``, ``e = 0``
+and ``m = M``. Otherwise ``e = bitlength(M) - 18`` and ``m = M >> e`` (the
+mantissa's top bit is then set). The 23-bit code ``{e, m}`` grows
+monotonically with ``M``.
+
+The segment is faded when ``M = 0`` or when the code ``{e, m}``, read as an
+unsigned number, is less than the 23-bit threshold of its sweep. A threshold
+of 0 marks only segments with ``M = 0``. The flag does not change the phase:
+the increment is added whatever the flag (section 2.10).
+
+Normalization
+-------------
+
+The CORDIC takes a 20-bit vector. ``s_n`` is the largest value in 0 to 18 for
+which both ``A * 2^s_n`` and ``B * 2^s_n`` lie in -2^37 .. 2^37 - 1. Then
+
+.. code-block:: text
+
+   x0 = floor(A * 2^s_n / 2^18)
+   y0 = floor(B * 2^s_n / 2^18)
+
+so ``x0`` and ``y0`` lie in -2^19 .. 2^19 - 1. Bits [37:18] of the shifted sums
+are taken.
+
+Angle by CORDIC
+---------------
+
+The angle unit is 2^-18 of a turn for the increment and 2^-20 of a turn inside
+the CORDIC. ``N`` is the parameter ``CORDIC_ITERATIONS`` (12 to 18).
+
+1. Quadrant step. When ``x0 < 0``: ``X = -4*x0``, ``Y = -4*y0``,
+   ``Z = -2^19`` (half a turn). Otherwise ``X = 4*x0``, ``Y = 4*y0``, ``Z = 0``.
+   ``X`` and ``Y`` are 24-bit signed, which holds ``4 * 2^19`` and the CORDIC
+   gain of 1.647. The two low bits are fraction bits.
+2. Iterations ``i = 0 .. N-1``, each from the values of the previous one:
+
+   ========= ======================= ======================= ==================
+   Case      X                       Y                       Z
+   ========= ======================= ======================= ==================
+   Y > 0     X + (Y >>> i)           Y - (X >>> i)           Z + T[i]
+   Y < 0     X - (Y >>> i)           Y + (X >>> i)           Z - T[i]
+   Y = 0     X                       Y                       Z
+   ========= ======================= ======================= ==================
+
+   ``>>>`` is an arithmetic shift (floor). ``Z`` is 20 bits and wraps modulo
+   2^20.
+3. Rounding. The increment is bits [19:2] of ``Z + 2``, an 18-bit signed value.
+
+The table ``T[i] = round(2^20 * atan(2^-i) / (2*pi))`` is the following.
+
+==== ======== ==== ======== ==== ======== ==== ========
+i    T[i]     i    T[i]     i    T[i]     i    T[i]
+==== ======== ==== ======== ==== ======== ==== ========
+0    131072   5    5213     10   163      15   5
+1    77376    6    2607     11   81       16   3
+2    40884    7    1304     12   41       17   1
+3    20753    8    652      13   20
+4    10417    9    326      14   10
+==== ======== ==== ======== ==== ======== ==== ========
+
+A vector on the positive X axis gives 0, and one on the negative X axis gives
+exactly -2^17, which is 180 degrees. A zero vector gives 0, so a segment with
+both sums zero has no increment. For vectors whose larger component has a
+magnitude of at least 2^18 (every segment with ``max(|A|,|B|) >= 2^18``), the
+increment differs from ``atan2(y0, x0)`` by at most
+``atan(2^-(N-1)) * 2^18 / (2*pi) + 1.5`` units: 1.3 + 1.5 units at
+``N = 16``, and 0.3 + 1.5 at ``N = 18``. The first term is the CORDIC's
+residual angle, the second covers rounding of the table, the shifts and the
+final rounding.
+
+Unwrapper and output word
+-------------------------
+
+Each segment of an emitting sweep (section 3) updates its running phase
+``P[n]``, held in word *n* of the phase store, and produces one output word:
+
+.. code-block:: text
+
+   P[n] = (restart ? 0 : P[n]) + sign_extend(increment)      modulo 2^32
+
+The running phase is in units of 2^-18 of a turn and wraps at 2^32. A
+segment of a restart sweep never reads the store, so a word that was never
+written is never used.
+
+=========== ========= ==============================================
+Bits        Name      Meaning
+=========== ========= ==============================================
+[63:56]     index     segment index *n*, zero-extended
+[55:24]     phase     running phase ``P[n]`` after the update
+[23:19]     exponent  amplitude exponent ``e``
+[18:1]      mantissa  amplitude mantissa ``m``
+[0]         faded     fade flag
+=========== ========= ==============================================
+
+Words leave in segment order.
+
+Sweep rules
+===========
+
+Sweep kinds
+-----------
+
+Every accepted beat is either processed, as bin *k* of the current sweep, or
+dropped. A processed bin reads and writes the prior-sweep store and enters the
+pipeline. A dropped beat does nothing but count as accepted. Each sweep has
+one of three kinds, fixed when its start flag is accepted:
+
+=========== ============================================= ===================
+Kind        When                                          Output
+=========== ============================================= ===================
+reference   first sweep after a core reset; a sweep        none; fills the
+            that starts while the previous sweep has        store
+            fewer than 512 bins; a sweep after a beat
+            past bin 511
+restart     first sweep after a complete reference         one word per
+            sweep; a sweep whose segment length differs    segment, phase
+            from the previous sweep's; the first sweep     from 0
+            that starts after a clear has reached the
+            core
+normal      every other sweep                              one word per
+                                                           segment
+=========== ============================================= ===================
+
+Reference has priority over restart.
+
+Malformed sweeps
+----------------
+
+The core is in one of three states: out of sync, in a sweep (bins 0 to 510
+taken), or at the end of a sweep (bin 511 taken).
+
+- A beat with ``in_sweep_start`` high always starts a sweep and is its bin 0.
+  It starts a reference sweep when the core is out of sync or in a sweep (the
+  previous sweep is cut short), and a restart or normal sweep when the core is
+  at the end of a sweep.
+- A beat without the flag is the next bin when the core is in a sweep.
+- A beat without the flag is dropped when the core is out of sync. After a
+  core reset every beat is dropped until the first start flag.
+- A beat without the flag that arrives at the end of a sweep is dropped, and
+  the core goes out of sync.
+
+Cut sweeps and overlong sweeps count as malformed in the status register.
+
+When a sweep is cut in the middle of a segment of an emitting sweep, that
+segment is dropped: it emits no word, and its credit is returned on the edge
+that accepts the new start flag. Segments completed before the cut are emitted
+normally.
+
+Two start flags in a row make a sweep of one bin. Its bin 0 is written on the
+same edge on which the next sweep's bin 0 reads that word (section 5). That
+read result is undefined, but it belongs to a reference sweep and is never
+used.
+
+Settings
+--------
+
+The settings of a sweep are those held by the core when its start flag is
+accepted. They travel with every bin and segment of the sweep, so a change
+never reaches the tail of the previous sweep and one sweep never runs with
+mixed settings. The settings are the segment length, the shift of each
+channel and the fade threshold. A clear that has reached the core is pending
+until the next accepted start flag, which consumes it.
+
+Flow control
+============
+
+Credits
+-------
+
+A segment that will emit a word takes a credit on the edge that accepts its
+first bin, and returns it on the edge after the one on which its word leaves
+the output register (``out_valid`` and ``out_ready`` high), because the return
+is registered at the output buffer. Reference segments take none.
+A cut segment returns its credit on the edge that accepts the cutting start
+flag. ``in_ready`` is a register. It is high when the core is out of reset, has
+received its settings, and at least one credit will be free after the current
+edge. A dropped beat and a bin in the middle of a segment need no credit, but
+``in_ready`` does not look at the next beat's start flag, so it falls whenever
+no credit is free.
+
+Depth
+-----
+
+The latency is *T* = 15 + ceil(N/2) cycles, from the edge that accepts a
+segment's last bin to the edge that takes its word with ``out_ready`` high (23
+at ``N = 16``, 24 at ``N = 18``). With 4-bin segments at one bin per cycle a
+credit is held for 4 + *T* cycles, and a segment starts every 4 cycles, so
+``ceil((4 + T) / 4)`` credits are in use just after a segment takes its
+credit, which is 7 for every *T* from 21 to 24. One more keeps ``in_ready``
+high on the following edge. The block therefore has 8 credits, and the output
+buffer holds 8 words: the output register and a 7-word FIFO. With
+``out_ready`` high, ``in_ready`` never falls for any segment length.
+
+Output buffer
+-------------
+
+A word from the unwrapper goes straight into the output register when the
+register is empty, or is being emptied on the same edge, and the FIFO is
+empty. Otherwise it enters the FIFO, and the FIFO's oldest word moves into the
+output register whenever the register is empty or being emptied. ``out_valid``
+is the output register's valid flag. ``out_ready`` drives only the output
+register's load enable and the FIFO read. The credits bound the number of words
+in flight to 8, so the FIFO never overflows.
+
+Pipeline
+========
+
+Edges are counted from E0, the edge that accepts a bin. The table gives the
+edge on which each stage's register is loaded for the last bin of a segment
+at ``N = 16``. Nothing after E0 stalls.
+
+====== ============= ===========================================================
+Edge   Unit          Work
+====== ============= ===========================================================
+E0     pdm_input     input register, bin counter, sweep kind, settings, credits
+E1     pdm_store     read of slot *k* on port B of the bin's bank (SRAM captures)
+E2     pdm_store     read data registered at the SRAM pins; write of bin *k*
+                     on port A
+E3     pdm_store     bank mux into the multiplier input registers
+E4     pdm_cmul      four 16 x 16 products per channel
+E5     pdm_cmul      ``re`` and ``im``, 33 bits
+E6     pdm_cmul      shift with rounding
+E7     pdm_accum     ``S = (first ? 0 : S) + p_X + p_Y`` for each component
+E8     pdm_norm      segment capture on the last bin
+E9     pdm_norm      absolute values, magnitude estimate, normalization count
+E10    pdm_norm      amplitude code, fade flag, normalized vector, quadrant step
+E11    pdm_cordic    iterations 0 and 1
+...    pdm_cordic    two iterations per stage
+E18    pdm_cordic    iterations 14 and 15, rounding of the increment
+E19    pdm_unwrap    phase-store read (SRAM captures the address)
+E20    pdm_unwrap    read data registered
+E21    pdm_unwrap    phase update
+E22    pdm_outbuf    output register (or FIFO) loaded; phase-store write
+====== ============= ===========================================================
+
+The word is taken on E23 at the earliest, so ``T = 23``. The CORDIC has
+ceil(N/2) stages, and every later edge moves with it.
+
+A bin's store read (E1) and its write (E2) fall on different edges, so the two
+ports of a macro never address one word on one edge within a sweep. The phase
+store is read on E19 and written on E22; segments are at least four cycles
+apart, so a read and a write never meet on one edge of the single-port macro.
+
+Units
+=====
+
+The block is one level, ``pdm``. Every unit is one module in one file.
+
+=============== ============================================================
+Unit            Content
+=============== ============================================================
+pdm             ports, clock mux, reset synchronizers, unit instances
+pdm_input       E0 register, sweep state, settings, credit counter,
+                ``in_ready``
+pdm_store       four two-port SRAMs (u_store_x0, u_store_x1, u_store_y0,
+                u_store_y1), capture registers, bank mux
+pdm_cmul        one channel's conjugate product and shift (u_cmul_x, u_cmul_y)
+pdm_accum       the segment accumulator loop
+pdm_norm        segment capture, magnitude, amplitude, fade, normalization
+pdm_cordic      vectoring CORDIC, parameter ``CORDIC_ITERATIONS``
+pdm_unwrap      phase store (u_phase_store) and running-phase update
+pdm_outbuf      output register, FIFO, credit return
+pdm_regs        register file and the ``clk_cfg`` side of both crossings
+pdm_cfg_rx      ``clk_core`` side of both crossings, status counters
+sram_2p_256x32  wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist
+sram_1p_256x32  wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+ck_gate         clock gate, sg13g2_slgcp_1, test enable from ``scan_en``
+ck_mux2         test clock mux, sg13g2_mux2_2
+cdc_sync2       two-stage synchronizer, no reset
+rst_sync        reset synchronizer with scan bypass
+=============== ============================================================
+
+Each bin carries a bundle (``bin_tag_t`` in ``pdm_pkg``) from E0 to E7: first
+and last bin of its segment, emit, restart, segment index, both shifts and the
+threshold. Each segment carries ``seg_tag_t`` (emit, restart, index) from E8 to
+E22, and the amplitude code and fade flag from E10.
+
+Valid flags and control flops run on the free-running clock. Data registers
+sit behind clock gates enabled by their stage's valid: the store capture
+registers by bank, the multiplier and accumulator registers, the
+normalization and CORDIC stages, the unwrapper, each output buffer entry and
+the register file.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+============ ========== ============================================================
+Clock        Period     Use
+============ ========== ============================================================
+clk_core     7.407 ns   datapath, sweep control, core side of the crossings
+clk_cfg      20.0 ns    register port, ``clk_cfg`` side of the crossings, scan
+============ ========== ============================================================
+
+The two clocks are asynchronous. A test clock mux at the root of the core tree
+selects ``clk_cfg`` while ``scan_mode`` is high, so in scan shift the whole
+block runs on ``clk_cfg`` at 25 MHz. The mux is not glitch-free, so
+``scan_mode`` may change only while both resets are asserted. Every clock gate
+takes ``scan_en`` as its test enable.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. While
+``scan_mode`` is high the synchronizer is bypassed and the domain reset follows
+its port. Each reset must stay low for at least the length given below, from a
+running clock.
+
+=========== ============================================== =====================
+Reset       Minimum length                                 Reason
+=========== ============================================== =====================
+rst_core_n  20 ``clk_core`` cycles (148 ns, over 7          ``clk_cfg`` side of
+            ``clk_cfg`` cycles)                             both handshakes
+                                                           returns to idle
+rst_cfg_n   4 ``clk_cfg`` cycles (80 ns, over 10            ``clk_core`` side of
+            ``clk_core`` cycles)                            both handshakes
+                                                           returns to idle
+=========== ============================================== =====================
+
+A core reset alone clears the pipeline, the output buffer (words in flight are
+lost), the credits (back to 8), the sweep state (out of sync), the received
+settings and the status counters. ``out_valid`` and ``in_ready`` are low from
+its assertion. After its release the core asks for the settings, and the
+``clk_cfg`` side answers with the applied register set. ``in_ready`` rises once
+those settings are in. The first sweep is a reference sweep. The SRAMs are not
+cleared and need not be.
+
+A register-port reset alone returns every register to its reset value, drops a
+pending apply or clear, and holds ``cfg_ack`` low. The core keeps running with
+the settings it has. A snapshot that was being sent when the reset was
+asserted reaches the core whole or not at all.
+
+Configuration crossing
+----------------------
+
+Software writes the setting registers. A write to the apply bit copies them
+into the applied set. Every transfer to the core carries the applied set and
+one clear bit, so settings that were written but never applied never reach
+the core, even after a core reset.
+
+A transfer is a four-phase handshake. The ``clk_cfg`` side loads the snapshot
+holding register, raises its request, and keeps the register frozen until the
+acknowledge has fallen again. The core side synchronizes the request in two
+stages, loads the snapshot on the first edge that sees it high with its
+acknowledge low, and raises the acknowledge, which mirrors the synchronized
+request. The ``clk_cfg`` side starts a transfer when it is idle, sees the
+acknowledge low, and has an apply, a clear or a core request pending. A write
+during a transfer is sent by the next transfer.
+
+A clear write sets a pending bit. The next snapshot carries the clear bit and
+clears the pending bit. Every snapshot is loaded by the core exactly once,
+except when a core reset falls inside the transfer, where the core may load
+the same snapshot again after its reset. A clear that reaches the core stays
+pending there until the next accepted start flag. Two clears before that
+start flag have the effect of one.
+
+Status crossing
+---------------
+
+The core sends its status counters to the ``clk_cfg`` side with the same kind
+of handshake, one transfer after another, from its own status holding
+register. The ``clk_cfg`` side keeps the last value received. While the core
+is in reset, reads return that last value.
+
+Floorplan
+=========
+
+The die is a 1.5:1 rectangle, wide along the west-to-east data flow, sized
+for 54% starting utilization: synthesized standard-cell area plus macro area
+over the core area less the keep-out. With the keep-out a square of side
+*H*/5 and the core equal to the die less its margins, the core less the
+keep-out is about 1.46 *H*\ :sup:`2`. The outline is fixed at RTL freeze and
+is computed by the flow until then.
+
+The four two-port SRAMs form one column about 60 um from the west edge. From
+north to south they are X0 (pins facing south), channel X, X1 (pins facing
+north), a narrow gap, Y1 (pins facing south), channel Y and Y0 (pins facing
+north). The input strip between the column and the west edge feeds both
+channels from their west ends. Each channel holds the address and write-data
+registers, capture registers, bank mux and hold buffers of its two SRAMs.
+The multipliers sit at the east mouths of the channels, with the accumulator
+between them. Normalization and the CORDIC run east through the centre. The
+phase store sits in the south-east corner with its pins facing north, under
+the unwrapper and the output buffer. The ``out_`` pins are on the east edge
+between the phase store and the keep-out, and the register port, scan, clock
+and reset pins on the south edge between Y0 and the phase store.
+
+The keep-out is the square of side *H*/5 at the north-east corner of the die,
+reserved for the die's process and temperature monitor. It has a placement
+blockage and routing blockages on Metal1 to Metal5. Only TopMetal1 crosses it.
+
+Power grid
+==========
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. The TopMetal1 straps are the block's supply pins; the chip's TopMetal2
+grid lands on them, and the block draws nothing on TopMetal2. Metal5 straps
+cross the SRAMs' vertical Metal4 supply pins in a macro grid. The static drop
+limit is 3% per rail.
+
+Size
+====
+
+The planned size is 31,000 standard cells with the five SRAMs. The cell count
+of the first synthesis and the choice of ``CORDIC_ITERATIONS`` are recorded
+in the run records.

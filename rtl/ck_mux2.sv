@@ -1,0 +1,20 @@
+// ============================================================================
+// ck_mux2.sv
+// Test clock multiplexer
+// ============================================================================
+
+module ck_mux2 (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk)
+  );
+
+endmodule
