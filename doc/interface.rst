@@ -23,7 +23,7 @@ in_data          in    64     west   bin pair, section 2.1 of the plan
 in_sweep_start   in    1      west   high with bin 0 of a sweep
 out_valid        out   1      east   output word valid
 out_ready        in    1      east   output word taken when high with valid
-out_data         out   64     east   output word, section 2.10 of the plan
+out_data         out   64     east   output word, section 2.9 of the plan
 cfg_req          in    1      south  register access request
 cfg_we           in    1      south  high for a write
 cfg_addr         in    4      south  word address
@@ -56,7 +56,7 @@ Input stream
 ------------
 
 ``in_ready`` is low while the core is in reset, until the core has received
-its settings after the reset, and whenever no credit is free (section 3.1 of
+its settings after the reset, and whenever no credit is free (section 4.1 of
 the plan). A beat offered in the first cycle after ``rst_core_n`` rises waits
 until ``in_ready`` rises. Beats before the first start flag after a reset are
 accepted and dropped.
@@ -65,8 +65,9 @@ Output stream
 -------------
 
 ``out_valid`` is low while the core is in reset. When ``out_ready`` stays low,
-at most 8 words wait in the block. The ninth segment's first bin is then held
-off by ``in_ready``, and no word is lost.
+at most 8 words wait in the block or are on their way to the output. ``in_ready``
+falls on the edge that accepts the first bin of the eighth segment that has
+not yet left, and no word is lost.
 
 Register port
 =============
@@ -139,7 +140,7 @@ core reset.
 Settings take effect
 --------------------
 
-Applied settings reach the core by a transfer (section 6.3 of the plan) and
+Applied settings reach the core by a transfer (section 7.3 of the plan) and
 are used from the first start flag that the core accepts after the transfer
 has completed on its side. A transfer takes about 3 ``clk_cfg`` cycles and 3
 ``clk_core`` cycles. A start flag accepted at least 16 ``clk_cfg`` cycles after

@@ -110,7 +110,7 @@ monotonically with ``M``.
 The segment is faded when ``M = 0`` or when the code ``{e, m}``, read as an
 unsigned number, is less than the 23-bit threshold of its sweep. A threshold
 of 0 marks only segments with ``M = 0``. The flag does not change the phase:
-the increment is added whatever the flag (section 2.10).
+the increment is added whatever the flag (section 2.9).
 
 Normalization
 -------------

@@ -63,10 +63,28 @@ package pdm_pkg;
   // --------------------------------------------------------------------------
   // CORDIC arctangent table, units of 2^-20 turn
   // --------------------------------------------------------------------------
-  localparam logic [ANGLE_WIDTH-1:0] ATAN_TABLE [18] = '{
-    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213,
-    20'd2607,   20'd1304,  20'd652,   20'd326,   20'd163,   20'd81,
-    20'd41,     20'd20,    20'd10,    20'd5,     20'd3,     20'd1
-  };
+  function automatic logic [ANGLE_WIDTH-1:0] atan_table(input int index);
+    case (index)
+      0:       atan_table = 20'd131072;
+      1:       atan_table = 20'd77376;
+      2:       atan_table = 20'd40884;
+      3:       atan_table = 20'd20753;
+      4:       atan_table = 20'd10417;
+      5:       atan_table = 20'd5213;
+      6:       atan_table = 20'd2607;
+      7:       atan_table = 20'd1304;
+      8:       atan_table = 20'd652;
+      9:       atan_table = 20'd326;
+      10:      atan_table = 20'd163;
+      11:      atan_table = 20'd81;
+      12:      atan_table = 20'd41;
+      13:      atan_table = 20'd20;
+      14:      atan_table = 20'd10;
+      15:      atan_table = 20'd5;
+      16:      atan_table = 20'd3;
+      17:      atan_table = 20'd1;
+      default: atan_table = 20'd0;
+    endcase
+  endfunction
 
 endpackage
