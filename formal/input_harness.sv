@@ -1,0 +1,154 @@
+// ============================================================================
+// input_harness.sv
+// Credit balance and in_ready properties of the input unit
+// ============================================================================
+
+module input_harness
+  import pdm_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   in_valid,
+  input  logic [63:0]            in_data,
+  input  logic                   in_sweep_start,
+  input  logic                   settings_valid,
+  input  logic [1:0]             seg_len,
+  input  logic [SHIFT_WIDTH-1:0] shift_x,
+  input  logic [SHIFT_WIDTH-1:0] shift_y,
+  input  logic [AMP_WIDTH-1:0]   threshold,
+  input  logic                   clear_pulse,
+  input  logic                   credit_return
+);
+
+  logic                 in_ready;
+  logic                 e0_valid;
+  logic [63:0]          e0_data;
+  logic [BIN_WIDTH-1:0] e0_bin;
+  bin_tag_t             e0_tag;
+  logic                 sweep_started;
+  logic                 sweep_malformed;
+
+  pdm_input dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_data         (in_data),
+    .in_sweep_start  (in_sweep_start),
+    .settings_valid  (settings_valid),
+    .seg_len         (seg_len),
+    .shift_x         (shift_x),
+    .shift_y         (shift_y),
+    .threshold       (threshold),
+    .clear_pulse     (clear_pulse),
+    .credit_return   (credit_return),
+    .e0_valid        (e0_valid),
+    .e0_data         (e0_data),
+    .e0_bin          (e0_bin),
+    .e0_tag          (e0_tag),
+    .sweep_started   (sweep_started),
+    .sweep_malformed (sweep_malformed)
+  );
+
+  // Start in reset
+  logic first_q = 1'b1;
+  logic past_valid_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    first_q      <= 1'b0;
+    past_valid_q <= 1'b1;
+  end
+
+  always_comb begin
+    if (first_q) begin
+      assume (!rst_n);
+    end
+  end
+
+  // Segments seen at E0
+  // A bin of an emitting segment leaves the segment open unless it is the
+  // last one. A finished segment holds its credit until credit_return.
+  logic       open_q;
+  logic       open_now;
+  logic       finished_now;
+  logic [3:0] pipeline_q;
+  logic       settings_seen_q;
+
+  assign open_now     = e0_valid ? (e0_tag.emit && !e0_tag.last) : open_q;
+  assign finished_now = e0_valid && e0_tag.emit && e0_tag.last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q          <= 1'b0;
+      pipeline_q      <= '0;
+      settings_seen_q <= 1'b0;
+    end else begin
+      open_q          <= open_now;
+      pipeline_q      <= pipeline_q + 4'(finished_now) - 4'(credit_return);
+      settings_seen_q <= settings_seen_q || settings_valid;
+    end
+  end
+
+  // Abstract pipeline and output buffer
+  // A credit may come back at any time after its segment has finished, which
+  // covers every pipeline latency and every out_ready pattern.
+  always_comb begin
+    if (credit_return) begin
+      assume (rst_n && pipeline_q != '0);
+    end
+  end
+
+  // in_ready
+  always_comb begin
+    if (!rst_n) begin
+      f_ready_reset: assert (!in_ready);
+    end
+    if (in_ready) begin
+      f_ready_settings: assert (settings_seen_q);
+      f_ready_credit: assert (dut.credits_q != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (past_valid_q) begin
+      f_ready_rule: assert (in_ready
+                            == (rst_n && $past(rst_n && settings_valid) && dut.credits_q != '0));
+    end
+  end
+
+  // Credit count
+  always_comb begin
+    if (rst_n) begin
+      f_credit_range: assert (dut.credits_q <= CREDIT_WIDTH'(CREDITS));
+      f_credit_balance: assert (6'(dut.credits_q) + 6'(open_now) + 6'(pipeline_q) + 6'(finished_now)
+                                == 6'(CREDITS));
+      f_credit_held: assert (dut.credit_held_q == open_now);
+      f_credit_held_state: assert (dut.credit_held_q == (dut.in_sweep && dut.emit_q
+                                   && (dut.bin_q[3:0] & dut.offset_mask) != dut.offset_mask));
+    end
+  end
+
+  // Cut segment
+  // A start flag accepted inside an open segment ends an emitting sweep early.
+  // The new sweep is a reference sweep and takes no credit.
+  logic cut;
+
+  assign cut = in_valid && in_ready && in_sweep_start && open_now;
+
+  always_ff @(posedge clk) begin
+    if (past_valid_q && rst_n && $past(rst_n) && $past(cut)) begin
+      f_cut_credit: assert (dut.credits_q
+                            == $past(dut.credits_q) + CREDIT_WIDTH'($past(credit_return)) + 1'b1);
+    end
+  end
+
+  // Reachable states
+  always_comb begin
+    if (rst_n) begin
+      f_cover_start: cover (in_valid && in_ready && in_sweep_start);
+      f_cover_segment: cover (e0_valid && e0_tag.last && !e0_tag.emit && e0_bin == 9'd7);
+    end
+  end
+
+endmodule
