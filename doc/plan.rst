@@ -167,10 +167,12 @@ exactly -2^17, which is 180 degrees. A zero vector gives 0, so a segment with
 both sums zero has no increment. For vectors whose larger component has a
 magnitude of at least 2^18 (every segment with ``max(|A|,|B|) >= 2^18``), the
 increment differs from ``atan2(y0, x0)`` by at most
-``atan(2^-(N-1)) * 2^18 / (2*pi) + 1.5`` units: 1.3 + 1.5 units at
-``N = 16``, and 0.3 + 1.5 at ``N = 18``. The first term is the CORDIC's
+``atan(2^-(N-1)) * 2^18 / (2*pi) + 2`` units: 1.3 + 2 units at
+``N = 16``, and 0.3 + 2 at ``N = 18``. The first term is the CORDIC's
 residual angle, the second covers rounding of the table, the shifts and the
-final rounding.
+final rounding. Over 4.5 million random vectors per iteration count, the
+largest excess over the first term was 1.43 units at ``N = 16`` and 1.60 at
+``N = 18``.
 
 Unwrapper and output word
 -------------------------
@@ -321,8 +323,9 @@ E1     pdm_store     read of slot *k* on port B of the bin's bank (SRAM captures
 E2     pdm_store     read data registered at the SRAM pins; write of bin *k*
                      on port A
 E3     pdm_store     bank mux into the multiplier input registers
-E4     pdm_cmul      four 16 x 16 products per channel
-E5     pdm_cmul      ``re`` and ``im``, 33 bits
+E4     pdm_cmul      ``re`` and ``im`` of each channel in carry-save form
+                     (radix-4 Booth partial products, reduced)
+E5     pdm_cmul      ``re`` and ``im`` resolved, 33 bits
 E6     pdm_cmul      shift with rounding
 E7     pdm_accum     ``S = (first ? 0 : S) + p_X + p_Y`` for each component
 E8     pdm_norm      segment capture on the last bin
