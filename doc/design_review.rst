@@ -1,0 +1,196 @@
+==================================
+Avocet-PDM design review findings
+==================================
+
+.. sectnum::
+
+Findings
+========
+
+The architecture plan was reviewed before design work by reviewers who had
+no part in it and worked concrete cases through it. A second reading of the
+plan added cases S1 to S4. Each finding is listed below with the failing case,
+its severity, the fix that the specification now carries, and the test or run
+that shows it. The status column gives the result of the last run that was
+made, or says that none exists yet.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Reference segments take credits that never return, and a segment cut
+       by an early start flag leaks its credit, so ``in_ready`` stalls.
+     - serious
+     - Only emitting segments take a credit; a cut segment returns it on the
+       edge of the cutting start flag (plan 4.1).
+     - ``test=workload`` starts from reset; ``test=malformed`` repeats cut
+       sweeps, then measures a 512-cycle sweep; formal credit bound on the
+       output buffer.
+     - not run yet
+   * - R2
+     - A faded segment of a restart sweep kept the stored word, never
+       written after reset and stale after a clear.
+     - serious
+     - ``P = (restart ? 0 : P) + increment`` for every emitting segment;
+       restart segments never read the store (plan 2.9).
+     - Faded segments in the first output sweep after reset, after a clear
+       and after a length change, in ``test=cordic`` and ``test=landing``;
+       gate-level runs start from random memory.
+     - not run yet
+   * - R3
+     - A setting switched at a sweep start reached the previous sweep's tail.
+     - serious
+     - Each bin and segment carries its sweep's settings; writes take effect
+       together after an apply (plan 3.3).
+     - ``test=landing``: applies on every cycle from 25 before to 1 after a
+       start flag, each sweep matched whole against one setting set.
+     - not run yet
+   * - R4
+     - Shifting through reset synchronizer flops reset the domain; the test
+       clock mux glitches when ``scan_mode`` changes with clocks running.
+     - serious
+     - ``scan_mode`` bypasses each reset synchronizer; ``scan_mode`` changes
+       only while both resets are low (plan 7.1, 7.2).
+     - Scan shift simulation through every chain on the final netlist;
+       crossings entry for the test-mode reset path.
+     - not built yet (scan chains are stitched in the full pass)
+   * - R5
+     - A snapshot torn by a sending-side reset or a write during a transfer;
+       a clear lost when a later snapshot overwrote it.
+     - serious
+     - Holding register without reset, frozen from request rise to
+       acknowledge fall; a write during a transfer is sent by the next one;
+       the clear is a pending bit sent once (plan 7.3).
+     - ``test=cfg_reset``: ``rst_cfg_n`` on every cycle of a handshake, then
+       read back; ``test=landing``: writes on every cycle of a handshake, a
+       clear followed by another write in one sweep.
+     - not run yet
+   * - R6
+     - After a core reset with the register port idle the core waited for
+       settings that nothing sent.
+     - serious
+     - The core requests the applied set after its reset; the ``clk_cfg``
+       side answers any request (plan 7.2).
+     - ``test=core_reset``: core reset alone with no register writes, then
+       traffic resumes.
+     - not run yet
+   * - R7
+     - Enabling only the addressed bank dropped the write of bins 255 and 511.
+     - moderate
+     - Each SRAM port is enabled from its own stage (plan 5).
+     - Full sweeps with data that change every sweep, segments 63 and 127
+       compared with the model (``test=workload``).
+     - not run yet
+   * - R8
+     - A linear 23-bit amplitude saturated on ordinary signals.
+     - moderate
+     - Floating amplitude, 5-bit exponent and 18-bit mantissa (plan 2.6).
+     - Full-scale and small segments at every shift (``test=rounding``).
+     - not run yet
+   * - R9
+     - The quadrant step overflowed at full negative scale; a zero phasor was
+       not faded; 180 degrees had no code.
+     - moderate
+     - One guard bit (24-bit CORDIC path); ``M = 0`` is always faded; 180
+       degrees is -2^17 exactly; a zero vector has no increment (plan 2.6,
+       2.8).
+     - ``test=cordic``: both axes, 180 degrees, ``x0 = -2^19``, zero, and
+       the model against atan2 within the stated bound.
+     - not run yet
+   * - R10
+     - SRAM input hold of about 1.07 ns at the slow corner on data pins,
+       against the 0.85 ns first assumed.
+     - moderate
+     - Hold repair at both corners with the macros' own views; room for delay
+       cells in the channels (plan 8).
+     - Hold slack at the slow and fast corners in the sign-off timing report.
+     - not run yet
+   * - R11
+     - An input region between X1 and Y1 faced their pinless backs.
+     - moderate
+     - Input strip along the west edge feeding both channels (plan 8).
+     - Global-route congestion map and write-data net lengths in the run
+       records.
+     - not run yet
+   * - R12
+     - A flow SDC holding ``scan_en`` at 1 left capture paths between the
+       clock trees without hold repair.
+     - moderate
+     - The flow leaves ``scan_en`` free; capture timing is listed as not
+       signed off.
+     - Hold slack of those paths in the flow's report; the open item in the
+       README.
+     - not run yet
+   * - R13
+     - A valid flop behind its own clock gate stayed high.
+     - moderate
+     - Valid and control flops on the free-running clock (plan 6).
+     - A single segment between idle gaps (``test=stalls``); mutants on the
+       valid logic.
+     - not run yet
+   * - R14
+     - Two definitions of utilization differ by about 1.5 points.
+     - moderate
+     - Both stated; the project's script measures the specification's.
+     - Utilization script output beside sign-off's figure at RTL freeze.
+     - not run yet
+   * - R15
+     - The planned split sums to about 21,000 cells; the CORDIC residual is
+       1.3 LSB at 16 iterations.
+     - moderate
+     - The first synthesis decides the size; the angle bound is stated per
+       iteration count (plan 2.8, 10).
+     - Cell counts of the first synthesis and of the chosen setting in the
+       run records.
+     - not run yet
+   * - R16
+     - Two start flags in a row meet on one SRAM word; the phase wrap takes
+       8.4 M cycles to reach; some register outcomes were unstated.
+     - minor
+     - Outcomes stated in the interface specification, section 4.
+     - Two-start-flag case in ``test=malformed``; phase crossing zero and
+       large increments; register-access run.
+     - not run yet
+   * - S1
+     - A faded segment dropped its increment, so its running phase stayed
+       wrong by that increment in every later sweep, although the
+       requirements only flag it.
+     - serious
+     - The increment is always added; the fade flag is only reported
+       (plan 2.6, 2.9).
+     - Directed case: a segment just under the threshold carries its
+       increment.
+     - not run yet
+   * - S2
+     - Settings written but never applied reached the core after a core
+       reset, or by the follow-up transfer of a write during a transfer.
+     - serious
+     - Every transfer carries the applied set, loaded only by an apply
+       (plan 7.3).
+     - Directed cases: new SEGMENT then a core reset before apply; apply then
+       a SHIFT write during the transfer.
+     - not run yet
+   * - S3
+     - Two clears during one transfer cancelled each other as a toggle.
+     - serious
+     - A clear is a pending bit, sent once in the next snapshot and held in
+       the core until the next start flag (plan 7.3).
+     - Directed cases: two clears during one transfer, and two in one sweep.
+     - not run yet
+   * - S4
+     - A sweep cut soon after its start reused a live sweep tag, so the
+       previous sweep's last segments read a reference sweep's settings and
+       lost their words and credits.
+     - serious
+     - No tag: emit, restart and every setting travel with the bin and the
+       segment (plan 3.3).
+     - Directed case: sweeps cut one to three bins after their start,
+       repeated, then a full sweep at one bin per cycle with every word.
+     - not run yet
