@@ -56,7 +56,7 @@
   "model": "model/pdm_model.sv",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/pdm_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/pdm_flow.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,56 @@
+# ============================================================================
+# Makefile
+# Build, check and sign off the pdm block
+# ============================================================================
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    ?= /tmp
+
+SIGNOFF_CONFIG := signoff/pdm.toml
+RTL_FILES      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+STDCELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.DEFAULT_GOAL := help
+
+.PHONY: help lint function early ci
+
+help:
+	@echo "make lint       Verilator lint of the RTL"
+	@echo "make bench      testbench runs on the RTL"
+	@echo "make formal     SBY proofs"
+	@echo "make formal-faults  each proof against its planted fault"
+	@echo "make synth      synthesis (build/pdm)"
+	@echo "make gpl        flow through global placement, with its checks"
+	@echo "make place      flow through detailed placement"
+	@echo "make function   sign-off: lock, design, bench, mutants"
+	@echo "make early      sign-off of constraints on the placed design"
+	@echo "make ci         what continuous integration runs"
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module pdm $(RTL_FILES)
+
+include tb/bench.mk
+include formal/formal.mk
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+early: gpl
+	signoff run $(SIGNOFF_CONFIG) --early $(PDM_RESULTS)/3_3_place_gp.odb
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh

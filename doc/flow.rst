@@ -1,0 +1,273 @@
+=====================================================
+Avocet-PDM implementation flow
+=====================================================
+
+.. sectnum::
+
+Overview
+========
+
+The block is implemented flat in OpenROAD-flow-scripts (ORFS) on IHP SG13G2,
+with the project's own constraints and Tcl hooks from synthesis through
+detailed placement. The flow is started from the project root:
+
+.. code-block:: sh
+
+   make -f flow/flow.mk synth      # synthesis and the outline
+   make -f flow/flow.mk floorplan  # outline, keep-out, scan, macros, power grid
+   make -f flow/flow.mk gpl        # global placement and the placement checks
+   make -f flow/flow.mk place      # resizing, detailed placement, setup repair
+   make -f flow/flow.mk check-floorplan ODB=...
+
+The build goes to ``build/pdm`` (``WORK_HOME``). ORFS keeps each stage's
+database, and ``flow.mk`` removes a stage result that is older than one of
+its own scripts or constraints, so a rerun starts from the first changed
+stage.
+
+Stages and hooks
+================
+
+The hooks run in the following order. Each file sits in ``flow/scripts``.
+
+====================== ============================ ==========================================
+ORFS step              Hook                         Work
+====================== ============================ ==========================================
+synthesis              (stock)                      Yosys, slang front end, one ABC mapping
+outline                ``outline.tcl``              die and core from the synthesized area
+floorplan              ``tracks.tcl``               routing tracks on the cell grid
+floorplan              ``fastroute.tcl``            signal layers Metal2 to Metal5, 0.3 reduction
+floorplan              ``floorplan.tcl``            keep-out blockages
+macro placement        ``scan.tcl``                 scan flops and eight chains
+macro placement        ``macro_place.tcl``          SRAM column and phase store
+tap cells              ``tapcell.tcl``              rows cut a halo short of each macro and the keep-out
+power grid             ``pdn.tcl``                  own grid
+pin placement          ``pins.tcl``                 pin regions by edge
+global placement       ``stitch.tcl``               chain order by location, before placing
+global placement       ``place.tcl``                supply connections of new cells
+resizing               ``place.tcl``                supply connections of new cells
+detailed placement     ``place_repair.tcl``         setup repair and legalization
+====================== ============================ ==========================================
+
+Constraints
+===========
+
+The constraints are split by mode and by interface. Every exception has its
+reason in a comment above it.
+
+===================== ========================================================
+File                  Content
+===================== ========================================================
+``pdm_func.sdc``      functional mode, signed off
+``pdm_shift.sdc``     scan shift at 40 ns on ``clk_cfg``, signed off
+``pdm_flow.sdc``      functional clocks with ``scan_en`` free, used by the flow
+``pdm_common.sdc``    uncertainty, derates, drivers, loads, register port, resets
+``pdm_streams.sdc``   input and output stream budgets against ``clk_core``
+``pdm_crossings.sdc`` bounds on the ``clk_cfg`` and ``clk_core`` crossings
+===================== ========================================================
+
+The flow repairs a single set of constraints. ``pdm_flow.sdc`` holds
+``scan_mode`` at 0 and leaves ``scan_en`` free, so the shift paths from each
+flop to the next scan input are timed beside the functional paths and get
+hold repair on both clock trees. In this file and in ``pdm_func.sdc`` the
+scan ports are timed against both clocks, because chains of both domains
+start and end on them, and a ``set_max_delay`` of 15.4 ns (8 ns outside and
+one ``clk_core`` period inside) replaces the setup relation between the two
+asynchronous clocks on these ports.
+
+Port delays are written as ``at_mean_arrival``, which gives ``-clock`` before
+the clock tree and a reference pin at the mean register arrival after it.
+Each crossing is bounded on its own at 7.407 ns with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. The
+bounds cover the configuration snapshot into ``u_cfg_rx.config_q``, the
+status word into ``u_regs.core_status_q`` and the first stage of every
+``cdc_sync2``. The reset ports get the same bound. The
+snapshot and the status word stay frozen for at least two cycles of the
+capturing clock before they are sampled, so one period of the faster clock
+is a safe bound. Synthesis names the snapshot register after the port that
+it drives (``u_regs.snap``), so the launch side is named by its clock.
+
+In shift mode the streams have no budget. Their ports are bounded by one
+shift period instead of a clock.
+
+Outline
+=======
+
+The die is a 1.5:1 rectangle sized for 54% utilization, counted as
+synthesized standard-cell area plus macro area over the core area less the
+keep-out. ``outline.tcl`` reads the synthesis report, takes each cell's area
+from Liberty, leaves out the buffers that ABC adds (they are removed at the
+floorplan), and solves
+
+.. math::
+
+   (1.5H - 2m_x)(H - 2m_y) - (0.2H - m_x)(0.2H - m_y) = \frac{A_{cells} + A_{macros}}{0.54}
+
+for the die height *H*. The margins are 10.08 um (21 sites) in x and
+11.34 um (three rows) in y, so the core lies on the site and row grid. The
+height is then rounded to whole rows and the width set to exactly 1.5 *H*.
+The figures of the last run are given in the following table.
+
+=============================== ==========================
+Quantity                        Value
+=============================== ==========================
+standard cells, synthesized     484,253 um\ :sup:`2`
+ABC buffers left out            132,197 um\ :sup:`2`
+SRAM macros                     434,555 um\ :sup:`2`
+die                             1,644.30 x 1,096.20 um
+core                            1,623.84 x 1,073.52 um
+keep-out                        219.24 um square
+keep-out inside the core        43,422 um\ :sup:`2`
+utilization at the outline      54.05%
+=============================== ==========================
+
+The keep-out is the square of side *H*/5 at the north-east corner of the die.
+``floorplan.tcl`` puts a placement blockage and routing blockages on Metal1
+to Metal5 over it. The rows inside it are cut, so no Metal1 rail is drawn
+there, and no Metal5 strap reaches it.
+
+Macro placement
+===============
+
+``macro_place.tcl`` finds each SRAM by its instance name and computes every
+position from the core outline. The column starts 60 um from the west edge.
+From north to south it holds X0 (R0, pins facing south), channel X, X1 (MX,
+pins facing north), a gap of 20 um between the pinless backs of X1 and Y1,
+Y1 (R0), channel Y and Y0 (MX). Each channel gets half of the height that
+the four SRAMs and the gap leave, at most 200 um, and the rest is shared
+between the strips above X0 and below Y0. A channel holds the address and
+write-data registers, the capture registers within 50 um of the read data
+pins, the bank mux and up to two delay cells on each of the 52 driven inputs
+of its two SRAMs, so the upper end of the range is used. In the last run both
+channels are 199.45 um high after snapping to the rows. The phase store sits
+in the south-east corner with its pins facing north.
+
+Rows stop 10 um short of every macro edge (``tapcell.tcl``). This halo keeps
+cells off the SRAM pin rows, gives the router an access strip along them,
+and fills the 20 um gap between X1 and Y1. Every position is snapped to the
+site and row grid first. ``place_macro`` then moves a macro by up to one
+track pitch to put its pins on the tracks, so the phase store keeps 1 um
+from the core edge.
+
+Pins
+====
+
+``pins.tcl`` sets one region for each group of pins before the stock pin
+placer runs, and the placer orders the pins within their regions. Signal pins
+are on Metal2 (south edge) and Metal3 (west and east edges).
+
+================================================ ====== ========================================
+Pins                                             Edge   Region
+================================================ ====== ========================================
+``in_data[63:32]``                               west   level with channel X
+``in_data[31:0]``                                west   level with channel Y
+``in_valid``, ``in_ready``, ``in_sweep_start``   west   between the middles of X1 and Y1
+``out_*``                                        east   between the phase store and the keep-out
+``clk_core``                                     south  10 um at the middle of the edge
+``clk_cfg``, ``rst_cfg_n``, ``cfg_*``            south  east of ``clk_core``, first 60%
+``rst_core_n``, ``scan_*``                       south  from there to the phase store
+================================================ ====== ========================================
+
+Power grid
+==========
+
+``pdn.tcl`` builds the grid from three layers. The SRAM supply pins
+``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``. Nothing is
+drawn on TopMetal2.
+
+============ ========== ========= ========================================
+Layer        Width      Pitch     Use
+============ ========== ========= ========================================
+Metal1       0.44 um    3.78 um   rails along the rows
+TopMetal1    4.0 um     75.6 um   vertical straps, the block's supply pins
+Metal5       2.0 um     20.16 um  horizontal straps over each SRAM
+============ ========== ========= ========================================
+
+The rails rise to TopMetal1 through via stacks at every crossing. Metal5 runs
+parallel to the rails and cannot feed them. With Metal5 straps over the
+standard cells, pdngen found the rows between them unconnected and stopped
+(PDN-0179). Metal5 straps are therefore drawn only over the SRAMs, where they
+cross the Metal4 supply pins (41 ``VDD!`` and 33 ``VDDARRAY!`` stripes on a
+two-port macro) six or seven times each and rise to TopMetal1. The TopMetal1
+pitch of 75.6 um is 20 rows. For an assumed 50 mW (power has not been
+measured yet), each of the 21 straps of a net carries about 2 mA, and a rail
+segment of 37.8 um between two straps drops well under 1 mV, so nearly all of
+the 3% limit is left to the chip's TopMetal2 feed pitch.
+
+Placement
+=========
+
+Scan replacement runs ahead of the power grid, because ``scan_replace``
+crashes on this kit once the grid exists. ``execute_dft_plan`` then builds
+eight chains on the ports ``scan_in[7:0]`` and ``scan_out[7:0]`` without
+mixing the clock domains: a chain length of one seventh of all flops leaves
+seven chains for ``clk_core`` and one for ``clk_cfg``. The planner orders
+the flops without regard to placement, so ``stitch.tcl`` reorders each chain
+by nearest neighbour from its ``scan_in`` pin after the first placement. The
+links then total 75.7 mm instead of 132.1 mm, and the timing-driven global
+placement starts afresh with them.
+
+Global placement runs timing-driven and routability-driven at a target
+density of 0.62, with one site of padding on each side of every cell. Both
+corners are loaded in every step (``CORNERS = slow fast``, with the SRAM
+views), so resizing and repair see slow setup and fast hold together. The
+stock placement stage repairs only slew and capacitance. ``place_repair.tcl``
+adds a setup repair to a margin of 0.05 ns once the placement is legal and
+legalizes the new cells. Hold is repaired after the clock tree, with a margin
+of 0.03 ns.
+
+Checks
+======
+
+``make -f flow/flow.mk gpl`` ends with ``check-gpl``, which reads the
+globally placed database in one session for each of the flow, func and shift
+constraints, and fails on any of the following:
+
+- an STA warning that a name in the constraints matches nothing;
+- an unconstrained endpoint, a clock problem or a combinational loop (an
+  endpoint that a ``set_max_delay`` from an asynchronous port reaches counts
+  as constrained);
+- a macro that is not fixed, lies outside the core, is off the manufacturing
+  grid or overlaps another;
+- a supply pin on no net, or a supply net that ``check_power_grid`` finds
+  broken.
+
+``scripts/check_floorplan.tcl`` holds the placed design and the flow's
+settings to the floorplan and scan targets: no row, no cell and no Metal1 to
+Metal5 shape in the keep-out, its blockages in place, the die 1.5:1, every pin on
+its edge and layer, the SRAM orientations, column order and channel heights,
+the phase store in the south-east corner, no signal routing above Metal5,
+eight chains from ``scan_in`` to ``scan_out``, and the utilization. It prints
+the specification's utilization beside the whole-core figure that sign-off
+reports, and fails when the first is off 54% by more than the cell area that
+placement added. Global placement alone leaves cells between the rows, and a
+few across the keep-out's edge, so cells in the keep-out are judged only on a
+legalized database. On the database after global placement the script
+prints their number instead.
+
+Results
+=======
+
+The last placed run gave the figures below, with ideal clocks and placement
+parasitics. Hold is repaired only after the clock tree, so the hold misses at
+the SRAM data inputs (85 endpoints at the slow corner) are expected here. The
+figures rest on the SRAMs' Liberty views.
+
+=================================== ==========================================
+Figure                              Value
+=================================== ==========================================
+cells after synthesis               38,107, and 9,990 ABC buffers
+cells after detailed placement      45,918 and 5 SRAMs
+scan flops                          3,376 in 8 chains
+utilization, core less keep-out     60.49% (placement added 6.43 points)
+utilization, whole core             58.98%
+setup WNS / TNS, slow               +0.10 ns / 0.00 ns
+hold WNS, slow / fast               -0.59 ns / -0.24 ns, SRAM data inputs
+=================================== ==========================================
+
+A trial global route of this placement, without the clock tree, found no
+overflow. It used 55.8% of Metal2, 54.5% of Metal3, 12.1% of Metal4 and
+15.1% of Metal5, for 2.57 m of wire, so no soft blockage is placed over the
+channels' mouths.
+
+The run records in ``runs/`` hold the figures of every run that decided
+something, and what failed in it.

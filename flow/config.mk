@@ -1,0 +1,119 @@
+# =============================================================================
+# config.mk
+# ORFS design configuration of the pdm block
+# =============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_2P     := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_1P     := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export DESIGN_NAME     = pdm
+export DESIGN_NICKNAME = pdm
+export PLATFORM        = ihp-sg13g2
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+# The file list and its order come from design.json.
+DESIGN_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))" 2>/dev/null)
+export VERILOG_FILES      ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND  = slang
+
+# SDC_FILE is unset after the clock tree, so later hooks read FLOW_SDC_FILE.
+export SDC_FILE      ?= $(FLOW_DIR)/constraints/pdm_flow.sdc
+export FLOW_SDC_FILE ?= $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS       = $(SRAM_DIR)/lef/$(SRAM_2P).lef \
+                               $(SRAM_DIR)/lef/$(SRAM_1P).lef
+export ADDITIONAL_GDS        = $(SRAM_DIR)/gds/$(SRAM_2P).gds \
+                               $(SRAM_DIR)/gds/$(SRAM_1P).gds
+export ADDITIONAL_SLOW_LIBS  = $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib \
+                               $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS  = $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
+                               $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS   = $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib \
+                               $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
+
+# Synthesis maps against the slow corner, and every later step repairs both.
+export CORNERS   = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# Tristate drivers, latches and the set-reset scan flop have no use here.
+export DONT_USE_CELLS = sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 \
+                        sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8 \
+                        sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 \
+                        sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_sdfbbp_1
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# With Yosys's own ABC pass the adders came out as ripple chains, 60 gates deep
+# in the CORDIC. Without it the carry trees reach the final mapping, for about
+# 20% more cell area.
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_HIERARCHICAL     = 0
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The outline follows the synthesized area (flow/scripts/outline.tcl) until it
+# is frozen. OUTLINE_FILE then holds the fixed DIE_AREA and CORE_AREA.
+export OUTLINE_FILE ?= $(WORK_HOME)/outline.mk
+-include $(OUTLINE_FILE)
+
+export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/scripts/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+
+export KEEPOUT_FRACTION    = 0.2
+export SRAM_HALO           = 10
+export MACRO_PLACE_HALO    = $(SRAM_HALO) $(SRAM_HALO)
+export TIE_SEPARATION      = 10
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/pins.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/scripts/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export IO_PLACER_H           = Metal3
+export IO_PLACER_V           = Metal2
+
+export PLACE_DENSITY                      = 0.62
+export GPL_ROUTABILITY_DRIVEN             = 1
+export GPL_TIMING_DRIVEN                  = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.03
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route.tcl
+
+# Fill without decap cells, which break spacing once placed after routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

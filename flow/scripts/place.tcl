@@ -1,0 +1,7 @@
+# =============================================================================
+# place.tcl
+# Supply connections of cells added during placement
+# =============================================================================
+
+# Port buffers and repair buffers come without supply connections.
+global_connect

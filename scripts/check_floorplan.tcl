@@ -1,0 +1,384 @@
+# =============================================================================
+# check_floorplan.tcl
+# Placed design against the floorplan and scan targets
+# =============================================================================
+# openroad -exit scripts/check_floorplan.tcl, from the project root, with
+# CHECK_ODB naming the placed database and OUTLINE_FILE the flow's outline.
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+# Flow settings: the environment first, else the configuration files.
+proc flow_setting {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  foreach file [list flow/config.mk $::env(OUTLINE_FILE)] {
+    if {![file exists $file]} continue
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line "^export\\s+$name\\s*\\??=\\s*(.*?)\\s*$" $text -> value]} {
+      return $value
+    }
+  }
+  error "flow setting $name not found"
+}
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+  return [expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}]
+}
+
+# -----------------------------------------------------------------------------
+# Keep-out
+# -----------------------------------------------------------------------------
+
+set die_width  [expr {[$die xMax] - [$die xMin]}]
+set die_height [expr {[$die yMax] - [$die yMin]}]
+if {abs(2 * $die_width - 3 * $die_height) > 2} {
+  fail [format "die %.2f x %.2f um is not 1.5:1" [um $die_width] [um $die_height]]
+}
+
+set side [expr {int(round([flow_setting KEEPOUT_FRACTION] * $die_height / 10.0)) * 10}]
+if {abs($side - $die_height / 5.0) > 10} {
+  fail "keep-out fraction [flow_setting KEEPOUT_FRACTION] is not one fifth of the height"
+}
+set keepout [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
+
+# No row may reach into the keep-out.
+set row_bottoms {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_bottoms [$box yMin] 1
+  if {[overlaps $box {*}$keepout]} {
+    fail "row [$row getName] reaches into the keep-out"
+  }
+}
+
+# Cells are judged once they sit on their rows. Global placement alone leaves
+# some cells between rows and a few across the keep-out's edge, which detailed
+# placement then moves out.
+set cells_inside 0
+set off_row 0
+set standard_area 0
+set macro_area 0
+set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getName] ni $fill_masters} {
+    set standard_area [expr {$standard_area + $area}]
+  }
+  if {![dict exists $row_bottoms [[$inst getBBox] yMin]]} {
+    incr off_row
+  }
+  if {[overlaps [$inst getBBox] {*}$keepout]} {
+    lappend inside "[$inst getName] ([$master getName])"
+    incr cells_inside
+  }
+}
+if {$off_row > 0} {
+  puts "Note: $off_row cells are not on a row yet, so cells in the keep-out ($cells_inside) are not judged."
+} elseif {$cells_inside > 0} {
+  foreach name [lrange $inside 0 4] {
+    fail "$name lies in the keep-out"
+  }
+  fail "$cells_inside instances in the keep-out"
+}
+
+# Supply and signal wires on Metal1 to Metal5.
+set low_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set shapes_inside 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {$layer in $low_layers && [overlaps $box {*}$keepout]} {
+          if {$shapes_inside < 5} {
+            fail "[$net getName] has a $layer shape in the keep-out"
+          }
+          incr shapes_inside
+          break
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireShapeItr]
+    $decoder begin $wire
+    set shape [odb::dbShape]
+    while {[$decoder next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {$layer in $low_layers && [$shape xMin] < $keep_x2 && $keep_x1 < [$shape xMax] &&
+          [$shape yMin] < $keep_y2 && $keep_y1 < [$shape yMax]} {
+        if {$shapes_inside < 5} {
+          fail "[$net getName] is routed on $layer in the keep-out"
+        }
+        incr shapes_inside
+        break
+      }
+    }
+  }
+}
+if {$shapes_inside > 0} {
+  fail "$shapes_inside Metal1 to Metal5 shapes in the keep-out"
+}
+
+# The blockages that keep the placer and router out.
+set hard_blockage 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= $keep_x1 && [$box yMin] <= $keep_y1 &&
+      [$box xMax] >= $keep_x2 && [$box yMax] >= $keep_y2} {
+    set hard_blockage 1
+  }
+}
+if {!$hard_blockage} {
+  fail "no placement blockage covers the keep-out"
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $keep_x1 && [$box yMin] <= $keep_y1 && [$box xMax] >= $keep_x2 && [$box yMax] >= $keep_y2} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+foreach layer $low_layers {
+  if {$layer ni $blocked} {
+    fail "no $layer routing blockage covers the keep-out"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+proc macro {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  fail "no macro matches $pattern"
+  return ""
+}
+
+set column {}
+foreach {pattern orientation} {*u_store_x0* R0 *u_store_x1* MX *u_store_y1* R0 *u_store_y0* MX *u_phase_store* MX} {
+  set inst [macro $pattern]
+  if {$inst eq ""} continue
+  if {[$inst getOrient] ne $orientation} {
+    fail "[$inst getName] is [$inst getOrient], expected $orientation"
+  }
+  if {$pattern ne "*u_phase_store*"} {
+    lappend column $inst
+  } else {
+    set phase $inst
+  }
+}
+
+# North to south: X0, channel X, X1, back-to-back gap, Y1, channel Y, Y0.
+if {[llength $column] == 4} {
+  lassign $column x0 x1 y1 y0
+  set left [[$x0 getBBox] xMin]
+  foreach inst $column {
+    if {[[$inst getBBox] xMin] != $left} {
+      fail "[$inst getName] is out of line with the column"
+    }
+  }
+  if {abs([um [expr {$left - [$die xMin]}]] - 60.0) > 5.0} {
+    fail [format "SRAM column %.2f um from the west edge, expected about 60" [um [expr {$left - [$die xMin]}]]]
+  }
+  foreach {upper lower} [list $x0 $x1 $x1 $y1 $y1 $y0] {
+    if {[[$upper getBBox] yMin] < [[$lower getBBox] yMax]} {
+      fail "[$upper getName] is not north of [$lower getName]"
+    }
+  }
+  foreach {name upper lower} [list X $x0 $x1 Y $y1 $y0] {
+    set height [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    puts [format "Channel %s: %.2f um" $name $height]
+    if {$height < 149.0 || $height > 201.0} {
+      fail [format "channel %s is %.2f um high, outside 150 to 200" $name $height]
+    }
+  }
+}
+
+if {[info exists phase]} {
+  set box [$phase getBBox]
+  if {[$box xMax] < [$core xMax] - 20 * $dbu || [$box yMin] > [$core yMin] + 20 * $dbu} {
+    fail "[$phase getName] is not in the south-east corner"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set edges {in_* left out_* right cfg_* bottom scan_* bottom clk_* bottom rst_* bottom}
+set phase_box [$phase getBBox]
+set column_east [[$y0 getBBox] xMax]
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  set expected ""
+  foreach {pattern edge} $edges {
+    if {[string match $pattern $name]} {
+      set expected $edge
+      break
+    }
+  }
+  if {$expected eq ""} {
+    fail "pin $name has no edge assigned"
+    continue
+  }
+  set actual [expr {[$box xMin] <= [$die xMin] ? "left" :
+                    [$box xMax] >= [$die xMax] ? "right" :
+                    [$box yMin] <= [$die yMin] ? "bottom" :
+                    [$box yMax] >= [$die yMax] ? "top" : "inside"}]
+  if {$actual ne $expected} {
+    fail "pin $name is on the $actual edge, expected $expected"
+  } elseif {$expected eq "right" && ([$box yMin] < [$phase_box yMax] || [$box yMax] > $keep_y1)} {
+    fail "pin $name is not between the phase store and the keep-out"
+  } elseif {$expected eq "bottom" && ([$box xMin] < $column_east || [$box xMax] > [$phase_box xMin])} {
+    fail "pin $name is not between Y0 and the phase store"
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      set layer [[$pin_box getTechLayer] getName]
+      if {$layer ni {Metal2 Metal3}} {
+        fail "pin $name is on $layer"
+      }
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+set top_layer [flow_setting MAX_ROUTING_LAYER]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+if {$top_level > [[$tech findLayer Metal5] getRoutingLevel]} {
+  fail "signal routing is allowed up to $top_layer"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireShapeItr]
+  $decoder begin $wire
+  set shape [odb::dbShape]
+  while {[$decoder next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      fail "[$net getName] is routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Follows a net through buffers to the first pin that satisfies the test.
+proc trace {net direction} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      set cell [[$inst getMaster] getName]
+      if {$direction eq "in" && [$iterm isInputSignal]} {
+        if {[string match sg13g2_sdf* $cell] && $pin eq "SCD"} { return $inst }
+        if {[string match sg13g2_buf* $cell]} { set next [[$inst findITerm X] getNet] }
+      }
+      if {$direction eq "out" && [$iterm isOutputSignal]} {
+        if {[string match sg13g2_sdf* $cell]} { return $inst }
+        if {[string match sg13g2_buf* $cell]} { set next [[$inst findITerm A] getNet] }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} break
+    set net $next
+  }
+  return ""
+}
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  foreach {port direction} [list "scan_in\[$chain\]" in "scan_out\[$chain\]" out] {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [trace [$bterm getNet] $direction] eq ""} {
+      fail "$port reaches no scan flop"
+    }
+  }
+}
+if {[$block findBTerm "scan_in\[8\]"] ne "NULL"} {
+  fail "more than eight scan chains"
+}
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set keep_core [expr {max(0.0, double(min($keep_x2, [$core xMax]) - max($keep_x1, [$core xMin]))) *
+                     max(0.0, double(min($keep_y2, [$core yMax]) - max($keep_y1, [$core yMin])))}]
+set free_area [expr {$core_area - $keep_core}]
+
+set specified   [expr {($standard_area + $macro_area) / $free_area}]
+set whole_core  [expr {($standard_area + $macro_area) / $core_area}]
+set synthesized [expr {[flow_setting SYNTH_STANDARD_AREA] * $dbu * $dbu}]
+set added       [expr {($standard_area - $synthesized) / $free_area}]
+set expected    [expr {0.54 + $added}]
+
+puts [format "Utilization: %.2f %% of the core less the keep-out (specification), %.2f %% of the whole core" \
+  [expr {100 * $specified}] [expr {100 * $whole_core}]]
+puts [format "Cells: %.0f um2 placed, %.0f um2 synthesized, macros %.0f um2; placement added %.2f points" \
+  [expr {$standard_area / $dbu / $dbu}] [expr {$synthesized / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
+  [expr {100 * $added}]]
+if {abs($specified - $expected) > 0.005} {
+  fail [format "utilization %.2f %% is off 54 %% by more than the %.2f points that placement added" \
+    [expr {100 * $specified}] [expr {100 * $added}]]
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAIL: $failures problems"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"

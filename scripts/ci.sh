@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Continuous integration steps and their tally
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -25 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Flow through detailed placement, in the background
+# ----------------------------------------------------------------------------
+
+# The flow takes most of the time, so it runs beside the functional checks
+# with eight threads and leaves the rest of the machine to them.
+flow_start=$SECONDS
+make --no-print-directory place NUM_CORES=8 > "$LOGS/flow.log" 2>&1 &
+flow_pid=$!
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+step function signoff run signoff/pdm.toml --only lock,design,bench,mutants
+step formal make --no-print-directory formal
+step formal-faults make --no-print-directory formal-faults
+
+# ----------------------------------------------------------------------------
+# Placed design
+# ----------------------------------------------------------------------------
+
+if wait "$flow_pid"; then
+  passed=$((passed + 1))
+  echo "ci: flow passed ($((SECONDS - flow_start)) s)"
+  step early signoff run signoff/pdm.toml --early build/pdm/results/ihp-sg13g2/pdm/base/3_place.odb
+  step floorplan make --no-print-directory check-floorplan ODB=build/pdm/results/ihp-sg13g2/pdm/base/3_place.odb
+else
+  failed=$((failed + 1))
+  failures+=("flow")
+  echo "ci: flow FAILED ($((SECONDS - flow_start)) s), last lines of $LOGS/flow.log:"
+  tail -25 "$LOGS/flow.log" | sed 's/^/    /'
+  failed=$((failed + 2))
+  failures+=("early (no placed design)" "floorplan (no placed design)")
+fi
+
+# ----------------------------------------------------------------------------
+# Tally
+# ----------------------------------------------------------------------------
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

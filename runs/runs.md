@@ -1,0 +1,17 @@
+# Runs
+
+Each run of the flow that decided something is listed here; the records beside this file give the detail. Slack is at the slow corner for setup, with ideal clocks and placement parasitics, and hold is the worst of both corners before the clock tree, when hold is not yet repaired. Overflow is the placer's estimate of overflowed routing tiles. No run has reached the flow's global routing, and a trial global route of runs 7, 8 and 9 without the clock tree found no overflow. Area counts the standard cells and the five SRAMs.
+
+| run | date | stage reached | WNS (ns) | TNS (ns) | hold (ns) | overflow | DRC count | area (um2) | record |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 2026-12-25 | power grid, stopped by PDN-0179 | - | - | - | - | not run | - | 001 |
+| 2 | 2026-12-25 | global placement, placement checks failed | -0.54 | -34.91 | not read | 22.65% | not run | 965,260 | 002 |
+| 3 | 2026-12-25 | detailed placement, stock repair | -0.51 | -26.38 | -0.52 | 22.65% | not run | 965,448 | 003 |
+| 4 | 2026-12-25 | detailed placement, setup repair before legalization | -0.58 | -19.17 | -0.52 | not kept | not run | not kept | 003 |
+| 5 | 2026-12-25 | detailed placement, setup repair after legalization | -0.58 | -15.25 | -0.52 | as run 4 | not run | 969,799 | 003 |
+| 6 | 2026-12-25 | detailed placement, synthesis without Yosys's ABC pass | +0.35 | 0.00 | -0.48 | 19.96% | not run | 1,023,428 | 004 |
+| 7 | 2026-12-25 | detailed placement, main build as run 6 | +0.35 | 0.00 | -0.48 | 19.96% | not run | 1,023,428 | 005 |
+| 8 | 2026-12-25 | detailed placement, scan chains ordered by location | +0.10 | 0.00 | -0.59 | 20.33% | not run | 1,028,165 | 005, 006 |
+| 9 | 2026-12-25 | detailed placement, rows trimmed at the keep-out | +0.10 | 0.00 | -0.59 | 20.33% | not run | 1,028,165 | 006 |
+
+The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner.
