@@ -167,8 +167,8 @@ exactly -2^17, which is 180 degrees. A zero vector gives 0, so a segment with
 both sums zero has no increment. For vectors whose larger component has a
 magnitude of at least 2^18 (every segment with ``max(|A|,|B|) >= 2^18``), the
 increment differs from ``atan2(y0, x0)`` by at most
-``atan(2^-(N-1)) * 2^18 / (2*pi) + 2`` units: 1.3 + 2 units at
-``N = 16``, and 0.3 + 2 at ``N = 18``. The first term is the CORDIC's
+``atan(2^-(N-1)) * 2^18 / (2*pi) + 2`` units: 20.4 + 2 units at the
+default ``N = 12``, 1.3 + 2 at ``N = 16`` and 0.3 + 2 at ``N = 18``. The first term is the CORDIC's
 residual angle, the second covers rounding of the table, the shifts and the
 final rounding. Over 4.5 million random vectors per iteration count, the
 largest excess over the first term was 1.43 units at ``N = 16`` and 1.60 at
@@ -288,8 +288,8 @@ Depth
 -----
 
 The latency is *T* = 15 + ceil(N/2) cycles, from the edge that accepts a
-segment's last bin to the edge that takes its word with ``out_ready`` high (23
-at ``N = 16``, 24 at ``N = 18``). With 4-bin segments at one bin per cycle a
+segment's last bin to the edge that takes its word with ``out_ready`` high (21
+at the default ``N = 12``, 23 at ``N = 16``, 24 at ``N = 18``). With 4-bin segments at one bin per cycle a
 credit is held for 4 + *T* cycles, and a segment starts every 4 cycles, so
 ``ceil((4 + T) / 4)`` credits are in use just after a segment takes its
 credit, which is 7 for every *T* from 21 to 24. One more keeps ``in_ready``
@@ -313,7 +313,7 @@ Pipeline
 
 Edges are counted from E0, the edge that accepts a bin. The table gives the
 edge on which each stage's register is loaded for the last bin of a segment
-at ``N = 16``. Nothing after E0 stalls.
+at the default ``N = 12``. Nothing after E0 stalls.
 
 ====== ============= ===========================================================
 Edge   Unit          Work
@@ -333,19 +333,19 @@ E9     pdm_norm      absolute values, magnitude estimate, normalization count
 E10    pdm_norm      amplitude code, fade flag, normalized vector, quadrant step
 E11    pdm_cordic    iterations 0 and 1
 ...    pdm_cordic    two iterations per stage
-E18    pdm_cordic    iterations 14 and 15, rounding of the increment
-E19    pdm_unwrap    phase-store read (SRAM captures the address)
-E20    pdm_unwrap    read data registered
-E21    pdm_unwrap    phase update
-E22    pdm_outbuf    output register (or FIFO) loaded; phase-store write
+E16    pdm_cordic    iterations 10 and 11, rounding of the increment
+E17    pdm_unwrap    phase-store read (SRAM captures the address)
+E18    pdm_unwrap    read data registered
+E19    pdm_unwrap    phase update
+E20    pdm_outbuf    output register (or FIFO) loaded; phase-store write
 ====== ============= ===========================================================
 
-The word is taken on E23 at the earliest, so ``T = 23``. The CORDIC has
+The word is taken on E21 at the earliest, so ``T = 21``. The CORDIC has
 ceil(N/2) stages, and every later edge moves with it.
 
 A bin's store read (E1) and its write (E2) fall on different edges, so the two
 ports of a macro never address one word on one edge within a sweep. The phase
-store is read on E19 and written on E22; segments are at least four cycles
+store is read on E17 and written on E20; segments are at least four cycles
 apart, so a read and a write never meet on one edge of the single-port macro.
 
 Units
@@ -380,7 +380,7 @@ rst_sync        reset synchronizer with scan bypass
 Each bin carries a bundle (``bin_tag_t`` in ``pdm_pkg``) from E0 to E7: first
 and last bin of its segment, emit, restart, segment index, both shifts and the
 threshold. Each segment carries ``seg_tag_t`` (emit, restart, index) from E8 to
-E22, and the amplitude code and fade flag from E10.
+E20, and the amplitude code and fade flag from E10.
 
 Valid flags and control flops run on the free-running clock. Data registers
 sit behind clock gates enabled by their stage's valid: the store capture
@@ -511,6 +511,12 @@ limit is 3% per rail.
 Size
 ====
 
-The planned size is 31,000 standard cells with the five SRAMs. The cell count
-of the first synthesis and the choice of ``CORDIC_ITERATIONS`` are recorded
-in the run records.
+The planned size is 31,000 standard cells with the five SRAMs. The flow's
+synthesis at the default of 12 CORDIC iterations gives 33,800 logic cells
+(42,800 with the synthesis buffers), 3,180 flip-flops and 45 clock gates,
+and 16 iterations give 38,100 logic cells. Twelve iterations come nearest
+the plan and are the default. The remaining 9% comes from the adders: the
+parallel-prefix structure that placed timing needs at 135 MHz is about 20%
+larger than the ripple adders of an area-driven synthesis, which reached
+29,100 cells at 16 iterations and missed timing by 0.58 ns. The counts at
+each setting and per unit are in the run records.

@@ -6,7 +6,7 @@
 module pdm
   import pdm_pkg::*;
 #(
-  parameter int CORDIC_ITERATIONS = 16
+  parameter int CORDIC_ITERATIONS = 12
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -13,5 +13,6 @@ Each run of the flow that decided something is listed here; the records beside t
 | 7 | 2026-12-25 | detailed placement, main build as run 6 | +0.35 | 0.00 | -0.48 | 19.96% | not run | 1,023,428 | 005 |
 | 8 | 2026-12-25 | detailed placement, scan chains ordered by location | +0.10 | 0.00 | -0.59 | 20.33% | not run | 1,028,165 | 005, 006 |
 | 9 | 2026-12-25 | detailed placement, rows trimmed at the keep-out | +0.10 | 0.00 | -0.59 | 20.33% | not run | 1,028,165 | 006 |
+| 10 | 2026-12-25 | synthesis at 12, 14, 16 and 18 CORDIC iterations | - | - | - | - | not run | 988,512 at 12 | 007 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner.
