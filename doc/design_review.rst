@@ -33,7 +33,7 @@ made, or says that none exists yet.
      - ``test=workload`` starts from reset; ``test=malformed`` repeats cut
        sweeps, then measures a 512-cycle sweep; formal credit bound on the
        output buffer.
-     - not run yet
+     - passed (bench, N = 12); credit bound proved (formal ``input``, ``outbuf``)
    * - R2
      - A faded segment of a restart sweep kept the stored word, never
        written after reset and stale after a clear.
@@ -41,9 +41,9 @@ made, or says that none exists yet.
      - ``P = (restart ? 0 : P) + increment`` for every emitting segment;
        restart segments never read the store (plan 2.9).
      - Faded segments in the first output sweep after reset, after a clear
-       and after a length change, in ``test=cordic`` and ``test=landing``;
-       gate-level runs start from random memory.
-     - not run yet
+       and after a length change, in ``test=segments``; gate-level runs start
+       from random memory.
+     - passed (bench ``test=segments``); gate level not run yet
    * - R3
      - A setting switched at a sweep start reached the previous sweep's tail.
      - serious
@@ -51,7 +51,7 @@ made, or says that none exists yet.
        together after an apply (plan 3.3).
      - ``test=landing``: applies on every cycle from 25 before to 1 after a
        start flag, each sweep matched whole against one setting set.
-     - not run yet
+     - passed (bench ``test=landing``)
    * - R4
      - Shifting through reset synchronizer flops reset the domain; the test
        clock mux glitches when ``scan_mode`` changes with clocks running.
@@ -60,7 +60,7 @@ made, or says that none exists yet.
        only while both resets are low (plan 7.1, 7.2).
      - Scan shift simulation through every chain on the final netlist;
        crossings entry for the test-mode reset path.
-     - not built yet (scan chains are stitched in the full pass)
+     - not built yet (scan shift simulation comes with the full pass)
    * - R5
      - A snapshot torn by a sending-side reset or a write during a transfer;
        a clear lost when a later snapshot overwrote it.
@@ -69,9 +69,9 @@ made, or says that none exists yet.
        acknowledge fall; a write during a transfer is sent by the next one;
        the clear is a pending bit sent once (plan 7.3).
      - ``test=cfg_reset``: ``rst_cfg_n`` on every cycle of a handshake, then
-       read back; ``test=landing``: writes on every cycle of a handshake, a
+       read back; ``test=registers``: writes on every cycle of a handshake, a
        clear followed by another write in one sweep.
-     - not run yet
+     - passed (bench ``test=registers``, ``test=cfg_reset``); snapshot hold proved (formal ``regs``)
    * - R6
      - After a core reset with the register port idle the core waited for
        settings that nothing sent.
@@ -80,20 +80,20 @@ made, or says that none exists yet.
        side answers any request (plan 7.2).
      - ``test=core_reset``: core reset alone with no register writes, then
        traffic resumes.
-     - not run yet
+     - passed (bench ``test=core_reset``)
    * - R7
      - Enabling only the addressed bank dropped the write of bins 255 and 511.
      - moderate
      - Each SRAM port is enabled from its own stage (plan 5).
      - Full sweeps with data that change every sweep, segments 63 and 127
        compared with the model (``test=workload``).
-     - not run yet
+     - passed (bench ``test=workload``, ``test=phase``)
    * - R8
      - A linear 23-bit amplitude saturated on ordinary signals.
      - moderate
      - Floating amplitude, 5-bit exponent and 18-bit mantissa (plan 2.6).
      - Full-scale and small segments at every shift (``test=rounding``).
-     - not run yet
+     - passed (bench ``test=rounding``)
    * - R9
      - The quadrant step overflowed at full negative scale; a zero phasor was
        not faded; 180 degrees had no code.
@@ -103,7 +103,7 @@ made, or says that none exists yet.
        2.8).
      - ``test=cordic``: both axes, 180 degrees, ``x0 = -2^19``, zero, and
        the model against atan2 within the stated bound.
-     - not run yet
+     - passed (bench ``test=cordic``)
    * - R10
      - SRAM input hold of about 1.07 ns at the slow corner on data pins,
        against the 0.85 ns first assumed.
@@ -111,14 +111,14 @@ made, or says that none exists yet.
      - Hold repair at both corners with the macros' own views; room for delay
        cells in the channels (plan 8).
      - Hold slack at the slow and fast corners in the sign-off timing report.
-     - not run yet
+     - not run yet (hold is repaired after the clock tree)
    * - R11
      - An input region between X1 and Y1 faced their pinless backs.
      - moderate
      - Input strip along the west edge feeding both channels (plan 8).
      - Global-route congestion map and write-data net lengths in the run
        records.
-     - not run yet
+     - trial global route after placement: no overflow (run 9); net lengths not recorded yet
    * - R12
      - A flow SDC holding ``scan_en`` at 1 left capture paths between the
        clock trees without hold repair.
@@ -127,20 +127,20 @@ made, or says that none exists yet.
        signed off.
      - Hold slack of those paths in the flow's report; the open item in the
        README.
-     - not run yet
+     - flow SDC leaves ``scan_en`` free (flow/constraints/pdm_flow.sdc); hold figures not run yet
    * - R13
      - A valid flop behind its own clock gate stayed high.
      - moderate
      - Valid and control flops on the free-running clock (plan 6).
      - A single segment between idle gaps (``test=stalls``); mutants on the
        valid logic.
-     - not run yet
+     - passed (bench ``test=stalls``)
    * - R14
      - Two definitions of utilization differ by about 1.5 points.
      - moderate
      - Both stated; the project's script measures the specification's.
      - Utilization script output beside sign-off's figure at RTL freeze.
-     - not run yet
+     - 54.05% by the specification at the outline, 58.98% over the whole core (run 9)
    * - R15
      - The planned split sums to about 21,000 cells; the CORDIC residual is
        1.3 LSB at 16 iterations.
@@ -149,7 +149,7 @@ made, or says that none exists yet.
        iteration count (plan 2.8, 10).
      - Cell counts of the first synthesis and of the chosen setting in the
        run records.
-     - not run yet
+     - recorded (run 7): 33,832 logic cells at 12 iterations, the default
    * - R16
      - Two start flags in a row meet on one SRAM word; the phase wrap takes
        8.4 M cycles to reach; some register outcomes were unstated.
@@ -157,7 +157,7 @@ made, or says that none exists yet.
      - Outcomes stated in the interface specification, section 4.
      - Two-start-flag case in ``test=malformed``; phase crossing zero and
        large increments; register-access run.
-     - not run yet
+     - passed (bench ``test=malformed``, ``test=phase``, ``test=registers``); wrap past 2^31 not reached
    * - S1
      - A faded segment dropped its increment, so its running phase stayed
        wrong by that increment in every later sweep, although the
@@ -167,7 +167,7 @@ made, or says that none exists yet.
        (plan 2.6, 2.9).
      - Directed case: a segment just under the threshold carries its
        increment.
-     - not run yet
+     - passed (bench ``test=segments``)
    * - S2
      - Settings written but never applied reached the core after a core
        reset, or by the follow-up transfer of a write during a transfer.
@@ -176,14 +176,14 @@ made, or says that none exists yet.
        (plan 7.3).
      - Directed cases: new SEGMENT then a core reset before apply; apply then
        a SHIFT write during the transfer.
-     - not run yet
+     - passed (bench ``test=core_reset``, ``test=registers``)
    * - S3
      - Two clears during one transfer cancelled each other as a toggle.
      - serious
      - A clear is a pending bit, sent once in the next snapshot and held in
        the core until the next start flag (plan 7.3).
      - Directed cases: two clears during one transfer, and two in one sweep.
-     - not run yet
+     - passed (bench ``test=registers``)
    * - S4
      - A sweep cut soon after its start reused a live sweep tag, so the
        previous sweep's last segments read a reference sweep's settings and
@@ -193,4 +193,4 @@ made, or says that none exists yet.
        segment (plan 3.3).
      - Directed case: sweeps cut one to three bins after their start,
        repeated, then a full sweep at one bin per cycle with every word.
-     - not run yet
+     - passed (bench ``test=malformed``)
