@@ -20,6 +20,7 @@ help:
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make formal     SBY proofs"
 	@echo "make formal-faults  each proof against its planted fault"
+	@echo "make xcheck     four-state reset check in Icarus"
 	@echo "make synth      synthesis (build/pdm)"
 	@echo "make gpl        flow through global placement, with its checks"
 	@echo "make place      flow through detailed placement"
@@ -37,6 +38,7 @@ lint:
 include tb/bench.mk
 include formal/formal.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -11,14 +11,18 @@ The testbench ``pdm_tb`` instantiates ``pdm`` once, as ``dut``, with its
 default parameters, and checks it from its ports alone. ``clk_core`` runs at
 7.407 ns, or at the period given by ``+period_ns``, and ``clk_cfg`` at
 20.0 ns. The two clocks start 2.142 ns apart and their periods have no common
-factor, so their edges take every phase relation over a run. ``scan_mode``,
-``scan_en`` and ``scan_in`` are held at 0.
+factor, so their edges take every phase relation over a run. ``scan_en`` and
+``scan_in`` are held at 0. ``scan_mode`` is held at 0 except in the scan-mode
+phase of test=core_reset, and changes only while both resets are low. While
+it is high, the stream drivers and the stream monitor follow ``clk_cfg``,
+which then clocks the core through the test clock mux.
 
 A run is chosen with ``+test=NAME`` and an optional ``+seed=N``. Every run
 starts with both resets asserted for 30 ``clk_core`` cycles, waits for
 ``in_ready``, and ends with ``BENCH PASS`` as its last line when every check
 has passed. The first failing check prints ``BENCH FAIL`` with its reason and
-the ``clk_core`` edge, and ends the run. A watchdog ends a run after 4 ms of
+the count of stream edges (``clk_core``, or ``clk_cfg`` in scan mode), and
+ends the run. A watchdog ends a run after 4 ms of
 simulated time, and a stall watchdog fails it when no beat is accepted for
 4000 cycles. The bench has its own random generator, seeded from ``+seed``,
 and sets every variable at time zero, so a run from a random start state
@@ -55,6 +59,13 @@ transfer open at a register-port reset may also never arrive. A history is
 dropped as soon as one of its predictions differs from the device, and the
 run fails when none is left.
 
+A register-port reset can also fall while the core waits for its settings
+after a core reset. The snapshot then in flight may reach the core whole, or
+not at all, in which case the core asks again once the register port is out
+of reset and receives the reset set. No new transfer can start before then,
+so settings that arrive earlier must be the snapshot in flight. Later, the
+scoreboard keeps a history for each of the two sets.
+
 Checks
 ======
 
@@ -68,29 +79,42 @@ Check                        Rule
                              high, the last word taken while it is low, zero after a
                              core reset
 ``out_valid``                high exactly from the edge ``T - 1`` after a segment's
-                             last bin (``T = 23``) while words wait, low in reset
+                             last bin (``T = 21``) while words wait, low in reset
 ``in_ready``                 high exactly when the settings have arrived and a credit
                              is free after the edge, low in reset
 stream rules                 valid, data and start flag unchanged while valid is high
                              and ready is low, on both streams
-settings after a core reset  ``in_ready`` rises 3 to 80 cycles after release
+settings after a core reset  ``in_ready`` rises 3 to 80 cycles after release, and the
+                             core uses the applied set at its request
+settings in flight           when ``rst_cfg_n`` falls while the core waits for its
+                             settings, the snapshot then in flight if ``in_ready``
+                             rises before the register port has been out of reset
+                             for three ``clk_cfg`` edges, else that snapshot or the
+                             reset set
 ``cfg_ack``                  rises on the first edge that sees ``cfg_req`` with
                              ``cfg_ack`` low, low for the first two edges after a
-                             register-port reset and while it lasts
+                             register-port reset (none in scan mode) and while it
+                             lasts
 ``cfg_rdata``                zero while ``cfg_ack`` is low, and the expected register
                              on a read
 requester rule               ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
                              unchanged until the acknowledge
 SWEEPS                       equal to the model's counts when traffic has stopped,
-                             and to the value before a core reset while it lasts
+                             to the value before a core reset while it lasts, and
+                             zero after a register-port reset while the core stays
+                             in reset
 STATUS                       zero when idle, bit 0 or 1 set just after an apply, bit 0
                              or 2 just after a clear
+stream outputs in scan mode  ``in_ready``, ``out_valid`` and ``out_data`` equal in the
+                             middle of the high phase of ``clk_cfg`` and in the middle
+                             of the following low phase, unless a core reset falls
+                             in between
 ============================ ==========================================================
 
 Runs
 ====
 
-The runs are listed in design.json under ``bench`` and take under 2 s
+The runs are listed in design.json under ``bench`` and take under 3 s
 together in Verilator. The following table gives what each run covers.
 
 ====================== ===================================================================
@@ -99,7 +123,7 @@ Run                    Content
 test=workload          From reset, a reference sweep and nine sweeps of 4-bin segments at
                        one bin a cycle with ``out_ready`` high, rotating phasors with noise
                        on both channels. Prints the figures and checks 512 cycles a sweep
-                       and a latency of exactly 23 cycles for every word.
+                       and a latency of exactly 21 cycles for every word.
 test=stalls            Eight rounds of random settings with random idle cycles on the
                        input, random ``out_ready`` and a burst of 50 to 300 cycles with
                        ``out_ready`` low, then a sweep whose segments are isolated by 40
@@ -129,14 +153,33 @@ test=registers         Reset values and read-back of every address, write masks,
                        every cycle of a transfer, apply and clear in one write, two clears
                        in one transfer and two in one sweep.
 test=core_reset        24 core resets of 20 cycles in mid-traffic, placed on cycles 0 to 19
-                       after an apply, then two with unapplied setting writes and two with
-                       no access. SWEEPS read during each reset, a beat and a register
-                       request in the first cycle after release.
+                       after an apply, then two with unapplied setting writes, two with no
+                       access and two in the cycle after the last bin of an emitting
+                       segment. SWEEPS read during each reset, a beat and a register
+                       request in the first cycle after release. Then the scan-mode phase
+                       below.
 test=cfg_reset         Ten register-port resets of 4 cycles on cycles 0 to 7 after an
                        apply, two of them with a second apply pending, each followed by a
                        request in the first cycle after release. Then six resets of both
-                       domains together at their minimum lengths in mid-traffic.
+                       domains together at their minimum lengths in mid-traffic, one pair
+                       in which the core is held for 60 cycles and SWEEPS is read after
+                       the register port is released, and eight register-port resets
+                       that fall on the first or second ``clk_core`` edge after
+                       ``rst_core_n`` rises, while the settings that the core asked for
+                       in its reset are on their way.
 ====================== ===================================================================
+
+The scan-mode phase runs the block functionally with ``scan_mode`` high and
+``scan_en`` low, so that ``clk_cfg`` is its only clock and both reset ports
+act at once. ``scan_mode`` rises while both resets are low. Both ports are
+then released together, with a read of SEGMENT raised in the first cycle,
+which must be acknowledged on the second edge. The settings are written and
+applied, and three sweeps of 4-bin segments run with random ``out_ready``. A
+core reset of at least 148 ns falls in the cycle after the last bin of
+segment 37 of the third sweep and is followed by two sweeps. A register-port
+reset of 4 cycles then falls with a read waiting through it, and one more
+sweep follows. ``scan_mode`` falls again while both resets are low, and two
+sweeps in functional mode end the run.
 
 Figures
 =======
@@ -148,12 +191,12 @@ Figure                   Value    Limit       Meaning
 ======================== ======== =========== =====================================
 sweep_cycles             512      512         largest number of cycles between the
                                               first bins of two sweeps
-latency_cycles           23       30          largest number of cycles from a
+latency_cycles           21       30          largest number of cycles from a
                                               segment's last bin to its word
 ======================== ======== =========== =====================================
 
-The model's largest angle error against ``atan2`` is 2.509 units of 2^-18
-turn over 59,988 vectors, against the bound of 2.773 units at 16 iterations.
+The model's largest angle error against ``atan2`` is 21.485 units of 2^-18
+turn over 59,988 vectors, against the bound of 22.372 units at 12 iterations.
 
 Design-review findings
 ======================
@@ -169,9 +212,11 @@ R1    test=workload from reset; test=malformed, four cut emitting sweeps and the
 R2    test=segments, faded segments in the first output sweep after reset, after a
       clear and after a length change
 R3    test=landing, every sweep matched whole against one set of settings
+R4    test=core_reset, scan-mode phase: ``scan_mode`` changed only with both resets
+      low, reset ports acting at once, functional traffic on ``clk_cfg``
 R5    test=registers, setting writes on every cycle of a transfer; test=cfg_reset,
       resets on every cycle of a transfer, then read-back
-R6    test=core_reset, the last four resets with no register write after them
+R6    test=core_reset, resets with no register write after them
 R7    test=workload and test=phase, data that changes every sweep, all 128 segments
 R8    test=rounding, full-scale and small segments at every shift
 R9    test=cordic, axes, 180 degrees, full negative scale and zero
@@ -226,6 +271,20 @@ stall limit of 6 cycles                         test=stalls     stall watchdog
 watchdog at 20 us                               test=workload   watchdog
 =============================================== =============== ==========================
 
+The checks of the reset and scan paths were also seen to fail on scratch
+copies of the RTL, each with the change of one mutant of section 9 made by
+hand. The following table lists the changes and the runs that caught them.
+
+=============================================== =============== ============================
+RTL change                                      Run             First report
+=============================================== =============== ============================
+register-port reset released in scan mode       test=core_reset cfg_ack
+core reset held in scan mode                    test=core_reset settings after a core reset
+``clk_cfg`` inverted at the test clock mux      test=core_reset stream outputs in scan mode
+register-file status clock gate always on       test=cfg_reset  SWEEPS
+register-file core request flop without reset   test=cfg_reset  out_valid
+=============================================== =============== ============================
+
 Results
 =======
 
@@ -234,31 +293,94 @@ The results of the last runs on the RTL are given below.
 ============================================ ============================================
 Item                                         Result
 ============================================ ============================================
-runs, sign-off bench                         12 of 12 pass, 1.7 s of simulation together
+runs, sign-off bench                         12 of 12 pass, 2.5 s of simulation together
 runs from all-ones and random start states   every run passes (RTL, four start states)
 runs at 7.0, 8.0 and 10.0 ns                 workload, landing, core_reset and cfg_reset
                                              pass
 line coverage                                100 % (454 of 454)
-branch coverage                              99.18 % (121 of 122), the scan bypass of the
-                                             register-port reset synchronizer is not
-                                             reached
-mutants, all                                 28 of 30 caught
-mutants, control                             16 of 20 caught
+branch coverage                              100 % (122 of 122)
+mutants, all                                 30 of 30 caught
+mutants, control                             19 of 20 caught, one more proved equivalent
+                                             and replaced
+four-state reset check                       pass (section 10)
 ============================================ ============================================
 
-The surviving mutants are the scan-mode arms of both reset synchronizers,
-the scan clock pin of the test clock mux, a reset term in the enable of the
-status clock gate of the register file, and two flops left without reset (a
-request flop of the register file and the valid flop of the input register).
-The bench holds ``scan_mode`` low, so it cannot reach the first three. The
-other three were not seen to change a port in any run.
+Mutants
+=======
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. All
+30 and 19 of the 20 are caught. The mutants in the reset and scan paths are
+caught only by the scan-mode phase of test=core_reset and the reset cases at
+the end of test=cfg_reset. The following table lists them with the run that
+catches each.
+
+============================================================= =================
+Mutant                                                        Caught by
+============================================================= =================
+register-port reset synchronizer, scan arm stuck released     test=core_reset
+core reset synchronizer, scan arm stuck in reset              test=core_reset
+``clk_cfg`` inverted at the test clock mux                    test=core_reset
+register-file status clock-gate enable, reset term stuck at 1 test=cfg_reset
+register-file core request flop without reset                 test=cfg_reset
+input register valid flop ``e0_valid_q`` without reset        survives
+============================================================= =================
+
+The surviving mutant cannot change a port with resets of the specified
+length. The flop loads the accepted-beat condition, which is low whenever the
+core is in reset because ``in_ready`` is cleared at once, so the first clock
+edge inside any core reset clears it. Every flop that it feeds is held in
+reset across that edge, and the SRAM read that it enables changes no stored
+word. In functional mode the reset synchronizer places at least two edges
+inside every core reset, and in scan mode a reset of 148 ns spans at least
+seven ``clk_cfg`` edges. Only a scan-mode core reset that holds no
+``clk_cfg`` edge would let the flop replay its bin, and such a reset is
+shorter than the specification allows. Resets in the cycle after the last
+bin of an emitting segment are run in both modes and show no difference.
+
+Four-state reset check
+======================
+
+``make xcheck`` runs ``scripts/xcheck.sh``, which simulates the RTL in Icarus
+Verilog with its own testbench ``xcheck_tb``, the kit's models of the two
+cells and the behavioural models of the SRAM macros, with ``FUNCTIONAL``
+defined. Every register and every SRAM word starts unknown, and every input
+is known from power-up. Both resets are asserted from power-up and released
+at their minimum lengths, 20 ``clk_core`` cycles and 4 ``clk_cfg`` cycles.
+From the second edge of each clock on, every edge checks that ``in_ready``,
+``out_valid``, ``cfg_ack`` and ``cfg_rdata`` are known, and ``out_data`` while
+``out_valid`` is high. The traffic is the settings transfer after the reset,
+six register accesses during a reference sweep (SEGMENT, SHIFT and an apply
+written, SEGMENT, STATUS and SWEEPS read), an emitting sweep of 4-bin
+segments with ``out_ready`` low every third cycle, and the first 64 bins of
+a further sweep.
+
+The run prints ``XCHECK PASS`` or ``XCHECK FAIL`` with its reason. The script
+exits non-zero on a failure, a missing tool or file, a compile error, a
+simulation that ends without a verdict and a time-out of 300 s. Icarus 12
+leaves the delayed signals of the timing checks in the kit's cell models
+undriven, which stops every clock gate, so the script refuses a build that
+reports them. Icarus 13 drives them. The results are given below.
+
+=============================================== ==================================================
+Case                                            Result
+=============================================== ==================================================
+RTL, Icarus 13                                  pass, 1,179 ``clk_core`` and 437 ``clk_cfg`` edges,
+                                                1,088 beats, 144 words
+input credit counter without reset              fail, ``in_ready`` unknown at ``clk_core`` edge 25
+scratch copy with a syntax error                fail, compile error
+``iverilog`` not on the path                    fail, tool not found
+Icarus 12                                       fail, cell inputs undriven
+=============================================== ==================================================
 
 Limits of the testbench
 =======================
 
 The following is not checked by the testbench:
 
-- ``scan_out`` and the scan mode, which the scan shift simulation covers.
+- Scan shift with ``scan_en`` high and ``scan_out``, which the scan shift
+  simulation covers. In scan mode only functional operation with ``scan_en``
+  low is run.
+- Core resets shorter than their minimum length.
 - The exact time at which a transfer reaches the core. A start flag inside
   the window of section 3.4 of the interface specification may use either
   set, and only its whole-sweep result is checked.
@@ -266,5 +388,5 @@ The following is not checked by the testbench:
 - The value of ``out_data`` during a core reset, which is checked from the
   first edge after release.
 - The wrap of a running phase past 2^31, which takes 8.4 million cycles.
-- Other values of ``CORDIC_ITERATIONS``. The bench follows the default of 16
+- Other values of ``CORDIC_ITERATIONS``. The bench follows the default of 12
   through ``CORDIC_ITERATIONS`` in ``pdm_tb_pkg`` and must be changed with it.

@@ -45,6 +45,7 @@ flow_pid=$!
 step function signoff run signoff/pdm.toml --only lock,design,bench,mutants
 step formal make --no-print-directory formal
 step formal-faults make --no-print-directory formal-faults
+step xcheck make --no-print-directory xcheck
 
 # ----------------------------------------------------------------------------
 # Placed design
