@@ -45,7 +45,7 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(PDM_RESULTS)/3_3_place_gp.odb

@@ -42,7 +42,7 @@ flow_pid=$!
 # Function
 # ----------------------------------------------------------------------------
 
-step function signoff run signoff/pdm.toml --only lock,design,bench,mutants
+step function signoff run signoff/pdm.toml --only lock,design,bench,coverage,mutants
 step formal make --no-print-directory formal
 step formal-faults make --no-print-directory formal-faults
 step xcheck make --no-print-directory xcheck
