@@ -24,21 +24,26 @@ help:
 	@echo "make synth      synthesis (build/pdm)"
 	@echo "make gpl        flow through global placement, with its checks"
 	@echo "make place      flow through detailed placement"
-	@echo "make function   sign-off: lock, design, bench, mutants"
+	@echo "make function   sign-off: lock, design, bench, coverage, mutants"
 	@echo "make early      sign-off of constraints on the placed design"
+	@echo "make views      hand-off views of the final block in build/views"
 	@echo "make ci         what continuous integration runs"
 
 # ----------------------------------------------------------------------------
 # RTL
 # ----------------------------------------------------------------------------
 
+# The kit's models stand in for the instantiated cells and macros and are
+# read as libraries, so only the project's files are linted.
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module pdm $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module pdm scripts/lint.vlt \
+	  $(addprefix -v ,$(BENCH_MODELS)) $(RTL_FILES)
 
 include tb/bench.mk
 include formal/formal.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -42,6 +42,7 @@ flow_pid=$!
 # Function
 # ----------------------------------------------------------------------------
 
+step lint make --no-print-directory lint
 step function signoff run signoff/pdm.toml --only lock,design,bench,coverage,mutants
 step formal make --no-print-directory formal
 step formal-faults make --no-print-directory formal-faults
