@@ -21,6 +21,7 @@ help:
 	@echo "make formal     SBY proofs"
 	@echo "make formal-faults  each proof against its planted fault"
 	@echo "make xcheck     four-state reset check in Icarus"
+	@echo "make scan-shift scan shift simulation through every chain of a netlist"
 	@echo "make synth      synthesis (build/pdm)"
 	@echo "make gpl        flow through global placement, with its checks"
 	@echo "make place      flow through detailed placement"

@@ -390,3 +390,81 @@ The following is not checked by the testbench:
 - The wrap of a running phase past 2^31, which takes 8.4 million cycles.
 - Other values of ``CORDIC_ITERATIONS``. The bench follows the default of 12
   through ``CORDIC_ITERATIONS`` in ``pdm_tb_pkg`` and must be changed with it.
+
+Scan shift simulation
+=====================
+
+``make scan-shift`` runs ``scripts/scan_shift.sh`` on a netlist of the block:
+the final netlist of the main build or, before routing has finished, one that
+OpenROAD writes from the placed database. Another netlist can be given with
+``SCAN_NETLIST``.
+
+The script first traces the chains in the netlist. From ``scan_in[i]`` it
+follows each net through buffers, delay cells and inverters to the ``SCD``
+pin of the next scan flop, and on from that flop's output, until it reaches
+``scan_out[i]``. The trace fails when a chain ends on another pin or port,
+forks, or meets a flop that is already on a chain. It also fails when a net
+of a chain has more than one driver and when a flop or latch is on no chain.
+The flow chains every flop, the synchronizer stages included, so no flop is
+exempt.
+
+The chains are then shifted in Verilator, with cell models that Yosys writes
+from the PDK's typical Liberty at run time. The Liberty gives the clock
+gate's latch only as a state table, so ``sg13g2_slgcp_1`` has its own model
+in the testbench folder. The SRAMs are empty shells, because no chain passes
+through them. The testbench ``scan_tb`` holds ``scan_mode`` and ``scan_en``
+high from power-up and releases both resets after four ``clk_cfg`` cycles.
+It runs ``clk_cfg`` at 40 ns and keeps ``clk_core`` running at 7.407 ns, so
+a test clock mux that does not select ``clk_cfg`` shows as a wrong length.
+All eight chains shift at once. Each receives the header 0011 and then a
+16-bit LFSR sequence of its own, 128 bits longer than the longest chain.
+Bits are driven on the falling edge of ``clk_cfg`` and ``scan_out`` is
+sampled just before. A chain passes when its output repeats its input
+exactly its traced length later. For a failing chain the testbench also
+reports the delay at which the output does match, if there is one.
+
+The script prints each traced length, one result line per chain and
+``SCAN PASS`` or ``SCAN FAIL``. It exits non-zero on a failure, a missing
+tool, Liberty file or netlist, a cell without a model, a compile error, a
+simulation without a verdict and a time-out of 600 s.
+
+The chains of the placed database are listed below.
+
+======= ======= ============
+Chain   Flops   Clock
+======= ======= ============
+0 to 5  430     ``clk_core``
+6       424     ``clk_core``
+7       172     ``clk_cfg``
+======= ======= ============
+
+The RTL drives ``scan_out`` low. The first runs found that the tie cells of
+that assignment stayed in the database after the chains took over the ports,
+on nets that kept the port names, so a netlist written from the database had
+two drivers on every ``scan_out`` bit. The flow now removes tie cells that
+drive nothing once the chains are built (``scan.tcl``). Each faulty netlist
+in the following table is a copy of the placed netlist with the change
+shown.
+
+=============================================== ==========================================
+Case                                            Result
+=============================================== ==========================================
+placed netlist, 3,176 scan flops, before the    fail, every ``scan_out`` bit also driven
+tie cells were removed                          by a tie cell, all chains shift
+placed netlist with the eight tie cells         pass, 27 s to compile, under 1 s to run
+removed as the flow now does
+``SCD`` of one flop moved past its neighbour    fail, chain 3 forks in the trace and
+                                                matches a length of 429
+``SCE`` of one flop tied low                    fail, trace passes, chain 5 matches
+                                                no length
+test clock mux select tied low                  fail, chains 0 to 6 match lengths of
+                                                80 and 79
+``yosys`` not on the path                       fail, tool not found
+cell without a model                            fail, trace stops
+=============================================== ==========================================
+
+The simulation is two-state and has no delays, so it shows neither unknown
+values nor shift timing, which sign-off's ``shift`` mode covers. Verilator
+resolves a net with two drivers to one of them, which is why the trace
+checks the drivers. Capture with ``scan_en`` low and fault coverage are not
+simulated.

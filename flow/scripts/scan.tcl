@@ -26,8 +26,10 @@ report_dft_config
 report_dft_plan
 execute_dft_plan
 
-# A chain ending on a synchronizer's first stage would put a metastable bit on
-# a port.
+# A chain ending on the first stage of a synchronizer or reset synchronizer
+# would put a metastable bit on a port. stitch.tcl reorders the chains after
+# the first placement and keeps such a stage off the end, so it is only noted
+# here.
 set block [ord::get_db_block]
 for {set chain 0} {$chain < 8} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -35,11 +37,36 @@ for {set chain 0} {$chain < 8} {incr chain} {
     utl::error FLW 921 "scan_out\[$chain\] is not connected."
   }
   foreach iterm [[$port getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match *u_sync_*stage1_q* [[$iterm getInst] getName]]} {
-      utl::error FLW 922 "Chain $chain ends on [[$iterm getInst] getName]."
+    if {[$iterm isOutputSignal] && [string match *sync*.stage1_q* [[$iterm getInst] getName]]} {
+      utl::info FLW 922 "Chain $chain ends on [[$iterm getInst] getName] until it is stitched."
     }
   }
 }
 if {[$block findBTerm "scan_in\[8\]"] ne "NULL"} {
   utl::error FLW 923 "More than eight scan chains were built."
 }
+
+# The RTL ties scan_out low. Once the chains own the ports, those tie cells
+# drive nets that keep the port names but reach no port, and a netlist written
+# from the database would read them as second drivers of the ports. Tie cells
+# that drive nothing else are removed with their nets.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    break
+  }
+}
+utl::info FLW 924 "Removed $removed tie cells left without a load."
