@@ -57,13 +57,14 @@ if wait "$flow_pid"; then
   echo "ci: flow passed ($((SECONDS - flow_start)) s)"
   step early signoff run signoff/pdm.toml --early build/pdm/results/ihp-sg13g2/pdm/base/3_place.odb
   step floorplan make --no-print-directory check-floorplan ODB=build/pdm/results/ihp-sg13g2/pdm/base/3_place.odb
+  step scan-shift make --no-print-directory scan-shift
 else
   failed=$((failed + 1))
   failures+=("flow")
   echo "ci: flow FAILED ($((SECONDS - flow_start)) s), last lines of $LOGS/flow.log:"
   tail -25 "$LOGS/flow.log" | sed 's/^/    /'
-  failed=$((failed + 2))
-  failures+=("early (no placed design)" "floorplan (no placed design)")
+  failed=$((failed + 3))
+  failures+=("early (no placed design)" "floorplan (no placed design)" "scan-shift (no placed design)")
 fi
 
 # ----------------------------------------------------------------------------
