@@ -58,9 +58,11 @@ made, or says that none exists yet.
      - serious
      - ``scan_mode`` bypasses each reset synchronizer; ``scan_mode`` changes
        only while both resets are low (plan 7.1, 7.2).
-     - Scan shift simulation through every chain on the final netlist;
-       crossings entry for the test-mode reset path.
-     - not built yet (scan shift simulation comes with the full pass)
+     - Scan-mode phase of ``test=core_reset`` (reset bypass and test clock
+       mux on ``clk_cfg``); scan shift simulation through every chain
+       (``make scan-shift``); crossings entry for the test-mode reset path.
+     - passed (bench ``test=core_reset``; ``make scan-shift`` on the placed
+       netlist); crossings entry not run yet
    * - R5
      - A snapshot torn by a sending-side reset or a write during a transfer;
        a clear lost when a later snapshot overwrote it.
