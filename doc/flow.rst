@@ -8,21 +8,59 @@ Overview
 ========
 
 The block is implemented flat in OpenROAD-flow-scripts (ORFS) on IHP SG13G2,
-with the project's own constraints and Tcl hooks from synthesis through
-detailed placement. The flow is started from the project root:
+with the project's own constraints and Tcl hooks at every stage from
+synthesis to the ECO stage. The flow is started from the project root:
 
 .. code-block:: sh
 
-   make -f flow/flow.mk synth      # synthesis and the outline
-   make -f flow/flow.mk floorplan  # outline, keep-out, scan, macros, power grid
-   make -f flow/flow.mk gpl        # global placement and the placement checks
-   make -f flow/flow.mk place      # resizing, detailed placement, setup repair
-   make -f flow/flow.mk check-floorplan ODB=...
+   make synth      # synthesis and the outline
+   make floorplan  # outline, keep-out, scan, macros, power grid
+   make gpl        # global placement and the placement checks
+   make place      # resizing, detailed placement, setup repair
+   make cts        # clock tree, setup and hold repair on the built tree
+   make grt        # global routing, repair, antennas, timing gate
+   make route      # detailed routing and fill
+   make final      # extraction, final database and GDS
+   make eco        # ECO stage on the routed database, its GDS
+   make signoff    # all of the above, the sign-off command and own checks
 
-The build goes to ``build/pdm`` (``WORK_HOME``). ORFS keeps each stage's
-database, and ``flow.mk`` removes a stage result that is older than one of
-its own scripts or constraints, so a rerun starts from the first changed
-stage.
+The same targets can be run with ``make -f flow/flow.mk``. The build goes to
+``build/pdm`` (``WORK_HOME``). ORFS keeps each stage's database. The final
+database and GDS that sign-off reads are those of the ECO stage, in the
+``eco`` variant (``results/ihp-sg13g2/pdm/eco``).
+
+Stage reruns
+============
+
+A stage is redone only when the content of its inputs changes. Each stage
+keeps a sha256 stamp beside its results (``results/.../base/STAGE.sha256``).
+The stamp covers the stage's hook scripts, its part of ``config.mk`` and the
+stamp of the stage before it, and synthesis covers the RTL files of
+``design.json``, the constraints and ``outline.tcl``. When a stamp differs,
+the stage's results and those of every later stage are removed and ORFS makes
+them again. When it matches, the results are touched in stage order, so that
+ORFS's own date rules find nothing to rebuild in a checkout with fresh file
+dates.
+
+``config.mk`` is read section by section under its ruled titles. A setting
+under "Clock tree" reruns the flow from the clock tree, one under "Placement"
+from placement, and one under any title that names no later stage (sources,
+libraries, synthesis) from synthesis. The stages and their own inputs are
+given in the following table.
+
+========== ===================================================== ==================
+Stage      Hook scripts and other inputs                         config.mk section
+========== ===================================================== ==================
+synth      RTL, ``design.json``, constraints, ``outline.tcl``    all other sections
+floorplan  outline, ``tracks``, ``fastroute``, ``floorplan``,    Floorplan
+           ``scan``, ``macro_place``, ``tapcell``, ``pdn``
+place      ``pins``, ``stitch``, ``place``, ``place_repair``     Placement
+cts        ``clock_roots``, ``post_cts``                         Clock tree
+grt        ``global_route``                                      Routing
+route      (stock)                                               (Routing, via grt)
+final      (stock)                                               (none)
+eco        ``eco``                                               (none)
+========== ===================================================== ==================
 
 Stages and hooks
 ================
@@ -46,6 +84,10 @@ global placement       ``stitch.tcl``               chain order by location, bef
 global placement       ``place.tcl``                supply connections of new cells
 resizing               ``place.tcl``                supply connections of new cells
 detailed placement     ``place_repair.tcl``         setup repair and legalization
+clock tree             ``clock_roots.tcl``          clock gates split by region, moved to their registers
+clock tree             ``post_cts.tcl``             constraints on the built tree, setup and hold repair
+global routing         ``global_route.tcl``         routing resource by layer
+ECO                    ``eco.tcl``                  repair and incremental routing of the routed block
 ====================== ============================ ==========================================
 
 Constraints
@@ -105,19 +147,20 @@ floorplan), and solves
 for the die height *H*. The margins are 10.08 um (21 sites) in x and
 11.34 um (three rows) in y, so the core lies on the site and row grid. The
 height is then rounded to whole rows and the width set to exactly 1.5 *H*.
-The figures of the last run are given in the following table.
+The figures of the last run, at 12 CORDIC iterations, are given in the
+following table.
 
 =============================== ==========================
 Quantity                        Value
 =============================== ==========================
-standard cells, synthesized     484,253 um\ :sup:`2`
-ABC buffers left out            132,197 um\ :sup:`2`
+standard cells, synthesized     436,741 um\ :sup:`2`
+ABC buffers left out            117,216 um\ :sup:`2`
 SRAM macros                     434,555 um\ :sup:`2`
-die                             1,644.30 x 1,096.20 um
-core                            1,623.84 x 1,073.52 um
-keep-out                        219.24 um square
-keep-out inside the core        43,422 um\ :sup:`2`
-utilization at the outline      54.05%
+die                             1,604.61 x 1,069.74 um
+core                            1,584.00 x 1,047.06 um
+keep-out                        213.95 um square
+keep-out inside the core        41,214 um\ :sup:`2`
+utilization at the outline      53.87%
 =============================== ==========================
 
 The keep-out is the square of side *H*/5 at the north-east corner of the die.
@@ -215,6 +258,102 @@ adds a setup repair to a margin of 0.05 ns once the placement is legal and
 legalizes the new cells. Hold is repaired after the clock tree, with a margin
 of 0.03 ns.
 
+Clock tree
+==========
+
+The core tree starts at the test clock mux ``u_clk_mux``, which passes
+``clk_core`` in functional mode and ``clk_cfg`` in scan shift. The
+``clk_cfg`` tree starts at its port and clocks the register file and the
+``clk_cfg`` side of both crossings. Before the tree is built,
+``clock_roots.tcl`` prepares the roots of every branch.
+
+- A clock gate whose registers spread over more than 150 um
+  (``CTS_GATE_REGION``) is copied once for each region of its registers. The
+  regions come from splitting the registers at the median of the longer side
+  until each part fits in the span or holds fewer than 16 registers. The
+  copies share the gate's clock, enable and test enable.
+- Each gate and each copy is moved to the centre of its own registers, and
+  the mux to the centre of its sinks, and the placement is legalized.
+
+Global placement had put the gates beside their enable logic, up to 570 um
+from their registers, and a single gate of the store clocked write-data
+registers in both SRAM channels. With one gate for each region the gated
+leaf nets stay within their channel, and the gating checks start from a clock
+pin close to the registers. The 45 gates of the design became 203 gates.
+
+The tree builder clusters at most eight sinks under one buffer
+(``CTS_CLUSTER_SIZE``), because Liberty's fanout limit of 8 binds clock nets
+too. The cluster diameter is 60 um and buffers are at most 100 um apart
+(``CTS_BUF_DISTANCE``), which keeps every clock pin's slew under 0.2 ns at
+the slow corner. The tree builder puts the clock gates and the SRAM clock pins
+on the first level of each net and the free-running registers on a branch of
+their own, and its latency balancing then adds delay buffers to the early
+branches. The SRAM clock pins therefore arrive within 40 ps of the registers
+that capture their read data, as ``check_clocks.tcl`` measures.
+
+The stock repair of the clock-tree step is skipped
+(``SKIP_CTS_REPAIR_TIMING = 1``). ``post_cts.tcl`` sets
+``::clock_tree_built``, reads the flow constraints again so that the port
+delays count from the mean register arrival of the built tree, and repairs
+setup and then hold at both corners with margins of 0.05 ns and 0.03 ns. The
+SRAM address and data inputs need up to 1.1 ns of hold at the slow corner,
+and the repair meets it with delay cells placed in the channels in front of
+the pins. Detailed placement then legalizes the new cells.
+
+Routing
+=======
+
+Signals use Metal2 to Metal5, and the power grid Metal5 and TopMetal1. The
+resource reductions of global routing are set by layer in
+``global_route.tcl``: 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and
+Metal5. A crowded Metal2 slows detailed routing most, and the upper layers
+carry the long nets. The reductions are set before global routing and not at
+the floorplan, because the placer reads them too and would inflate the cells
+by them.
+
+Global routing stops on any overflow, so no congested design reaches the
+detailed router. It then repairs slew, capacitance, setup and hold with
+global-routing parasitics and inserts antenna diodes (five rounds at most).
+``make grt`` ends with ``check-grt``, which lets detailed routing start only
+when setup at global route is within 0.15 ns of closing
+(``GRT_SETUP_FLOOR``) and hold is met, because detailed routing is most of
+the run. Detailed routing repairs antennas in at most two rounds
+(``MAX_REPAIR_ANTENNAS_ITER_DRT``), since each round reruns the router's
+first passes. Fill uses plain fill cells only (``FILL_CELLS``); decap cells
+placed after routing break the kit's Metal1 spacing.
+
+ECO stage
+=========
+
+``make eco`` runs ``eco.tcl`` on the routed database of the base variant and
+writes ``6_1_fill.odb`` of the ``eco`` variant, from which ORFS makes the final
+report, netlist, SPEF and GDS. The steps are the following.
+
+1. The routed database and its constraints are read with both corners.
+2. Sign-off's parasitics (``build/signoff/pdm/parasitics``) are read when
+   they annotate every net of this database, which holds only when they were
+   extracted from it. Otherwise the flow's own extraction is used.
+3. The fill cells are removed, and slew, capacitance, setup and hold are
+   repaired with the same margins as in the flow. The repaired cells are
+   legalized.
+4. When the repair touched any cell or net, every signal net is routed
+   again, globally with the flow's layer settings and antenna repair, then in
+   detail, with up to two further rounds of antenna repair.
+5. Fill cells are placed again, the supplies connected, and the result is
+   extracted and timed at both corners.
+
+When the repair changes nothing, the routing steps are skipped and the
+database passes through unchanged.
+
+The stage was meant to reroute only the nets whose pins or cells the repair
+had touched, after removing their wires. In this release the detailed router
+stops with DRT-1010 (unsupported non-orthogonal wire) on wires that it wrote
+in an earlier session, because it joins the first points of two paths of one
+net. The whole block is therefore routed again, which costs about as long as
+the flow's own detailed routing (18 minutes at this size). The ECO stage's
+timing then rests on a new routing, and it can differ from the routing that
+the repair was computed on.
+
 Checks
 ======
 
@@ -243,6 +382,30 @@ placement added. Global placement alone leaves cells between the rows, and a
 few across the keep-out's edge, so cells in the keep-out are judged only on a
 legalized database. On the database after global placement the script
 prints their number instead.
+
+``scripts/check_clocks.tcl`` measures the clock trees on the final database
+with sign-off's parasitics when they exist, and otherwise with the flow's own
+extraction (nominal rules at both corners). It runs one session for each mode
+(func, shift) and corner (slow, fast) and prints three tables:
+
+- the latency of the rising edge at every register clock pin of each tree
+  (``clk_core`` behind the test clock mux, ``clk_cfg`` from its port), its
+  earliest and latest value and their spread, with the SRAM clock pins in
+  rows of their own;
+- each SRAM's clock pins against the registers that capture its read data;
+- the worst slew at any pin of each tree's nets (buffers, gates, the mux and
+  clock pins).
+
+It fails when a session does not finish, when a sink has no clock arrival or
+traces to no clock port, and, where the mode's SDC sets
+``set_max_transition -clock_path``, at every tree pin over that limit.
+``CLOCK_SLEW_LIMIT`` gives a tighter limit for a trial. ``make check-clocks``
+runs it on the final database.
+
+``scripts/check_gds.py`` reads the final GDS with KLayout's Python module and
+fails on any shape on TopMetal2 and on any Metal1 to Metal5 shape, of any
+datatype, inside the keep-out square, which it computes from the die area of
+the final DEF as ``floorplan.tcl`` does. ``make check-gds`` runs it.
 
 Results
 =======

@@ -108,12 +108,42 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.03
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/clock_roots.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# A clock gate whose registers spread over more than this span (um) is copied
+# once for each region, so no gated leaf net crosses an SRAM channel.
+export CTS_GATE_REGION = 150
+
+# Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster holds
+# at most eight sinks. Clusters of 60 um and buffers at most 100 um apart keep
+# every clock pin under 0.2 ns of slew at the slow corner, and without a buffer
+# distance the tree builder leaves the long nets from the root unbuffered.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+
+# The stock repair would run before the port delays follow the tree, so repair
+# is left to post_cts.tcl.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER    = Metal2
-export MAX_ROUTING_LAYER    = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route.tcl
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
 
 # Fill without decap cells, which break spacing once placed after routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Each antenna round after detailed routing reruns the router's first passes
+# (several minutes at this size), so two rounds are allowed after the five of
+# global routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

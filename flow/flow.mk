@@ -1,8 +1,9 @@
 # =============================================================================
 # flow.mk
-# Implementation targets from synthesis to detailed placement
+# Implementation targets from synthesis to GDS and sign-off
 # =============================================================================
-# make -f flow/flow.mk synth | floorplan | gpl | place | check-floorplan
+# make -f flow/flow.mk synth | floorplan | gpl | place | cts | grt | route |
+#   final | eco | signoff | check-floorplan | check-clocks | check-gds
 # Run from the project root. WORK_HOME selects the build folder.
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -15,52 +16,137 @@ export TMPDIR ?= /tmp
 PDM_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pdm/base
 PDM_REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/pdm/base
 PDM_LOGS    := $(WORK_HOME)/logs/ihp-sg13g2/pdm/base
+PDM_OBJECTS := $(WORK_HOME)/objects/ihp-sg13g2/pdm/base
 PDM_OUTLINE := $(WORK_HOME)/outline.mk
 PDM_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pdm/eco
+ECO_LOGS    := $(WORK_HOME)/logs/ihp-sg13g2/pdm/eco
+ECO_OBJECTS := $(WORK_HOME)/objects/ihp-sg13g2/pdm/eco
+
+# The hand-off views and sign-off read the ECO stage's database and GDS.
+PDM_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+PDM_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
        OUTLINE_FILE=$(PDM_OUTLINE)
 
 # -----------------------------------------------------------------------------
-# Stage inputs that ORFS does not track
+# Stage stamps
 # -----------------------------------------------------------------------------
 
-# A stage result older than one of its own scripts or constraints is removed,
-# so ORFS reruns the flow from that stage.
-PDM_STAGE_INPUTS = \
-  1_2_yosys.v:flow/constraints/pdm_flow.sdc \
-  1_2_yosys.v:flow/constraints/pdm_common.sdc \
-  1_2_yosys.v:flow/constraints/pdm_crossings.sdc \
-  1_2_yosys.v:flow/constraints/pdm_streams.sdc \
-  2_1_floorplan.odb:$(PDM_OUTLINE) \
-  2_1_floorplan.odb:flow/scripts/floorplan.tcl \
-  2_1_floorplan.odb:flow/scripts/tracks.tcl \
-  2_1_floorplan.odb:flow/scripts/fastroute.tcl \
-  2_2_floorplan_macro.odb:flow/scripts/scan.tcl \
-  3_2_place_iop.odb:flow/scripts/pins.tcl \
-  3_3_place_gp.odb:flow/scripts/stitch.tcl \
-  3_3_place_gp.odb:flow/scripts/place.tcl \
-  3_4_place_resized.odb:flow/scripts/place.tcl \
-  3_5_place_dp.odb:flow/scripts/place_repair.tcl
+# A stage is redone when the content of its inputs changes, never because of
+# file dates: a restored build folder meets a checkout with fresh dates. Each
+# stage keeps a sha256 stamp of its inputs and of every earlier stage's stamp
+# beside its results. A stamp that differs removes the stage's results and all
+# later ones. A stamp that matches touches the results in stage order, so that
+# ORFS's date rules find nothing to rebuild.
 
+PDM_STAGES = synth floorplan place cts grt route final eco
+
+PDM_RTL = design.json $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+PDM_INPUTS_synth     = $(PDM_RTL) $(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl flow/scripts/outline.tcl
+PDM_INPUTS_floorplan = $(PDM_OUTLINE) $(addprefix flow/scripts/,tracks.tcl fastroute.tcl floorplan.tcl scan.tcl \
+                       macro_place.tcl tapcell.tcl pdn.tcl)
+PDM_INPUTS_place     = $(addprefix flow/scripts/,pins.tcl stitch.tcl place.tcl place_repair.tcl)
+PDM_INPUTS_cts       = $(addprefix flow/scripts/,clock_roots.tcl post_cts.tcl)
+PDM_INPUTS_grt       = $(addprefix flow/scripts/,global_route.tcl post_grt.tcl)
+PDM_INPUTS_route     =
+PDM_INPUTS_final     =
+PDM_INPUTS_eco       = flow/scripts/eco.tcl
+
+# Results of each stage, in the order ORFS makes them.
+PDM_OUTPUTS_synth     = $(PDM_RESULTS)/1_1_* $(PDM_RESULTS)/1_2_* $(PDM_RESULTS)/1_synth.*
+PDM_OUTPUTS_floorplan = $(PDM_RESULTS)/2_1_* $(PDM_RESULTS)/2_2_* $(PDM_RESULTS)/2_3_* $(PDM_RESULTS)/2_4_* \
+                        $(PDM_RESULTS)/2_floorplan.*
+PDM_OUTPUTS_place     = $(PDM_RESULTS)/3_1_* $(PDM_RESULTS)/3_2_* $(PDM_RESULTS)/3_3_* $(PDM_RESULTS)/3_4_* \
+                        $(PDM_RESULTS)/3_5_* $(PDM_RESULTS)/3_place.*
+PDM_OUTPUTS_cts       = $(PDM_RESULTS)/4_1_* $(PDM_RESULTS)/4_cts.*
+PDM_OUTPUTS_grt       = $(PDM_RESULTS)/5_1_* $(PDM_RESULTS)/route.guide
+PDM_OUTPUTS_route     = $(PDM_RESULTS)/5_2_* $(PDM_RESULTS)/5_3_* $(PDM_RESULTS)/5_route.*
+PDM_OUTPUTS_final     = $(PDM_RESULTS)/6_1_fill.* $(PDM_LOGS)/6_report.log $(PDM_RESULTS)/6_final.odb \
+                        $(PDM_RESULTS)/6_final.def $(PDM_RESULTS)/6_final.v $(PDM_RESULTS)/6_final.sdc \
+                        $(PDM_RESULTS)/6_final.spef $(PDM_OBJECTS)/klayout* $(PDM_RESULTS)/6_1_merged.gds \
+                        $(PDM_RESULTS)/6_final.gds
+PDM_OUTPUTS_eco       = $(ECO_RESULTS)/6_1_fill.* $(ECO_LOGS)/6_report.log $(ECO_RESULTS)/6_final.odb \
+                        $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc \
+                        $(ECO_RESULTS)/6_final.spef $(ECO_OBJECTS)/klayout* $(ECO_RESULTS)/6_1_merged.gds \
+                        $(ECO_RESULTS)/6_final.gds
+
+# config.mk is read section by section: a change under its "Clock tree" title
+# reruns from the clock tree, one under "Placement" from placement. Lines
+# under any other title count for synthesis, and comments count for none.
+PDM_SECTIONS = floorplan:Floorplan place:Placement cts:Clock_tree grt:Routing final:Final eco:ECO
+
+# $(1): stage. Prints the stamp of the stage, chained through the earlier ones.
+define pdm_stamp
+stamp=""; \
+for stage in $(PDM_STAGES); do \
+  case $$stage in \
+    synth)     files="$(PDM_INPUTS_synth)" ;; \
+    floorplan) files="$(PDM_INPUTS_floorplan)" ;; \
+    place)     files="$(PDM_INPUTS_place)" ;; \
+    cts)       files="$(PDM_INPUTS_cts)" ;; \
+    grt)       files="$(PDM_INPUTS_grt)" ;; \
+    route)     files="$(PDM_INPUTS_route)" ;; \
+    final)     files="$(PDM_INPUTS_final)" ;; \
+    eco)       files="$(PDM_INPUTS_eco)" ;; \
+  esac; \
+  settings=$$(awk -v stage=$$stage -v map="$(PDM_SECTIONS)" ' \
+    BEGIN { n = split(map, pairs, " "); for (i = 1; i <= n; i++) { split(pairs[i], kv, ":"); gsub("_", " ", kv[2]); owner[kv[2]] = kv[1] } \
+            current = "synth" } \
+    /^# -+$$/ { if (title != "") { current = (title in owner) ? owner[title] : "synth"; title = "" } else opened = 1; next } \
+    opened && /^# / { title = substr($$0, 3); opened = 0; next } \
+    { opened = 0; if (current == stage && $$0 !~ /^[ \t]*(#|$$)/) print }' $(DESIGN_CONFIG) | sha256sum); \
+  for file in $$files; do \
+    test -f $$file || { echo "flow.mk: stage input $$file is missing" >&2; exit 1; }; \
+  done; \
+  stamp=$$( { echo "$$stamp"; echo "$$settings"; [ -z "$$files" ] || sha256sum $$files; } | sha256sum | cut -c1-64); \
+  [ $$stage = $(1) ] && break; \
+done; \
+echo $$stamp
+endef
+
+# $(1): stage. Removes stale results, or touches the current ones in order.
 define pdm_refresh
-	@for entry in $(PDM_STAGE_INPUTS); do \
-	  result=$(PDM_RESULTS)/$${entry%%:*}; source=$${entry#*:}; \
-	  if [ -f "$$result" ] && [ -f "$$source" ] && [ "$$source" -nt "$$result" ]; then \
-	    echo "flow.mk: $$source changed, rerunning from $${entry%%:*}"; rm -f "$$result"; \
-	  fi; \
-	done
+	@mkdir -p $(PDM_RESULTS)
+	@stamp=$$($(call pdm_stamp,$(1))) || exit 1; \
+	 file=$(PDM_RESULTS)/$(1).sha256; \
+	 if [ -f $$file ] && [ "$$(cat $$file)" = "$$stamp" ]; then \
+	   for result in $(PDM_OUTPUTS_$(1)); do [ -e "$$result" ] && touch "$$result"; done; true; \
+	 else \
+	   echo "flow.mk: inputs of stage $(1) changed, rerunning from $(1)"; \
+	   later=0; \
+	   for stage in $(PDM_STAGES); do \
+	     [ $$stage = $(1) ] && later=1; \
+	     [ $$later = 1 ] || continue; \
+	     rm -f $(PDM_RESULTS)/$$stage.sha256; \
+	     case $$stage in \
+	       synth)     rm -f $(PDM_OUTPUTS_synth) ;; \
+	       floorplan) rm -f $(PDM_OUTPUTS_floorplan) ;; \
+	       place)     rm -f $(PDM_OUTPUTS_place) ;; \
+	       cts)       rm -f $(PDM_OUTPUTS_cts) ;; \
+	       grt)       rm -f $(PDM_OUTPUTS_grt) $(PDM_RESULTS)/5_1_grt-failed.odb ;; \
+	       route)     rm -f $(PDM_OUTPUTS_route) ;; \
+	       final)     rm -f $(PDM_OUTPUTS_final) ;; \
+	       eco)       rm -f $(PDM_OUTPUTS_eco) ;; \
+	     esac; \
+	   done; \
+	   echo $$stamp > $$file; \
+	 fi
 endef
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan gpl place check-gpl check-floorplan
+.PHONY: synth floorplan gpl place cts grt route final eco signoff \
+        check-gpl check-grt check-floorplan check-clocks check-gds
 
 synth:
-	$(pdm_refresh)
+	$(call pdm_refresh,synth)
 	$(ORFS) synth
 	tclsh flow/scripts/outline.tcl $(PDM_REPORTS)/synth_stat.txt $(PDM_OUTLINE).new \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -70,17 +156,69 @@ synth:
 	 else mv $(PDM_OUTLINE).new $(PDM_OUTLINE); fi
 
 floorplan: synth
-	$(pdm_refresh)
+	$(call pdm_refresh,floorplan)
 	$(ORFS) floorplan
 
 gpl: floorplan
-	$(pdm_refresh)
+	$(call pdm_refresh,place)
 	$(ORFS) 3_3_place_gp
 	$(MAKE) --no-print-directory -f flow/flow.mk check-gpl
 
 place: gpl
-	$(pdm_refresh)
+	$(call pdm_refresh,place)
 	$(ORFS) place
+
+cts: place
+	$(call pdm_refresh,cts)
+	$(ORFS) cts
+
+# Global routing stops on overflow (GRT-0116), so no congested design reaches
+# the detailed router.
+grt: cts
+	$(call pdm_refresh,grt)
+	$(ORFS) grt
+	$(MAKE) --no-print-directory -f flow/flow.mk check-grt
+
+route: grt
+	$(call pdm_refresh,route)
+	$(ORFS) route
+
+final: route
+	$(call pdm_refresh,final)
+	$(ORFS) finish
+
+# The ECO stage reads the routed database of the base variant and writes
+# 6_1_fill.odb of the eco variant, from which ORFS makes the final views.
+eco: final
+	$(call pdm_refresh,eco)
+	@if [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
+	  ECO_BASE=$(PDM_RESULTS) ECO_SPEF_DIR=build/signoff/pdm/parasitics \
+	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb -a -f $(ECO_RESULTS)/6_1_fill.sdc || \
+	  { echo "flow.mk: the ECO stage wrote no database, see $(ECO_LOGS)/6_0_eco.log"; exit 1; }; \
+	fi
+	@if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Every stage from a clean checkout through the ECO stage, then the sign-off
+# command and the project's own checks on the final database. Each check runs
+# even when an earlier one fails, and the target fails if any did.
+SIGNOFF_ODB = $(PDM_FINAL_ODB)
+SIGNOFF_GDS = $(PDM_FINAL_GDS)
+
+signoff: eco
+	@status=0; \
+	signoff run signoff/pdm.toml || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan ODB=$(SIGNOFF_ODB) || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk check-clocks ODB=$(SIGNOFF_ODB) || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk check-gds GDS=$(SIGNOFF_GDS) || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -105,6 +243,26 @@ check-gpl:
 	done; \
 	exit $$status
 
+# Detailed routing costs most of the run, so it starts only when global
+# routing left setup within GRT_SETUP_FLOOR of closing and hold met at both
+# corners. post_grt.tcl writes the slacks, antenna diode pins aside.
+GRT_SETUP_FLOOR ?= -0.15
+
+check-grt:
+	@test -f $(PDM_REPORTS)/5_1_grt_slack.txt || { echo "check-grt: no slack report from global routing"; exit 1; }
+	@awk -v floor=$(GRT_SETUP_FLOOR) ' \
+	  { print "check-grt: " $$1 " slack at the " $$2 " corner " $$3 " ns"; \
+	    if ($$3 == "" || ($$1 == "setup" && $$3 < floor) || ($$1 == "hold" && $$3 < 0)) bad = 1; count++ } \
+	  END { if (bad || count != 4) { print "check-grt: timing at global route is not close enough to start detailed routing"; exit 1 } }' \
+	  $(PDM_REPORTS)/5_1_grt_slack.txt
+
 check-floorplan:
 	CHECK_ODB=$(or $(ODB),$(PDM_RESULTS)/3_place.odb) OUTLINE_FILE=$(PDM_OUTLINE) \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+check-clocks:
+	CHECK_ODB=$(or $(ODB),$(SIGNOFF_ODB)) NUM_CORES=$(NUM_CORES) \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_clocks.tcl
+
+check-gds:
+	$(or $(PYTHON_EXE),python3) scripts/check_gds.py $(or $(GDS),$(SIGNOFF_GDS)) $(basename $(or $(GDS),$(SIGNOFF_GDS))).def

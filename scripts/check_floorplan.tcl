@@ -40,6 +40,27 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Wire segments of a routed net as {layer x1 y1 x2 y2}, vias left out.
+proc wire_segments {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set segments {}
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set item  [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} continue
+      lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $segments
+}
+
 proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}]
 }
@@ -106,7 +127,7 @@ if {$off_row > 0} {
   fail "$cells_inside instances in the keep-out"
 }
 
-# Supply and signal wires on Metal1 to Metal5.
+# Supply and signal wires on Metal1 to Metal5, supply wires on TopMetal2
 set low_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set shapes_inside 0
 foreach net [$block getNets] {
@@ -121,6 +142,9 @@ foreach net [$block getNets] {
       } else {
         set layers [list [[$box getTechLayer] getName]]
       }
+      if {"TopMetal2" in $layers} {
+        fail "[$net getName] has a supply shape on TopMetal2, which belongs to the chip"
+      }
       foreach layer $layers {
         if {$layer in $low_layers && [overlaps $box {*}$keepout]} {
           if {$shapes_inside < 5} {
@@ -132,22 +156,14 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set decoder [odb::dbWireShapeItr]
-    $decoder begin $wire
-    set shape [odb::dbShape]
-    while {[$decoder next $shape]} {
-      if {[$shape isVia]} continue
-      set layer [[$shape getTechLayer] getName]
-      if {$layer in $low_layers && [$shape xMin] < $keep_x2 && $keep_x1 < [$shape xMax] &&
-          [$shape yMin] < $keep_y2 && $keep_y1 < [$shape yMax]} {
-        if {$shapes_inside < 5} {
-          fail "[$net getName] is routed on $layer in the keep-out"
-        }
-        incr shapes_inside
-        break
+  foreach segment [wire_segments $net] {
+    lassign $segment layer x1 y1 x2 y2
+    if {$layer in $low_layers && $x1 < $keep_x2 && $keep_x1 < $x2 && $y1 < $keep_y2 && $keep_y1 < $y2} {
+      if {$shapes_inside < 5} {
+        fail "[$net getName] is routed on $layer in the keep-out"
       }
+      incr shapes_inside
+      break
     }
   }
 }
@@ -296,14 +312,10 @@ if {$top_level > [[$tech findLayer Metal5] getRoutingLevel]} {
 }
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set decoder [odb::dbWireShapeItr]
-  $decoder begin $wire
-  set shape [odb::dbShape]
-  while {[$decoder next $shape]} {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      fail "[$net getName] is routed on [[$shape getTechLayer] getName]"
+  foreach segment [wire_segments $net] {
+    set layer [lindex $segment 0]
+    if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+      fail "[$net getName] is routed on $layer"
       break
     }
   }
@@ -313,9 +325,9 @@ foreach net [$block getNets] {
 # Scan chains
 # -----------------------------------------------------------------------------
 
-# Follows a net through buffers to the first pin that satisfies the test.
+# Follows a net through buffers and delay cells to the first scan flop.
 proc trace {net direction} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set next ""
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -323,11 +335,11 @@ proc trace {net direction} {
       set cell [[$inst getMaster] getName]
       if {$direction eq "in" && [$iterm isInputSignal]} {
         if {[string match sg13g2_sdf* $cell] && $pin eq "SCD"} { return $inst }
-        if {[string match sg13g2_buf* $cell]} { set next [[$inst findITerm X] getNet] }
+        if {[regexp {^sg13g2_(buf|dlygate)} $cell]} { set next [[$inst findITerm X] getNet] }
       }
       if {$direction eq "out" && [$iterm isOutputSignal]} {
         if {[string match sg13g2_sdf* $cell]} { return $inst }
-        if {[string match sg13g2_buf* $cell]} { set next [[$inst findITerm A] getNet] }
+        if {[regexp {^sg13g2_(buf|dlygate)} $cell]} { set next [[$inst findITerm A] getNet] }
       }
     }
     if {$next eq "" || $next eq "NULL"} break

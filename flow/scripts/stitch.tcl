@@ -75,11 +75,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set remaining [lreplace $remaining $best [expr {$best + 1}]]
   }
 
-  # A synchronizer's first stage never ends a chain, where its output would
-  # reach a port, so the nearest flop that may end one moves to the end.
+  # The first stage of a synchronizer or reset synchronizer never ends a chain,
+  # where its output would reach a port, so the nearest flop that may end one
+  # moves to the end.
   set count [llength $ordered]
   for {set i [expr {$count - 1}]} {$i > 0} {incr i -1} {
-    if {![string match *u_sync_*stage1_q* [[lindex $ordered $i] getName]]} break
+    if {![string match *sync*.stage1_q* [[lindex $ordered $i] getName]]} break
   }
   if {$i < $count - 1} {
     set ordered [concat [lrange $ordered 0 [expr {$i - 1}]] [lrange $ordered [expr {$i + 1}] end] [list [lindex $ordered $i]]]

@@ -1,6 +1,6 @@
 # Runs
 
-Each run of the flow that decided something is listed here; the records beside this file give the detail. Slack is at the slow corner for setup, with ideal clocks and placement parasitics, and hold is the worst of both corners before the clock tree, when hold is not yet repaired. Overflow is the placer's estimate of overflowed routing tiles. No run has reached the flow's global routing, and a trial global route of runs 7, 8 and 9 without the clock tree found no overflow. Area counts the standard cells and the five SRAMs.
+Each run of the flow that decided something is listed here; the records beside this file give the detail. Slack is at the slow corner for setup. Up to run 10 it is with ideal clocks and placement parasitics, hold is the worst of both corners before the clock tree, when hold is not yet repaired, and overflow is the placer's estimate of overflowed routing tiles; a trial global route of runs 7, 8 and 9 without the clock tree found no overflow. From run 11 on, clocks are propagated, slack and hold (the worst of both corners) are read at the stage reached, with placement parasitics after the clock tree, global-routing parasitics after global routing and extracted parasitics after detailed routing, and overflow is that of the flow's global routing. Area counts the standard cells and the five SRAMs, fill cells aside.
 
 | run | date | stage reached | WNS (ns) | TNS (ns) | hold (ns) | overflow | DRC count | area (um2) | record |
 |---|---|---|---|---|---|---|---|---|---|
@@ -14,5 +14,9 @@ Each run of the flow that decided something is listed here; the records beside t
 | 8 | 2026-12-25 | detailed placement, scan chains ordered by location | +0.10 | 0.00 | -0.59 | 20.33% | not run | 1,028,165 | 005, 006 |
 | 9 | 2026-12-25 | detailed placement, rows trimmed at the keep-out | +0.10 | 0.00 | -0.59 | 20.33% | not run | 1,028,165 | 006 |
 | 10 | 2026-12-25 | synthesis at 12, 14, 16 and 18 CORDIC iterations | - | - | - | - | not run | 988,512 at 12 | 007 |
+| 11 | 2026-12-25 | clock tree on run 9's placement, gates moved to their registers | -0.11 | -0.24 | +0.03 | - | not run | 1,086,376 | 008 |
+| 12 | 2026-12-25 | clock tree on run 9's placement, gates split by region | +0.07 | 0.00 | +0.03 | - | not run | 1,084,754 | 008 |
+| 13 | 2026-12-25 | global route at 12 iterations, stopped by the routing gate on antenna pins | -0.85 | -4.83 | +0.03 | 0 | not run | 1,038,112 | 009 |
+| 14 | 2026-12-25 | detailed route, final report and GDS, base variant | -1.35 | -25.32 | -0.10 | 0 | 0 router markers | 1,038,180 | 009 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner.
