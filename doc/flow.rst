@@ -45,7 +45,8 @@ dates.
 ``config.mk`` is read section by section under its ruled titles. A setting
 under "Clock tree" reruns the flow from the clock tree, one under "Placement"
 from placement, and one under any title that names no later stage (sources,
-libraries, synthesis) from synthesis. The stages and their own inputs are
+libraries, synthesis) from synthesis. Comment lines count for no stage. The
+stages and their own inputs are
 given in the following table.
 
 ========== ===================================================== ==================
@@ -56,7 +57,7 @@ floorplan  outline, ``tracks``, ``fastroute``, ``floorplan``,    Floorplan
            ``scan``, ``macro_place``, ``tapcell``, ``pdn``
 place      ``pins``, ``stitch``, ``place``, ``place_repair``     Placement
 cts        ``clock_roots``, ``post_cts``                         Clock tree
-grt        ``global_route``                                      Routing
+grt        ``global_route``, ``post_grt``                        Routing
 route      (stock)                                               (Routing, via grt)
 final      (stock)                                               (none)
 eco        ``eco``                                               (none)
@@ -87,7 +88,8 @@ detailed placement     ``place_repair.tcl``         setup repair and legalizatio
 clock tree             ``clock_roots.tcl``          clock gates split by region, moved to their registers
 clock tree             ``post_cts.tcl``             constraints on the built tree, setup and hold repair
 global routing         ``global_route.tcl``         routing resource by layer
-ECO                    ``eco.tcl``                  repair and incremental routing of the routed block
+global routing         ``post_grt.tcl``             slack for the gate before detailed routing
+ECO                    ``eco.tcl``                  repair and rerouting of the routed block
 ====================== ============================ ==========================================
 
 Constraints
@@ -279,17 +281,20 @@ Global placement had put the gates beside their enable logic, up to 570 um
 from their registers, and a single gate of the store clocked write-data
 registers in both SRAM channels. With one gate for each region the gated
 leaf nets stay within their channel, and the gating checks start from a clock
-pin close to the registers. The 45 gates of the design became 203 gates.
+pin close to the registers. The 45 gates of the design became 212 gates.
 
 The tree builder clusters at most eight sinks under one buffer
 (``CTS_CLUSTER_SIZE``), because Liberty's fanout limit of 8 binds clock nets
 too. The cluster diameter is 60 um and buffers are at most 100 um apart
-(``CTS_BUF_DISTANCE``), which keeps every clock pin's slew under 0.2 ns at
-the slow corner. The tree builder puts the clock gates and the SRAM clock pins
-on the first level of each net and the free-running registers on a branch of
-their own, and its latency balancing then adds delay buffers to the early
-branches. The SRAM clock pins therefore arrive within 40 ps of the registers
-that capture their read data, as ``check_clocks.tcl`` measures.
+(``CTS_BUF_DISTANCE``). On the routed block this kept the clock pins under
+0.27 ns of slew at the slow corner, and 13 pins, behind gate copies that
+legalization moved off the SRAMs, over sign-off's 150 ps at the typical
+corner. The tree builder puts the clock gates and the SRAM clock pins on the
+first level of each net and the free-running registers on a branch of their
+own, and its latency balancing then adds delay buffers to the early branches.
+The SRAM clock pins therefore stay balanced with the registers that capture
+their read data: within 40 ps after the tree, and within 0.3 ns on the routed
+block, as ``check_clocks.tcl`` measures.
 
 The stock repair of the clock-tree step is skipped
 (``SKIP_CTS_REPAIR_TIMING = 1``). ``post_cts.tcl`` sets
@@ -410,27 +415,30 @@ the final DEF as ``floorplan.tcl`` does. ``make check-gds`` runs it.
 Results
 =======
 
-The last placed run gave the figures below, with ideal clocks and placement
-parasitics. Hold is repaired only after the clock tree, so the hold misses at
-the SRAM data inputs (85 endpoints at the slow corner) are expected here. The
-figures rest on the SRAMs' Liberty views.
+The last full run (run 15 of the run records) took the block through the ECO
+stage to GDS and through sign-off. The figures are given in the following
+table. Sign-off's are with its own extraction (max RC at the slow corner, min
+RC at the fast one), and they rest on the SRAMs' Liberty views.
 
 =================================== ==========================================
 Figure                              Value
 =================================== ==========================================
-cells after synthesis               38,107, and 9,990 ABC buffers
-cells after detailed placement      45,918 and 5 SRAMs
-scan flops                          3,376 in 8 chains
-utilization, core less keep-out     60.49% (placement added 6.43 points)
-utilization, whole core             58.98%
-setup WNS / TNS, slow               +0.10 ns / 0.00 ns
-hold WNS, slow / fast               -0.59 ns / -0.24 ns, SRAM data inputs
+cells after synthesis               42,793 (33,827 logic cells), 12 iterations
+instances placed, fill aside        43,159 and 5 SRAMs
+clock gates                         45 in the RTL, 212 after the split
+standard-cell area, final           605,017 um\ :sup:`2`
+utilization, core less keep-out     64.28% (placement and repair added 10.40 points)
+global route overflow               0 on every layer
+global route usage                  Metal2 57%, Metal3 57%, Metal4 15%, Metal5 17%
+detailed routing                    18 minutes, 0 router markers
+wire length                         1.90 m
+setup WNS / TNS, func, slow         -1.260 ns / -35.59 ns (60 endpoints)
+hold WNS, func, fast                -0.008 ns (2 endpoints)
+clk_core latency, slow              2.22 to 3.25 ns
+power, workload                     57.96 mW
+static IR drop                      1.11% (13.3 mV)
+sign-off verdict                    FAIL (see the run record)
 =================================== ==========================================
-
-A trial global route of this placement, without the clock tree, found no
-overflow. It used 55.8% of Metal2, 54.5% of Metal3, 12.1% of Metal4 and
-15.1% of Metal5, for 2.57 m of wire, so no soft blockage is placed over the
-channels' mouths.
 
 The run records in ``runs/`` hold the figures of every run that decided
 something, and what failed in it.

@@ -120,7 +120,7 @@ export CTS_GATE_REGION = 150
 
 # Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster holds
 # at most eight sinks. Clusters of 60 um and buffers at most 100 um apart keep
-# every clock pin under 0.2 ns of slew at the slow corner, and without a buffer
+# the clock pins near 0.2 ns of slew at the slow corner, and without a buffer
 # distance the tree builder leaves the long nets from the root unbuffered.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60

@@ -1,6 +1,6 @@
 # =============================================================================
 # eco.tcl
-# Timing repair and incremental routing of the routed block
+# Timing repair and rerouting of the routed block
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -15,7 +15,9 @@ set block [ord::get_db_block]
 
 # Sign-off's parasitics serve only when they were extracted from this very
 # database. Parasitics of the repaired block leave nets of this one without
-# annotation, and the flow's own extraction is used instead.
+# annotation, and the final report's extraction of this database is used
+# instead. Nothing is extracted in this session before the database is
+# written, because extraction drops the router's patches from the wires.
 set spef_dir    [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 set slow_spef   $spef_dir/slow_1p08V_125C.spef
 set fast_spef   $spef_dir/fast_1p32V_m40C.spef
@@ -33,11 +35,8 @@ if {$spef_dir ne "" && [file exists $slow_spef] && [file exists $fast_spef]} {
   }
 }
 if {$parasitics eq ""} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-  read_spef $::env(RESULTS_DIR)/6_0_eco.spef
-  set parasitics "extracted"
+  read_spef $::env(RESULTS_DIR)/../base/6_final.spef
+  set parasitics "final report"
 }
 utl::info FLW 961 "ECO parasitics: $parasitics."
 
@@ -149,11 +148,14 @@ global_connect
 # Result
 # -----------------------------------------------------------------------------
 
+# Extraction drops the router's patches from the wires, which leaves Metal2 to
+# Metal4 short of their minimum area, so the database is written first.
+write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
 read_spef $::env(RESULTS_DIR)/6_0_eco.spef
 report_corners "After"
-
-write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc

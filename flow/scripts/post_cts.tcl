@@ -24,6 +24,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# Slack at both corners
 estimate_parasitics -placement
 foreach corner {slow fast} {
   foreach delay {max min} {
