@@ -480,7 +480,10 @@ for 54% starting utilization: synthesized standard-cell area plus macro area
 over the core area less the keep-out. With the keep-out a square of side
 *H*/5 and the core equal to the die less its margins, the core less the
 keep-out is about 1.46 *H*\ :sup:`2`. The outline is fixed at RTL freeze and
-is computed by the flow until then.
+is computed by the flow until then. At 12 CORDIC iterations the synthesized
+cells take 436,741 um\ :sup:`2` (synthesis buffers left out) and the SRAMs
+434,555 um\ :sup:`2`, which gives a die of 1,604.61 x 1,069.74 um, a keep-out
+of 213.95 um on a side and 53.9% at the outline, rounded to whole rows.
 
 The four two-port SRAMs form one column about 60 um from the west edge. From
 north to south they are X0 (pins facing south), channel X, X1 (pins facing

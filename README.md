@@ -10,37 +10,52 @@ running phase. Four two-port SRAMs hold the previous sweep and one
 single-port SRAM holds the running phases. A register port on its own clock
 sets the segment length, the shifts and the fade threshold.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The picture shows the placed block (run 9 of the run records): the SRAM
-column on the west side, the phase store in the south-east corner and the
-keep-out for the die's process and temperature monitor in the north-east
-corner.
+The picture shows the routed block of run 15 (1,604.61 x 1,069.74 um): the
+column of four two-port SRAMs on the west side, the phase store in the
+south-east corner, and the keep-out for the die's process and temperature
+monitor in the north-east corner, crossed only by the TopMetal1 supply
+straps.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench, the formal proofs, the constraints and the flow through detailed
-placement are in place. The clock tree, routing, GDS and the first full
-sign-off run are the next step. Open items are listed in `signoff/pending`.
+The design is **not signed off**. The first full run of `signoff` on the
+routed block (run 15, `runs/009-first-signoff.rst`) gave SIGNOFF FAIL: 23
+checks passed, among them equivalence, gate-level simulation, crossings,
+LVS, antennas, power and static drop, and six failed. Every miss is listed
+with its figure and cause in `signoff/pending`. The largest are a setup miss
+of 1.26 ns at the slow corner on detoured nets from the store to the Y
+multiplier, hold and port skew in scan shift mode where `clk_cfg` drives
+both clock trees, and 40,103 minimum-area DRC markers left by the ECO stage,
+whose script is corrected but not yet rerun. Capture mode is not a
+signed-off mode. The RTL is not frozen yet, so the outline still follows
+each synthesis.
 
 ## Targets
 
 The following table gives each target of the specification against the
-latest measured figure and the run that produced it.
+latest measured figure and the run that produced it. The sign-off figures
+are those of `runs/signoff.csv`, from run 15, which was built from the RTL
+and flow of commit bbd985e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 7.407 ns, slow corner, 5% OCV, 0.22 ns setup uncertainty | setup WNS +0.10 ns after placement, ideal clocks, 16 iterations | runs/runs.md, run 9 |
+| Setup, `clk_core` 7.407 ns | slow corner, 5% OCV, 0.22 ns uncertainty, slack at least 0 | -1.260 ns (60 of 6,811 endpoints) | sign-off, run 15 |
+| Hold, functional | slow and fast corners, 0.05 ns uncertainty | +0.060 ns slow, -0.008 ns fast (2 endpoints) | sign-off, run 15 |
+| Hold, scan shift | 40 ns on `clk_cfg` | -2.951 ns slow (34 endpoints) | sign-off, run 15 |
 | Throughput | one bin pair per cycle, 512 cycles a sweep | 512 cycles a sweep | bench `test=workload` |
 | Latency | at most 30 cycles | 21 cycles | bench `test=workload` |
-| Size | about 31,000 cells | 33,832 logic cells (42,798 with synthesis buffers) at 12 iterations | runs/007 |
-| Starting utilization | 54%, core less keep-out | 54.05% at the outline | run 9 |
-| Macro area | 5 SRAMs, at least 434,000 um2 | 434,555 um2 | run 9 |
-| Keep-out | H/5 square, north-east, no cells, no Metal1-Metal5 | no cell inside after placement | scripts/check_floorplan.tcl, run 9 |
-| Hold | both corners | not repaired yet (before the clock tree) | run 9 |
-| Static IR drop | 3% per rail | not run yet | - |
-| DRC, LVS, antennas | clean | not run yet | - |
+| Size | about 31,000 cells | 33,827 logic cells, 42,793 with synthesis buffers, 12 iterations | sign-off, run 15; runs/007 |
+| Starting utilization | 54%, core less keep-out | 53.9% at the outline | run 15 |
+| Placed utilization | (sign-off's figure, whole core) | 62.7% | sign-off, run 15 |
+| Macro area | five SRAMs, at least 434,000 um2 | 434,555 um2 | sign-off, run 15 |
+| Keep-out | H/5 square, north-east, no cells, no Metal1 to Metal5 | none inside, 213.95 um square | `make check-floorplan`, `make check-gds`, run 15 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no wire above Metal5, none on TopMetal2 | sign-off routing figures, `make check-gds`, run 15 |
+| Static IR drop | 3% per rail | 1.11% (13.3 mV) at 58.0 mW | sign-off, run 15 |
+| Clock-pin slew | 150 ps at the typical corner | 216.65 ps on 13 of 3,176 pins | sign-off, run 15 |
+| DRC | clean | 40,103 markers, all minimum area but 3 | sign-off, run 15 |
+| LVS, antennas | clean | pass, pass | sign-off, run 15 |
 
 ## Layout of the repository
 
@@ -69,13 +84,21 @@ counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks; `.ci/run` calls it |
+| `make lint` | Verilator lint of the RTL |
 | `make bench` | testbench runs on the RTL |
-| `make formal` | SBY proofs; `make formal-faults` shows each failing on its fault |
+| `make formal`, `make formal-faults` | SBY proofs, and each proof failing on its planted fault |
+| `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make synth`, `make gpl`, `make place` | the flow to synthesis, global and detailed placement in build/pdm |
-| `make function` | sign-off of lock, design, bench and mutants |
+| `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock tree, global and detailed routing, GDS, ECO stage |
+| `make signoff` | every stage from a clean checkout through the ECO stage, then `signoff run signoff/pdm.toml` and the project's own checks |
+| `make check-floorplan`, `make check-clocks`, `make check-gds`, `make scan-shift` | own checks of the floorplan, clock trees, GDS layers and scan chains |
+| `make views` | hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode) in build/views |
+| `make function` | sign-off of lock, design, bench, coverage and mutants |
 | `make early` | sign-off of the constraints on the placed design |
 
-The test command is `make ci`. It runs the functional sign-off checks (lock,
-design, bench, mutants), the proofs, the flow through detailed placement with
-its checks, sign-off's early check on the placed design, and the floorplan
-check, and ends with a line `ci: N passed, N failed`.
+The test command is `make ci`. It runs the lint, the functional sign-off
+checks (lock, design, bench, coverage, mutants), the proofs and their faults,
+the four-state check, the flow through detailed placement with its checks,
+sign-off's early check on the placed design, the floorplan check and the scan
+shift simulation, and ends with a line `ci: N passed, N failed`. It took
+about 9 minutes on this machine.
