@@ -337,7 +337,10 @@ report, netlist, SPEF and GDS. The steps are the following.
 1. The routed database and its constraints are read with both corners.
 2. Sign-off's parasitics (``build/signoff/pdm/parasitics``) are read when
    they annotate every net of this database, which holds only when they were
-   extracted from it. Otherwise the flow's own extraction is used.
+   extracted from it. Otherwise the final report's SPEF of the base variant
+   is read. Nothing is extracted in the session before the database is
+   written, because extraction drops the router's patches from the wires and
+   leaves Metal2 to Metal4 short of their minimum area.
 3. The fill cells are removed, and slew, capacitance, setup and hold are
    repaired with the same margins as in the flow. The repaired cells are
    legalized.

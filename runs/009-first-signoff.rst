@@ -92,9 +92,11 @@ The minimum-area markers are the flow's own fault. ``eco.tcl`` extracted
 parasitics before it wrote the database, and extraction drops the router's
 patches from the wires. The script now reads the final report's parasitics
 of the routed database instead of extracting at its start, and writes the
-database before its closing extraction. The Metal2 spacing markers sit at
-three places and are taken to be notches that the patches filled, which the
-next run must confirm.
+database before its closing extraction. The corrected stage, run again in a
+scratch folder on the same base database, wrote 67,801 patches on 28,009
+nets, where the signed-off database has none, with the same slack as run 15.
+The Metal2 spacing markers sit at three places and are taken to be notches
+that the patches filled, which the next sign-off run must confirm.
 
 The shift-mode misses have one cause. In shift mode ``clk_cfg`` drives both
 its own tree, whose registers see it at 0.88 ns, and the core tree behind the
@@ -145,7 +147,8 @@ registers. With ``CLOCK_SLEW_LIMIT=0.1`` it failed as it should:
 Not run or not checked
 ======================
 
-- The corrected ``eco.tcl`` has not been through a sign-off run yet.
+- The corrected ``eco.tcl`` has not been through a sign-off run yet, and
+  the database in ``build/pdm`` is still the one of run 15.
 - DRC did not check density, and the SRAMs are black boxes to DRC and LVS.
 - The crossings check did not search shift mode, and takes the shift-mode
   reset entry on its reason alone.
