@@ -218,6 +218,8 @@ signoff: eco
 	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan ODB=$(SIGNOFF_ODB) || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk check-clocks ODB=$(SIGNOFF_ODB) || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk check-gds GDS=$(SIGNOFF_GDS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
