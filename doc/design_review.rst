@@ -113,14 +113,14 @@ made, or says that none exists yet.
      - Hold repair at both corners with the macros' own views; room for delay
        cells in the channels (plan 8).
      - Hold slack at the slow and fast corners in the sign-off timing report.
-     - not run yet (hold is repaired after the clock tree)
+     - first sign-off (run 15): functional hold +0.060 ns slow, -0.008 ns fast on two SRAM data inputs, listed as open
    * - R11
      - An input region between X1 and Y1 faced their pinless backs.
      - moderate
      - Input strip along the west edge feeding both channels (plan 8).
      - Global-route congestion map and write-data net lengths in the run
        records.
-     - trial global route after placement: no overflow (run 9); net lengths not recorded yet
+     - no overflow at global route (runs 13 to 15); the first sign-off found the setup misses on nets that detour round the SRAMs from the channels to the Y multiplier, listed as open
    * - R12
      - A flow SDC holding ``scan_en`` at 1 left capture paths between the
        clock trees without hold repair.
@@ -129,7 +129,7 @@ made, or says that none exists yet.
        signed off.
      - Hold slack of those paths in the flow's report; the open item in the
        README.
-     - flow SDC leaves ``scan_en`` free (flow/constraints/pdm_flow.sdc); hold figures not run yet
+     - flow SDC leaves ``scan_en`` free; first sign-off: shift-mode hold -2.95 ns on 34 register-file-to-core paths, open; capture mode is not signed off
    * - R13
      - A valid flop behind its own clock gate stayed high.
      - moderate
@@ -142,7 +142,7 @@ made, or says that none exists yet.
      - moderate
      - Both stated; the project's script measures the specification's.
      - Utilization script output beside sign-off's figure at RTL freeze.
-     - 54.05% by the specification at the outline, 58.98% over the whole core (run 9)
+     - 53.9% by the specification at the outline; sign-off reads 62.7% over the whole core after placement and repair (run 15)
    * - R15
      - The planned split sums to about 21,000 cells; the CORDIC residual is
        1.3 LSB at 16 iterations.
