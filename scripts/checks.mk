@@ -15,3 +15,12 @@ xcheck:
 # SCAN_NETLIST defaults to the final netlist of the main build.
 scan-shift:
 	cd $(CHECKS_ROOT) && bash scripts/scan_shift.sh $(SCAN_NETLIST)
+
+# Feed points of the assumed chip grid, written into signoff/pdm.toml
+POWER_ODB ?= build/pdm/results/ihp-sg13g2/pdm/eco/6_final.odb
+
+.PHONY: power-sources
+
+power-sources:
+	cd $(CHECKS_ROOT) && POWER_ODB=$(POWER_ODB) POWER_TOML=signoff/pdm.toml \
+	  openroad -no_splash -exit scripts/power_sources.tcl

@@ -101,69 +101,72 @@ reason = "with scan_mode high rst_sync is bypassed and each port drives its doma
 
 # The chip's TopMetal2 straps are assumed to run east to west at a pitch of
 # 100 um for each net, VDD at y = 50 + 100k um and VSS midway between. Each
-# source is where such a strap crosses one of the 21 TopMetal1 straps of its
-# net, the block's supply pins (pitch 75.6 um). The positions follow the
-# current outline and move with it.
+# source is where such a strap crosses a TopMetal1 strap of its net, the
+# block's supply pins (pitch 75.6 um). The lists below are generated from the
+# routed database by scripts/power_sources.tcl (make power-sources), and must
+# be generated again when the outline moves.
 [power]
 sources.VDD = [
-  ["TopMetal1", 55.88, 50.0], ["TopMetal1", 55.88, 150.0], ["TopMetal1", 55.88, 250.0], ["TopMetal1", 55.88, 350.0],
-  ["TopMetal1", 55.88, 450.0], ["TopMetal1", 55.88, 550.0], ["TopMetal1", 55.88, 650.0], ["TopMetal1", 55.88, 750.0],
-  ["TopMetal1", 55.88, 850.0], ["TopMetal1", 55.88, 950.0], ["TopMetal1", 55.88, 1050.0], ["TopMetal1", 131.48, 50.0],
-  ["TopMetal1", 131.48, 150.0], ["TopMetal1", 131.48, 250.0], ["TopMetal1", 131.48, 350.0], ["TopMetal1", 131.48, 450.0],
-  ["TopMetal1", 131.48, 550.0], ["TopMetal1", 131.48, 650.0], ["TopMetal1", 131.48, 750.0], ["TopMetal1", 131.48, 850.0],
-  ["TopMetal1", 131.48, 950.0], ["TopMetal1", 131.48, 1050.0], ["TopMetal1", 207.08, 50.0], ["TopMetal1", 207.08, 150.0],
-  ["TopMetal1", 207.08, 250.0], ["TopMetal1", 207.08, 350.0], ["TopMetal1", 207.08, 450.0], ["TopMetal1", 207.08, 550.0],
-  ["TopMetal1", 207.08, 650.0], ["TopMetal1", 207.08, 750.0], ["TopMetal1", 207.08, 850.0], ["TopMetal1", 207.08, 950.0],
-  ["TopMetal1", 207.08, 1050.0], ["TopMetal1", 282.68, 50.0], ["TopMetal1", 282.68, 150.0], ["TopMetal1", 282.68, 250.0],
-  ["TopMetal1", 282.68, 350.0], ["TopMetal1", 282.68, 450.0], ["TopMetal1", 282.68, 550.0], ["TopMetal1", 282.68, 650.0],
-  ["TopMetal1", 282.68, 750.0], ["TopMetal1", 282.68, 850.0], ["TopMetal1", 282.68, 950.0], ["TopMetal1", 282.68, 1050.0],
-  ["TopMetal1", 358.28, 50.0], ["TopMetal1", 358.28, 150.0], ["TopMetal1", 358.28, 250.0], ["TopMetal1", 358.28, 350.0],
-  ["TopMetal1", 358.28, 450.0], ["TopMetal1", 358.28, 550.0], ["TopMetal1", 358.28, 650.0], ["TopMetal1", 358.28, 750.0],
-  ["TopMetal1", 358.28, 850.0], ["TopMetal1", 358.28, 950.0], ["TopMetal1", 358.28, 1050.0], ["TopMetal1", 433.88, 50.0],
-  ["TopMetal1", 433.88, 150.0], ["TopMetal1", 433.88, 250.0], ["TopMetal1", 433.88, 350.0], ["TopMetal1", 433.88, 450.0],
-  ["TopMetal1", 433.88, 550.0], ["TopMetal1", 433.88, 650.0], ["TopMetal1", 433.88, 750.0], ["TopMetal1", 433.88, 850.0],
-  ["TopMetal1", 433.88, 950.0], ["TopMetal1", 433.88, 1050.0], ["TopMetal1", 509.48, 50.0], ["TopMetal1", 509.48, 150.0],
-  ["TopMetal1", 509.48, 250.0], ["TopMetal1", 509.48, 350.0], ["TopMetal1", 509.48, 450.0], ["TopMetal1", 509.48, 550.0],
-  ["TopMetal1", 509.48, 650.0], ["TopMetal1", 509.48, 750.0], ["TopMetal1", 509.48, 850.0], ["TopMetal1", 509.48, 950.0],
-  ["TopMetal1", 509.48, 1050.0], ["TopMetal1", 585.08, 50.0], ["TopMetal1", 585.08, 150.0], ["TopMetal1", 585.08, 250.0],
-  ["TopMetal1", 585.08, 350.0], ["TopMetal1", 585.08, 450.0], ["TopMetal1", 585.08, 550.0], ["TopMetal1", 585.08, 650.0],
-  ["TopMetal1", 585.08, 750.0], ["TopMetal1", 585.08, 850.0], ["TopMetal1", 585.08, 950.0], ["TopMetal1", 585.08, 1050.0],
-  ["TopMetal1", 660.68, 50.0], ["TopMetal1", 660.68, 150.0], ["TopMetal1", 660.68, 250.0], ["TopMetal1", 660.68, 350.0],
-  ["TopMetal1", 660.68, 450.0], ["TopMetal1", 660.68, 550.0], ["TopMetal1", 660.68, 650.0], ["TopMetal1", 660.68, 750.0],
-  ["TopMetal1", 660.68, 850.0], ["TopMetal1", 660.68, 950.0], ["TopMetal1", 660.68, 1050.0], ["TopMetal1", 736.28, 50.0],
-  ["TopMetal1", 736.28, 150.0], ["TopMetal1", 736.28, 250.0], ["TopMetal1", 736.28, 350.0], ["TopMetal1", 736.28, 450.0],
-  ["TopMetal1", 736.28, 550.0], ["TopMetal1", 736.28, 650.0], ["TopMetal1", 736.28, 750.0], ["TopMetal1", 736.28, 850.0],
-  ["TopMetal1", 736.28, 950.0], ["TopMetal1", 736.28, 1050.0], ["TopMetal1", 811.88, 50.0], ["TopMetal1", 811.88, 150.0],
-  ["TopMetal1", 811.88, 250.0], ["TopMetal1", 811.88, 350.0], ["TopMetal1", 811.88, 450.0], ["TopMetal1", 811.88, 550.0],
-  ["TopMetal1", 811.88, 650.0], ["TopMetal1", 811.88, 750.0], ["TopMetal1", 811.88, 850.0], ["TopMetal1", 811.88, 950.0],
-  ["TopMetal1", 811.88, 1050.0], ["TopMetal1", 887.48, 50.0], ["TopMetal1", 887.48, 150.0], ["TopMetal1", 887.48, 250.0],
-  ["TopMetal1", 887.48, 350.0], ["TopMetal1", 887.48, 450.0], ["TopMetal1", 887.48, 550.0], ["TopMetal1", 887.48, 650.0],
-  ["TopMetal1", 887.48, 750.0], ["TopMetal1", 887.48, 850.0], ["TopMetal1", 887.48, 950.0], ["TopMetal1", 887.48, 1050.0],
-  ["TopMetal1", 963.08, 50.0], ["TopMetal1", 963.08, 150.0], ["TopMetal1", 963.08, 250.0], ["TopMetal1", 963.08, 350.0],
-  ["TopMetal1", 963.08, 450.0], ["TopMetal1", 963.08, 550.0], ["TopMetal1", 963.08, 650.0], ["TopMetal1", 963.08, 750.0],
-  ["TopMetal1", 963.08, 850.0], ["TopMetal1", 963.08, 950.0], ["TopMetal1", 963.08, 1050.0], ["TopMetal1", 1038.68, 50.0],
-  ["TopMetal1", 1038.68, 150.0], ["TopMetal1", 1038.68, 250.0], ["TopMetal1", 1038.68, 350.0], ["TopMetal1", 1038.68, 450.0],
-  ["TopMetal1", 1038.68, 550.0], ["TopMetal1", 1038.68, 650.0], ["TopMetal1", 1038.68, 750.0], ["TopMetal1", 1038.68, 850.0],
-  ["TopMetal1", 1038.68, 950.0], ["TopMetal1", 1038.68, 1050.0], ["TopMetal1", 1114.28, 50.0], ["TopMetal1", 1114.28, 150.0],
-  ["TopMetal1", 1114.28, 250.0], ["TopMetal1", 1114.28, 350.0], ["TopMetal1", 1114.28, 450.0], ["TopMetal1", 1114.28, 550.0],
-  ["TopMetal1", 1114.28, 650.0], ["TopMetal1", 1114.28, 750.0], ["TopMetal1", 1114.28, 850.0], ["TopMetal1", 1114.28, 950.0],
-  ["TopMetal1", 1114.28, 1050.0], ["TopMetal1", 1189.88, 50.0], ["TopMetal1", 1189.88, 150.0], ["TopMetal1", 1189.88, 250.0],
-  ["TopMetal1", 1189.88, 350.0], ["TopMetal1", 1189.88, 450.0], ["TopMetal1", 1189.88, 550.0], ["TopMetal1", 1189.88, 650.0],
-  ["TopMetal1", 1189.88, 750.0], ["TopMetal1", 1189.88, 850.0], ["TopMetal1", 1189.88, 950.0], ["TopMetal1", 1189.88, 1050.0],
-  ["TopMetal1", 1265.48, 50.0], ["TopMetal1", 1265.48, 150.0], ["TopMetal1", 1265.48, 250.0], ["TopMetal1", 1265.48, 350.0],
-  ["TopMetal1", 1265.48, 450.0], ["TopMetal1", 1265.48, 550.0], ["TopMetal1", 1265.48, 650.0], ["TopMetal1", 1265.48, 750.0],
-  ["TopMetal1", 1265.48, 850.0], ["TopMetal1", 1265.48, 950.0], ["TopMetal1", 1265.48, 1050.0], ["TopMetal1", 1341.08, 50.0],
-  ["TopMetal1", 1341.08, 150.0], ["TopMetal1", 1341.08, 250.0], ["TopMetal1", 1341.08, 350.0], ["TopMetal1", 1341.08, 450.0],
-  ["TopMetal1", 1341.08, 550.0], ["TopMetal1", 1341.08, 650.0], ["TopMetal1", 1341.08, 750.0], ["TopMetal1", 1341.08, 850.0],
-  ["TopMetal1", 1341.08, 950.0], ["TopMetal1", 1341.08, 1050.0], ["TopMetal1", 1416.68, 50.0], ["TopMetal1", 1416.68, 150.0],
-  ["TopMetal1", 1416.68, 250.0], ["TopMetal1", 1416.68, 350.0], ["TopMetal1", 1416.68, 450.0], ["TopMetal1", 1416.68, 550.0],
-  ["TopMetal1", 1416.68, 650.0], ["TopMetal1", 1416.68, 750.0], ["TopMetal1", 1416.68, 850.0], ["TopMetal1", 1416.68, 950.0],
-  ["TopMetal1", 1416.68, 1050.0], ["TopMetal1", 1492.28, 50.0], ["TopMetal1", 1492.28, 150.0], ["TopMetal1", 1492.28, 250.0],
-  ["TopMetal1", 1492.28, 350.0], ["TopMetal1", 1492.28, 450.0], ["TopMetal1", 1492.28, 550.0], ["TopMetal1", 1492.28, 650.0],
-  ["TopMetal1", 1492.28, 750.0], ["TopMetal1", 1492.28, 850.0], ["TopMetal1", 1492.28, 950.0], ["TopMetal1", 1492.28, 1050.0],
-  ["TopMetal1", 1567.88, 50.0], ["TopMetal1", 1567.88, 150.0], ["TopMetal1", 1567.88, 250.0], ["TopMetal1", 1567.88, 350.0],
-  ["TopMetal1", 1567.88, 450.0], ["TopMetal1", 1567.88, 550.0], ["TopMetal1", 1567.88, 650.0], ["TopMetal1", 1567.88, 750.0],
-  ["TopMetal1", 1567.88, 850.0], ["TopMetal1", 1567.88, 950.0], ["TopMetal1", 1567.88, 1050.0]
+  ["TopMetal1", 26.54, 50.0], ["TopMetal1", 26.54, 150.0], ["TopMetal1", 26.54, 450.0], ["TopMetal1", 26.54, 550.0],
+  ["TopMetal1", 26.54, 650.0], ["TopMetal1", 26.54, 950.0], ["TopMetal1", 55.88, 50.0], ["TopMetal1", 55.88, 150.0],
+  ["TopMetal1", 55.88, 250.0], ["TopMetal1", 55.88, 350.0], ["TopMetal1", 55.88, 450.0], ["TopMetal1", 55.88, 550.0],
+  ["TopMetal1", 55.88, 650.0], ["TopMetal1", 55.88, 750.0], ["TopMetal1", 55.88, 850.0], ["TopMetal1", 55.88, 950.0],
+  ["TopMetal1", 55.88, 1050.0], ["TopMetal1", 131.48, 50.0], ["TopMetal1", 131.48, 150.0], ["TopMetal1", 131.48, 250.0],
+  ["TopMetal1", 131.48, 350.0], ["TopMetal1", 131.48, 450.0], ["TopMetal1", 131.48, 550.0], ["TopMetal1", 131.48, 650.0],
+  ["TopMetal1", 131.48, 750.0], ["TopMetal1", 131.48, 850.0], ["TopMetal1", 131.48, 950.0], ["TopMetal1", 131.48, 1050.0],
+  ["TopMetal1", 207.08, 50.0], ["TopMetal1", 207.08, 150.0], ["TopMetal1", 207.08, 250.0], ["TopMetal1", 207.08, 350.0],
+  ["TopMetal1", 207.08, 450.0], ["TopMetal1", 207.08, 550.0], ["TopMetal1", 207.08, 650.0], ["TopMetal1", 207.08, 750.0],
+  ["TopMetal1", 207.08, 850.0], ["TopMetal1", 207.08, 950.0], ["TopMetal1", 207.08, 1050.0], ["TopMetal1", 282.68, 50.0],
+  ["TopMetal1", 282.68, 150.0], ["TopMetal1", 282.68, 250.0], ["TopMetal1", 282.68, 350.0], ["TopMetal1", 282.68, 450.0],
+  ["TopMetal1", 282.68, 550.0], ["TopMetal1", 282.68, 650.0], ["TopMetal1", 282.68, 750.0], ["TopMetal1", 282.68, 850.0],
+  ["TopMetal1", 282.68, 950.0], ["TopMetal1", 282.68, 1050.0], ["TopMetal1", 358.28, 50.0], ["TopMetal1", 358.28, 150.0],
+  ["TopMetal1", 358.28, 250.0], ["TopMetal1", 358.28, 350.0], ["TopMetal1", 358.28, 450.0], ["TopMetal1", 358.28, 550.0],
+  ["TopMetal1", 358.28, 650.0], ["TopMetal1", 358.28, 750.0], ["TopMetal1", 358.28, 850.0], ["TopMetal1", 358.28, 950.0],
+  ["TopMetal1", 358.28, 1050.0], ["TopMetal1", 433.88, 50.0], ["TopMetal1", 433.88, 150.0], ["TopMetal1", 433.88, 250.0],
+  ["TopMetal1", 433.88, 350.0], ["TopMetal1", 433.88, 450.0], ["TopMetal1", 433.88, 550.0], ["TopMetal1", 433.88, 650.0],
+  ["TopMetal1", 433.88, 750.0], ["TopMetal1", 433.88, 850.0], ["TopMetal1", 433.88, 950.0], ["TopMetal1", 433.88, 1050.0],
+  ["TopMetal1", 509.48, 50.0], ["TopMetal1", 509.48, 150.0], ["TopMetal1", 509.48, 250.0], ["TopMetal1", 509.48, 350.0],
+  ["TopMetal1", 509.48, 450.0], ["TopMetal1", 509.48, 550.0], ["TopMetal1", 509.48, 650.0], ["TopMetal1", 509.48, 750.0],
+  ["TopMetal1", 509.48, 850.0], ["TopMetal1", 509.48, 950.0], ["TopMetal1", 509.48, 1050.0], ["TopMetal1", 585.08, 50.0],
+  ["TopMetal1", 585.08, 150.0], ["TopMetal1", 585.08, 250.0], ["TopMetal1", 585.08, 350.0], ["TopMetal1", 585.08, 450.0],
+  ["TopMetal1", 585.08, 550.0], ["TopMetal1", 585.08, 650.0], ["TopMetal1", 585.08, 750.0], ["TopMetal1", 585.08, 850.0],
+  ["TopMetal1", 585.08, 950.0], ["TopMetal1", 585.08, 1050.0], ["TopMetal1", 660.68, 50.0], ["TopMetal1", 660.68, 150.0],
+  ["TopMetal1", 660.68, 250.0], ["TopMetal1", 660.68, 350.0], ["TopMetal1", 660.68, 450.0], ["TopMetal1", 660.68, 550.0],
+  ["TopMetal1", 660.68, 650.0], ["TopMetal1", 660.68, 750.0], ["TopMetal1", 660.68, 850.0], ["TopMetal1", 660.68, 950.0],
+  ["TopMetal1", 660.68, 1050.0], ["TopMetal1", 736.28, 50.0], ["TopMetal1", 736.28, 150.0], ["TopMetal1", 736.28, 250.0],
+  ["TopMetal1", 736.28, 350.0], ["TopMetal1", 736.28, 450.0], ["TopMetal1", 736.28, 550.0], ["TopMetal1", 736.28, 650.0],
+  ["TopMetal1", 736.28, 750.0], ["TopMetal1", 736.28, 850.0], ["TopMetal1", 736.28, 950.0], ["TopMetal1", 736.28, 1050.0],
+  ["TopMetal1", 811.88, 50.0], ["TopMetal1", 811.88, 150.0], ["TopMetal1", 811.88, 250.0], ["TopMetal1", 811.88, 350.0],
+  ["TopMetal1", 811.88, 450.0], ["TopMetal1", 811.88, 550.0], ["TopMetal1", 811.88, 650.0], ["TopMetal1", 811.88, 750.0],
+  ["TopMetal1", 811.88, 850.0], ["TopMetal1", 811.88, 950.0], ["TopMetal1", 811.88, 1050.0], ["TopMetal1", 887.48, 50.0],
+  ["TopMetal1", 887.48, 150.0], ["TopMetal1", 887.48, 250.0], ["TopMetal1", 887.48, 350.0], ["TopMetal1", 887.48, 450.0],
+  ["TopMetal1", 887.48, 550.0], ["TopMetal1", 887.48, 650.0], ["TopMetal1", 887.48, 750.0], ["TopMetal1", 887.48, 850.0],
+  ["TopMetal1", 887.48, 950.0], ["TopMetal1", 887.48, 1050.0], ["TopMetal1", 963.08, 50.0], ["TopMetal1", 963.08, 150.0],
+  ["TopMetal1", 963.08, 250.0], ["TopMetal1", 963.08, 350.0], ["TopMetal1", 963.08, 450.0], ["TopMetal1", 963.08, 550.0],
+  ["TopMetal1", 963.08, 650.0], ["TopMetal1", 963.08, 750.0], ["TopMetal1", 963.08, 850.0], ["TopMetal1", 963.08, 950.0],
+  ["TopMetal1", 963.08, 1050.0], ["TopMetal1", 1038.68, 50.0], ["TopMetal1", 1038.68, 150.0], ["TopMetal1", 1038.68, 250.0],
+  ["TopMetal1", 1038.68, 350.0], ["TopMetal1", 1038.68, 450.0], ["TopMetal1", 1038.68, 550.0], ["TopMetal1", 1038.68, 650.0],
+  ["TopMetal1", 1038.68, 750.0], ["TopMetal1", 1038.68, 850.0], ["TopMetal1", 1038.68, 950.0], ["TopMetal1", 1038.68, 1050.0],
+  ["TopMetal1", 1114.28, 50.0], ["TopMetal1", 1114.28, 150.0], ["TopMetal1", 1114.28, 250.0], ["TopMetal1", 1114.28, 350.0],
+  ["TopMetal1", 1114.28, 450.0], ["TopMetal1", 1114.28, 550.0], ["TopMetal1", 1114.28, 650.0], ["TopMetal1", 1114.28, 750.0],
+  ["TopMetal1", 1114.28, 850.0], ["TopMetal1", 1114.28, 950.0], ["TopMetal1", 1114.28, 1050.0], ["TopMetal1", 1189.88, 50.0],
+  ["TopMetal1", 1189.88, 150.0], ["TopMetal1", 1189.88, 250.0], ["TopMetal1", 1189.88, 350.0], ["TopMetal1", 1189.88, 450.0],
+  ["TopMetal1", 1189.88, 550.0], ["TopMetal1", 1189.88, 650.0], ["TopMetal1", 1189.88, 750.0], ["TopMetal1", 1189.88, 850.0],
+  ["TopMetal1", 1189.88, 950.0], ["TopMetal1", 1189.88, 1050.0], ["TopMetal1", 1265.48, 50.0], ["TopMetal1", 1265.48, 150.0],
+  ["TopMetal1", 1265.48, 250.0], ["TopMetal1", 1265.48, 350.0], ["TopMetal1", 1265.48, 450.0], ["TopMetal1", 1265.48, 550.0],
+  ["TopMetal1", 1265.48, 650.0], ["TopMetal1", 1265.48, 750.0], ["TopMetal1", 1265.48, 850.0], ["TopMetal1", 1265.48, 950.0],
+  ["TopMetal1", 1265.48, 1050.0], ["TopMetal1", 1341.08, 50.0], ["TopMetal1", 1341.08, 150.0], ["TopMetal1", 1341.08, 250.0],
+  ["TopMetal1", 1341.08, 350.0], ["TopMetal1", 1341.08, 450.0], ["TopMetal1", 1341.08, 550.0], ["TopMetal1", 1341.08, 650.0],
+  ["TopMetal1", 1341.08, 750.0], ["TopMetal1", 1341.08, 850.0], ["TopMetal1", 1341.08, 950.0], ["TopMetal1", 1341.08, 1050.0],
+  ["TopMetal1", 1416.68, 50.0], ["TopMetal1", 1416.68, 150.0], ["TopMetal1", 1416.68, 250.0], ["TopMetal1", 1416.68, 350.0],
+  ["TopMetal1", 1416.68, 450.0], ["TopMetal1", 1416.68, 550.0], ["TopMetal1", 1416.68, 650.0], ["TopMetal1", 1416.68, 750.0],
+  ["TopMetal1", 1416.68, 850.0], ["TopMetal1", 1416.68, 950.0], ["TopMetal1", 1416.68, 1050.0], ["TopMetal1", 1492.28, 50.0],
+  ["TopMetal1", 1492.28, 150.0], ["TopMetal1", 1492.28, 250.0], ["TopMetal1", 1492.28, 350.0], ["TopMetal1", 1492.28, 450.0],
+  ["TopMetal1", 1492.28, 550.0], ["TopMetal1", 1492.28, 650.0], ["TopMetal1", 1492.28, 750.0], ["TopMetal1", 1492.28, 850.0],
+  ["TopMetal1", 1492.28, 950.0], ["TopMetal1", 1492.28, 1050.0], ["TopMetal1", 1567.88, 50.0], ["TopMetal1", 1567.88, 150.0],
+  ["TopMetal1", 1567.88, 250.0], ["TopMetal1", 1567.88, 350.0], ["TopMetal1", 1567.88, 450.0], ["TopMetal1", 1567.88, 550.0],
+  ["TopMetal1", 1567.88, 650.0], ["TopMetal1", 1567.88, 750.0], ["TopMetal1", 1567.88, 850.0], ["TopMetal1", 1567.88, 950.0],
+  ["TopMetal1", 1567.88, 1050.0]
 ]
 sources.VSS = [
   ["TopMetal1", 47.88, 100.0], ["TopMetal1", 47.88, 200.0], ["TopMetal1", 47.88, 300.0], ["TopMetal1", 47.88, 400.0],
