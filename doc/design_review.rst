@@ -113,7 +113,7 @@ made, or says that none exists yet.
      - Hold repair at both corners with the macros' own views; room for delay
        cells in the channels (plan 8).
      - Hold slack at the slow and fast corners in the sign-off timing report.
-     - first sign-off (run 15): functional hold +0.060 ns slow, -0.008 ns fast on two SRAM data inputs, listed as open
+     - second sign-off (run 16): functional hold +0.146 ns slow and +0.021 ns fast, met; run 15 had missed by 0.008 ns on two SRAM data inputs
    * - R11
      - An input region between X1 and Y1 faced their pinless backs.
      - moderate
@@ -129,7 +129,7 @@ made, or says that none exists yet.
        signed off.
      - Hold slack of those paths in the flow's report; the open item in the
        README.
-     - flow SDC leaves ``scan_en`` free; first sign-off: shift-mode hold -2.95 ns on 34 register-file-to-core paths, open; capture mode is not signed off
+     - flow SDC leaves ``scan_en`` free; first sign-off: shift-mode hold -2.97 ns on 34 register-file-to-core paths (run 16), open; capture mode is not signed off
    * - R13
      - A valid flop behind its own clock gate stayed high.
      - moderate

@@ -12,50 +12,53 @@ sets the segment length, the shifts and the fade threshold.
 
 ![Routed block](runs/routed.png)
 
-The picture shows the routed block of run 15 (1,604.61 x 1,069.74 um): the
-column of four two-port SRAMs on the west side, the phase store in the
-south-east corner, and the keep-out for the die's process and temperature
-monitor in the north-east corner, crossed only by the TopMetal1 supply
-straps.
+The picture shows the routed block of run 15 (1,604.61 x 1,069.74 um); run
+16 repeated only the ECO stage on the same placement. It shows the column of
+four two-port SRAMs on the west side, the phase store in the south-east
+corner, and the keep-out for the die's process and temperature monitor in
+the north-east corner, crossed only by the TopMetal1 supply straps.
 
 ## Status
 
-The design is **not signed off**. The first full run of `signoff` on the
-routed block (run 15, `runs/009-first-signoff.rst`) gave SIGNOFF FAIL: 23
-checks passed, among them equivalence, gate-level simulation, crossings,
-LVS, antennas, power and static drop, and six failed. Every miss is listed
-with its figure and cause in `signoff/pending`. The largest are a setup miss
-of 1.26 ns at the slow corner on detoured nets from the store to the Y
-multiplier, hold and port skew in scan shift mode where `clk_cfg` drives
-both clock trees, and 40,103 minimum-area DRC markers left by the ECO stage,
-whose script is corrected but not yet rerun. Capture mode is not a
-signed-off mode. The RTL is not frozen yet, so the outline still follows
-each synthesis.
+The design is **not signed off**. The latest full run of `signoff` on the
+routed block (run 16, `runs/010-second-signoff.rst`) gave SIGNOFF FAIL: 25
+checks passed, among them DRC and routing with no marker, LVS, antennas,
+equivalence, gate-level simulation, crossings, power and static drop. The
+project's own checks (floorplan, clocks, GDS layers, scan shift on the final
+netlist, four-state reset) passed. The misses are listed with their figures
+and causes in `signoff/pending`: a setup miss of 1.40 ns at the slow corner
+on a port-to-clock-gate path and on detoured nets from the store to the Y
+multiplier, hold and port skew in scan shift mode where `clk_cfg` drives both
+clock trees, 13 clock pins over the 150 ps slew limit at the typical corner,
+and a few slew and capacitance pins on the same detoured nets. Capture mode
+is not a signed-off mode. The RTL is not frozen yet, so the outline still
+follows each synthesis.
 
 ## Targets
 
 The following table gives each target of the specification against the
 latest measured figure and the run that produced it. The sign-off figures
-are those of `runs/signoff.csv`, from run 15, which was built from the RTL
-and flow of commit bbd985e.
+are those of run 16, built from the RTL of commit 6c0ec52 and the flow of
+commit 0d1bceb; `runs/signoff.csv` holds the recorded figures of run 15,
+which the record check found within 2%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `clk_core` 7.407 ns | slow corner, 5% OCV, 0.22 ns uncertainty, slack at least 0 | -1.260 ns (60 of 6,811 endpoints) | sign-off, run 15 |
-| Hold, functional | slow and fast corners, 0.05 ns uncertainty | +0.060 ns slow, -0.008 ns fast (2 endpoints) | sign-off, run 15 |
-| Hold, scan shift | 40 ns on `clk_cfg` | -2.951 ns slow (34 endpoints) | sign-off, run 15 |
-| Throughput | one bin pair per cycle, 512 cycles a sweep | 512 cycles a sweep | bench `test=workload` |
-| Latency | at most 30 cycles | 21 cycles | bench `test=workload` |
-| Size | about 31,000 cells | 33,827 logic cells, 42,793 with synthesis buffers, 12 iterations | sign-off, run 15; runs/007 |
-| Starting utilization | 54%, core less keep-out | 53.9% at the outline | run 15 |
-| Placed utilization | (sign-off's figure, whole core) | 62.7% | sign-off, run 15 |
-| Macro area | five SRAMs, at least 434,000 um2 | 434,555 um2 | sign-off, run 15 |
-| Keep-out | H/5 square, north-east, no cells, no Metal1 to Metal5 | none inside, 213.95 um square | `make check-floorplan`, `make check-gds`, run 15 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no wire above Metal5, none on TopMetal2 | sign-off routing figures, `make check-gds`, run 15 |
-| Static IR drop | 3% per rail | 1.11% (13.3 mV) at 58.0 mW | sign-off, run 15 |
-| Clock-pin slew | 150 ps at the typical corner | 216.65 ps on 13 of 3,176 pins | sign-off, run 15 |
-| DRC | clean | 40,103 markers, all minimum area but 3 | sign-off, run 15 |
-| LVS, antennas | clean | pass, pass | sign-off, run 15 |
+| Setup, `clk_core` 7.407 ns | slow corner, 5% OCV, 0.22 ns uncertainty, slack at least 0 | -1.403 ns (46 of 6,811 endpoints) | sign-off, run 16 |
+| Hold, functional | slow and fast corners, 0.05 ns uncertainty | +0.146 ns slow, +0.021 ns fast | sign-off, run 16 |
+| Hold, scan shift | 40 ns on `clk_cfg` | -2.965 ns slow (34 endpoints) | sign-off, run 16 |
+| Throughput | one bin pair per cycle, 512 cycles a sweep | 512 cycles a sweep | bench `test=workload`, sign-off run 16 |
+| Latency | at most 30 cycles | 21 cycles | bench `test=workload`, sign-off run 16 |
+| Size | about 31,000 cells | 33,827 logic cells, 42,793 with synthesis buffers, 12 iterations | sign-off, run 16; runs/007 |
+| Starting utilization | 54%, core less keep-out | 53.9% at the outline | run 16 |
+| Placed utilization | (sign-off's figure, whole core) | 62.7% | sign-off, run 16 |
+| Macro area | five SRAMs, at least 434,000 um2 | 434,555 um2 | sign-off, run 16 |
+| Keep-out | H/5 square, north-east, no cells, no Metal1 to Metal5 | none inside, 213.95 um square | `make check-floorplan`, `make check-gds`, run 16 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no wire above Metal5, none on TopMetal2 | sign-off routing figures, `make check-gds`, run 16 |
+| Static IR drop | 3% per rail | 0.14% (1.7 mV) at 58.0 mW, with the assumed TopMetal2 feed grid | sign-off, run 16 |
+| Clock-pin slew | 150 ps at the typical corner | 204.7 ps on 13 of 3,176 pins | sign-off, run 16 |
+| DRC, routing | clean | no marker | sign-off, run 16 |
+| LVS, antennas | clean | pass, pass | sign-off, run 16 |
 
 ## Layout of the repository
 
