@@ -185,28 +185,33 @@ module pdm_input
     end
   end
 
-  // Live settings
+  // Live settings and E0 registers
+  // Both clock gates open on in_ready_q, which every accepted beat needs, and
+  // the late stream inputs only select the data, because their input delay
+  // leaves too little time to reach a gate enable. Outside accepted beats the
+  // E0 registers load data that e0_valid marks as empty.
   logic clk_settings;
 
   ck_gate u_gate_settings (
     .clk         (clk),
-    .enable      (start),
+    .enable      (in_ready_q),
     .test_enable (scan_en),
     .gclk        (clk_settings)
   );
 
   always_ff @(posedge clk_settings) begin
-    shift_x_q   <= shift_x;
-    shift_y_q   <= shift_y;
-    threshold_q <= threshold;
+    if (start) begin
+      shift_x_q   <= shift_x;
+      shift_y_q   <= shift_y;
+      threshold_q <= threshold;
+    end
   end
 
-  // E0 registers
   logic clk_e0;
 
   ck_gate u_gate_e0 (
     .clk         (clk),
-    .enable      (take_bin),
+    .enable      (in_ready_q),
     .test_enable (scan_en),
     .gclk        (clk_e0)
   );
