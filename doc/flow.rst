@@ -13,8 +13,8 @@ synthesis to the ECO stage. The flow is started from the project root:
 
 .. code-block:: sh
 
-   make synth      # synthesis and the outline
-   make floorplan  # outline, keep-out, scan, macros, power grid
+   make synth      # synthesis, and the outline its area would give
+   make floorplan  # frozen outline, keep-out, scan, macros, power grid
    make gpl        # global placement and the placement checks
    make place      # resizing, detailed placement, setup repair
    make cts        # clock tree, setup and hold repair on the built tree
@@ -35,8 +35,9 @@ Stage reruns
 A stage is redone only when the content of its inputs changes. Each stage
 keeps a sha256 stamp beside its results (``results/.../base/STAGE.sha256``).
 The stamp covers the stage's hook scripts, its part of ``config.mk`` and the
-stamp of the stage before it, and synthesis covers the RTL files of
-``design.json``, the constraints and ``outline.tcl``. When a stamp differs,
+stamp of the stage before it, synthesis covers the RTL files of
+``design.json``, the constraints and ``outline.tcl``, and the floorplan
+covers the frozen outline ``flow/outline.mk``. When a stamp differs,
 the stage's results and those of every later stage are removed and ORFS makes
 them again. When it matches, the results are touched in stage order, so that
 ORFS's own date rules find nothing to rebuild in a checkout with fresh file
@@ -53,10 +54,11 @@ given in the following table.
 Stage      Hook scripts and other inputs                         config.mk section
 ========== ===================================================== ==================
 synth      RTL, ``design.json``, constraints, ``outline.tcl``    all other sections
-floorplan  outline, ``tracks``, ``fastroute``, ``floorplan``,    Floorplan
+floorplan  ``outline.mk``, ``tracks``, ``fastroute``,           Floorplan
+           ``floorplan``,
            ``scan``, ``macro_place``, ``tapcell``, ``pdn``
 place      ``pins``, ``stitch``, ``place``, ``place_repair``     Placement
-cts        ``clock_roots``, ``post_cts``                         Clock tree
+cts        ``clock_roots``, ``clock_balance``, ``post_cts``      Clock tree
 grt        ``global_route``, ``post_grt``                        Routing
 route      (stock)                                               (Routing, via grt)
 final      (stock)                                               (none)
@@ -72,7 +74,7 @@ The hooks run in the following order. Each file sits in ``flow/scripts``.
 ORFS step              Hook                         Work
 ====================== ============================ ==========================================
 synthesis              (stock)                      Yosys, slang front end, one ABC mapping
-outline                ``outline.tcl``              die and core from the synthesized area
+outline                ``outline.tcl``              die and core from the synthesized area, for comparison
 floorplan              ``tracks.tcl``               routing tracks on the cell grid
 floorplan              ``fastroute.tcl``            signal layers Metal2 to Metal5, 0.3 reduction
 floorplan              ``floorplan.tcl``            keep-out blockages
@@ -86,6 +88,7 @@ global placement       ``place.tcl``                supply connections of new ce
 resizing               ``place.tcl``                supply connections of new cells
 detailed placement     ``place_repair.tcl``         setup repair and legalization
 clock tree             ``clock_roots.tcl``          clock gates split by region, moved to their registers
+clock tree             ``clock_balance.tcl``        gate branches aligned, ``clk_cfg`` tree delayed
 clock tree             ``post_cts.tcl``             constraints on the built tree, setup and hold repair
 global routing         ``global_route.tcl``         routing resource by layer
 global routing         ``post_grt.tcl``             slack for the gate before detailed routing
@@ -138,7 +141,12 @@ Outline
 
 The die is a 1.5:1 rectangle sized for 54% utilization, counted as
 synthesized standard-cell area plus macro area over the core area less the
-keep-out. ``outline.tcl`` reads the synthesis report, takes each cell's area
+keep-out. The outline was fixed at RTL freeze in ``flow/outline.mk``, which
+the floorplan reads. Each synthesis still writes the outline that its own
+area would give to ``build/pdm/outline_synth.mk`` and prints the frozen
+utilization beside it, and ``make outline`` copies that file over the frozen
+one, which is done only when the outline is derived again. ``outline.tcl``
+reads the synthesis report, takes each cell's area
 from Liberty, leaves out the buffers that ABC adds (they are removed at the
 floorplan), and solves
 
@@ -149,20 +157,20 @@ floorplan), and solves
 for the die height *H*. The margins are 10.08 um (21 sites) in x and
 11.34 um (three rows) in y, so the core lies on the site and row grid. The
 height is then rounded to whole rows and the width set to exactly 1.5 *H*.
-The figures of the last run, at 12 CORDIC iterations, are given in the
+The figures of the frozen netlist, at 12 CORDIC iterations, are given in the
 following table.
 
 =============================== ==========================
 Quantity                        Value
 =============================== ==========================
-standard cells, synthesized     436,741 um\ :sup:`2`
-ABC buffers left out            117,216 um\ :sup:`2`
+standard cells, synthesized     452,478 um\ :sup:`2`
+ABC buffers left out            132,939 um\ :sup:`2`
 SRAM macros                     434,555 um\ :sup:`2`
-die                             1,604.61 x 1,069.74 um
-core                            1,584.00 x 1,047.06 um
-keep-out                        213.95 um square
-keep-out inside the core        41,214 um\ :sup:`2`
-utilization at the outline      53.87%
+die                             1,615.95 x 1,077.30 um
+core                            1,595.52 x 1,054.62 um
+keep-out                        215.46 um square
+keep-out inside the core        41,867 um\ :sup:`2`
+utilization at the outline      54.06%
 =============================== ==========================
 
 The keep-out is the square of side *H*/5 at the north-east corner of the die.
@@ -258,7 +266,10 @@ views), so resizing and repair see slow setup and fast hold together. The
 stock placement stage repairs only slew and capacitance. ``place_repair.tcl``
 adds a setup repair to a margin of 0.05 ns once the placement is legal and
 legalizes the new cells. Hold is repaired after the clock tree, with a margin
-of 0.03 ns.
+of 0.03 ns. Every slew and capacitance repair leaves 20% of the limit free
+(``SLEW_MARGIN``, ``CAP_MARGIN``), because on run 16 detailed routing drew
+some nets beside the SRAM column at several times their global-routing
+length and their size-1 drivers then broke the limits.
 
 Clock tree
 ==========
@@ -283,23 +294,46 @@ registers in both SRAM channels. With one gate for each region the gated
 leaf nets stay within their channel, and the gating checks start from a clock
 pin close to the registers. The 45 gates of the design became 212 gates.
 
+- The mux's ``clk_cfg`` input is taken off its net. Left on, the ``clk_cfg``
+  tree treated the mux as one of its sinks and put ten delay buffers in
+  front of it, which added 1.2 ns to the whole core tree in scan shift
+  (run 16).
+
 The tree builder clusters at most eight sinks under one buffer
 (``CTS_CLUSTER_SIZE``), because Liberty's fanout limit of 8 binds clock nets
 too. The cluster diameter is 60 um and buffers are at most 100 um apart
-(``CTS_BUF_DISTANCE``). On the routed block this kept the clock pins under
-0.27 ns of slew at the slow corner, and 13 pins, behind gate copies that
-legalization moved off the SRAMs, over sign-off's 150 ps at the typical
-corner. The tree builder puts the clock gates and the SRAM clock pins on the
-first level of each net and the free-running registers on a branch of their
-own, and its latency balancing then adds delay buffers to the early branches.
-The SRAM clock pins therefore stay balanced with the registers that capture
-their read data: within 40 ps after the tree, and within 0.3 ns on the routed
-block, as ``check_clocks.tcl`` measures.
+(``CTS_BUF_DISTANCE``). The tree builder puts the clock gates and the SRAM
+clock pins on the first level of each net and the free-running registers on
+a branch of their own, and its latency balancing adds delay buffers to the
+early branches. The SRAM clock pins therefore stay balanced with the
+registers that capture their read data. The gates themselves are balanced
+only coarsely: each gate's registers lie within a few tens of picoseconds,
+but the 224 branches spread from 2.45 ns to 3.06 ns at the slow corner.
+
+``clock_balance.tcl`` runs first in ``post_cts.tcl`` and works from
+placement parasitics at the slow corner.
+
+- It joins the mux's ``clk_cfg`` input to the port net again.
+- It finds the balance point of every core sink: the clock pin of the first
+  gate above it, or for registers and SRAMs without a gate the input of
+  their leaf buffer. It then adds one ``sg13g2_buf_4`` in front of every
+  branch that is more than 0.09 ns earlier than the latest, and repeats
+  until none is.
+- It puts a chain of the same buffers between the ``clk_cfg`` port net and
+  the root of the ``clk_cfg`` tree until the mean of its registers is within
+  0.09 ns of the mean of the core registers. The mux input stays ahead of
+  the chain, so in scan shift both trees reach their registers at about the
+  same time, as sign-off's port skew limit of 1.2 ns at 40 ns requires.
+
+On run 16's placement this took the branch means to 2.97 to 3.10 ns with 502
+buffers, and the ``clk_cfg`` registers from a mean of 1.12 ns to 3.05 ns,
+against a core mean of 3.04 ns.
 
 The stock repair of the clock-tree step is skipped
 (``SKIP_CTS_REPAIR_TIMING = 1``). ``post_cts.tcl`` sets
-``::clock_tree_built``, reads the flow constraints again so that the port
-delays count from the mean register arrival of the built tree, and repairs
+``::clock_tree_built``, balances the tree, reads the flow constraints again
+so that the port delays count from the mean register arrival of the
+balanced tree, and repairs
 setup and then hold at both corners with margins of 0.05 ns and 0.03 ns. The
 SRAM address and data inputs need up to 1.1 ns of hold at the slow corner,
 and the repair meets it with delay cells placed in the channels in front of

@@ -386,7 +386,11 @@ Valid flags and control flops run on the free-running clock. Data registers
 sit behind clock gates enabled by their stage's valid: the store capture
 registers by bank, the multiplier and accumulator registers, the
 normalization and CORDIC stages, the unwrapper, each output buffer entry and
-the register file.
+the register file. The E0 and live-settings registers are the exception.
+Their gates open on the registered ``in_ready``, because ``in_valid`` and
+``in_sweep_start`` arrive too late in the cycle to reach a gate enable, and
+those two inputs only select the data. Outside an accepted beat the E0
+registers load data that the E0 valid flag marks as empty.
 
 Clocks, resets and crossings
 ============================
@@ -406,6 +410,12 @@ selects ``clk_cfg`` while ``scan_mode`` is high, so in scan shift the whole
 block runs on ``clk_cfg`` at 25 MHz. The mux is not glitch-free, so
 ``scan_mode`` may change only while both resets are asserted. Every clock gate
 takes ``scan_en`` as its test enable.
+
+Because ``clk_cfg`` drives both trees in scan shift, the ``clk_cfg`` tree is
+built with the insertion delay of the core tree. The core tree's clock gate
+branches are aligned to its latest branch, and a buffer chain at the root of
+the ``clk_cfg`` tree brings its registers to the mean of the core registers.
+The mux's ``clk_cfg`` input is taken from the port, ahead of that chain.
 
 Resets
 ------
@@ -479,11 +489,23 @@ The die is a 1.5:1 rectangle, wide along the west-to-east data flow, sized
 for 54% starting utilization: synthesized standard-cell area plus macro area
 over the core area less the keep-out. With the keep-out a square of side
 *H*/5 and the core equal to the die less its margins, the core less the
-keep-out is about 1.46 *H*\ :sup:`2`. The outline is fixed at RTL freeze and
-is computed by the flow until then. At 12 CORDIC iterations the synthesized
-cells take 436,741 um\ :sup:`2` (synthesis buffers left out) and the SRAMs
-434,555 um\ :sup:`2`, which gives a die of 1,604.61 x 1,069.74 um, a keep-out
-of 213.95 um on a side and 53.9% at the outline, rounded to whole rows.
+keep-out is about 1.46 *H*\ :sup:`2`. The outline was fixed at RTL freeze
+from the frozen netlist. The table below gives the derivation. The die
+height is solved from the needed area and rounded to whole 3.78 um rows, and
+the width is 1.5 times the height.
+
+=============================================== ==================================
+Figure                                          Value
+=============================================== ==================================
+standard cells, synthesis buffers left out      452,477.8 um\ :sup:`2`
+five SRAMs                                      434,555.0 um\ :sup:`2`
+needed core less keep-out, at 54%               1,642,653 um\ :sup:`2`
+die                                             1,615.95 x 1,077.30 um
+core (margins 10.08 um and 11.34 um)            1,595.52 x 1,054.62 um
+keep-out side, *H*/5                            215.46 um
+keep-out inside the core                        41,867 um\ :sup:`2`
+utilization at the outline                      54.06%
+=============================================== ==================================
 
 The four two-port SRAMs form one column about 60 um from the west edge. From
 north to south they are X0 (pins facing south), channel X, X1 (pins facing
@@ -515,11 +537,23 @@ Size
 ====
 
 The planned size is 31,000 standard cells with the five SRAMs. The flow's
-synthesis at the default of 12 CORDIC iterations gives 33,800 logic cells
-(42,800 with the synthesis buffers), 3,180 flip-flops and 45 clock gates,
-and 16 iterations give 38,100 logic cells. Twelve iterations come nearest
+synthesis of the frozen RTL at the default of 12 CORDIC iterations gives
+34,658 logic cells (43,964 with the synthesis buffers), 3,176 flip-flops and
+45 clock gates, and 16 iterations gave 38,100 logic cells before the freeze. Twelve iterations come nearest
 the plan and are the default. The remaining 9% comes from the adders: the
 parallel-prefix structure that placed timing needs at 135 MHz is about 20%
 larger than the ripple adders of an area-driven synthesis, which reached
 29,100 cells at 16 iterations and missed timing by 0.58 ns. The counts at
 each setting and per unit are in the run records.
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that fixed the outline above. The last
+change before the freeze followed the first full sign-off: its worst setup
+path ran from ``in_sweep_start`` to copies of the E0 clock gate, so the E0
+and live-settings gates now open on the registered ``in_ready``. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason. The outline stays as derived here
+unless a change moves the synthesized area by more than the placement
+margin, in which case it is derived again and the floorplan rebuilt.

@@ -68,9 +68,9 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The outline follows the synthesized area (flow/scripts/outline.tcl) until it
-# is frozen. OUTLINE_FILE then holds the fixed DIE_AREA and CORE_AREA.
-export OUTLINE_FILE ?= $(WORK_HOME)/outline.mk
+# The outline was fixed at RTL freeze from the frozen netlist's synthesized
+# area (flow/scripts/outline.tcl, make outline) and holds DIE_AREA and CORE_AREA.
+export OUTLINE_FILE ?= $(FLOW_DIR)/outline.mk
 -include $(OUTLINE_FILE)
 
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
@@ -104,6 +104,12 @@ export GPL_TIMING_DRIVEN                  = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
+# Detailed routing drew some nets beside the SRAM column at several times
+# their global-routing length, and size-1 drivers then broke the slew and
+# capacitance limits (run 16). Repair leaves a fifth of each limit free.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.03
 
@@ -111,8 +117,9 @@ export HOLD_SLACK_MARGIN  = 0.03
 # Clock tree
 # -----------------------------------------------------------------------------
 
-export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/clock_roots.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export PRE_CTS_TCL       = $(FLOW_DIR)/scripts/clock_roots.tcl
+export POST_CTS_TCL      = $(FLOW_DIR)/scripts/post_cts.tcl
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)/scripts/clock_balance.tcl
 
 # A clock gate whose registers spread over more than this span (um) is copied
 # once for each region, so no gated leaf net crosses an SRAM channel.

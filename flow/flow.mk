@@ -17,7 +17,7 @@ PDM_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pdm/base
 PDM_REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/pdm/base
 PDM_LOGS    := $(WORK_HOME)/logs/ihp-sg13g2/pdm/base
 PDM_OBJECTS := $(WORK_HOME)/objects/ihp-sg13g2/pdm/base
-PDM_OUTLINE := $(WORK_HOME)/outline.mk
+PDM_OUTLINE := flow/outline.mk
 PDM_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pdm/eco
@@ -51,7 +51,7 @@ PDM_INPUTS_synth     = $(PDM_RTL) $(wildcard flow/constraints/*.sdc) /opt/signof
 PDM_INPUTS_floorplan = $(PDM_OUTLINE) $(addprefix flow/scripts/,tracks.tcl fastroute.tcl floorplan.tcl scan.tcl \
                        macro_place.tcl tapcell.tcl pdn.tcl)
 PDM_INPUTS_place     = $(addprefix flow/scripts/,pins.tcl stitch.tcl place.tcl place_repair.tcl)
-PDM_INPUTS_cts       = $(addprefix flow/scripts/,clock_roots.tcl post_cts.tcl)
+PDM_INPUTS_cts       = $(addprefix flow/scripts/,clock_roots.tcl clock_balance.tcl post_cts.tcl)
 PDM_INPUTS_grt       = $(addprefix flow/scripts/,global_route.tcl post_grt.tcl)
 PDM_INPUTS_route     =
 PDM_INPUTS_final     =
@@ -142,18 +142,24 @@ endef
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan gpl place cts grt route final eco signoff \
+.PHONY: outline synth floorplan gpl place cts grt route final eco signoff \
         check-gpl check-grt check-floorplan check-clocks check-gds
+
+# The outline is frozen in flow/outline.mk. Each synthesis also writes the
+# outline that its own area would give, for comparison, and make outline
+# copies that one over the frozen file, which is done only at RTL freeze.
+OUTLINE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(PDM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+               $(PDM_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 synth:
 	$(call pdm_refresh,synth)
 	$(ORFS) synth
-	tclsh flow/scripts/outline.tcl $(PDM_REPORTS)/synth_stat.txt $(PDM_OUTLINE).new \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  $(PDM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-	  $(PDM_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-	@if cmp -s $(PDM_OUTLINE).new $(PDM_OUTLINE); then rm $(PDM_OUTLINE).new; \
-	 else mv $(PDM_OUTLINE).new $(PDM_OUTLINE); fi
+	tclsh flow/scripts/outline.tcl $(PDM_REPORTS)/synth_stat.txt $(WORK_HOME)/outline_synth.mk $(OUTLINE_LIBS)
+	@grep utilization $(PDM_OUTLINE) | sed 's/^#/frozen outline:/'
+
+outline: synth
+	cp $(WORK_HOME)/outline_synth.mk $(PDM_OUTLINE)
 
 floorplan: synth
 	$(call pdm_refresh,floorplan)

@@ -121,6 +121,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The clk_cfg input of the mux is taken off its net while the trees are built.
+# Left on, the clk_cfg tree treats the mux as one of its sinks and pads it
+# with delay buffers to its registers' latency, which adds to the whole core
+# tree in scan shift. clock_balance.tcl connects it again.
+foreach inst [$block getInsts] {
+  if {[string match *u_clk_mux* [$inst getName]]} {
+    [$inst findITerm A1] disconnect
+  }
+}
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,13 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 global_connect
 
+# Balancing moves the mean arrivals, so the port delays are read once more.
+source $::env(CLOCK_BALANCE_TCL)
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+detailed_placement
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

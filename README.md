@@ -31,8 +31,13 @@ on a port-to-clock-gate path and on detoured nets from the store to the Y
 multiplier, hold and port skew in scan shift mode where `clk_cfg` drives both
 clock trees, 13 clock pins over the 150 ps slew limit at the typical corner,
 and a few slew and capacitance pins on the same detoured nets. Capture mode
-is not a signed-off mode. The RTL is not frozen yet, so the outline still
-follows each synthesis.
+is not a signed-off mode.
+
+The RTL is frozen. The outline was derived from the frozen netlist at 54%
+starting utilization (1,615.95 x 1,077.30 um, section "Floorplan" of
+`doc/plan.rst`) and is held in `flow/outline.mk`. From here on an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+names that reason.
 
 ## Targets
 
