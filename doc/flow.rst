@@ -80,7 +80,7 @@ floorplan              ``fastroute.tcl``            signal layers Metal2 to Meta
 floorplan              ``floorplan.tcl``            keep-out blockages
 macro placement        ``scan.tcl``                 scan flops and eight chains
 macro placement        ``macro_place.tcl``          SRAM column and phase store
-tap cells              ``tapcell.tcl``              rows cut a halo short of each macro and the keep-out
+tap cells              ``tapcell.tcl``              rows cut at each macro's halo, the keep-out and the column's strips
 power grid             ``pdn.tcl``                  own grid
 pin placement          ``pins.tcl``                 pin regions by edge
 global placement       ``stitch.tcl``               chain order by location, before placing
@@ -194,6 +194,12 @@ of its two SRAMs, so the upper end of the range is used. In the last run both
 channels are 199.45 um high after snapping to the rows. The phase store sits
 in the south-east corner with its pins facing north.
 
+The strips north of X0 and south of Y0, about 30 um high, hold no rows
+over the width of the column (``tapcell.tcl``). A cell placed there that
+talks to the channel beside it must be routed round the 700 um wide SRAM: in
+run 17 such nets were five times their placed length (1,030 um for 190 um),
+and they carried the worst setup paths.
+
 Rows stop 10 um short of every macro edge (``tapcell.tcl``). This halo keeps
 cells off the SRAM pin rows, gives the router an access strip along them,
 and fills the 20 um gap between X1 and Y1. Every position is snapped to the
@@ -283,8 +289,11 @@ The core tree starts at the test clock mux ``u_clk_mux``, which passes
 - A clock gate whose registers spread over more than 150 um
   (``CTS_GATE_REGION``) is copied once for each region of its registers. The
   regions come from splitting the registers at the median of the longer side
-  until each part fits in the span or holds fewer than 16 registers. The
-  copies share the gate's clock, enable and test enable.
+  until each part fits in the span or holds one register. The copies share
+  the gate's clock, enable and test enable. Until run 17 a part of fewer
+  than 16 registers was not split, and the tree builder then hung up to
+  seven registers 600 um apart on one leaf buffer, whose clock pins came
+  over sign-off's slew limit at the typical corner.
 - Each gate and each copy is moved to the centre of its own registers, and
   the mux to the centre of its sinks, and the placement is legalized.
 
@@ -368,33 +377,33 @@ ECO stage
 writes ``6_1_fill.odb`` of the ``eco`` variant, from which ORFS makes the final
 report, netlist, SPEF and GDS. The steps are the following.
 
-1. The routed database and its constraints are read with both corners.
-2. Sign-off's parasitics (``build/signoff/pdm/parasitics``) are read when
-   they annotate every net of this database, which holds only when they were
-   extracted from it. Otherwise the final report's SPEF of the base variant
-   is read. Nothing is extracted in the session before the database is
-   written, because extraction drops the router's patches from the wires and
-   leaves Metal2 to Metal4 short of their minimum area.
-3. The fill cells are removed, and slew, capacitance, setup and hold are
+1. The routed database and its constraints are read with both corners, and
+   parasitics are estimated from placement. With extracted parasitics the
+   repair can only resize, because it finds no Steiner tree to rebuffer a
+   routed net along (RSZ-0075), and long nets need buffers. Sign-off's
+   parasitics are not read: a run on an earlier database names its nets
+   alike, and in run 17 they annotated every net of the new database with
+   wrong values.
+2. The fill cells are removed, and slew, capacitance, setup and hold are
    repaired with the same margins as in the flow. The repaired cells are
    legalized.
-4. When the repair touched any cell or net, every signal net is routed
+3. When the repair touched any cell or net, every signal net is routed
    again, globally with the flow's layer settings and antenna repair, then in
    detail, with up to two further rounds of antenna repair.
-5. Fill cells are placed again, the supplies connected, and the result is
-   extracted and timed at both corners.
+4. Fill cells are placed again and the supplies connected. The database is
+   written before any extraction, because extraction drops the router's
+   patches from the wires and leaves Metal2 to Metal4 short of their minimum
+   area. The result is then extracted and timed at both corners.
 
 When the repair changes nothing, the routing steps are skipped and the
 database passes through unchanged.
 
-The stage was meant to reroute only the nets whose pins or cells the repair
-had touched, after removing their wires. In this release the detailed router
-stops with DRT-1010 (unsupported non-orthogonal wire) on wires that it wrote
-in an earlier session, because it joins the first points of two paths of one
-net. The whole block is therefore routed again, which costs about as long as
-the flow's own detailed routing (18 minutes at this size). The ECO stage's
-timing then rests on a new routing, and it can differ from the routing that
-the repair was computed on.
+Rerouting only the touched nets (``ECO_REROUTE=incremental``) does not work
+in this release. The detailed router stopped with DRT-1010 (unsupported
+non-orthogonal wire) on wires that it wrote in an earlier session, and in
+run 17 with DRT-1231, a pin of a moved cell without an access point. The
+whole block is therefore routed again, which costs about as long as the
+flow's own detailed routing (14 to 18 minutes at this size).
 
 Checks
 ======

@@ -199,7 +199,7 @@ eco: final
 	$(call pdm_refresh,eco)
 	@if [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
-	  ECO_BASE=$(PDM_RESULTS) ECO_SPEF_DIR=build/signoff/pdm/parasitics \
+	  ECO_BASE=$(PDM_RESULTS) \
 	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb -a -f $(ECO_RESULTS)/6_1_fill.sdc || \
 	  { echo "flow.mk: the ECO stage wrote no database, see $(ECO_LOGS)/6_0_eco.log"; exit 1; }; \

@@ -26,7 +26,8 @@ proc pin_place {iterm} {
 }
 
 # Splits a list of {iterm x y} at the median of the longer side until each
-# part fits in the region span.
+# part fits in the region span. A few registers far apart are split too,
+# since the tree builder would otherwise hang them on one leaf buffer.
 proc split_region {sinks} {
   set xs {}
   set ys {}
@@ -36,7 +37,7 @@ proc split_region {sinks} {
   }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] < 16 || max($width, $height) <= $::region_span} {
+  if {[llength $sinks] < 2 || max($width, $height) <= $::region_span} {
     return [list $sinks]
   }
   set axis   [expr {$width >= $height ? 1 : 2}]

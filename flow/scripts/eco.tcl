@@ -13,32 +13,17 @@ set block [ord::get_db_block]
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# Sign-off's parasitics serve only when they were extracted from this very
-# database. Parasitics of the repaired block leave nets of this one without
-# annotation, and the final report's extraction of this database is used
-# instead. Nothing is extracted in this session before the database is
-# written, because extraction drops the router's patches from the wires.
-set spef_dir    [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-set slow_spef   $spef_dir/slow_1p08V_125C.spef
-set fast_spef   $spef_dir/fast_1p32V_m40C.spef
-set parasitics  ""
-if {$spef_dir ne "" && [file exists $slow_spef] && [file exists $fast_spef]} {
-  read_spef -corner slow $slow_spef
-  read_spef -corner fast $fast_spef
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {[regexp {Not annotated:\s*0\b} $annotation] || ![regexp {Not annotated} $annotation]} {
-    set parasitics "sign-off"
-  } else {
-    puts "Sign-off parasitics do not match this database:\n$annotation"
-  }
-}
-if {$parasitics eq ""} {
-  read_spef $::env(RESULTS_DIR)/../base/6_final.spef
-  set parasitics "final report"
-}
-utl::info FLW 961 "ECO parasitics: $parasitics."
+# The repair works on placement parasitics. With extracted ones it can only
+# resize, since it finds no Steiner tree to rebuffer a routed net along
+# (RSZ-0075), and long nets need buffers. Detailed routing follows the
+# global route within a few percent on this floorplan, so the estimate holds.
+# Sign-off's parasitics are not read: a run on an earlier database names its
+# nets alike (_NNNNN_), and in run 17 they annotated every net of a new
+# database with wrong values. Nothing is extracted in this session before the
+# database is written, because extraction drops the router's patches from
+# the wires.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 
 proc report_corners {label} {
   foreach corner {slow fast} {
@@ -75,7 +60,15 @@ proc snapshot {} {
   return [list $places $pins]
 }
 
+# Global routing follows the repair from here, so that only the nets it
+# touches are routed again.
 remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "full"}]
+if {$reroute eq "incremental"} {
+  global_route -start_incremental
+}
 lassign [snapshot] places_before pins_before
 
 repair_design_helper
@@ -114,21 +107,29 @@ utl::info FLW 962 "ECO touched [llength $touched_cells] cells and [dict size $to
 # Routing, antennas and fill
 # -----------------------------------------------------------------------------
 
-# The detailed router of this release stops with DRT-1010 (unsupported
-# non-orthogonal wire) on wires that it wrote in an earlier session, so it
-# cannot route the touched nets among the old ones. Once the repair has
-# touched anything, every signal net is routed again from global routing on,
-# with the flow's own layer settings.
+# Full, the default: every signal net is routed again from global routing
+# on. Incremental (ECO_REROUTE=incremental): the touched nets lose their
+# wires and get new guides among the others. In run 17 the detailed router
+# stopped there with DRT-1231, a pin of a moved cell without access point,
+# and earlier with DRT-1010 on wires of an earlier session.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[dict size $touched_nets] > 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  if {$reroute eq "incremental"} {
+    foreach name [dict keys $touched_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    global_route -end_incremental
+  } else {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -congestion_iterations 30 -verbose
   }
-  source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -congestion_iterations 30 -verbose
   repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
   check_placement -verbose
   detailed_route {*}$route_args
