@@ -215,12 +215,15 @@ eco: final
 # Every stage from a clean checkout through the ECO stage, then the sign-off
 # command and the project's own checks on the final database. Each check runs
 # even when an earlier one fails, and the target fails if any did.
-SIGNOFF_ODB = $(PDM_FINAL_ODB)
-SIGNOFF_GDS = $(PDM_FINAL_GDS)
+# SIGNOFF_ARGS passes flags to the command, such as --record for a run whose
+# figures go into runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_ODB   = $(PDM_FINAL_ODB)
+SIGNOFF_GDS   = $(PDM_FINAL_GDS)
 
 signoff: eco
 	@status=0; \
-	signoff run signoff/pdm.toml || status=1; \
+	signoff run signoff/pdm.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan ODB=$(SIGNOFF_ODB) || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk check-clocks ODB=$(SIGNOFF_ODB) || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk check-gds GDS=$(SIGNOFF_GDS) || status=1; \
