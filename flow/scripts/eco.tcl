@@ -69,6 +69,7 @@ set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "ful
 if {$reroute eq "incremental"} {
   global_route -start_incremental
 }
+estimate_parasitics -placement
 lassign [snapshot] places_before pins_before
 
 repair_design_helper
