@@ -28,6 +28,7 @@ help:
 	@echo "make function   sign-off: lock, design, bench, coverage, mutants"
 	@echo "make early      sign-off of constraints on the placed design"
 	@echo "make views      hand-off views of the final block in build/views"
+	@echo "make picture    runs/routed.png from the final GDS"
 	@echo "make ci         what continuous integration runs"
 
 # ----------------------------------------------------------------------------

@@ -13,9 +13,10 @@ edge) and Metal3 (west and east edges), and its supply pins on vertical
 TopMetal1 straps. Signals use Metal1 to Metal5. Nothing is drawn on
 TopMetal2, which belongs to the chip.
 
-The outline follows the synthesized area until RTL freeze. The size of the
-latest build is given in the run records, and the flow computes it from
-54% starting utilization (section 8 of the specification).
+The outline was fixed at RTL freeze from 54% starting utilization of the
+frozen netlist (section 8 of the specification). The die is 1,615.95 x
+1,077.30 um and the core 1,595.52 x 1,054.62 um, with its lower-left corner
+at (10.08, 11.34) um.
 
 Pins
 ====

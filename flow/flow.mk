@@ -142,7 +142,7 @@ endef
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: outline synth floorplan gpl place cts grt route final eco signoff \
+.PHONY: picture outline synth floorplan gpl place cts grt route final eco signoff \
         check-gpl check-grt check-floorplan check-clocks check-gds
 
 # The outline is frozen in flow/outline.mk. Each synthesis also writes the
@@ -230,6 +230,12 @@ signoff: eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
+
+# The README's picture of the routed block, from the final GDS.
+PYTHON_EXE ?= python3
+
+picture:
+	$(PYTHON_EXE) scripts/layout_png.py $(PDM_FINAL_GDS) runs/routed.png 900
 
 # -----------------------------------------------------------------------------
 # Checks
