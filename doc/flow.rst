@@ -81,6 +81,7 @@ floorplan              ``floorplan.tcl``            keep-out blockages
 macro placement        ``scan.tcl``                 scan flops and eight chains
 macro placement        ``macro_place.tcl``          SRAM column and phase store
 tap cells              ``tapcell.tcl``              rows cut at each macro's halo, the keep-out and the column's strips
+every stage            ``layer_rc.tcl``             wire parasitics scaled by corner as sign-off's
 power grid             ``pdn.tcl``                  own grid
 pin placement          ``pins.tcl``                 pin regions by edge
 global placement       ``stitch.tcl``               chain order by location, before placing
@@ -176,7 +177,12 @@ utilization at the outline      54.06%
 The keep-out is the square of side *H*/5 at the north-east corner of the die.
 ``floorplan.tcl`` puts a placement blockage and routing blockages on Metal1
 to Metal5 over it. The rows inside it are cut, so no Metal1 rail is drawn
-there, and no Metal5 strap reaches it.
+there, and no Metal5 strap reaches it. The row whose top edge meets the
+keep-out is cut at its west edge as well, because the cells' Metal1 rails
+reach 0.22 um past their row. On the frozen outline the keep-out starts
+exactly on a row edge, and in run 19 those rails put 124 Metal1 shapes
+inside it, which ``check_gds.py`` found and ``check_floorplan.tcl``, reading
+the database, did not.
 
 Macro placement
 ===============
@@ -273,9 +279,16 @@ stock placement stage repairs only slew and capacitance. ``place_repair.tcl``
 adds a setup repair to a margin of 0.05 ns once the placement is legal and
 legalizes the new cells. Hold is repaired after the clock tree, with a margin
 of 0.03 ns. Every slew and capacitance repair leaves 20% of the limit free
-(``SLEW_MARGIN``, ``CAP_MARGIN``), because on run 16 detailed routing drew
-some nets beside the SRAM column at several times their global-routing
-length and their size-1 drivers then broke the limits.
+(``SLEW_MARGIN``, ``CAP_MARGIN``), because on run 16 some nets beside the
+SRAM column came out several times their placed length and their size-1
+drivers then broke the limits.
+
+Every stage estimates wires with ``layer_rc.tcl`` (``LAYER_PARASITICS_FILE``)
+instead of the platform's nominal figures. It reads the platform's
+``setRC.tcl`` and sets each layer again for each corner with the
+capacitance scaled as sign-off scales its extraction, by 1.12 at the slow
+corner and 0.88 at the fast one. With the nominal figures the flow's repair
+left paths that sign-off found 0.69 ns short (run 19).
 
 Clock tree
 ==========
@@ -377,33 +390,37 @@ ECO stage
 writes ``6_1_fill.odb`` of the ``eco`` variant, from which ORFS makes the final
 report, netlist, SPEF and GDS. The steps are the following.
 
-1. The routed database and its constraints are read with both corners, and
-   parasitics are estimated from placement. With extracted parasitics the
-   repair can only resize, because it finds no Steiner tree to rebuffer a
-   routed net along (RSZ-0075), and long nets need buffers. Sign-off's
-   parasitics are not read: a run on an earlier database names its nets
-   alike, and in run 17 they annotated every net of the new database with
-   wrong values.
-2. The fill cells are removed, and slew, capacitance, setup and hold are
-   repaired with the same margins as in the flow. The repaired cells are
-   legalized.
-3. When the repair touched any cell or net, every signal net is routed
-   again, globally with the flow's layer settings and antenna repair, then in
+1. The routed database and its constraints are read with both corners.
+2. The fill cells and every signal wire are removed, and the block is routed
+   globally with the flow's layer settings. Parasitics are estimated from
+   that global route, with the corner scaling of ``layer_rc.tcl``.
+   Extracted parasitics would let the repair only resize, because it finds
+   no Steiner tree to rebuffer a routed net along (RSZ-0075), and placement
+   estimates miss the nets that run round the SRAMs: in run 19 a fanout
+   buffer that the ECO had sized for 0.12 pF drove 0.27 pF round the X1 and
+   Y1 pair. Sign-off's parasitics are not read, because a run on an earlier
+   database names its nets alike and annotated every net of a new database
+   with wrong values (run 17).
+3. Slew, capacitance, setup and hold are repaired with the flow's margins,
+   each followed by legalization and an incremental global route.
+4. Each data input of ``u_regs.core_status_q`` gets an
+   ``sg13g2_dlygate4sd1_1``. In scan shift the status word crosses from the
+   core tree into the ``clk_cfg`` tree on one clock, which the flow, repairing
+   the functional mode only, left 0.03 ns short of hold (run 19). In
+   functional mode that crossing is bounded by ``set_max_delay`` alone.
+5. Antennas are repaired on the global route, and the block is routed in
    detail, with up to two further rounds of antenna repair.
-4. Fill cells are placed again and the supplies connected. The database is
+6. Fill cells are placed again and the supplies connected. The database is
    written before any extraction, because extraction drops the router's
    patches from the wires and leaves Metal2 to Metal4 short of their minimum
    area. The result is then extracted and timed at both corners.
 
-When the repair changes nothing, the routing steps are skipped and the
-database passes through unchanged.
-
-Rerouting only the touched nets (``ECO_REROUTE=incremental``) does not work
-in this release. The detailed router stopped with DRT-1010 (unsupported
-non-orthogonal wire) on wires that it wrote in an earlier session, and in
-run 17 with DRT-1231, a pin of a moved cell without an access point. The
-whole block is therefore routed again, which costs about as long as the
-flow's own detailed routing (14 to 18 minutes at this size).
+Rerouting only the touched nets does not work in this release. The detailed
+router stopped with DRT-1010 (unsupported non-orthogonal wire) on wires that
+it wrote in an earlier session, and in run 17 with DRT-1231, a pin of a
+moved cell without an access point. The whole block is therefore routed
+again, which costs about as long as the flow's own detailed routing (14 to
+18 minutes at this size), and the ECO stage always does so.
 
 Checks
 ======

@@ -90,6 +90,11 @@ export TIE_SEPARATION      = 10
 # Placement
 # -----------------------------------------------------------------------------
 
+# Estimates scale the wire capacitance by corner as sign-off's extraction
+# does (1.12 slow, 0.88 fast). With the platform's nominal figures, repair
+# left paths that sign-off found 0.69 ns short (run 19).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/pins.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place.tcl

@@ -9,22 +9,6 @@ load_design ../base/6_final.odb ../base/6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-
-# The repair works on placement parasitics. With extracted ones it can only
-# resize, since it finds no Steiner tree to rebuffer a routed net along
-# (RSZ-0075), and long nets need buffers. Detailed routing follows the
-# global route within a few percent on this floorplan, so the estimate holds.
-# Sign-off's parasitics are not read: a run on an earlier database names its
-# nets alike (_NNNNN_), and in run 17 they annotated every net of a new
-# database with wrong values. Nothing is extracted in this session before the
-# database is written, because extraction drops the router's patches from
-# the wires.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
 proc report_corners {label} {
   foreach corner {slow fast} {
     foreach delay {max min} {
@@ -36,13 +20,8 @@ proc report_corners {label} {
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-report_corners "Before"
 
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
-
-# Cell places and each net's pins before the repair, to find what it touched.
+# Cell places and each net's pins, to count what the repair touched.
 proc snapshot {} {
   set places [dict create]
   set pins   [dict create]
@@ -60,81 +39,93 @@ proc snapshot {} {
   return [list $places $pins]
 }
 
-# Global routing follows the repair from here, so that only the nets it
-# touches are routed again.
+# -----------------------------------------------------------------------------
+# Global routing of the routed placement
+# -----------------------------------------------------------------------------
+
+# The repair works on global-routing parasitics, with the capacitance scaled
+# by corner as sign-off scales it (LAYER_PARASITICS_FILE). Extracted
+# parasitics let it only resize, since it finds no Steiner tree to rebuffer a
+# routed net along (RSZ-0075). Placement estimates miss the nets that run
+# round the SRAMs: in run 19 a fanout buffer that the repair had sized for
+# 0.12 pF drove 0.27 pF, round the X1 and Y1 pair. Sign-off's parasitics are
+# not read, because a run on an earlier database names its nets alike
+# (_NNNNN_) and annotated every net of a new one with wrong values (run 17).
+#
+# Every signal net is routed again. Rerouting only the touched nets stopped
+# the detailed router with DRT-1010 (non-orthogonal wire) on wires of an
+# earlier session, and with DRT-1231 on a pin of a moved cell (run 17).
 remove_fillers
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "full"}]
-if {$reroute eq "incremental"} {
-  global_route -start_incremental
-}
-estimate_parasitics -placement
+global_route -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
+report_corners "Before"
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
 lassign [snapshot] places_before pins_before
 
 repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# In scan shift the status word goes from the core tree into the clk_cfg tree
+# on one clock, and the flow, which repairs the functional mode only, left it
+# 0.03 ns short of hold there (run 19). Each status register's data input
+# gets a delay cell. In functional mode the crossing is bounded by
+# set_max_delay alone, far from this delay.
+set count 0
+foreach pin [get_pins u_regs.core_status_q*/D] {
+  incr count
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+    -buffer_name status_hold_$count -net_name status_hold_net_$count
+}
+
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 lassign [snapshot] places_after pins_after
 
-# Nets whose pins changed, or whose cells moved or changed size, are the ones
-# the repair touched.
-set touched_cells {}
+set touched_cells 0
 dict for {name place} $places_after {
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    lappend touched_cells $name
+    incr touched_cells
   }
 }
-set touched_nets [dict create]
+set touched_nets 0
 dict for {name pins} $pins_after {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched_nets $name 1
+    incr touched_nets
   }
 }
-foreach name $touched_cells {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched_nets [$net getName] 1
-    }
-  }
-}
-utl::info FLW 962 "ECO touched [llength $touched_cells] cells and [dict size $touched_nets] nets."
+utl::info FLW 962 "ECO touched $touched_cells cells and $touched_nets nets."
+
+estimate_parasitics -global_routing
+report_corners "Repaired"
 
 # -----------------------------------------------------------------------------
-# Routing, antennas and fill
+# Detailed routing, antennas and fill
 # -----------------------------------------------------------------------------
 
-# Full, the default: every signal net is routed again from global routing
-# on. Incremental (ECO_REROUTE=incremental): the touched nets lose their
-# wires and get new guides among the others. In run 17 the detailed router
-# stopped there with DRT-1231, a pin of a moved cell without access point,
-# and earlier with DRT-1010 on wires of an earlier session.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-if {[dict size $touched_nets] > 0} {
-  if {$reroute eq "incremental"} {
-    foreach name [dict keys $touched_nets] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-  } else {
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -congestion_iterations 30 -verbose
-  }
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-  check_placement -verbose
-  detailed_route {*}$route_args
-}
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rules again.
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {incr round} {

@@ -13,6 +13,9 @@ cut_rows -halo_width_x $::env(SRAM_HALO) -halo_width_y $::env(SRAM_HALO)
 
 # cut_rows leaves placement blockages alone. The rows under the keep-out's hard
 # blockage end at its west edge, so no cell and no Metal1 rail can go there.
+# A row whose top edge meets the keep-out ends there too, because its cells'
+# Metal1 rails reach 0.22 um past the row: on the frozen outline the keep-out
+# starts on a row edge, and run 19's GDS had 124 such shapes inside it.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set keepout ""
@@ -29,7 +32,7 @@ if {$keepout eq ""} {
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [$keepout yMin] || [$box xMax] <= [$keepout xMin]} continue
+  if {[$box yMax] < [$keepout yMin] || [$box xMax] <= [$keepout xMin]} continue
   set name    [$row getName]
   set site    [$row getSite]
   set origin  [$row getOrigin]
