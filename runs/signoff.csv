@@ -1,16 +1,16 @@
 name,figure,value
 pdm,bench_latency_cycles,21
 pdm,bench_sweep_cycles,512
-pdm,cell_area_um2,632743
+pdm,cell_area_um2,641131
 pdm,core_area_um2,1.68267e+06
 pdm,die_area_um2,1.74086e+06
 pdm,excepted_endpoints,1376
 pdm,exceptions,18
-pdm,hold_slack_ns,-0.029465
+pdm,hold_slack_ns,0.003168
 pdm,max_delays_ns,62.807
 pdm,period_ns,7.407
-pdm,power_mw,63.395
-pdm,setup_slack_ns,-0.688638
+pdm,power_mw,65.605
+pdm,setup_slack_ns,-0.439993
 pdm,synth_cells,43964
-pdm,timed_endpoints,14623
-pdm,wire_length_um,1.80112e+06
+pdm,timed_endpoints,14656
+pdm,wire_length_um,1.82447e+06

@@ -12,7 +12,7 @@ sets the segment length, the shifts and the fade threshold.
 
 ![Routed block](runs/routed.png)
 
-The picture shows the routed block of run 19 (1,615.95 x 1,077.30 um). It
+The picture shows the routed block of run 20 (1,615.95 x 1,077.30 um). It
 shows the column of four two-port SRAMs on the west side, the phase store in
 the south-east corner, and the keep-out for the die's process and
 temperature monitor in the north-east corner, crossed only by the TopMetal1
@@ -21,16 +21,16 @@ supply straps.
 ## Status
 
 The design is **not signed off**. The latest full run of `signoff` on the
-routed block (run 19, `runs/012-third-signoff.rst`) gave SIGNOFF FAIL: 26
-checks passed, among them DRC and routing with no marker, LVS, antennas,
-equivalence, gate-level simulation, crossings, clocks, power and static
-drop. The misses are listed with their figures and causes in
-`signoff/pending`: a setup miss of 0.69 ns at the slow corner on 14 clock
-gate enables of the SRAM capture registers, hold misses of at most 0.03 ns on
-eight endpoints, and four slew and four capacitance pins on the SRAM address
-nets. Of the project's own checks, the floorplan, clock, scan shift and
-four-state checks passed, and the GDS check failed on 124 Metal1 cell rails
-that reach 0.22 um into the keep-out. Capture mode is not a signed-off mode.
+routed block (run 20, `runs/013-fourth-signoff.rst`) gave SIGNOFF FAIL: 27
+checks passed, among them hold in both modes, clocks, DRC and routing with
+no marker, LVS, antennas, equivalence, gate-level simulation, crossings,
+power and static drop. The misses are listed with their figures and causes
+in `signoff/pending`: a setup miss of 0.44 ns at the slow corner on two
+endpoints of the Y multiplier, the slew at three SRAM write-address pins on
+one net that runs round the middle SRAM pair, and one capacitance pin. The
+project's own checks (floorplan, clocks, GDS layers and keep-out, scan shift
+on the final netlist, four-state reset) passed. Capture mode is not a
+signed-off mode.
 
 The RTL is frozen. The outline was derived from the frozen netlist at 54%
 starting utilization (1,615.95 x 1,077.30 um, section "Floorplan" of
@@ -42,28 +42,28 @@ names that reason.
 
 The following table gives each target of the specification against the
 latest measured figure and the run that produced it. The sign-off figures
-are those of run 19, built from the RTL of commit a316125 and the flow of
-commit 65b9b21, and recorded in `runs/signoff.csv`.
+are those of run 20, built from the RTL of commit a316125 and the flow of
+commit ab7a97c, and recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `clk_core` 7.407 ns | slow corner, 5% OCV, 0.22 ns uncertainty, slack at least 0 | -0.689 ns (14 of 6,913 endpoints) | sign-off, run 19 |
-| Hold, functional | slow and fast corners, 0.05 ns uncertainty | +0.021 ns slow, -0.019 ns fast (3 endpoints) | sign-off, run 19 |
-| Hold, scan shift | 40 ns on `clk_cfg` | -0.029 ns slow (5 endpoints), -0.019 ns fast | sign-off, run 19 |
-| Port skew, scan shift | 3% of 40 ns | 0.24 ns | sign-off, run 19 |
-| Throughput | one bin pair per cycle, 512 cycles a sweep | 512 cycles a sweep | bench `test=workload`, sign-off run 19 |
-| Latency | at most 30 cycles | 21 cycles | bench `test=workload`, sign-off run 19 |
-| Size | about 31,000 cells | 34,656 logic cells, 43,964 with synthesis buffers, 12 iterations | sign-off, run 19 |
+| Setup, `clk_core` 7.407 ns | slow corner, 5% OCV, 0.22 ns uncertainty, slack at least 0 | -0.440 ns (2 of 6,929 endpoints) | sign-off, run 20 |
+| Hold, functional | slow and fast corners, 0.05 ns uncertainty | +0.100 ns slow, +0.003 ns fast | sign-off, run 20 |
+| Hold, scan shift | 40 ns on `clk_cfg` | +0.083 ns slow, +0.003 ns fast | sign-off, run 20 |
+| Port skew, scan shift | 3% of 40 ns | 0.19 ns | sign-off, run 20 |
+| Throughput | one bin pair per cycle, 512 cycles a sweep | 512 cycles a sweep | bench `test=workload`, sign-off run 20 |
+| Latency | at most 30 cycles | 21 cycles | bench `test=workload`, sign-off run 20 |
+| Size | about 31,000 cells | 34,656 logic cells, 43,964 with synthesis buffers, 12 iterations | sign-off, run 20 |
 | Starting utilization | 54%, core less keep-out | 54.06% at the outline of the frozen netlist | `flow/outline.mk` |
-| Placed utilization | (sign-off's figure, whole core) | 63.4% | sign-off, run 19 |
-| Macro area | five SRAMs, at least 434,000 um2 | 434,555 um2 | sign-off, run 19 |
-| Keep-out | H/5 square, north-east, no cells, no Metal1 to Metal5 | 215.46 um square; no cell, but 124 Metal1 cell rails 0.22 um inside its south edge | `make check-floorplan`, `make check-gds`, run 19 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no wire above Metal5, none on TopMetal2 | sign-off routing figures, `make check-gds`, run 19 |
-| Static IR drop | 3% per rail | 0.18% (2.2 mV) at 63.4 mW, with the assumed TopMetal2 feed grid | sign-off, run 19 |
-| Clock-pin slew | 150 ps at the typical corner | 42.0 ps | sign-off, run 19 |
-| Slew and capacitance | Liberty and SDC limits | 4 SRAM address pins at 0.655 ns (0.595), 4 pins at 329.6 fF (300) | sign-off, run 19 |
-| DRC, routing | clean | no marker | sign-off, run 19 |
-| LVS, antennas | clean | pass, pass | sign-off, run 19 |
+| Placed utilization | (sign-off's figure, whole core) | 63.9% | sign-off, run 20 |
+| Macro area | five SRAMs, at least 434,000 um2 | 434,555 um2 | sign-off, run 20 |
+| Keep-out | H/5 square, north-east, no cells, no Metal1 to Metal5 | 215.46 um square, nothing inside | `make check-floorplan`, `make check-gds`, run 20 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no wire above Metal5, none on TopMetal2 | sign-off routing figures, `make check-gds`, run 20 |
+| Static IR drop | 3% per rail | 0.13% (1.5 mV) at 65.6 mW, with the assumed TopMetal2 feed grid | sign-off, run 20 |
+| Clock-pin slew | 150 ps at the typical corner | 50.2 ps | sign-off, run 20 |
+| Slew and capacitance | Liberty and SDC limits | 3 SRAM address pins at 0.852 ns (0.595), 1 pin at 318.2 fF (300) | sign-off, run 20 |
+| DRC, routing | clean | no marker | sign-off, run 20 |
+| LVS, antennas | clean | pass, pass | sign-off, run 20 |
 
 ## Layout of the repository
 
