@@ -478,28 +478,30 @@ the final DEF as ``floorplan.tcl`` does. ``make check-gds`` runs it.
 Results
 =======
 
-The last full run (run 15 of the run records) took the block through the ECO
+The last full run (run 20 of the run records) took the block through the ECO
 stage to GDS and through sign-off. The figures are given in the following
-table. Sign-off's are with its own extraction (max RC at the slow corner, min
-RC at the fast one), and they rest on the SRAMs' Liberty views.
+table. Sign-off's are with its own extraction (nominal capacitance times
+1.12 at the slow corner and 0.88 at the fast one), and they rest on the
+SRAMs' Liberty views.
 
 =================================== ==========================================
 Figure                              Value
 =================================== ==========================================
-cells after synthesis               42,793 (33,827 logic cells), 12 iterations
-instances placed, fill aside        43,159 and 5 SRAMs
-clock gates                         45 in the RTL, 212 after the split
-standard-cell area, final           605,017 um\ :sup:`2`
-utilization, core less keep-out     64.28% (placement and repair added 10.40 points)
+cells after synthesis               43,964 (34,656 logic cells), 12 iterations
+instances placed, fill aside        44,702 and 5 SRAMs
+clock gates                         45 in the RTL, 342 branches after the split
+clock balance buffers               444, and the ``clk_cfg`` delay chain
+standard-cell area, final           641,131 um\ :sup:`2`
+utilization, whole core (sign-off)  63.9%
 global route overflow               0 on every layer
-global route usage                  Metal2 57%, Metal3 57%, Metal4 15%, Metal5 17%
-detailed routing                    18 minutes, 0 router markers
-wire length                         1.90 m
-setup WNS / TNS, func, slow         -1.260 ns / -35.59 ns (60 endpoints)
-hold WNS, func, fast                -0.008 ns (2 endpoints)
-clk_core latency, slow              2.22 to 3.25 ns
-power, workload                     57.96 mW
-static IR drop                      1.11% (13.3 mV)
+detailed routing markers            0
+wire length                         1.82 m
+setup WNS / TNS, func, slow         -0.440 ns / -0.47 ns (2 endpoints)
+hold WNS, worst mode and corner     +0.003 ns (func, fast)
+clock latency, mean, slow           2.77 ns
+clock skew / port skew              0.40 ns / 0.19 ns in shift
+power, workload                     65.6 mW (27.8 mW in the clock network)
+static IR drop                      0.13% (1.5 mV)
 sign-off verdict                    FAIL (see the run record)
 =================================== ==========================================
 
