@@ -60,6 +60,18 @@ other. In scan shift ``scan_mode`` selects ``clk_cfg`` for every register
 through a clock mux at the root of the core tree, and the shift clock is
 25 MHz. ``scan_mode`` may change only while both resets are asserted.
 
+The chip's clock tree should allow for the block's own insertion delay. The
+following table gives the mean clock arrival at the block's registers,
+measured from each clock port by sign-off on run 20. In scan shift the
+port registers of both trees lie within 0.19 ns of their common mean.
+
+========== ========== ========== ==========
+Clock      Slow       Typical    Fast
+========== ========== ========== ==========
+clk_core   2.55 ns    1.63 ns    1.12 ns
+clk_cfg    2.77 ns    1.72 ns    1.15 ns
+========== ========== ========== ==========
+
 Both resets are active low and asserted asynchronously. ``rst_core_n`` must
 stay low for at least 20 ``clk_core`` cycles and ``rst_cfg_n`` for at least
 4 ``clk_cfg`` cycles, with the clocks running. Either domain may be reset
