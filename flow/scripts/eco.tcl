@@ -94,6 +94,56 @@ foreach pin [get_pins u_regs.core_status_q*/D] {
     -buffer_name status_hold_$count -net_name status_hold_net_$count
 }
 
+# A net that reaches SRAM inputs in channel X and in channel Y runs round
+# the X1 and Y1 pair, and detailed routing drew such a net longer than its
+# global route (run 20: write address bit 4, 1,253 um, 0.85 ns of slew at
+# the SRAM pins against their 0.595 ns). The pins of each channel get a
+# buffer of their own beside them.
+proc sram_channel {inst} {
+  if {![[$inst getMaster] isBlock]} {
+    return ""
+  }
+  if {[string match *u_store_x* [$inst getName]]} {
+    return X
+  }
+  if {[string match *u_store_y* [$inst getName]]} {
+    return Y
+  }
+  return ""
+}
+
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set channels [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set channel [sram_channel [$iterm getInst]]
+    if {$channel ne ""} {
+      dict lappend channels $channel $iterm
+    }
+  }
+  if {[dict size $channels] < 2} continue
+  dict for {channel iterms} $channels {
+    set names {}
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set count [llength $iterms]
+    set dbu   [$block getDbUnitsPerMicron]
+    incr split
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins [get_pins $names] \
+      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+      -buffer_name sram_channel_$split -net_name sram_channel_net_$split
+  }
+}
+utl::info FLW 963 "ECO: $split buffers for SRAM inputs shared by both channels."
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
