@@ -121,7 +121,7 @@ made, or says that none exists yet.
      - Input strip along the west edge feeding both channels (plan 8).
      - Global-route congestion map and write-data net lengths in the run
        records.
-     - no overflow at global route (runs 13 to 19); nets from the strips north and south of the column ran round the SRAMs (run 17), and those strips hold no rows from run 19; nets shared by both channels still run round the X1 and Y1 pair, and one write-address net of them breaks the SRAM pins' slew limit in run 20, open
+     - no overflow at global route (runs 13 to 19); nets from the strips north and south of the column ran round the SRAMs (run 17), and those strips hold no rows from run 19; nets shared by both channels run round the X1 and Y1 pair, and one write-address net of them broke the SRAM pins' slew limit in run 20; the ECO stage gives each channel's SRAM pins of such a net their own buffer, and the slew is met (run 22)
    * - R12
      - A flow SDC holding ``scan_en`` at 1 left capture paths between the
        clock trees without hold repair.

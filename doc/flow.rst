@@ -403,14 +403,20 @@ report, netlist, SPEF and GDS. The steps are the following.
    with wrong values (run 17).
 3. Slew, capacitance, setup and hold are repaired with the flow's margins,
    each followed by legalization and an incremental global route.
-4. Each data input of ``u_regs.core_status_q`` gets an
+4. A net that reaches SRAM inputs in channel X and in channel Y runs round
+   the X1 and Y1 pair, and detailed routing drew such nets longer than their
+   global route (run 20: write address bit 4, 1,253 um, 0.85 ns of slew at
+   the SRAM pins against 0.595 ns). The pins of each channel get an
+   ``sg13g2_buf_4`` of their own beside them. Three nets were split in
+   run 22.
+5. Each data input of ``u_regs.core_status_q`` gets an
    ``sg13g2_dlygate4sd1_1``. In scan shift the status word crosses from the
    core tree into the ``clk_cfg`` tree on one clock, which the flow, repairing
    the functional mode only, left 0.03 ns short of hold (run 19). In
    functional mode that crossing is bounded by ``set_max_delay`` alone.
-5. Antennas are repaired on the global route, and the block is routed in
+6. Antennas are repaired on the global route, and the block is routed in
    detail, with up to two further rounds of antenna repair.
-6. Fill cells are placed again and the supplies connected. The database is
+7. Fill cells are placed again and the supplies connected. The database is
    written before any extraction, because extraction drops the router's
    patches from the wires and leaves Metal2 to Metal4 short of their minimum
    area. The result is then extracted and timed at both corners.
@@ -478,7 +484,7 @@ the final DEF as ``floorplan.tcl`` does. ``make check-gds`` runs it.
 Results
 =======
 
-The last full run (run 20 of the run records) took the block through the ECO
+The last full run (run 22 of the run records) took the block through the ECO
 stage to GDS and through sign-off. The figures are given in the following
 table. Sign-off's are with its own extraction (nominal capacitance times
 1.12 at the slow corner and 0.88 at the fast one), and they rest on the
@@ -488,15 +494,15 @@ SRAMs' Liberty views.
 Figure                              Value
 =================================== ==========================================
 cells after synthesis               43,964 (34,656 logic cells), 12 iterations
-instances placed, fill aside        44,702 and 5 SRAMs
+instances placed, fill aside        44,710 and 5 SRAMs
 clock gates                         45 in the RTL, 342 branches after the split
 clock balance buffers               444, and the ``clk_cfg`` delay chain
-standard-cell area, final           641,131 um\ :sup:`2`
+standard-cell area, final           641,229 um\ :sup:`2`
 utilization, whole core (sign-off)  63.9%
 global route overflow               0 on every layer
 detailed routing markers            0
 wire length                         1.82 m
-setup WNS / TNS, func, slow         -0.440 ns / -0.47 ns (2 endpoints)
+setup WNS / TNS, func, slow         -0.148 ns / -0.15 ns (1 endpoint)
 hold WNS, worst mode and corner     +0.003 ns (func, fast)
 clock latency, mean, slow           2.77 ns
 clock skew / port skew              0.40 ns / 0.19 ns in shift

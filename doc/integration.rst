@@ -62,13 +62,13 @@ through a clock mux at the root of the core tree, and the shift clock is
 
 The chip's clock tree should allow for the block's own insertion delay. The
 following table gives the mean clock arrival at the block's registers,
-measured from each clock port by sign-off on run 20. In scan shift the
+measured from each clock port by sign-off on run 22. In scan shift the
 port registers of both trees lie within 0.19 ns of their common mean.
 
 ========== ========== ========== ==========
 Clock      Slow       Typical    Fast
 ========== ========== ========== ==========
-clk_core   2.55 ns    1.63 ns    1.12 ns
+clk_core   2.56 ns    1.64 ns    1.12 ns
 clk_cfg    2.77 ns    1.72 ns    1.15 ns
 ========== ========== ========== ==========
 
