@@ -73,6 +73,10 @@ report_corners "Before"
 
 lassign [snapshot] places_before pins_before
 
+# Capacitance is repaired to 35% below the limit here. At the flow's 20%
+# the repair left a buffer that sign-off read at 327.9 fF against 300 fF
+# after detailed routing (run 22).
+set ::env(CAP_MARGIN) 35
 repair_design_helper
 global_route -start_incremental
 detailed_placement
