@@ -43,7 +43,7 @@ made, or says that none exists yet.
      - Faded segments in the first output sweep after reset, after a clear
        and after a length change, in ``test=segments``; gate-level runs start
        from random memory.
-     - passed (bench ``test=segments``); sign-off's gate-level simulation passed on the final netlist (runs 19 and 20); its SRAM start contents were not checked
+     - passed (bench ``test=segments``); sign-off's gate-level simulation passed on the final netlist (runs 19 to 23); its SRAM start contents were not checked
    * - R3
      - A setting switched at a sweep start reached the previous sweep's tail.
      - serious
@@ -62,8 +62,8 @@ made, or says that none exists yet.
        mux on ``clk_cfg``); scan shift simulation through every chain
        (``make scan-shift``); crossings entry for the test-mode reset path.
      - passed (bench ``test=core_reset``; ``make scan-shift`` on the final
-       netlist of run 20; sign-off crossings with the test-mode reset entry,
-       run 20)
+       netlist of run 23; sign-off crossings with the test-mode reset entry,
+       run 23)
    * - R5
      - A snapshot torn by a sending-side reset or a write during a transfer;
        a clear lost when a later snapshot overwrote it.
@@ -114,14 +114,14 @@ made, or says that none exists yet.
      - Hold repair at both corners with the macros' own views; room for delay
        cells in the channels (plan 8).
      - Hold slack at the slow and fast corners in the sign-off timing report.
-     - fourth sign-off (run 20): functional hold +0.100 ns slow and +0.003 ns fast, met; run 19 had missed by 0.019 ns on three phase-store data inputs
+     - sign-off of run 23: functional hold +0.096 ns slow and +0.006 ns fast, met; run 19 had missed by 0.019 ns on three phase-store data inputs
    * - R11
      - An input region between X1 and Y1 faced their pinless backs.
      - moderate
      - Input strip along the west edge feeding both channels (plan 8).
      - Global-route congestion map and write-data net lengths in the run
        records.
-     - no overflow at global route (runs 13 to 19); nets from the strips north and south of the column ran round the SRAMs (run 17), and those strips hold no rows from run 19; nets shared by both channels run round the X1 and Y1 pair, and one write-address net of them broke the SRAM pins' slew limit in run 20; the ECO stage gives each channel's SRAM pins of such a net their own buffer, and the slew is met (run 22)
+     - no overflow at global route (runs 13 to 19); nets from the strips north and south of the column ran round the SRAMs (run 17), and those strips hold no rows from run 19; nets shared by both channels run round the X1 and Y1 pair, and one write-address net of them broke the SRAM pins' slew limit in run 20; the ECO stage gives each channel's SRAM pins of such a net their own buffer, and the slew is met (runs 22 and 23)
    * - R12
      - A flow SDC holding ``scan_en`` at 1 left capture paths between the
        clock trees without hold repair.
@@ -130,7 +130,7 @@ made, or says that none exists yet.
        signed off.
      - Hold slack of those paths in the flow's report; the open item in the
        README.
-     - flow SDC leaves ``scan_en`` free; shift-mode hold -2.97 ns on 34 register-file-to-core paths (run 16), -0.029 ns on 5 status paths once the ``clk_cfg`` tree was balanced to the core tree (run 19), and +0.083 ns slow and +0.003 ns fast with a delay cell on each status input (run 20), met; capture mode is not signed off
+     - flow SDC leaves ``scan_en`` free; shift-mode hold -2.97 ns on 34 register-file-to-core paths (run 16), -0.029 ns on 5 status paths once the ``clk_cfg`` tree was balanced to the core tree (run 19), and +0.075 ns slow and +0.006 ns fast with a delay cell on each status input (run 23), met; capture mode is not signed off
    * - R13
      - A valid flop behind its own clock gate stayed high.
      - moderate
@@ -143,7 +143,7 @@ made, or says that none exists yet.
      - moderate
      - Both stated; the project's script measures the specification's.
      - Utilization script output beside sign-off's figure at RTL freeze.
-     - 54.06% by the specification at the frozen outline; ``check_floorplan.tcl`` reads 60.08% after placement, and sign-off 63.9% over the whole core after repair and the ECO stage (run 20)
+     - 54.06% by the specification at the frozen outline; ``check_floorplan.tcl`` reads 60.08% after placement, and sign-off 63.9% over the whole core after repair and the ECO stage (run 23)
    * - R15
      - The planned split sums to about 21,000 cells; the CORDIC residual is
        1.3 LSB at 16 iterations.
@@ -152,7 +152,7 @@ made, or says that none exists yet.
        iteration count (plan 2.8, 10).
      - Cell counts of the first synthesis and of the chosen setting in the
        run records.
-     - recorded: 33,832 logic cells at 12 iterations, the default (run 7); 34,656 in the frozen netlist (runs 19 and 20)
+     - recorded: 33,832 logic cells at 12 iterations, the default (run 7); 34,656 in the frozen netlist (runs 19 to 23)
    * - R16
      - Two start flags in a row meet on one SRAM word; the phase wrap takes
        8.4 M cycles to reach; some register outcomes were unstated.

@@ -402,7 +402,10 @@ report, netlist, SPEF and GDS. The steps are the following.
    database names its nets alike and annotated every net of a new database
    with wrong values (run 17).
 3. Slew, capacitance, setup and hold are repaired with the flow's margins,
-   each followed by legalization and an incremental global route.
+   except that capacitance is repaired to 35% below the limit instead of
+   20%: at 20% a buffer on six clock gate enables came out at 327.9 fF
+   against 300 fF after detailed routing (run 22). Each repair is followed
+   by legalization and an incremental global route.
 4. A net that reaches SRAM inputs in channel X and in channel Y runs round
    the X1 and Y1 pair, and detailed routing drew such nets longer than their
    global route (run 20: write address bit 4, 1,253 um, 0.85 ns of slew at
@@ -484,7 +487,7 @@ the final DEF as ``floorplan.tcl`` does. ``make check-gds`` runs it.
 Results
 =======
 
-The last full run (run 22 of the run records) took the block through the ECO
+The last full run (run 23 of the run records) took the block through the ECO
 stage to GDS and through sign-off. The figures are given in the following
 table. Sign-off's are with its own extraction (nominal capacitance times
 1.12 at the slow corner and 0.88 at the fast one), and they rest on the
@@ -494,18 +497,18 @@ SRAMs' Liberty views.
 Figure                              Value
 =================================== ==========================================
 cells after synthesis               43,964 (34,656 logic cells), 12 iterations
-instances placed, fill aside        44,710 and 5 SRAMs
+instances placed, fill aside        44,726 and 5 SRAMs
 clock gates                         45 in the RTL, 342 branches after the split
 clock balance buffers               444, and the ``clk_cfg`` delay chain
-standard-cell area, final           641,229 um\ :sup:`2`
+standard-cell area, final           641,497 um\ :sup:`2`
 utilization, whole core (sign-off)  63.9%
 global route overflow               0 on every layer
 detailed routing markers            0
 wire length                         1.82 m
-setup WNS / TNS, func, slow         -0.148 ns / -0.15 ns (1 endpoint)
-hold WNS, worst mode and corner     +0.003 ns (func, fast)
+setup WNS / TNS, func, slow         -0.223 ns / -0.26 ns (2 endpoints)
+hold WNS, worst mode and corner     +0.006 ns (func, fast)
 clock latency, mean, slow           2.77 ns
-clock skew / port skew              0.40 ns / 0.19 ns in shift
+clock skew / port skew              0.40 ns / 0.20 ns in shift
 power, workload                     65.6 mW (27.8 mW in the clock network)
 static IR drop                      0.13% (1.5 mV)
 sign-off verdict                    FAIL (see the run record)

@@ -62,8 +62,8 @@ through a clock mux at the root of the core tree, and the shift clock is
 
 The chip's clock tree should allow for the block's own insertion delay. The
 following table gives the mean clock arrival at the block's registers,
-measured from each clock port by sign-off on run 22. In scan shift the
-port registers of both trees lie within 0.19 ns of their common mean.
+measured from each clock port by sign-off on run 23. In scan shift the
+port registers of both trees lie within 0.20 ns of their common mean.
 
 ========== ========== ========== ==========
 Clock      Slow       Typical    Fast

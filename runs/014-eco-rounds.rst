@@ -2,8 +2,8 @@
 014: ECO rounds on run 20's routed block
 =====================================================
 
-Runs 21 and 22 repeated only the ECO stage on the routed base database of
-run 20, each with one change, and were judged by the sign-off command.
+Runs 21, 22 and 23 repeated only the ECO stage on the routed base database
+of run 20, each with one change, and were judged by the sign-off command.
 
 Run 21 repaired setup to a margin of 0.3 ns on the global-routing estimate
 instead of 0.05 ns, since sign-off had read run 20's worst paths about
@@ -38,25 +38,45 @@ repair and detailed routing treat a few nets of that multiplier. One capacitance
 remains, a size-1 buffer on the enables of six copies of the X0 capture
 clock gate.
 
-=================================== ============== ============== ==============
-Figure                              Run 20         Run 21         Run 22
-=================================== ============== ============== ==============
-setup WNS, func, slow (ns)          -0.440         -0.424         -0.148
-setup endpoints missing             2              2              1
-hold WNS, worst mode and corner     +0.003         -0.004         +0.003
-slew pins over, slow                3              3              0
-capacitance pins over, slow         1              1              1
-=================================== ============== ============== ==============
+Run 23 kept run 22's changes and repaired capacitance to 35% below the
+limit instead of 20%, for the buffer on the six X0 capture gate enables.
 
-Run 22 was judged by ``make signoff`` with ``SIGNOFF_ARGS=--record``, so
+.. code-block:: text
+
+   [INFO FLW-0962] ECO touched 321 cells and 133 nets.
+   After   slow max slack: 0.133 ns      (ECO's own nominal extraction)
+   fail setup/func/slow_1p08V_125C: -0.22309 ns, u_store.e3_prior_y[23] to
+   u_cmul_y.re_carry_q[19]; 2 of 6929 endpoints miss, by 0.2597 ns in all
+
+The capacitance check passes, and the setup miss on the multiplier path
+came back at -0.223 ns on two endpoints. Run 23 is kept as the final
+database, since only setup is left there, and run 22's -0.148 ns is the
+best figure that the ECO rounds reached on that path.
+
+=================================== ========== ========== ========== ==========
+Figure                              Run 20     Run 21     Run 22     Run 23
+=================================== ========== ========== ========== ==========
+setup WNS, func, slow (ns)          -0.440     -0.424     -0.148     -0.223
+setup endpoints missing             2          2          1          2
+hold WNS, worst mode and corner     +0.003     -0.004     +0.003     +0.006
+slew pins over, slow                3          3          0          0
+capacitance pins over, slow         1          1          1          0
+=================================== ========== ========== ========== ==========
+
+Run 22 was judged by ``make signoff`` with ``SIGNOFF_ARGS=--record``. It
+gave SIGNOFF FAIL with 27 checks passing: electrical failed only because
+the six slew rows of run 20 still stood in the pending list, and slack was
+open.
+
+Run 23 was judged by ``make signoff`` with ``SIGNOFF_ARGS=--record``, so
 ``signoff.csv`` holds its figures. It gave SIGNOFF FAIL with 27 checks
-passing: electrical failed only because the capacitance pin and the six
-slew rows of run 20 stood in the pending list as it was then, and slack was
-open. With the pending list brought to run 22, every miss is listed. The
-project's own checks (floorplan, clocks, GDS, scan shift, four-state)
-passed. Hold is met in both modes at every corner (+0.003 ns at the fast
-corner, +0.080 ns in shift at the slow corner), static drop is 0.13%
-(1.5 mV) at 65.6 mW, and DRC, LVS and antennas pass.
+passing: electrical failed only on the two capacitance rows of run 22 that
+no longer matched anything, and slack was open. With the pending list
+brought to run 23, setup is the one miss. The project's own checks
+(floorplan, clocks, GDS, scan shift, four-state) passed. Hold is met in
+both modes at every corner (+0.006 ns at the fast corner, +0.075 ns in
+shift at the slow corner), static drop is 0.13% (1.5 mV) at 65.6 mW, and
+DRC, LVS and antennas pass.
 
 Not run or not checked: run 21's DRC, LVS and later checks (its sign-off
-was stopped once its timing was read), and any further ECO round on run 22.
+was stopped once its timing was read), and any further ECO round.

@@ -12,7 +12,7 @@ sets the segment length, the shifts and the fade threshold.
 
 ![Routed block](runs/routed.png)
 
-The picture shows the routed block of run 22 (1,615.95 x 1,077.30 um). It
+The picture shows the routed block of run 23 (1,615.95 x 1,077.30 um). It
 shows the column of four two-port SRAMs on the west side, the phase store in
 the south-east corner, and the keep-out for the die's process and
 temperature monitor in the north-east corner, crossed only by the TopMetal1
@@ -21,13 +21,14 @@ supply straps.
 ## Status
 
 The design is **not signed off**. The latest full run of `signoff` on the
-routed block (run 22, `runs/014-eco-rounds.rst`) passed 27 checks, among
-them hold in both modes, clocks, DRC and routing with no marker, LVS,
-antennas, equivalence, gate-level simulation, crossings, power and static
-drop. Two misses remain, listed with their figures and causes in
-`signoff/pending`: a setup miss of 0.148 ns at the slow corner on one
-endpoint of the Y multiplier, and one buffer that drives 327.9 fF against
-the 300 fF limit. The project's own checks (floorplan, clocks, GDS layers
+routed block (run 23, `runs/014-eco-rounds.rst`) passed 27 checks, among
+them hold in both modes, clocks, slew and capacitance, DRC and routing with
+no marker, LVS, antennas, equivalence, gate-level simulation, crossings,
+power and static drop. One miss remains, listed with its figure and cause in
+`signoff/pending`: setup at the slow corner misses by 0.223 ns on two
+endpoints of one Y multiplier path. Four ECO rounds on the same placement
+read it between -0.44 ns and -0.148 ns (run 22, the best) while the flow's
+own estimates called it met. The project's own checks (floorplan, clocks, GDS layers
 and keep-out, scan shift on the final netlist, four-state reset) passed.
 Capture mode is not a signed-off mode.
 
@@ -41,28 +42,28 @@ names that reason.
 
 The following table gives each target of the specification against the
 latest measured figure and the run that produced it. The sign-off figures
-are those of run 22, built from the RTL of commit a316125 and the flow of
-commit fe89e00, and recorded in `runs/signoff.csv`.
+are those of run 23, built from the RTL of commit a316125 and the flow of
+commit 35f1715, and recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `clk_core` 7.407 ns | slow corner, 5% OCV, 0.22 ns uncertainty, slack at least 0 | -0.148 ns (1 of 6,929 endpoints) | sign-off, run 22 |
-| Hold, functional | slow and fast corners, 0.05 ns uncertainty | +0.102 ns slow, +0.003 ns fast | sign-off, run 22 |
-| Hold, scan shift | 40 ns on `clk_cfg` | +0.080 ns slow, +0.003 ns fast | sign-off, run 22 |
-| Port skew, scan shift | 3% of 40 ns | 0.19 ns | sign-off, run 22 |
-| Throughput | one bin pair per cycle, 512 cycles a sweep | 512 cycles a sweep | bench `test=workload`, sign-off run 22 |
-| Latency | at most 30 cycles | 21 cycles | bench `test=workload`, sign-off run 22 |
-| Size | about 31,000 cells | 34,656 logic cells, 43,964 with synthesis buffers, 12 iterations | sign-off, run 22 |
+| Setup, `clk_core` 7.407 ns | slow corner, 5% OCV, 0.22 ns uncertainty, slack at least 0 | -0.223 ns (2 of 6,929 endpoints); -0.148 ns in run 23 | sign-off, run 23 |
+| Hold, functional | slow and fast corners, 0.05 ns uncertainty | +0.096 ns slow, +0.006 ns fast | sign-off, run 23 |
+| Hold, scan shift | 40 ns on `clk_cfg` | +0.075 ns slow, +0.006 ns fast | sign-off, run 23 |
+| Port skew, scan shift | 3% of 40 ns | 0.20 ns | sign-off, run 23 |
+| Throughput | one bin pair per cycle, 512 cycles a sweep | 512 cycles a sweep | bench `test=workload`, sign-off run 23 |
+| Latency | at most 30 cycles | 21 cycles | bench `test=workload`, sign-off run 23 |
+| Size | about 31,000 cells | 34,656 logic cells, 43,964 with synthesis buffers, 12 iterations | sign-off, run 23 |
 | Starting utilization | 54%, core less keep-out | 54.06% at the outline of the frozen netlist | `flow/outline.mk` |
-| Placed utilization | (sign-off's figure, whole core) | 63.9% | sign-off, run 22 |
-| Macro area | five SRAMs, at least 434,000 um2 | 434,555 um2 | sign-off, run 22 |
-| Keep-out | H/5 square, north-east, no cells, no Metal1 to Metal5 | 215.46 um square, nothing inside | `make check-floorplan`, `make check-gds`, run 22 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no wire above Metal5, none on TopMetal2 | sign-off routing figures, `make check-gds`, run 22 |
-| Static IR drop | 3% per rail | 0.13% (1.5 mV) at 65.6 mW, with the assumed TopMetal2 feed grid | sign-off, run 22 |
-| Clock-pin slew | 150 ps at the typical corner | 50.3 ps | sign-off, run 22 |
-| Slew and capacitance | Liberty and SDC limits | slew met; 1 pin at 327.9 fF (300) | sign-off, run 22 |
-| DRC, routing | clean | no marker | sign-off, run 22 |
-| LVS, antennas | clean | pass, pass | sign-off, run 22 |
+| Placed utilization | (sign-off's figure, whole core) | 63.9% | sign-off, run 23 |
+| Macro area | five SRAMs, at least 434,000 um2 | 434,555 um2 | sign-off, run 23 |
+| Keep-out | H/5 square, north-east, no cells, no Metal1 to Metal5 | 215.46 um square, nothing inside | `make check-floorplan`, `make check-gds`, run 23 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no wire above Metal5, none on TopMetal2 | sign-off routing figures, `make check-gds`, run 23 |
+| Static IR drop | 3% per rail | 0.13% (1.5 mV) at 65.6 mW, with the assumed TopMetal2 feed grid | sign-off, run 23 |
+| Clock-pin slew | 150 ps at the typical corner | 50.3 ps | sign-off, run 23 |
+| Slew and capacitance | Liberty and SDC limits | met | sign-off, run 23 |
+| DRC, routing | clean | no marker | sign-off, run 23 |
+| LVS, antennas | clean | pass, pass | sign-off, run 23 |
 
 ## Layout of the repository
 

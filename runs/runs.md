@@ -26,5 +26,6 @@ Each run of the flow that decided something is listed here; the records beside t
 | 20 | 2026-12-25 | ECO stage and fourth full sign-off (FAIL), estimates scaled by corner, ECO repair on global routing | -0.44 | -0.47 | +0.003 | 0 | 0 deck markers | 1,075,686 | 013 |
 | 21 | 2026-12-25 | ECO stage only, setup repaired to a 0.3 ns margin; sign-off timing read, then stopped | -0.42 | -0.47 | -0.004 | 0 | not run | not read | 014 |
 | 22 | 2026-12-25 | ECO stage only, SRAM inputs of both channels split; fifth full sign-off (FAIL, slack open) | -0.15 | -0.15 | +0.003 | 0 | 0 deck markers | 1,075,784 | 014 |
+| 23 | 2026-12-25 | ECO stage only, capacitance repaired to 35% below the limit; sixth full sign-off, setup the one miss | -0.22 | -0.26 | +0.006 | 0 | 0 deck markers | 1,076,052 | 014 |
 
-The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 22 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1 and the SRAMs; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 22 are recorded in `signoff.csv`.
+The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 23 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1 and the SRAMs; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 23 are recorded in `signoff.csv`.
