@@ -101,6 +101,8 @@ counts as signed off.
 | `make signoff` | every stage from a clean checkout through the ECO stage, then `signoff run signoff/pdm.toml` and the project's own checks |
 | `make check-floorplan`, `make check-clocks`, `make check-gds`, `make scan-shift` | own checks of the floorplan, clock trees, GDS layers and scan chains |
 | `make views` | hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode) in build/views |
+| `make picture` | `runs/routed.png` from the final GDS |
+| `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, writing the figures to `runs/signoff.csv` |
 | `make function` | sign-off of lock, design, bench, coverage and mutants |
 | `make early` | sign-off of the constraints on the placed design |
 
@@ -109,4 +111,4 @@ checks (lock, design, bench, coverage, mutants), the proofs and their faults,
 the four-state check, the flow through detailed placement with its checks,
 sign-off's early check on the placed design, the floorplan check and the scan
 shift simulation, and ends with a line `ci: N passed, N failed`. It took
-about 9 minutes on this machine.
+about 12 minutes on this machine.
