@@ -115,8 +115,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN  = 0.03
+# Setup carries the gap that remained between global-route estimates and
+# sign-off's extraction once the wire figures were fitted (0.12 ns on run 23's
+# worst path). Hold at the fast corner kept only 0.006 ns with 0.03.
+export SETUP_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN  = 0.06
 
 # -----------------------------------------------------------------------------
 # Clock tree

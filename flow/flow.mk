@@ -55,7 +55,7 @@ PDM_INPUTS_cts       = $(addprefix flow/scripts/,clock_roots.tcl clock_balance.t
 PDM_INPUTS_grt       = $(addprefix flow/scripts/,global_route.tcl post_grt.tcl)
 PDM_INPUTS_route     =
 PDM_INPUTS_final     =
-PDM_INPUTS_eco       = flow/scripts/eco.tcl
+PDM_INPUTS_eco       = $(addprefix flow/scripts/,eco.tcl eco_common.tcl eco_routed.tcl)
 
 # Results of each stage, in the order ORFS makes them.
 PDM_OUTPUTS_synth     = $(PDM_RESULTS)/1_1_* $(PDM_RESULTS)/1_2_* $(PDM_RESULTS)/1_synth.*
@@ -203,6 +203,8 @@ eco: final
 	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb -a -f $(ECO_RESULTS)/6_1_fill.sdc || \
 	  { echo "flow.mk: the ECO stage wrote no database, see $(ECO_LOGS)/6_0_eco.log"; exit 1; }; \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_0_eco_routed run || \
+	  echo "flow.mk: WARNING the routed repair round stopped, the first round's database stands, see $(ECO_LOGS)/6_0_eco_routed.log"; \
 	fi
 	@if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \

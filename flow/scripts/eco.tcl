@@ -9,35 +9,7 @@ load_design ../base/6_final.odb ../base/6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc report_corners {label} {
-  foreach corner {slow fast} {
-    foreach delay {max min} {
-      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
-      set slack [expr {$path eq "" ? "none" : [format %.3f [sta::time_sta_ui [$path slack]]]}]
-      puts [format "%-7s %s %s slack: %s ns" $label $corner $delay $slack]
-    }
-  }
-  report_tns
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
-# Cell places and each net's pins, to count what the repair touched.
-proc snapshot {} {
-  set places [dict create]
-  set pins   [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return [list $places $pins]
-}
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 
 # -----------------------------------------------------------------------------
 # Global routing of the routed placement
@@ -201,8 +173,5 @@ write_db  $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+extract_as_signoff $::env(RESULTS_DIR)/6_0_eco
 report_corners "After"

@@ -7,6 +7,10 @@
 # repaired once the placement is legal, so the new buffers and sizes move few
 # cells when they are legalized in turn.
 global_connect
+
+# The stock detailed placement step sets the platform's wire figures for every
+# corner, so the corner-scaled ones are set again.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing_helper -setup
 

@@ -1,0 +1,179 @@
+# =============================================================================
+# eco_routed.tcl
+# Timing repair on the extracted routed block
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Timing as sign-off reads it
+# -----------------------------------------------------------------------------
+
+read_signoff_parasitics $::env(RESULTS_DIR)/6_0_eco
+report_corners "Extracted"
+set setup_before [worst_slack slow max]
+set hold_before  [worst_slack fast min]
+
+# The round runs only where the extraction finds a setup miss or less hold
+# than the sign-off margin that the flow keeps.
+if {$setup_before >= 0.0 && $hold_before >= 0.02} {
+  utl::info FLW 970 "Routed block meets setup and hold on its extraction, no repair round."
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Sizing first. The repair finds no Steiner tree on an extracted net, so it
+# cannot buffer one for setup. Hold buffers go only where a path needs them.
+remove_fillers
+global_route -start_incremental
+lassign [snapshot] places_before pins_before
+
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# Unchanged cells are locked, so that legalizing moves only resized and new
+# cells and no other net loses its route.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
+  if {[lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+lassign [snapshot] places_after pins_after
+set touched {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 971 "Routed repair touched [dict size $touched] nets."
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Detailed routing of the touched nets
+# -----------------------------------------------------------------------------
+
+# The router can stop on a net that the repair did not touch, with a pin
+# without access point (DRT-1231) or a non-orthogonal wire read from the
+# database (DRT-1010). That net's wires are destroyed too and routing starts
+# again.
+proc net_of_message {log} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach {-> inst_name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $log] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  foreach {-> net_name} [regexp -all -inline {non-orthogonal wire.*? on net (\S+)} $log] {
+    lappend names $net_name
+  }
+  return [lsort -unique $names]
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_routed_drc.rpt -verbose 1]
+set routed 0
+for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    set routed 1
+    break
+  }
+  set names [net_of_message $log]
+  utl::warn FLW 972 "Detailed routing stopped ($message), rerouting [llength $names] more nets: $names"
+  if {[llength $names] == 0} break
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {!$routed} {
+  utl::warn FLW 973 "Routed repair could not be routed, the block stays as the ECO stage left it."
+  exit
+}
+
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  utl::teeStringBegin
+  detailed_route {*}$route_args
+  set violations [lindex [regexp -all -inline {Number of violations = (\d+)} [utl::teeStringEnd]] end]
+}
+if {$violations ne "0" || [check_antennas] > 0} {
+  utl::warn FLW 974 "Routed repair left $violations routing violations or antenna misses, the block stays as the ECO stage left it."
+  exit
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.routed.odb
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+
+extract_as_signoff $::env(RESULTS_DIR)/6_0_eco_routed
+report_corners "Rerouted"
+set setup_after [worst_slack slow max]
+set hold_after  [worst_slack fast min]
+
+# The round is kept only where the sum of its setup miss and its hold miss
+# below 0.02 ns shrank.
+proc miss {setup hold} {
+  return [expr {min($setup, 0.0) + min($hold - 0.02, 0.0)}]
+}
+if {[miss $setup_after $hold_after] > [miss $setup_before $hold_before]} {
+  file rename -force $::env(RESULTS_DIR)/6_1_fill.routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  foreach suffix {.spef _slow.spef _fast.spef} {
+    file rename -force $::env(RESULTS_DIR)/6_0_eco_routed$suffix $::env(RESULTS_DIR)/6_0_eco$suffix
+  }
+  utl::info FLW 975 [format "Routed repair kept: setup %.3f to %.3f ns, hold %.3f to %.3f ns." \
+    $setup_before $setup_after $hold_before $hold_after]
+} else {
+  utl::warn FLW 976 [format "Routed repair dropped: setup %.3f to %.3f ns, hold %.3f to %.3f ns." \
+    $setup_before $setup_after $hold_before $hold_after]
+}
