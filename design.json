@@ -47,7 +47,9 @@
       "+test=landing",
       "+test=registers",
       "+test=core_reset",
-      "+test=cfg_reset"
+      "+test=cfg_reset",
+      "+test=concurrency",
+      "+test=apply_clear"
     ],
     "timescale": "1ns/1ps"
   },

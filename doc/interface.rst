@@ -81,10 +81,11 @@ unchanged until the ``clk_cfg`` edge on which ``cfg_req`` and ``cfg_ack`` are
 both high. The access completes on that edge: a write takes effect there, and
 a read's ``cfg_rdata`` is valid while ``cfg_ack`` is high. ``cfg_ack`` is high
 for one cycle. It rises on the edge after the block first sees ``cfg_req``,
-so an access takes two cycles. The requester may keep ``cfg_req`` high for the
-next access, which then completes two cycles later. ``cfg_ack`` and
-``cfg_rdata`` are register outputs. ``cfg_rdata`` is zero while ``cfg_ack`` is
-low.
+so an access takes two cycles. A read returns the register as it stood just
+before the edge on which ``cfg_ack`` rises. The requester may keep ``cfg_req``
+high for the next access, which then completes two cycles later. ``cfg_ack``
+and ``cfg_rdata`` are register outputs. ``cfg_rdata`` is zero while
+``cfg_ack`` is low.
 
 While the ``clk_cfg`` domain is in reset ``cfg_ack`` stays low, and a request
 waits. A request that is high in the first cycle after ``rst_cfg_n`` rises is
@@ -158,42 +159,133 @@ restart sweep: every segment's running phase starts again from 0.
 Requests that meet
 ==================
 
-The following table gives the outcome wherever requests meet on one address
-or resource.
+Requests can meet on a register, on the configuration and status transfers,
+on the streams and at the resets. The tables below give the outcome of each
+such case, or state that the order is free, together with the run of the
+testbench that shows it (``+test=NAME``, section "Runs" of the Avocet-PDM
+verification document).
 
-=================================== =================================================
-Case                                Outcome
-=================================== =================================================
-register write during a transfer    The snapshot being sent is unchanged. A write of
-                                    SEGMENT, SHIFT or THRESHOLD changes only the
-                                    registers. An apply or clear during a transfer is
-                                    sent by the next transfer, which starts when the
-                                    acknowledge has fallen.
-apply and clear in one sweep        Both take effect at the next start flag after
-                                    they reach the core; the order of the writes is
-                                    free. The sweep restarts its phases and uses the
-                                    applied set.
-two clears before one start flag    One restart; the order is free.
-status read while the core is in    Returns the last value received before the
-reset                               reset.
-reserved segment length code 3      Acts as 16 bins.
-two start flags in a row            The first sweep has one bin; the second is a
-                                    reference sweep. The store read of the second
-                                    sweep's bin 0 meets the write of the first
-                                    sweep's bin 0 and is discarded. Both count as
-                                    sweeps, the first as malformed.
-output buffer full, out_ready low   ``in_ready`` falls when no credit is free. No
-                                    word is lost or reordered.
-beat in the first cycle after       Waits: ``in_ready`` is low until the settings have
-rst_core_n rises                    been received.
-register access in the first cycle  Waits: ``cfg_ack`` rises once the domain has left
-after rst_cfg_n rises               reset.
-rst_cfg_n during a transfer         The core loads the whole snapshot or none of it.
-                                    The registers return to their reset values. The
-                                    core keeps its settings.
-rst_core_n during a transfer        The core may load the same snapshot again after
-                                    its reset, which has no further effect.
-=================================== =================================================
+Register port and transfers
+---------------------------
+
+The following table covers accesses that meet each other or a transfer.
+
+=============================== ================================================== ======================
+Case                            Outcome                                            Shown by
+=============================== ================================================== ======================
+two writes to one register      The last write is kept, also when both fall in     ``test=registers``
+                                one transfer. Neither reaches the core before an
+                                apply copies the register.
+setting write in a transfer     The snapshot being sent is unchanged. The write    ``test=registers``
+                                changes only the register.
+apply during a transfer         Sent by the next transfer, which starts once the   ``test=concurrency``
+                                acknowledge has fallen. This holds also for an
+                                apply that completes on the edge that starts a
+                                transfer. Applies that complete before the next
+                                transfer starts send only the last applied set.
+                                Section 3.3 holds for each apply.
+apply and clear in one write    One transfer carries both. The first sweep that    ``test=apply_clear``
+                                uses the new set restarts its phases, whatever
+                                the offset of its start flag from the transfer.
+apply and clear, two writes     Each takes effect at the first start flag after    ``test=landing``
+                                it has reached the core, and the order is free.
+two clears, one start flag      One restart, and the order is free.                ``test=registers``
+clear arriving inside a sweep   The running sweep is unchanged. The next sweep     ``test=registers``
+                                to start is a restart sweep.
+transfer at a start flag        The sweep uses the old set or the new one, whole,  ``test=landing``
+                                within the window of section 3.3.
+STATUS read during an apply     Bit 1 is set from the acknowledge of the apply     ``test=concurrency``,
+                                until its transfer starts, and bit 0 from then     ``test=registers``
+                                until the acknowledge of the transfer has fallen,
+                                so STATUS never reads zero in between. Both bits
+                                are set while an apply waits behind another
+                                transfer.
+STATUS read after an apply      STATUS reads zero within 18 ``clk_cfg`` cycles of  ``test=concurrency``
+                                the acknowledge of the last apply or clear. Once
+                                it has read zero, every set and clear written
+                                before has reached the core, and the next start
+                                flag uses them.
+SWEEPS read as sweeps start     While the core runs, both counts are as the core   ``test=concurrency``
+                                held them on one edge, never a mix of two, and at
+                                most 13 ``clk_cfg`` cycles old.
+=============================== ================================================== ======================
+
+Streams
+-------
+
+The following table covers the streams, the credits and the output buffer.
+
+=============================== ================================================== ======================
+Case                            Outcome                                            Shown by
+=============================== ================================================== ======================
+``out_ready`` low at a start    The words of the ending sweep wait in order, and   ``test=concurrency``
+                                the new sweep starts while a credit is free. Its
+                                first word follows the last word of the previous
+                                sweep, and no word is lost.
+start flag, buffer full         ``in_ready`` is low and the start flag waits, even ``test=concurrency``
+                                when its sweep needs no credit (a reference sweep
+                                that cuts a segment). ``in_ready`` rises on the
+                                edge after the one on which the next word is
+                                taken.
+output buffer full              ``in_ready`` falls when no credit is free, and the ``test=concurrency``,
+                                further bins of the segment that took the last     ``test=stalls``
+                                credit wait. No word is lost or reordered.
+credit returned and taken       When a credit is returned on the edge that takes   ``test=stalls``,
+                                another, ``in_ready`` follows the count after the  ``test=workload``
+                                edge, with the return included, and stays high.
+start flag cutting a segment    The cut segment emits no word, and its credit is   ``test=malformed``
+                                returned on the edge that accepts the start flag.
+two start flags in a row        The first sweep has one bin and the second is a    ``test=malformed``
+                                reference sweep. The store read of the second
+                                sweep's bin 0 meets the write of the first
+                                sweep's bin 0 and is discarded. Both count as
+                                sweeps, the first as malformed.
+=============================== ================================================== ======================
+
+Resets and scan
+---------------
+
+The following table covers accesses and beats that meet a reset, and the
+register port in scan mode.
+
+=============================== ================================================== ======================
+Case                            Outcome                                            Shown by
+=============================== ================================================== ======================
+access during a core reset      Completes as usual. STATUS reads 0x1 from the      ``test=concurrency``,
+                                sixth ``clk_cfg`` edge of the reset, because the   ``test=core_reset``
+                                core's request for its settings stays in transfer
+                                until the core has left reset (0x3 with an apply
+                                and 0x7 with an apply and a clear waiting).
+                                SWEEPS returns the last value received before the
+                                reset.
+apply or clear in a core reset  Sent after the core has received the applied set   ``test=concurrency``
+                                of its request. The new set is in use from the
+                                first emitting sweep, which restarts in any case.
+beat during a core reset        Waits, also in the first cycle after the reset.    ``test=core_reset``
+                                ``in_ready`` is low until the settings have been
+                                received.
+words waiting at a core reset   Lost. ``out_valid`` falls at the assertion.        ``test=core_reset``
+``rst_core_n`` in a transfer    The core may load the same snapshot again after    ``test=core_reset``
+                                its reset, which has no further effect.
+access during a port reset      Waits without an acknowledge, also in the first    ``test=cfg_reset``,
+                                cycle after the reset, and completes once the      ``test=core_reset``
+                                domain has left reset, against the reset values.
+``rst_cfg_n`` in a transfer     The core loads the whole snapshot or none of it.   ``test=cfg_reset``
+                                The registers return to their reset values. The
+                                core keeps its settings.
+``rst_cfg_n`` as settings wait  When the core is waiting for its settings, it      ``test=cfg_reset``
+                                receives the snapshot then in flight, or else the
+                                reset set once the register port has left reset.
+both resets together            Both domains start again, and the core receives    ``test=cfg_reset``
+                                the reset set.
+access in scan mode             With ``scan_en`` low, as in functional mode, with  ``test=core_reset``
+                                the core also on ``clk_cfg``. The reset ports act
+                                at once, so a request is acknowledged from the
+                                first edge after the release.
+access with ``scan_en`` high    Not allowed. The shift passes through every        not run
+                                register, so their contents and ``cfg_rdata`` are
+                                not defined.
+=============================== ================================================== ======================
 
 Scan
 ====

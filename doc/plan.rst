@@ -557,3 +557,12 @@ freeze an RTL change needs a reason from a report, a review or a failing
 test, and its commit names that reason. The outline stays as derived here
 unless a change moves the synthesized area by more than the placement
 margin, in which case it is derived again and the floorplan rebuilt.
+
+One change was made after the freeze, for the failing testbench run
+``test=apply_clear``. With an apply and a clear in one write, the core took
+the new settings on the edge that loaded them but saw the clear one edge
+later, so a start flag on that one edge used the new set without a restart
+and the next sweep restarted instead. The input stage now counts the clear
+pulse into the restart decision of a start on that edge and drops the
+pending clear at every start flag. No register was added, and the crossing
+from the register port is unchanged.

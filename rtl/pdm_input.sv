@@ -100,7 +100,7 @@ module pdm_input
   assign start_seg_len = (seg_len == SEG_LEN_4 || seg_len == SEG_LEN_8) ? seg_len : SEG_LEN_16;
   assign start_emit    = (state_q == END_OF_SWEEP);
   assign start_restart = start_emit
-                      && (!emit_q || (start_seg_len != seg_len_q) || clear_pending_q);
+                      && (!emit_q || (start_seg_len != seg_len_q) || clear_pending_q || clear_pulse);
 
   always_comb begin
     start_tag.first     = 1'b1;
@@ -158,7 +158,7 @@ module pdm_input
         seg_len_q       <= start_seg_len;
         emit_q          <= start_emit;
         restart_q       <= start_restart;
-        clear_pending_q <= clear_pulse;
+        clear_pending_q <= 1'b0;
         credits_q       <= credits_start;
         in_ready_q      <= settings_valid && (credits_start != '0);
       end else if (plain) begin
