@@ -1,0 +1,269 @@
+# =============================================================================
+# views_check_timing.tcl
+# Port paths of the views in OpenSTA, one mode and corner
+# =============================================================================
+
+set view_dir $::env(VIEW_DIR)
+set mode     $::env(VIEW_MODE)
+set corner   $::env(VIEW_CORNER)
+set cell_lib $::env(PLATFORM_DIR)/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set macros   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+set failures 0
+proc fail {message} {
+  global failures mode corner
+  puts "FAIL: $mode $corner: $message"
+  incr failures
+}
+
+# Runs one command and fails on every warning it prints
+proc without_warnings {what args} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $args} result]
+  set messages [sta::redirect_string_end]
+  if {$status} {
+    error $result
+  }
+  set warnings [lsearch -all -inline -regexp [split $messages "\n"] {^(Warning|Error)}]
+  foreach line [lrange $warnings 0 4] {
+    fail "$what: $line"
+  }
+  if {[llength $warnings] > 5} {
+    fail "$what: [llength $warnings] warnings in all"
+  }
+  return $messages
+}
+
+foreach view [list pdm.v pdm_$corner.spef pdm_$mode.sdc pdm_$corner.lib] {
+  if {![file isfile $view_dir/$view]} {
+    error "no view $view_dir/$view"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Netlist, parasitics and constraints of the views
+# -----------------------------------------------------------------------------
+
+array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+read_liberty $cell_lib/sg13g2_stdcell_$cell_corner($corner).lib
+foreach macro $macros {
+  read_liberty $sram_lib/${macro}_$sram_corner($corner).lib
+}
+
+read_verilog $view_dir/pdm.v
+link_design pdm
+
+without_warnings "read_spef" read_spef $view_dir/pdm_$corner.spef
+
+# A driver without a load has no wire to extract, so only loaded nets count.
+set annotation [without_warnings "annotation" report_parasitic_annotation -report_unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "report_parasitic_annotation printed no driver counts"
+}
+if {$partial > 0} {
+  fail "$partial drivers partially annotated"
+}
+set loaded 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+    set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+  } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> driver]} {
+    set pin [get_pins -quiet $driver]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $driver] ne ""} {
+      set net [get_nets -quiet $driver]
+    } else {
+      fail "annotation: driver $driver not found"
+      continue
+    }
+    if {$net eq "" || $net eq "NULL"} continue
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads] > 0} {
+      incr loaded
+      if {$loaded <= 5} {
+        fail "net of $driver has loads and no parasitics"
+      }
+    }
+  }
+}
+puts "Parasitics: $unannotated unannotated drivers, $loaded of them with loads, $partial partial"
+
+# The chip reads the SDC with these views alone.
+set handle [open $view_dir/pdm_$mode.sdc]
+set sdc [read $handle]
+close $handle
+foreach line [regexp -all -inline -line {^[ \t]*source\M.*$} $sdc] {
+  fail "pdm_$mode.sdc sources a file: $line"
+}
+
+without_warnings "read_sdc" read_sdc $view_dir/pdm_$mode.sdc
+
+# -----------------------------------------------------------------------------
+# Constraint checks
+# -----------------------------------------------------------------------------
+
+# No clock, unconstrained endpoints, loops and generated clocks. Inputs without
+# a delay are the asynchronous or idle ones and carry a bound instead, and the
+# test clock mux gives its registers both clocks until case analysis selects
+# one. An endpoint that only such a bound reaches is listed as unconstrained,
+# so each listed endpoint is looked up again.
+foreach error [sta::check_timing_cmd 0 0 0 1 1 1 1] {
+  set objects [lrange $error 1 end]
+  if {[string match "*unconstrained endpoints*" [lindex $error 0]]} {
+    set open {}
+    foreach pin $objects {
+      set ends [find_timing_paths -to [get_pins $pin] -path_delay max]
+      if {[llength $ends] == 0 || [sta::time_sta_ui [[lindex $ends 0] slack]] > 1e9} {
+        lappend open $pin
+      }
+    }
+    if {[llength $open] > 0} {
+      fail "check_setup: [llength $open] unconstrained endpoints: [lrange $open 0 4]"
+    }
+    continue
+  }
+  fail "check_setup: [lindex $error 0] [lrange $objects 0 4]"
+}
+
+# -----------------------------------------------------------------------------
+# Port paths
+# -----------------------------------------------------------------------------
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_property $source full_name]
+  }
+}
+# Inputs held by case analysis are left out too. In scan shift, scan_mode selects
+# the clock ahead of the reference pin of its own input delay, and a search from
+# it never ends.
+set held {}
+foreach {line port} [regexp -all -inline -line {^set_case_analysis \S+ \[get_ports \{([^\}]+)\}\]$} $sdc] {
+  lappend held $port
+}
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_property $port full_name]
+  if {$name ni $clock_ports && $name ni $held} {
+    lappend inputs $port
+  }
+}
+
+proc worst_slack {side args} {
+  set ends [find_timing_paths {*}$args -path_delay $side -sort_by_slack -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+set slacks {}
+foreach {label side selection} [list \
+  "inputs setup"  max [list -from $inputs] \
+  "inputs hold"   min [list -from $inputs] \
+  "outputs setup" max [list -to [all_outputs]] \
+  "outputs hold"  min [list -to [all_outputs]]] {
+  set slack [worst_slack $side {*}$selection]
+  if {$slack eq ""} {
+    fail "no constrained path for $label"
+    set slack "none"
+  } else {
+    set slack [format "%.3f" $slack]
+  }
+  lappend slacks $slack
+}
+
+# -----------------------------------------------------------------------------
+# Liberty model
+# -----------------------------------------------------------------------------
+
+# Setup and hold arcs are scalars. Clock-to-output tables are read at the
+# output load of the SDC.
+set loads {}
+foreach {line load port} [regexp -all -inline -line {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} $sdc] {
+  dict set loads $port $load
+}
+
+proc table_value {index values load} {
+  set index  [split [string map {" " ""} $index] ,]
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $index] != [llength $values] || [llength $index] < 2} {
+    error "clock-to-output table of [llength $values] values on [llength $index] loads"
+  }
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $load > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $index $i [expr {$i + 1}]] x1 x2
+  lassign [lrange $values $i [expr {$i + 1}]] y1 y2
+  return [expr {$y1 + ($y2 - $y1) * ($load - $x1) / ($x2 - $x1)}]
+}
+
+set handle [open $view_dir/pdm_$corner.lib]
+set liberty [read $handle]
+close $handle
+
+set setup {}
+set hold {}
+set clock_to_output {}
+set pin ""
+set type ""
+set table ""
+set index ""
+foreach line [split $liberty "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\((scalar|\w+)\)\s*\{} $line -> table]} {
+    set index ""
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+  } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
+    switch $type,$table {
+      setup_rising,rise_constraint -
+      setup_rising,fall_constraint { lappend setup $values }
+      hold_rising,rise_constraint -
+      hold_rising,fall_constraint  { lappend hold $values }
+      rising_edge,cell_rise -
+      rising_edge,cell_fall {
+        if {$index eq ""} {
+          error "pdm_$corner.lib: clock-to-output of $pin without index"
+        }
+        if {![dict exists $loads $pin]} {
+          error "pdm_$mode.sdc sets no load on $pin"
+        }
+        lappend clock_to_output [table_value $index $values [dict get $loads $pin]]
+      }
+    }
+  }
+}
+
+foreach {name list} [list "setup arc" $setup "hold arc" $hold "clock-to-output arc" $clock_to_output] {
+  if {[llength $list] == 0} {
+    error "pdm_$corner.lib holds no $name"
+  }
+}
+
+# The models are written from the functional constraints.
+if {$mode ne "func"} {
+  set model {- - - -}
+} else {
+  set model [list \
+    [format "%.3f" [tcl::mathfunc::max {*}$setup]] \
+    [format "%.3f" [tcl::mathfunc::max {*}$hold]] \
+    [format "%.3f" [tcl::mathfunc::max {*}$clock_to_output]] \
+    [format "%.3f" [tcl::mathfunc::min {*}$clock_to_output]]]
+}
+
+puts [format "row %-5s %-6s %9s %9s %9s %9s  %9s %9s %9s %9s" $mode $corner {*}$slacks {*}$model]
+
+if {$failures > 0} {
+  puts "VIEWS TIMING CHECK FAIL: $mode $corner, $failures problems"
+  exit 1
+}
+puts "VIEWS TIMING CHECK PASS: $mode $corner"

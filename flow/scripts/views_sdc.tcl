@@ -1,0 +1,53 @@
+# =============================================================================
+# views_sdc.tcl
+# Self-contained constraints of one mode
+# =============================================================================
+
+set out_dir  $::env(VIEW_DIR)
+set mode     $::env(VIEW_MODE)
+set cell_lib $::env(PLATFORM_DIR)/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set macros   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# -----------------------------------------------------------------------------
+# Libraries and parasitics, every corner
+# -----------------------------------------------------------------------------
+
+# With all three corners loaded, the register that at_mean_arrival picks as the
+# reference pin of the port delays lies near the mean at each of them.
+define_corners slow typ fast
+
+foreach {corner cell_corner sram_corner} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  typ  typ_1p20V_25C   typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $cell_lib/sg13g2_stdcell_$cell_corner.lib
+  foreach macro $macros {
+    read_liberty -corner $corner $sram_lib/${macro}_$sram_corner.lib
+  }
+}
+
+read_db $::env(VIEW_ODB)
+
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $out_dir/pdm_$corner.spef
+}
+
+# -----------------------------------------------------------------------------
+# Constraints on the built tree
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc flow/constraints/pdm_$mode.sdc
+set_propagated_clock [all_clocks]
+
+write_sdc -no_timestamp $out_dir/pdm_$mode.sdc
+
+set handle [open $out_dir/pdm_$mode.sdc]
+set text [read $handle]
+close $handle
+
+if {[regexp -line {^[ \t]*source\M.*$} $text line]} {
+  error "pdm_$mode.sdc is not self-contained: $line"
+}
