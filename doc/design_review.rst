@@ -197,3 +197,58 @@ made, or says that none exists yet.
      - Directed case: sweeps cut one to three bins after their start,
        repeated, then a full sweep at one bin per cycle with every word.
      - passed (bench ``test=malformed``)
+
+Closure findings
+================
+
+The sign-off runs of the frozen design raised the findings below. Each is
+given with its cause, the fix in the flow, and the run that shows it.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 5 30 25 25 15
+
+   * - Id
+     - Finding
+     - Fix
+     - Run
+     - Status
+   * - C1
+     - The global-route estimate read run 23's worst path 0.87 ns better
+       than sign-off. The platform's wire figures give Metal5 half its
+       extracted capacitance, so the long nets over the SRAM column and the
+       multipliers read a third light and kept size-1 and size-2 drivers.
+     - Wire resistance and capacitance per layer fitted to the extraction
+       of run 23 (``layer_rc.tcl``); setup margin 0.15 ns from placement on.
+     - The same path at global route: -0.107 ns with the fitted figures,
+       against -0.223 ns at sign-off (``runs/015-correlation.rst``).
+     - closed: setup +0.171 ns at sign-off, the ECO's first session alone (run 26)
+   * - C2
+     - The ECO stage's own extraction read the block 0.36 ns better than
+       sign-off, since it applied the nominal SPEF at both corners.
+     - Its SPEF is read with sign-off's capacitance unit per corner.
+     - The ECO report equals sign-off's on run 23's database (-0.223 ns,
+       +0.006 ns fast hold).
+     - closed (run 24)
+   * - C3
+     - The placement repair ran on the platform's figures at both corners,
+       because the stock detailed placement step sets them again.
+     - ``place_repair.tcl`` reads ``layer_rc.tcl`` before its repair.
+     - Placement log of the closing run.
+     - closed (run 26)
+   * - C4
+     - Each ECO round rerouted every net, so the route that sign-off judged
+       was never the one repaired, and run 23's miss moved between -0.44
+       and -0.148 ns over four rounds on one placement.
+     - A second ECO session repairs on the extraction and routes only the
+       touched nets (``eco_routed.tcl``).
+     - Run 24: -0.223 to +0.054 ns setup and +0.006 to +0.028 ns fast hold
+       at sign-off, 58 nets rerouted with no marker.
+     - closed (run 24); in run 26 the extraction met both, and no round ran
+   * - C5
+     - Fast-corner hold kept +0.006 ns in run 23 with a repair margin of
+       0.03 ns.
+     - Hold margin 0.06 ns at every repair; the ECO's second session
+       repairs hold below 0.02 ns on the extraction.
+     - Fast hold at sign-off in the closing run.
+     - met, +0.028 ns fast hold in both modes (run 26)

@@ -276,19 +276,27 @@ density of 0.62, with one site of padding on each side of every cell. Both
 corners are loaded in every step (``CORNERS = slow fast``, with the SRAM
 views), so resizing and repair see slow setup and fast hold together. The
 stock placement stage repairs only slew and capacitance. ``place_repair.tcl``
-adds a setup repair to a margin of 0.05 ns once the placement is legal and
-legalizes the new cells. Hold is repaired after the clock tree, with a margin
-of 0.03 ns. Every slew and capacitance repair leaves 20% of the limit free
-(``SLEW_MARGIN``, ``CAP_MARGIN``), because on run 16 some nets beside the
-SRAM column came out several times their placed length and their size-1
-drivers then broke the limits.
+adds a setup repair once the placement is legal and
+legalizes the new cells. Hold is repaired after the clock tree. Setup is
+repaired to a margin of 0.15 ns and hold to 0.06 ns at every stage. The
+setup margin covers the 0.12 ns that the global-route estimate still read
+above sign-off on run 23's worst path once the wire figures were fitted
+(``runs/015-correlation.rst``), and with a hold margin of 0.03 ns the fast
+corner kept only 0.006 ns at sign-off. Every slew and capacitance repair
+leaves 20% of the limit free (``SLEW_MARGIN``, ``CAP_MARGIN``), because on
+run 16 some nets beside the SRAM column came out several times their placed
+length and their size-1 drivers then broke the limits.
 
 Every stage estimates wires with ``layer_rc.tcl`` (``LAYER_PARASITICS_FILE``)
-instead of the platform's nominal figures. It reads the platform's
-``setRC.tcl`` and sets each layer again for each corner with the
-capacitance scaled as sign-off scales its extraction, by 1.12 at the slow
-corner and 0.88 at the fast one. With the nominal figures the flow's repair
-left paths that sign-off found 0.69 ns short (run 19).
+instead of the platform's figures. Its resistance and capacitance per um of
+each layer were fitted by least squares to the extraction of run 23's 36,319
+routed nets with sign-off's rules (``scripts/fit_layer_rc.py``), and the
+capacitance is scaled as sign-off scales its extraction, by 1.12 at the slow
+corner and 0.88 at the fast one. The platform gives Metal5 0.086 fF/um, half
+its extracted 0.179 fF/um, so the long nets over the SRAM column and the
+multipliers read a third light and their drivers were sized for it. The
+stock detailed placement step sets the platform's figures again, so
+``place_repair.tcl`` reads ``layer_rc.tcl`` before its repair.
 
 Clock tree
 ==========
@@ -356,7 +364,7 @@ The stock repair of the clock-tree step is skipped
 ``::clock_tree_built``, balances the tree, reads the flow constraints again
 so that the port delays count from the mean register arrival of the
 balanced tree, and repairs
-setup and then hold at both corners with margins of 0.05 ns and 0.03 ns. The
+setup and then hold at both corners with the flow's margins. The
 SRAM address and data inputs need up to 1.1 ns of hold at the slow corner,
 and the repair meets it with delay cells placed in the channels in front of
 the pins. Detailed placement then legalizes the new cells.
@@ -422,14 +430,30 @@ report, netlist, SPEF and GDS. The steps are the following.
 7. Fill cells are placed again and the supplies connected. The database is
    written before any extraction, because extraction drops the router's
    patches from the wires and leaves Metal2 to Metal4 short of their minimum
-   area. The result is then extracted and timed at both corners.
+   area. The result is then extracted with sign-off's rules, and each corner
+   reads a copy of the SPEF with sign-off's capacitance unit (1.12 pF at the
+   slow corner, 0.88 pF at the fast one). On run 23's database this report
+   equals sign-off's to the picosecond; the nominal SPEF that the stage read
+   before had called the block 0.36 ns better than sign-off.
+8. A second session, ``eco_routed.tcl``, reads the written database and
+   that extraction. Where setup misses or fast hold is below 0.02 ns, it
+   repairs setup by sizing and pin swaps (buffering is skipped, since the
+   repair finds no Steiner tree on an extracted net) and hold with buffers,
+   locks every other cell while the changed ones are legalized, destroys the
+   wires of the touched nets only and routes them in detail. When the
+   router stops on a pin without access point (DRT-1231) or a
+   non-orthogonal wire read from the database (DRT-1010), the nets that it
+   names lose their wires too and routing starts again, up to four times.
+   The round is kept only when it is routed with no marker and no antenna
+   miss and its own extraction shows a smaller sum of setup miss and hold
+   shortfall. Otherwise the first session's database stands, and the log
+   says so.
 
-Rerouting only the touched nets does not work in this release. The detailed
-router stopped with DRT-1010 (unsupported non-orthogonal wire) on wires that
-it wrote in an earlier session, and in run 17 with DRT-1231, a pin of a
-moved cell without an access point. The whole block is therefore routed
-again, which costs about as long as the flow's own detailed routing (14 to
-18 minutes at this size), and the ECO stage always does so.
+The first session routes every signal net again, because its repair on the
+global route moves several hundred cells, and an earlier attempt to reroute
+only those nets stopped on DRT-1010 and DRT-1231 (runs 15 and 17). The
+second session's changes are few (run 24: 2 cells resized, 3 pin swaps, 22
+hold buffers, 58 nets), and its router ran clean without a restart.
 
 Checks
 ======

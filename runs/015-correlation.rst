@@ -84,3 +84,45 @@ database:
 The placement estimate still reads the path 0.48 ns light (+0.476 ns with
 the fitted figures), because the Steiner estimate of the 644 um net is
 short. That gap is left to the repairs at global route.
+
+3. Repair on the routed block (run 24)
+======================================
+
+Run 24 is the new ECO session ``flow/scripts/eco_routed.tcl`` alone, on run
+23's final database and its extraction, before any other change reached the
+block. The repair ran on the extraction scaled by corner, by sizing and pin
+swaps for setup and with hold buffers where a path needed one. Every cell
+that the repair left unchanged was locked while the others were legalized,
+and only the nets of moved, resized or new cells were routed again.
+
+.. code-block:: text
+
+   Extracted slow max slack: -0.223 ns
+   Extracted fast min slack: 0.006 ns
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0043] Swapped pins on 3 instances.
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   [INFO FLW-0971] Routed repair touched 58 nets.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0975] Routed repair kept: setup -0.223 to 0.054 ns, hold 0.006 to 0.028 ns.
+
+The detailed router stopped with neither DRT-1231 nor DRT-1010 on this
+database, and took 6 minutes at 4 threads. Sign-off's timing groups
+(``signoff run --only timing`` on a copy of the configuration that points at
+run 24's database) agreed with the ECO session to the picosecond.
+
+=============================== ========== ==========
+Figure (sign-off)               Run 23     Run 24
+=============================== ========== ==========
+setup WNS, func, slow (ns)      -0.223     +0.054
+hold WNS, func, fast (ns)       +0.006     +0.028
+hold WNS, shift, fast (ns)      not read   +0.028
+port skew (ns)                  0.20       0.197
+clock-pin slew, typical (ps)    50         50.3
+timing groups passed            7 of 8     8 of 8
+=============================== ========== ==========
+
+Only the timing groups were run on run 24. Its routing, DRC, LVS, antennas
+and IR drop were not judged by sign-off, and its base placement is run 20's,
+made with the platform's wire figures, so run 24 serves as a measurement of
+the routed repair and not as the closing run.
