@@ -42,14 +42,12 @@
       "+test=rounding",
       "+test=segments",
       "+test=cordic",
-      "+test=phase",
       "+test=malformed",
       "+test=landing",
       "+test=registers",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=concurrency",
-      "+test=apply_clear"
+      "+test=concurrency"
     ],
     "timescale": "1ns/1ps"
   },

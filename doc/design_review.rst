@@ -90,7 +90,7 @@ made, or says that none exists yet.
      - Each SRAM port is enabled from its own stage (plan 5).
      - Full sweeps with data that change every sweep, segments 63 and 127
        compared with the model (``test=workload``).
-     - passed (bench ``test=workload``, ``test=phase``)
+     - passed (bench ``test=workload``, ``test=cordic``)
    * - R8
      - A linear 23-bit amplitude saturated on ordinary signals.
      - moderate
@@ -160,7 +160,7 @@ made, or says that none exists yet.
      - Outcomes stated in the interface specification, section 4.
      - Two-start-flag case in ``test=malformed``; phase crossing zero and
        large increments; register-access run.
-     - passed (bench ``test=malformed``, ``test=phase``, ``test=registers``); wrap past 2^31 not reached
+     - passed (bench ``test=malformed``, ``test=cordic``, ``test=registers``); wrap past 2^31 not reached
    * - S1
      - A faded segment dropped its increment, so its running phase stayed
        wrong by that increment in every later sweep, although the

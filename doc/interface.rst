@@ -184,7 +184,7 @@ apply during a transfer         Sent by the next transfer, which starts once the
                                 transfer. Applies that complete before the next
                                 transfer starts send only the last applied set.
                                 Section 3.3 holds for each apply.
-apply and clear in one write    One transfer carries both. The first sweep that    ``test=apply_clear``
+apply and clear in one write    One transfer carries both. The first sweep that    ``test=landing``   
                                 uses the new set restarts its phases, whatever
                                 the offset of its start flag from the transfer.
 apply and clear, two writes     Each takes effect at the first start flag after    ``test=landing``

@@ -558,8 +558,8 @@ test, and its commit names that reason. The outline stays as derived here
 unless a change moves the synthesized area by more than the placement
 margin, in which case it is derived again and the floorplan rebuilt.
 
-One change was made after the freeze, for the failing testbench run
-``test=apply_clear``. With an apply and a clear in one write, the core took
+One change was made after the freeze, for a failing testbench case, the
+apply-and-clear part of ``test=landing``. With an apply and a clear in one write, the core took
 the new settings on the edge that loaded them but saw the clear one edge
 later, so a start flag on that one edge used the new set without a restart
 and the next sweep restarted instead. The input stage now counts the clear

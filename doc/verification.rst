@@ -52,7 +52,7 @@ segment's last bin, and the credit that a beat takes or returns.
 Where the interface specification leaves two outcomes open, the scoreboard
 keeps one copy of the model for each (a history). Each apply or clear write
 is recorded as a transfer that reaches the core between its acknowledge and
-16 ``clk_cfg`` cycles later (section 3.4 of the interface specification). At
+16 ``clk_cfg`` cycles later (section 3.3 of the interface specification). At
 each accepted start flag every history splits into those with and without a
 transfer that may have arrived, and histories with equal state are merged. A
 transfer open at a register-port reset may also never arrive. A history is
@@ -105,6 +105,13 @@ SWEEPS                       equal to the model's counts when traffic has stoppe
                              in reset
 STATUS                       zero when idle, bit 0 or 1 set just after an apply, bit 0
                              or 2 just after a clear
+STATUS during an apply       never zero until the transfer ends, 3 with an apply
+                             behind a transfer, zero within 18 ``clk_cfg`` cycles,
+                             and a start flag after a zero read uses the last
+                             applied set
+STATUS in a core reset       0x1, 0x3 after an apply, 0x7 after a clear
+SWEEPS during traffic        a count pair that the model held within the last 13
+                             ``clk_cfg`` cycles
 stream outputs in scan mode  ``in_ready``, ``out_valid`` and ``out_data`` equal in the
                              middle of the high phase of ``clk_cfg`` and in the middle
                              of the following low phase, unless a core reset falls
@@ -115,11 +122,12 @@ Runs
 ====
 
 The runs are listed in design.json under ``bench`` and take under 3 s
-together in Verilator. The following table gives what each run covers.
+together in Verilator. Sign-off allows at most twelve runs, so some runs
+hold two parts. The following table gives what each run covers.
 
-====================== ===================================================================
+====================== ====================================================================
 Run                    Content
-====================== ===================================================================
+====================== ====================================================================
 test=workload          From reset, a reference sweep and nine sweeps of 4-bin segments at
                        one bin a cycle with ``out_ready`` high, rotating phasors with noise
                        on both channels. Prints the figures and checks 512 cycles a sweep
@@ -138,16 +146,20 @@ test=segments          Lengths 16, 4, 8, the reserved code 3 and code 2 after it
 test=cordic            The model against ``atan2`` over 60,000 vectors and the special
                        ones, then crafted segments through the device: both axes, 180
                        degrees, ``x0 = -2^19`` at small and full scale, zero, full-scale
-                       products of 2^31 and random angles.
-test=phase             Eighteen sweeps with increments near 180 degrees of both signs and
-                       running phases that cross zero in both directions.
+                       products of 2^31 and random angles. Then eighteen sweeps with
+                       increments near 180 degrees of both signs and running phases that
+                       cross zero in both directions.
 test=malformed         Beats before the first start flag, a cut inside a segment and at a
                        segment boundary, an overlong sweep, two and three start flags in a
                        row, four cut emitting sweeps, sweeps cut one to three bins after
                        their start, then two sweeps measured at 512 cycles.
 test=landing           54 COMMAND writes completing on every ``clk_core`` cycle from 25
                        before to 1 after a start flag, alternately applies (every third
-                       with a clear) and clears followed by a SHIFT write.
+                       with a clear) and clears followed by a SHIFT write. Then an apply
+                       and a clear in one write, with the start flag placed on every
+                       ``clk_core`` cycle from 25 after to 1 before the write completes
+                       and the segment length unchanged, so that only the clear decides
+                       whether the sweep restarts.
 test=registers         Reset values and read-back of every address, write masks, reserved
                        and read-only addresses, held requests, STATUS, setting writes on
                        every cycle of a transfer, apply and clear in one write, two clears
@@ -167,7 +179,15 @@ test=cfg_reset         Ten register-port resets of 4 cycles on cycles 0 to 7 aft
                        that fall on the first or second ``clk_core`` edge after
                        ``rst_core_n`` rises, while the settings that the core asked for
                        in its reset are on their way.
-====================== ===================================================================
+test=concurrency       Eighteen rounds of one to three applies with SHIFT changed before
+                       each, STATUS read back to back until zero and a start flag right
+                       after the zero read; register accesses during a core reset of 120
+                       cycles (STATUS 0x1, 0x3, 0x7, SHIFT read-back, SWEEPS); SWEEPS read
+                       back to back through 48 cut sweeps and 8 full ones; ``out_ready``
+                       low for 60 cycles from 0 to 15 bins before the end of a sweep; a
+                       start flag cutting the eighth waiting segment while ``out_ready``
+                       is low.
+====================== ====================================================================
 
 The scan-mode phase runs the block functionally with ``scan_mode`` high and
 ``scan_en`` low, so that ``clk_cfg`` is its only clock and both reset ports
@@ -217,11 +237,11 @@ R4    test=core_reset, scan-mode phase: ``scan_mode`` changed only with both res
 R5    test=registers, setting writes on every cycle of a transfer; test=cfg_reset,
       resets on every cycle of a transfer, then read-back
 R6    test=core_reset, resets with no register write after them
-R7    test=workload and test=phase, data that changes every sweep, all 128 segments
+R7    test=workload and test=cordic, data that changes every sweep, all 128 segments
 R8    test=rounding, full-scale and small segments at every shift
 R9    test=cordic, axes, 180 degrees, full negative scale and zero
 R13   test=stalls, isolated segments between idle gaps
-R16   test=malformed, two start flags in a row; test=phase; test=registers
+R16   test=malformed, two start flags in a row; test=cordic (phase part); test=registers
 S1    test=segments, a segment one code under the threshold adds its increment
 S2    test=core_reset, unapplied writes before a core reset; test=registers, SHIFT
       written during the transfer of an apply
@@ -237,53 +257,64 @@ Each check was seen to fail once on a scratch copy of the model or bench with
 one planted fault, built against the same RTL. The following table lists the
 faults and the runs that caught them.
 
-=============================================== =============== ==========================
-Planted fault                                   Run             First report
-=============================================== =============== ==========================
-ties rounded up instead of to even              test=rounding   out_data, mantissa
-faded segment adds no increment                 test=segments   out_data, phase
-code 3 after code 2 counted as a length change  test=segments   out_data, phase
-zero segment not faded                          test=segments   out_data, flag
-``Y = 0`` taken as ``Y < 0`` in the CORDIC      test=cordic     exact angle codes
-latency of 24                                   test=workload   out_valid
-7 credits                                       test=workload   in_ready
-mantissa rounded instead of truncated           test=workload   out_data, mantissa
-SEGMENT reset value 1                           test=registers  read data
-two clears cancel each other                    test=registers  out_data, phase
-SHIFT written during a transfer is sent         test=registers  out_data
-STATUS expected busy when idle                  test=registers  read data
-``cfg_rdata`` expected nonzero with no ack      test=registers  cfg_rdata
-request changed before its acknowledge          test=registers  requester rule
-unapplied writes reach the core at a reset      test=core_reset out_valid
-``in_ready`` expected high in core reset        test=core_reset in_ready in reset
-settings expected 300 cycles after release      test=core_reset settings timing
-SWEEPS in reset expected one higher             test=core_reset SWEEPS
-cut segment keeps its credit                    test=malformed  in_ready
-overlong sweep not counted as malformed         test=malformed  SWEEPS
-transfers always arrive at once                 test=landing    out_data
-transfers never arrive early                    test=landing    out_valid
-applied set kept by a register-port reset       test=cfg_reset  out_valid
-acknowledge one edge early after a reset        test=cfg_reset  cfg_ack
-``out_data`` not held while ``out_valid`` low   test=stalls     out_data
-held output word expected to change             test=stalls     output stream rule
-``in_valid`` dropped while stalled              test=stalls     input stream rule
-stall limit of 6 cycles                         test=stalls     stall watchdog
-watchdog at 20 us                               test=workload   watchdog
-=============================================== =============== ==========================
+=============================================== ================ ==========================
+Planted fault                                   Run              First report
+=============================================== ================ ==========================
+ties rounded up instead of to even              test=rounding    out_data, mantissa
+faded segment adds no increment                 test=segments    out_data, phase
+code 3 after code 2 counted as a length change  test=segments    out_data, phase
+zero segment not faded                          test=segments    out_data, flag
+``Y = 0`` taken as ``Y < 0`` in the CORDIC      test=cordic      exact angle codes
+latency of 24                                   test=workload    out_valid
+7 credits                                       test=workload    in_ready
+mantissa rounded instead of truncated           test=workload    out_data, mantissa
+SEGMENT reset value 1                           test=registers   read data
+two clears cancel each other                    test=registers   out_data, phase
+SHIFT written during a transfer is sent         test=registers   out_data
+STATUS expected busy when idle                  test=registers   read data
+``cfg_rdata`` expected nonzero with no ack      test=registers   cfg_rdata
+request changed before its acknowledge          test=registers   requester rule
+unapplied writes reach the core at a reset      test=core_reset  out_valid
+``in_ready`` expected high in core reset        test=core_reset  in_ready in reset
+settings expected 300 cycles after release      test=core_reset  settings timing
+SWEEPS in reset expected one higher             test=core_reset  SWEEPS
+cut segment keeps its credit                    test=malformed   in_ready
+overlong sweep not counted as malformed         test=malformed   SWEEPS
+transfers always arrive at once                 test=landing     out_data
+transfers never arrive early                    test=landing     out_valid
+applied set kept by a register-port reset       test=cfg_reset   out_valid
+acknowledge one edge early after a reset        test=cfg_reset   cfg_ack
+``out_data`` not held while ``out_valid`` low   test=stalls      out_data
+held output word expected to change             test=stalls      output stream rule
+``in_valid`` dropped while stalled              test=stalls      input stream rule
+stall limit of 6 cycles                         test=stalls      stall watchdog
+watchdog at 20 us                               test=workload    watchdog
+start flag offered before STATUS reads zero     test=concurrency out_data
+``out_ready`` never low at a sweep start        test=concurrency no sweep started
+buffer never full at a start flag               test=concurrency no start flag waited
+=============================================== ================ ==========================
 
 The checks of the reset and scan paths were also seen to fail on scratch
 copies of the RTL, each with the change of one mutant of section 9 made by
 hand. The following table lists the changes and the runs that caught them.
 
-=============================================== =============== ============================
-RTL change                                      Run             First report
-=============================================== =============== ============================
-register-port reset released in scan mode       test=core_reset cfg_ack
-core reset held in scan mode                    test=core_reset settings after a core reset
-``clk_cfg`` inverted at the test clock mux      test=core_reset stream outputs in scan mode
-register-file status clock gate always on       test=cfg_reset  SWEEPS
-register-file core request flop without reset   test=cfg_reset  out_valid
-=============================================== =============== ============================
+=============================================== ================ ============================
+RTL change                                      Run              First report
+=============================================== ================ ============================
+register-port reset released in scan mode       test=core_reset  cfg_ack
+core reset held in scan mode                    test=core_reset  settings after a core reset
+``clk_cfg`` inverted at the test clock mux      test=core_reset  stream outputs in scan mode
+register-file status clock gate always on       test=cfg_reset   SWEEPS
+register-file core request flop without reset   test=cfg_reset   out_valid
+STATUS bit 0 from the synchronized acknowledge  test=concurrency read of STATUS in a core
+alone                                                            reset
+apply during a transfer dropped                 test=concurrency STATUS never reads 3
+core request counted as pending in a transfer   test=concurrency read of STATUS
+SWEEPS counts taken live, not held              test=concurrency SWEEPS count pair
+output FIFO of 5 words                          test=concurrency out_data, index
+clear pulse one edge after the new settings     test=landing     out_data, phase
+(the RTL as frozen, before its one later fix)
+=============================================== ================ ============================
 
 Results
 =======
@@ -293,7 +324,7 @@ The results of the last runs on the RTL are given below.
 ============================================ ============================================
 Item                                         Result
 ============================================ ============================================
-runs, sign-off bench                         12 of 12 pass, 2.5 s of simulation together
+runs, sign-off bench                         12 of 12 pass, 1.2 s of wall time together in Verilator
 runs from all-ones and random start states   every run passes (RTL, four start states)
 runs at 7.0, 8.0 and 10.0 ns                 workload, landing, core_reset and cfg_reset
                                              pass
@@ -382,9 +413,13 @@ The following is not checked by the testbench:
   low is run.
 - Core resets shorter than their minimum length.
 - The exact time at which a transfer reaches the core. A start flag inside
-  the window of section 3.4 of the interface specification may use either
+  the window of section 3.3 of the interface specification may use either
   set, and only its whole-sweep result is checked.
-- STATUS bits beyond the rules in section 3, and SWEEPS while traffic runs.
+- STATUS during a register-port reset.
+- The eighth entry of the output buffer, which is never written: the segment
+  that takes the eighth credit holds ``in_ready`` low until a word leaves, so
+  at most seven finished words wait (the output register and six FIFO
+  entries). A six-entry FIFO passed every run.
 - The value of ``out_data`` during a core reset, which is checked from the
   first edge after release.
 - The wrap of a running phase past 2^31, which takes 8.4 million cycles.
