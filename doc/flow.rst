@@ -420,11 +420,14 @@ report, netlist, SPEF and GDS. The steps are the following.
    the SRAM pins against 0.595 ns). The pins of each channel get an
    ``sg13g2_buf_4`` of their own beside them. Three nets were split in
    run 22.
-5. Each data input of ``u_regs.core_status_q`` gets an
-   ``sg13g2_dlygate4sd1_1``. In scan shift the status word crosses from the
-   core tree into the ``clk_cfg`` tree on one clock, which the flow, repairing
-   the functional mode only, left 0.03 ns short of hold (run 19). In
-   functional mode that crossing is bounded by ``set_max_delay`` alone.
+5. Each data input of ``u_regs.core_status_q`` and of
+   ``u_cfg_rx.config_q`` gets an ``sg13g2_dlygate4sd1_1``. In scan shift
+   both crossings between the register port and the core run on
+   ``clk_cfg`` alone, which the flow, repairing the functional mode only,
+   left short of hold: the status word by 0.03 ns (run 19) and the
+   configuration snapshot by 0.011 ns at the fast corner on registers placed
+   side by side (run 27). In functional mode both crossings are bounded by
+   ``set_max_delay`` alone, far from this delay.
 6. Antennas are repaired on the global route, and the block is routed in
    detail, with up to two further rounds of antenna repair.
 7. Fill cells are placed again and the supplies connected. The database is
@@ -507,6 +510,34 @@ runs it on the final database.
 fails on any shape on TopMetal2 and on any Metal1 to Metal5 shape, of any
 datatype, inside the keep-out square, which it computes from the die area of
 the final DEF as ``floorplan.tcl`` does. ``make check-gds`` runs it.
+
+Run time
+========
+
+A clean build, ``make signoff`` in a fresh clone with an empty build
+folder, took 67 minutes, with the flow at 8 threads and sign-off at 10
+(run 26). The following table gives where the time went. Detailed routing runs
+twice, once in the flow and once in the ECO stage's full reroute, and with
+sign-off's DRC it is over half of the run. The second ECO session reroutes
+only the nets that it touched and took 6 minutes on run 24's block, and
+none when no repair was needed.
+
+=============================== ==========
+Step (run 26)                   Minutes
+=============================== ==========
+synthesis and floorplan         2
+placement                       5
+clock tree                      2.5
+global routing                  3.5
+detailed routing                16.5
+final report and GDS            3.5
+ECO stage, first session        17.5
+ECO stage, second session       0.5
+ECO final report and GDS        2
+sign-off                        13, DRC beside the other checks
+own checks                      1.5
+total                           67
+=============================== ==========
 
 Results
 =======

@@ -58,16 +58,17 @@ estimate_parasitics -global_routing
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# In scan shift the status word goes from the core tree into the clk_cfg tree
-# on one clock, and the flow, which repairs the functional mode only, left it
-# 0.03 ns short of hold there (run 19). Each status register's data input
-# gets a delay cell. In functional mode the crossing is bounded by
-# set_max_delay alone, far from this delay.
+# In scan shift both crossings between the register port and the core run
+# on one clock, and the flow, which repairs the functional mode only, left
+# the status word 0.03 ns short of hold there (run 19) and the configuration
+# snapshot 0.011 ns short, on registers placed side by side (run 27). Each
+# data input of both capture registers gets a delay cell. In functional mode
+# both crossings are bounded by set_max_delay alone, far from this delay.
 set count 0
-foreach pin [get_pins u_regs.core_status_q*/D] {
+foreach pin [get_pins {u_regs.core_status_q*/D u_cfg_rx.config_q*/D}] {
   incr count
   insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
-    -buffer_name status_hold_$count -net_name status_hold_net_$count
+    -buffer_name crossing_hold_$count -net_name crossing_hold_net_$count
 }
 
 # A net that reaches SRAM inputs in channel X and in channel Y runs round
