@@ -62,8 +62,8 @@ made, or says that none exists yet.
        mux on ``clk_cfg``); scan shift simulation through every chain
        (``make scan-shift``); crossings entry for the test-mode reset path.
      - passed (bench ``test=core_reset``; ``make scan-shift`` on the final
-       netlist of run 23; sign-off crossings with the test-mode reset entry,
-       run 23)
+       netlist of run 28; sign-off crossings with the test-mode reset entry,
+       run 28)
    * - R5
      - A snapshot torn by a sending-side reset or a write during a transfer;
        a clear lost when a later snapshot overwrote it.
@@ -114,7 +114,7 @@ made, or says that none exists yet.
      - Hold repair at both corners with the macros' own views; room for delay
        cells in the channels (plan 8).
      - Hold slack at the slow and fast corners in the sign-off timing report.
-     - sign-off of run 23: functional hold +0.096 ns slow and +0.006 ns fast, met; run 19 had missed by 0.019 ns on three phase-store data inputs
+     - sign-off of run 28: functional hold +0.116 ns slow and +0.029 ns fast, met; run 19 had missed by 0.019 ns on three phase-store data inputs
    * - R11
      - An input region between X1 and Y1 faced their pinless backs.
      - moderate
@@ -130,7 +130,7 @@ made, or says that none exists yet.
        signed off.
      - Hold slack of those paths in the flow's report; the open item in the
        README.
-     - flow SDC leaves ``scan_en`` free; shift-mode hold -2.97 ns on 34 register-file-to-core paths (run 16), -0.029 ns on 5 status paths once the ``clk_cfg`` tree was balanced to the core tree (run 19), and +0.075 ns slow and +0.006 ns fast with a delay cell on each status input (run 23), met; capture mode is not signed off
+     - flow SDC leaves ``scan_en`` free; shift-mode hold -2.97 ns on 34 register-file-to-core paths (run 16), -0.029 ns on 5 status paths once the ``clk_cfg`` tree was balanced to the core tree (run 19), +0.075 ns slow and +0.006 ns fast with a delay cell on each status input (run 23), -0.011 ns fast on the snapshot crossing (run 27), and +0.116 ns slow and +0.029 ns fast with delay cells on both crossings (run 28), met; capture mode is not signed off
    * - R13
      - A valid flop behind its own clock gate stayed high.
      - moderate
@@ -143,7 +143,7 @@ made, or says that none exists yet.
      - moderate
      - Both stated; the project's script measures the specification's.
      - Utilization script output beside sign-off's figure at RTL freeze.
-     - 54.06% by the specification at the frozen outline; ``check_floorplan.tcl`` reads 60.08% after placement, and sign-off 63.9% over the whole core after repair and the ECO stage (run 23)
+     - 54.06% by the specification at the frozen outline; ``check_floorplan.tcl`` reads 60.08% after placement, and sign-off 63.1% over the whole core after repair and the ECO stage (run 28)
    * - R15
      - The planned split sums to about 21,000 cells; the CORDIC residual is
        1.3 LSB at 16 iterations.
@@ -152,7 +152,7 @@ made, or says that none exists yet.
        iteration count (plan 2.8, 10).
      - Cell counts of the first synthesis and of the chosen setting in the
        run records.
-     - recorded: 33,832 logic cells at 12 iterations, the default (run 7); 34,656 in the frozen netlist (runs 19 to 23)
+     - recorded: 33,832 logic cells at 12 iterations, the default (run 7); 34,656 in the frozen netlist (runs 19 to 26), 34,387 after the one later RTL fix (runs 27 and 28)
    * - R16
      - Two start flags in a row meet on one SRAM word; the phase wrap takes
        8.4 M cycles to reach; some register outcomes were unstated.
@@ -222,7 +222,7 @@ given with its cause, the fix in the flow, and the run that shows it.
        of run 23 (``layer_rc.tcl``); setup margin 0.15 ns from placement on.
      - The same path at global route: -0.107 ns with the fitted figures,
        against -0.223 ns at sign-off (``runs/015-correlation.rst``).
-     - closed: setup +0.171 ns at sign-off, the ECO's first session alone (run 26)
+     - closed: setup +0.171 ns at sign-off with the ECO's first session alone (run 26), +0.246 ns in the signed-off run 28
    * - C2
      - The ECO stage's own extraction read the block 0.36 ns better than
        sign-off, since it applied the nominal SPEF at both corners.
@@ -235,7 +235,7 @@ given with its cause, the fix in the flow, and the run that shows it.
        because the stock detailed placement step sets them again.
      - ``place_repair.tcl`` reads ``layer_rc.tcl`` before its repair.
      - Placement log of the closing run.
-     - closed (run 26)
+     - closed (runs 26 to 28)
    * - C4
      - Each ECO round rerouted every net, so the route that sign-off judged
        was never the one repaired, and run 23's miss moved between -0.44
@@ -244,11 +244,11 @@ given with its cause, the fix in the flow, and the run that shows it.
        touched nets (``eco_routed.tcl``).
      - Run 24: -0.223 to +0.054 ns setup and +0.006 to +0.028 ns fast hold
        at sign-off, 58 nets rerouted with no marker.
-     - closed (run 24); in run 26 the extraction met both, and no round ran
+     - closed (run 24); no round was needed in run 26, and in runs 27 and 28 one hold buffer each closed the fast-corner hold
    * - C5
      - Fast-corner hold kept +0.006 ns in run 23 with a repair margin of
        0.03 ns.
      - Hold margin 0.06 ns at every repair; the ECO's second session
        repairs hold below 0.02 ns on the extraction.
      - Fast hold at sign-off in the closing run.
-     - met, +0.028 ns fast hold in both modes (run 26)
+     - met, +0.029 ns fast hold in both modes (run 28); run 27 missed scan-shift hold by 0.011 ns on the snapshot crossing, which now has a delay cell on each input

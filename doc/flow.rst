@@ -54,15 +54,16 @@ given in the following table.
 Stage      Hook scripts and other inputs                         config.mk section
 ========== ===================================================== ==================
 synth      RTL, ``design.json``, constraints, ``outline.tcl``    all other sections
-floorplan  ``outline.mk``, ``tracks``, ``fastroute``,           Floorplan
-           ``floorplan``,
-           ``scan``, ``macro_place``, ``tapcell``, ``pdn``
-place      ``pins``, ``stitch``, ``place``, ``place_repair``     Placement
+floorplan  ``outline.mk``, ``tracks``, ``fastroute``,            Floorplan
+           ``floorplan``, ``scan``, ``macro_place``,
+           ``tapcell``, ``pdn``
+place      ``layer_rc``, ``pins``, ``stitch``, ``place``,        Placement
+           ``place_repair``
 cts        ``clock_roots``, ``clock_balance``, ``post_cts``      Clock tree
 grt        ``global_route``, ``post_grt``                        Routing
 route      (stock)                                               (Routing, via grt)
 final      (stock)                                               (none)
-eco        ``eco``                                               (none)
+eco        ``eco``, ``eco_common``, ``eco_routed``               (none)
 ========== ===================================================== ==================
 
 Stages and hooks
@@ -542,31 +543,29 @@ total                           67
 Results
 =======
 
-The last full run (run 23 of the run records) took the block through the ECO
-stage to GDS and through sign-off. The figures are given in the following
-table. Sign-off's are with its own extraction (nominal capacitance times
-1.12 at the slow corner and 0.88 at the fast one), and they rest on the
-SRAMs' Liberty views.
+The closing run (run 28 of the run records) built commit 7c53ea6 from a
+fresh clone through the ECO stage to GDS and sign-off, which gave SIGNOFF
+PASS. The figures are given in the following table. Sign-off's are with its
+own extraction (nominal capacitance times 1.12 at the slow corner and 0.88
+at the fast one), and they rest on the SRAMs' Liberty views.
 
 =================================== ==========================================
 Figure                              Value
 =================================== ==========================================
-cells after synthesis               43,964 (34,656 logic cells), 12 iterations
-instances placed, fill aside        44,726 and 5 SRAMs
-clock gates                         45 in the RTL, 342 branches after the split
-clock balance buffers               444, and the ``clk_cfg`` delay chain
-standard-cell area, final           641,497 um\ :sup:`2`
-utilization, whole core (sign-off)  63.9%
+cells after synthesis               43,612 (34,387 logic cells), 12 iterations
+instances placed, fill aside        43,966 and 5 SRAMs
+standard-cell area, final           627,730 um\ :sup:`2`
+utilization, whole core (sign-off)  63.1%
 global route overflow               0 on every layer
 detailed routing markers            0
-wire length                         1.82 m
-setup WNS / TNS, func, slow         -0.223 ns / -0.26 ns (2 endpoints)
-hold WNS, worst mode and corner     +0.006 ns (func, fast)
-clock latency, mean, slow           2.77 ns
-clock skew / port skew              0.40 ns / 0.20 ns in shift
-power, workload                     65.6 mW (27.8 mW in the clock network)
-static IR drop                      0.13% (1.5 mV)
-sign-off verdict                    FAIL (see the run record)
+wire length                         1.80 m
+setup WNS, func, slow               +0.246 ns
+hold WNS, worst mode and corner     +0.029 ns (func and shift, fast)
+clock latency, mean, slow           2.37 ns
+clock skew / port skew              0.19 ns / 0.10 ns
+power, workload                     62.7 mW (25.5 mW in the clock network)
+static IR drop                      0.17% (2.09 mV)
+sign-off verdict                    PASS
 =================================== ==========================================
 
 The run records in ``runs/`` hold the figures of every run that decided

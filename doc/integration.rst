@@ -8,40 +8,129 @@ Block
 =====
 
 ``pdm`` is a hard macro of the interrogator SoC. It is a 1.5:1 rectangle,
-wide along the west-to-east data flow, with its signal pins on Metal2 (south
-edge) and Metal3 (west and east edges), and its supply pins on vertical
-TopMetal1 straps. Signals use Metal1 to Metal5. Nothing is drawn on
+wide along the west-to-east data flow, with its signal pins on the west, east
+and south edges and its supply pins on vertical TopMetal1 straps. Signals use
+Metal1 to Metal5, and the power grid Metal5 and TopMetal1. Nothing is drawn on
 TopMetal2, which belongs to the chip.
 
 The outline was fixed at RTL freeze from 54% starting utilization of the
-frozen netlist (section 8 of the specification). The die is 1,615.95 x
-1,077.30 um and the core 1,595.52 x 1,054.62 um, with its lower-left corner
-at (10.08, 11.34) um.
+frozen netlist (section 8 of the specification). Its figures are given in
+the following table, with coordinates in um from the die's south-west corner.
+
+=============================== ==========================================
+Figure                          Value
+=============================== ==========================================
+die                             1,615.95 x 1,077.30 um
+core                            1,595.52 x 1,054.62 um, from (10.08, 11.34)
+keep-out                        215.46 um square, north-east corner
+SRAMs                           four RM_IHPSG13_2P_256x32_c2_bm_bist, one
+                                RM_IHPSG13_1P_256x32_c2_bm_bist
+signal layers                   Metal1 to Metal5
+supply layers                   Metal1, Metal5, TopMetal1
+=============================== ==========================================
+
+Every measured figure in these notes belongs to run 28, commit 7c53ea6, the
+signed-off closing run, unless its table or sentence names another run. Run
+28 is a clean build of that commit through the ECO stage and sign-off. Run
+27 (commit 35d762b) shares its flow up to the ECO stage, which in run 28
+only adds a delay cell on each configuration snapshot input, so its pins,
+supply straps, scan chains and clock trees are the same. Figures labelled
+run 27 were read on it, and its clock arrivals differ from run 28's by at
+most 3 ps. Where a figure was measured for these notes rather than taken
+from sign-off, the table that holds it says so.
+
+Hand-off views
+==============
+
+The block is handed over as the views of the following table. ``make views``
+builds them from the final database and GDS of the ECO stage into
+``build/views``, and ``make views-check`` loads them back. The views of
+runs 27 and 28 passed that check (section 5 of the release document).
+
+========== ============================== ================== ==========================================
+View       File                           Corner or mode     Source
+========== ============================== ================== ==========================================
+GDS        ``pdm.gds``                    (none)             final GDS of the ECO stage, kit cells merged
+LEF        ``pdm.lef``                    (none)             abstract of the final database, keep-out
+                                                             left open (section 5)
+Liberty    ``pdm_slow.lib``               slow_1p08V_125C    timing model of the final database
+Liberty    ``pdm_typ.lib``                typ_1p20V_25C      as above
+Liberty    ``pdm_fast.lib``               fast_1p32V_m40C    as above
+netlist    ``pdm.v``                      (none)             final netlist, scan chains included
+SPEF       ``pdm_slow.spef``              slow_1p08V_125C    extracted as sign-off extracts, capacitance
+                                                             x1.12
+SPEF       ``pdm_typ.spef``               typ_1p20V_25C      as above, capacitance x1
+SPEF       ``pdm_fast.spef``              fast_1p32V_m40C    as above, capacitance x0.88
+SDC        ``pdm_func.sdc``               functional         self-contained, no sourced file
+SDC        ``pdm_shift.sdc``              scan shift         self-contained, no sourced file
+========== ============================== ================== ==========================================
+
+Each Liberty view is written from a session that holds its own corner only,
+because a session with several corners gives every view the slow
+clock-to-output delays. The timing models rest on the kit's Liberty views of
+the SRAMs and on the flow platform's standard-cell Liberty (section 9), at
+the same corner.
 
 Pins
 ====
 
-The pins are grouped by edge as the following table shows. Positions are
-computed from the die size and the SRAM positions by the flow, so the order
-within a group is fixed and the coordinates follow the outline.
+Signal pins
+-----------
 
-========= ================================================= =========================================
-Edge      Pins                                              Position
-========= ================================================= =========================================
-west      ``in_data[63:32]`` (channel X)                    level with channel X, between X0 and X1
-west      ``in_valid``, ``in_ready``, ``in_sweep_start``    level with the backs of X1 and Y1
-west      ``in_data[31:0]`` (channel Y)                     level with channel Y, between Y1 and Y0
-east      ``out_valid``, ``out_ready``, ``out_data[63:0]``  between the phase store and the keep-out
-south     ``clk_core``                                      near the middle of the edge
-south     ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``             east of ``clk_core``
-south     ``rst_core_n``, ``scan_*``                        east of the register port, west of the
-                                                            phase store
-========= ================================================= =========================================
+The signal pins are grouped by edge as the following table shows. Positions
+are pin centres along the edge in um, y on the west and east edges and x on
+the south edge. The north edge has no pin. The table was read for these notes
+from the final database of run 27 with ``scripts/pin_table.tcl``.
+
+====== ===================== ====== ====== ===== ========== ==========
+Edge   Pins                  Layer  Dir    Count From (um)  To (um)
+====== ===================== ====== ====== ===== ========== ==========
+west   ``in_data[31:0]``     Metal3 in     32    212.94     389.34
+west   ``in_sweep_start``    Metal3 in     1     458.22     458.22
+west   ``in_valid``          Metal3 in     1     459.06     459.06
+west   ``in_ready``          Metal3 out    1     459.90     459.90
+west   ``in_data[63:32]``    Metal3 in     32    685.86     766.50
+east   ``out_data[63:0]``    Metal3 out    64    140.70     267.54
+east   ``out_valid``         Metal3 out    1     238.98     238.98
+east   ``out_ready``         Metal3 in     1     246.54     246.54
+south  ``clk_core``          Metal2 in     1     803.04     803.04
+south  ``cfg_rdata[31:0]``   Metal2 out    32    818.40     877.92
+south  ``cfg_addr[3:0]``     Metal2 in     4     819.36     867.36
+south  ``cfg_wdata[31:0]``   Metal2 in     32    820.32     887.52
+south  ``cfg_req``           Metal2 in     1     835.68     835.68
+south  ``rst_cfg_n``         Metal2 in     1     848.16     848.16
+south  ``cfg_we``            Metal2 in     1     866.40     866.40
+south  ``clk_cfg``           Metal2 in     1     874.08     874.08
+south  ``cfg_ack``           Metal2 out    1     878.88     878.88
+south  ``scan_out[7:0]``     Metal2 out    8     1,034.40   1,174.56
+south  ``scan_in[7:0]``      Metal2 in     8     1,035.36   1,177.44
+south  ``scan_mode``         Metal2 in     1     1,039.20   1,039.20
+south  ``rst_core_n``        Metal2 in     1     1,041.12   1,041.12
+south  ``scan_en``           Metal2 in     1     1,042.08   1,042.08
+====== ===================== ====== ====== ===== ========== ==========
+
+Each pin is 0.20 um wide along the edge and 0.72 um deep. Adjacent pins are
+at least 0.84 um apart on the west and east edges and 0.96 um apart on the
+south edge. The flow sets one region for each group, from the SRAM positions and
+the keep-out, and the pin placer orders the pins within it by their
+connections, so a bus is not in bit order and its groups interleave. The
+order, and with it the extent of a group, can change from one run to the next
+(in run 23 ``in_sweep_start`` lay at 477.54 um). The chip must therefore take
+pin positions from the LEF view of the release, which holds every bit. The
+script prints every pin with its position:
+
+.. code-block:: sh
+
+   PIN_ODB=build/pdm/results/ihp-sg13g2/pdm/eco/6_final.odb \
+     openroad -no_splash -exit scripts/pin_table.tcl
+
+Port budgets
+------------
 
 Every input is timed with a ``sg13g2_buf_2`` driver (``sg13g2_buf_4`` on the
 clocks) and every output with a 10 fF load. The budgets outside the block
-are those of the following table, against the mean clock arrival at the
-block's registers.
+are those of the following table, measured from the mean clock arrival at
+the block's registers (section 6.2).
 
 =================== ============ ================== =====================
 Ports               Clock        Input and output   Mode
@@ -52,68 +141,244 @@ Ports               Clock        Input and output   Mode
 ``scan_*``          ``clk_cfg``  8.0 ns             shift
 =================== ============ ================== =====================
 
+The reset ports are asynchronous and have no budget. In scan shift the stream
+ports carry nothing and are bounded by one shift period.
+
+Power
+=====
+
+Supply pins
+-----------
+
+The block has one supply, ``VDD`` (1.2 V typical) and ``VSS``. Its supply
+pins are the TopMetal1 straps of the following table, read from the final
+database of run 27. The straps are drawn by ``pdn.tcl`` at a pitch of 75.6 um
+(20 rows), 37.8 um from the core's west edge, in pairs with ``VSS`` 8 um west
+of ``VDD`` (a 4 um gap).
+
+====== ========== ====== ========= ========================= ======== ====================
+Net    Layer      Straps Width     Centres (x, um)           Pitch    Extent (y, um)
+====== ========== ====== ========= ========================= ======== ====================
+VDD    TopMetal1  21     4.0 um    55.88 to 1,567.88         75.6 um  11.12 to 1,066.59
+VDD    TopMetal1  3      4.0 um    26.54                     (none)   45.14 to 204.75,
+                                                                      377.37 to 696.15,
+                                                                      868.77 to 1,028.38
+VSS    TopMetal1  21     4.0 um    47.88 to 1,559.88         75.6 um  10.71 to 1,066.18
+====== ========== ====== ========= ========================= ======== ====================
+
+The Metal1 rails reach TopMetal1 at every crossing, and Metal5 straps over
+the SRAMs join their Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) to
+TopMetal1. Rows stop 10 um short of every SRAM, so beside the SRAM column the
+rows of the west strip end at x = 49.92 um, west of the first full ``VDD``
+strap. Their ``VDD`` rails are fed by the three short straps at x = 26.54 um,
+level with the SRAMs.
+
+Assumed feed grid
+-----------------
+
+The chip's TopMetal2 grid lands on the TopMetal1 straps with vias wherever
+its straps cross. The block's IR-drop figure assumes that the chip's
+TopMetal2 straps run east to west at a pitch of 100 um for each net,
+``VDD`` at y = 50 + 100k um and ``VSS`` midway between, and that every
+crossing of such a strap with a TopMetal1 strap of the same net is a feed
+point. That gives 237 ``VDD`` and 210 ``VSS`` feed points, which
+``make power-sources`` generates from the routed database into the
+sign-off configuration. Generated from the final database of run 27, they
+equal the points that the configuration holds. Every short ``VDD`` strap is
+crossed at this pitch.
+
+Static drop
+-----------
+
+The specification allows a static drop of 3% per rail, and the block and the
+chip's grid above it share that limit, because their drops add. The
+following table gives the block's worst drop for several feed grids, at the
+62.7 mW of the sustained workload at the typical corner. The 100 um row is
+sign-off's figure of run 28. The other rows were measured for these notes
+with sign-off's IR check alone (``--only ir``) on the final database of
+run 27, with the feed points generated as for sign-off but at the coarser
+pitch. They are measurements, not sign-off. The same procedure at 100 um
+gave sign-off's figures exactly.
+
+============================ ========== ========== ================== ================== ================
+Feed grid                    VDD points VSS points VDD drop           VSS drop           Run
+============================ ========== ========== ================== ================== ================
+100 um, VDD at 50 + 100k um  237        210        1.38 mV (0.115%)   2.09 mV (0.174%)   sign-off, run 28
+200 um, VDD at 50 + 200k um  129        105        3.21 mV (0.267%)   2.17 mV (0.181%)   measured, run 27
+200 um, VDD at 150 + 200k um 108        126        1.61 mV (0.134%)   2.14 mV (0.178%)   measured, run 27
+400 um, VDD at 50 + 400k um  65         63         3.21 mV (0.268%)   2.60 mV (0.217%)   measured, run 27
+============================ ========== ========== ================== ================== ================
+
+The drop depends little on the pitch, because the TopMetal1 straps carry
+little of it and most lies in the block's grid below them. The exception is
+the west strip beside X0 (x = 12 to 50 um, y = 869 to 1,021 um), where the
+worst ``VDD`` drop of 3.21 mV lies when no ``VDD`` strap of the chip crosses
+the short strap at 868.77 to 1,028.38 um, so those rows draw their current
+along it from the rows at its ends. With the 200 um grid moved so that its
+``VDD`` straps cross all three short straps, the drop falls back to 1.61 mV.
+The chip's grid should therefore put a ``VDD`` strap across each of the
+three short straps, whatever its pitch.
+
+Keep-out
+========
+
+The keep-out is reserved for the die's process and temperature monitor. It
+is the square of side *H*/5 (215.46 um) at the north-east corner of the die,
+from x = 1,400.49 to 1,615.95 um and y = 861.84 to 1,077.30 um. The block
+holds a placement blockage and routing blockages on Metal1 to Metal5 over
+it, and has no rows, cells or Metal1 to Metal5 shapes inside it
+(``make check-floorplan`` and ``make check-gds``, runs 27 and 28). The use of each
+layer inside the keep-out is given in the following table.
+
+================= ============================================ ====================
+Layer             Block's shapes inside the keep-out           Chip
+================= ============================================ ====================
+Metal1 to Metal5  none                                         free
+TopMetal1         three ``VSS``/``VDD`` strap pairs, 4 um      free between the
+                  wide, centred at x = 1,408.68/1,416.68,      straps
+                  1,484.28/1,492.28 and 1,559.88/1,567.88 um
+TopMetal2         none                                         the chip's own
+================= ============================================ ====================
+
+The LEF view obstructs Metal1 to Metal5 over the die less the keep-out, and
+holds only the supply pins on TopMetal1. An abstract written by
+``write_abstract_lef`` alone would close the keep-out: tried on the database
+of run 23 for these notes, it wrote the routing blockages as obstructions on
+Metal1 to Metal5, and with ``-bloat_occupied_layers`` it obstructed the whole
+outline on Metal1 to TopMetal1.
+
 Clocks and resets
 =================
 
-``clk_core`` (7.407 ns) and ``clk_cfg`` (20.0 ns) are asynchronous to each
-other. In scan shift ``scan_mode`` selects ``clk_cfg`` for every register
-through a clock mux at the root of the core tree, and the shift clock is
-25 MHz. ``scan_mode`` may change only while both resets are asserted.
+Clocks
+------
 
-The chip's clock tree should allow for the block's own insertion delay. The
-following table gives the mean clock arrival at the block's registers,
-measured from each clock port by sign-off on run 23. In scan shift the
-port registers of both trees lie within 0.20 ns of their common mean.
+The clocks are given in the following table. ``clk_core`` and ``clk_cfg``
+are asynchronous to each other.
 
-========== ========== ========== ==========
-Clock      Slow       Typical    Fast
-========== ========== ========== ==========
-clk_core   2.56 ns    1.64 ns    1.12 ns
-clk_cfg    2.77 ns    1.72 ns    1.15 ns
-========== ========== ========== ==========
+========== ========== ============ ============================================
+Clock      Period     Mode         Reaches
+========== ========== ============ ============================================
+clk_core   7.407 ns   functional   datapath, sweep control, core side of the
+                                   crossings, through the test clock mux
+clk_cfg    20.0 ns    functional   register file, ``clk_cfg`` side of the
+                                   crossings
+clk_cfg    40.0 ns    scan shift   every register, the core tree through the
+                                   test clock mux
+========== ========== ============ ============================================
 
-Both resets are active low and asserted asynchronously. ``rst_core_n`` must
-stay low for at least 20 ``clk_core`` cycles and ``rst_cfg_n`` for at least
-4 ``clk_cfg`` cycles, with the clocks running. Either domain may be reset
-alone. The effects are given in section 7.2 of the specification.
+Insertion delay
+---------------
+
+The chip's clock tree should allow for the block's own insertion delay, and
+the port budgets count from the mean arrival. The following table gives the
+arrival of the rising edge at the block's register clock pins, measured from
+each clock port by sign-off on run 27 (its timing reports of each mode and
+corner). In scan shift ``clk_cfg`` reaches every register.
+
+=========== ========== ================ ========= ========== ========== ==========
+Mode        Clock      Corner           Registers Earliest   Mean       Latest
+=========== ========== ================ ========= ========== ========== ==========
+functional  clk_core   slow_1p08V_125C  3,004     2.253 ns   2.329 ns   2.426 ns
+functional  clk_core   typ_1p20V_25C    3,004     1.425 ns   1.482 ns   1.570 ns
+functional  clk_core   fast_1p32V_m40C  3,004     0.956 ns   1.007 ns   1.085 ns
+functional  clk_cfg    slow_1p08V_125C  172       2.285 ns   2.317 ns   2.348 ns
+functional  clk_cfg    typ_1p20V_25C    172       1.427 ns   1.447 ns   1.468 ns
+functional  clk_cfg    fast_1p32V_m40C  172       0.957 ns   0.970 ns   0.984 ns
+scan shift  clk_cfg    slow_1p08V_125C  3,176     2.285 ns   2.370 ns   2.470 ns
+scan shift  clk_cfg    typ_1p20V_25C    3,176     1.427 ns   1.506 ns   1.598 ns
+scan shift  clk_cfg    fast_1p32V_m40C  3,176     0.957 ns   1.024 ns   1.105 ns
+=========== ========== ================ ========= ========== ========== ==========
+
+In run 27, at the slow corner, the port registers lie within 0.097 ns of
+the mean on ``clk_core`` and 0.030 ns on ``clk_cfg`` in functional mode, and
+within 0.082 ns of the common mean in scan shift. The worst slew at a
+register clock pin is 38.5 ps at the typical corner. Sign-off of run 28
+gives a worst port skew of 0.101 ns and a clock-pin slew of 39.0 ps.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Each must stay low for at least
+the length of the following table, with its clock running.
+
+=========== ========== ==============================================
+Reset       Domain     Minimum length
+=========== ========== ==============================================
+rst_core_n  clk_core   20 ``clk_core`` cycles (148 ns)
+rst_cfg_n   clk_cfg    4 ``clk_cfg`` cycles (80 ns)
+=========== ========== ==============================================
+
+Either domain may be reset alone, with the effects given in section 7.2 of
+the specification. While ``scan_mode`` is high the synchronizers are
+bypassed and each port drives its domain reset directly, so both resets must
+stay high while the chains shift.
+
+Scan
+====
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The
+chain lengths of the final netlist of run 27, as traced by the scan shift
+simulation (``make scan-shift``), are given in the following table.
+
+======= ======= ==========================
+Chain   Flops   Functional clock domain
+======= ======= ==========================
+0 to 5  430     ``clk_core``
+6       424     ``clk_core``
+7       172     ``clk_cfg``
+======= ======= ==========================
+
+In scan shift ``scan_mode`` and ``scan_en`` are high. ``scan_mode`` sets the
+test clock mux ``u_clk_mux`` (``sg13g2_mux2_2``) at the root of the core
+tree to ``clk_cfg``, so every register shifts on ``clk_cfg`` at 25 MHz.
+``scan_en`` selects the scan inputs of the flops and is the test enable of
+every clock gate. The mux is not glitch-free, so ``scan_mode`` may change
+only while both resets are asserted. In functional mode both are low and
+``scan_out`` is not defined. The scan ports are timed against ``clk_cfg``
+with the budget of section 3.2. Only scan shift is timed, and capture with
+``scan_en`` low is not.
 
 Register port
 =============
 
 The register port is a request and acknowledge handshake on ``clk_cfg``,
-specified in the interface specification. An access takes two cycles.
-Settings written to SEGMENT, SHIFT and THRESHOLD take effect at the first
-sweep start after an apply has reached the core.
+specified in section 3 of the interface specification. The requester holds
+``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until the edge on which
+``cfg_ack`` is high. An access takes two cycles, and ``cfg_ack`` is high for
+one. ``cfg_ack`` and ``cfg_rdata`` are register outputs. Settings written to
+SEGMENT, SHIFT and THRESHOLD take effect at the first sweep start after an
+apply has reached the core (section 3.3 of the interface specification).
+``cfg_wdata[31:23]`` are not read, because no register has a field there.
 
-Keep-out
-========
+Limitations and open items
+==========================
 
-A square of side *H*/5 at the north-east corner of the die is reserved for
-the die's process and temperature monitor. The block places no cell in it
-and draws no Metal1 to Metal5 shape in it. Only the block's TopMetal1 supply
-straps cross it, and the chip may route its own Metal1 to Metal5 there.
+The block is signed off: sign-off of run 28 passed every check, with no
+open item. Setup is met in both modes at every corner (+0.246 ns in
+functional mode at the slow corner), and hold at every corner in both
+modes (+0.029 ns at the fast corner). Run 27 had missed hold in scan shift
+at the fast corner by 0.011 ns on the configuration snapshot crossing, from
+``u_regs.snap`` to ``u_cfg_rx.config_q`` on registers placed side by side;
+the ECO stage now puts a delay cell on each ``config_q`` input. The
+limitations are the following.
 
-Power
-=====
-
-The block has one supply, ``VDD`` (1.2 V typical) and ``VSS``. The supply
-pins are the vertical TopMetal1 straps, 4.0 um wide, in ``VDD`` and ``VSS``
-pairs at a pitch of 75.6 um. The chip's TopMetal2 grid lands on them with
-vias wherever its straps cross. The Metal1 rails reach TopMetal1 at every
-crossing, and Metal5 straps over the SRAMs join their Metal4 supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``) to TopMetal1.
-
-The static drop limit of the specification is 3% for each rail, shared
-between the block and the chip's grid above it. The block's figure assumes
-that the chip's TopMetal2 straps run east to west at a pitch of 100 um for
-each net, ``VDD`` at y = 50 + 100k um from the block's south edge and ``VSS``
-midway between, and that each crossing of such a strap with a TopMetal1
-strap of the same net is a feed point. A coarser chip grid leaves less of
-the limit to the block.
-
-Views
-=====
-
-The block is handed over as GDS, an abstract LEF, Liberty timing views for
-the slow, typical and fast corners (each written in a session of its own),
-the final netlist, SPEF for each corner and the SDC of each mode.
+- The Liberty views and sign-off use the flow platform's copy of the
+  standard-cell Liberty, revision 0.1.3. The PDK's own copy in ``libs.ref``
+  is revision 0.1.4 and times the worst setup path of run 23 about 0.24 ns
+  slower. The chip must time the block with revision 0.1.3.
+- One RTL change was made after the freeze (section "RTL freeze" of the
+  architecture plan). Before it, with an apply and a clear in one register
+  write, a start flag on the edge that loaded the new settings used them
+  without the restart, and the next sweep restarted instead. The input
+  stage now counts the clear into the restart decision of that start and
+  drops the pending clear at every start flag. No register was added, and the crossing from the
+  register port is unchanged. Runs 27 and 28 were built with this change,
+  and run 26 from the RTL before it.
+- Capture mode is not a signed-off mode. Scan shift is timed, capture with
+  ``scan_en`` low is not.
+- The static drop rests on the assumed TopMetal2 grid of section 4.2 and on
+  the power of the sustained workload at the typical corner.
+- The SRAMs are not cleared at reset and need not be. Their contents are not
+  defined at power-up.

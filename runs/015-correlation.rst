@@ -126,3 +126,26 @@ Only the timing groups were run on run 24. Its routing, DRC, LVS, antennas
 and IR drop were not judged by sign-off, and its base placement is run 20's,
 made with the platform's wire figures, so run 24 serves as a measurement of
 the routed repair and not as the closing run.
+
+4. Outcome of the three attempts
+================================
+
+The attempts at the miss were taken in the order that the diagnosis
+supports, and the clean builds of ``runs/016-clean-builds.rst`` judged them.
+
+================================= ==============================================================
+Attempt                           Result
+================================= ==============================================================
+correlation (fitted wire          closed the miss: the Y multiplier path and every other met
+figures, margins, scaled ECO      setup at sign-off, +0.171 ns (run 26) and +0.246 ns (run 28),
+extraction)                       and the ECO's report equalled sign-off's in every run
+repair on the routed block        closed run 23's miss on its own (run 24, +0.054 ns); in runs
+(second ECO session)              27 and 28 it repaired fast-corner hold with one buffer and
+                                  two rerouted nets
+structure (placement guide,       not tried: once the estimates were correlated, the path met
+fanout tree, shallower trees)     with margin, so no change of structure was justified
+================================= ==============================================================
+
+The clock trees were not made shallower. Run 28 still spends 25.5 of 62.7
+mW in the clock network, and the 5% derate on 2.3 ns of insertion costs
+the worst path about 0.2 ns.
