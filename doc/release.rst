@@ -78,8 +78,9 @@ crossing. The ECO stage of run 28 puts a delay cell on each input of that
 crossing.
 
 The release bars were then judged by ``signoff run signoff/pdm.toml
---release`` on run 28's build at the release commit. Its verdict is given
-in the README and in the run record of the clean builds.
+--release`` on run 28's build at the release commit c20d8bb, without
+rebuilding. It gave SIGNOFF PASS with 29 checks, the record check among
+them, and no open item (run record "Release run of release 1.0").
 
 Figures
 -------

@@ -1,0 +1,27 @@
+=====================================================
+018: Release run of release 1.0
+=====================================================
+
+Release 1.0 is commit c20d8bb, tagged ``v1.0``. Its design, flow and
+constraints are those of commit 7c53ea6, which run 28 built in a fresh
+clone and sign-off passed. The commits between them add documents, run
+records, ``runs/signoff.csv`` and the picture.
+
+1. Release bars on run 28's build
+=================================
+
+The clone of run 28 was brought to commit c20d8bb, and sign-off was run
+with its release bars on the build folder that run 28 had made, without
+rebuilding anything.
+
+.. code-block:: text
+
+   signoff run signoff/pdm.toml --release --out build/signoff_release -j 6
+   PASS  slack        39 of 39 items passed, 201 s
+   PASS  drc          3 of 3 items passed, 415 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every figure recorded in ``runs/signoff.csv`` by run 28 was measured again
+within the record check's 2%. The lock check had nothing to compare in the
+clone, which holds no locked copy beside it.

@@ -44,9 +44,12 @@ read as sign-off reads it.
 Release 1.0 is the commit that first carries this section, tagged `v1.0`.
 Its design, flow and constraints are those of commit 7c53ea6, built and
 signed off as run 28 (SIGNOFF PASS), and the commits after 7c53ea6 add only
-documents, run records and the picture. `doc/release.rst` lists what is
-handed over, how each view is built, the assumptions that the chip must
-meet and what was not run.
+documents, run records and the picture. Sign-off with its release bars
+(`signoff run signoff/pdm.toml --release`) at commit c20d8bb on run 28's
+build gave **SIGNOFF PASS** with 29 checks and no open item
+(`runs/018-release.rst`). `doc/release.rst` lists what is handed over, how
+each view is built, the assumptions that the chip must meet and what was
+not run.
 
 The RTL is frozen. The outline was derived from the frozen netlist at 54%
 starting utilization (1,615.95 x 1,077.30 um, section "Floorplan" of
