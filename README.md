@@ -21,8 +21,9 @@ straps.
 ## Status
 
 The design is **signed off**. The closing run, run 28
-(`runs/016-clean-builds.rst`), built commit 7c53ea6 in a fresh clone with an empty build folder through
-every stage and the ECO stage, and `signoff` gave **SIGNOFF PASS**: 28
+(`runs/016-clean-builds.rst`), built commit 7c53ea6 in a fresh clone with an
+empty build folder through every stage and the ECO stage, and `signoff` gave
+**SIGNOFF PASS**: 28
 checks passed, among them setup and hold in both modes at every corner,
 clocks, slew and capacitance, DRC and routing with no marker, LVS, antennas,
 equivalence, gate-level simulation, crossings, power and static drop, and

@@ -32,5 +32,6 @@ Each run of the flow that decided something is listed here; the records beside t
 | 26 | 2026-12-25 | clean build of f367e20 in a fresh clone, seventh full sign-off (FAIL on the stale pending row alone) | +0.17 | 0.00 | +0.028 | 0 | 0 deck markers | 1,069,016 | 016 |
 | 27 | 2026-12-25 | clean build of 35d762b (RTL fix of the apply-and-clear case), eighth full sign-off (FAIL, shift hold at the fast corner) | +0.10 | 0.00 | -0.011 | 0 | 0 deck markers | 1,061,852 | 016 |
 | 28 | 2026-12-25 | clean build of 7c53ea6, delay cells on the snapshot crossing; ninth full sign-off, SIGNOFF PASS | +0.25 | 0.00 | +0.029 | 0 | 0 deck markers | 1,062,285 | 016 |
+| 29 | 2026-12-26 | clean build of the release commit c20d8bb with the release bars, tenth full sign-off, SIGNOFF PASS, figures equal to run 28's | +0.25 | 0.00 | +0.029 | 0 | 0 deck markers | 1,062,285 | 018 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 28 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1 and the SRAMs; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 28 are recorded in `signoff.csv`.
