@@ -201,8 +201,9 @@ made, or says that none exists yet.
 Closure findings
 ================
 
-The sign-off runs of the frozen design raised the findings below. Each is
-given with its cause, the fix in the flow, and the run that shows it.
+The sign-off runs of the frozen design raised the findings below, CL1 to
+CL5. Each is given with its cause, the fix in the flow, and the run that
+shows it.
 
 .. list-table:: Closure findings
    :header-rows: 1
@@ -213,7 +214,7 @@ given with its cause, the fix in the flow, and the run that shows it.
      - Fix
      - Run
      - Status
-   * - C1
+   * - CL1
      - The global-route estimate read run 23's worst path 0.87 ns better
        than sign-off. The platform's wire figures give Metal5 half its
        extracted capacitance, so the long nets over the SRAM column and the
@@ -223,20 +224,20 @@ given with its cause, the fix in the flow, and the run that shows it.
      - The same path at global route: -0.107 ns with the fitted figures,
        against -0.223 ns at sign-off (``runs/015-correlation.rst``).
      - closed: setup +0.171 ns at sign-off with the ECO's first session alone (run 26), +0.246 ns in the signed-off run 28
-   * - C2
+   * - CL2
      - The ECO stage's own extraction read the block 0.36 ns better than
        sign-off, since it applied the nominal SPEF at both corners.
      - Its SPEF is read with sign-off's capacitance unit per corner.
      - The ECO report equals sign-off's on run 23's database (-0.223 ns,
        +0.006 ns fast hold).
      - closed (run 24)
-   * - C3
+   * - CL3
      - The placement repair ran on the platform's figures at both corners,
        because the stock detailed placement step sets them again.
      - ``place_repair.tcl`` reads ``layer_rc.tcl`` before its repair.
      - Placement log of the closing run.
      - closed (runs 26 to 28)
-   * - C4
+   * - CL4
      - Each ECO round rerouted every net, so the route that sign-off judged
        was never the one repaired, and run 23's miss moved between -0.44
        and -0.148 ns over four rounds on one placement.
@@ -245,10 +246,40 @@ given with its cause, the fix in the flow, and the run that shows it.
      - Run 24: -0.223 to +0.054 ns setup and +0.006 to +0.028 ns fast hold
        at sign-off, 58 nets rerouted with no marker.
      - closed (run 24); no round was needed in run 26, and in runs 27 and 28 one hold buffer each closed the fast-corner hold
-   * - C5
+   * - CL5
      - Fast-corner hold kept +0.006 ns in run 23 with a repair margin of
        0.03 ns.
      - Hold margin 0.06 ns at every repair; the ECO's second session
        repairs hold below 0.02 ns on the extraction.
      - Fast hold at sign-off in the closing run.
      - met, +0.029 ns fast hold in both modes (run 28); run 27 missed scan-shift hold by 0.011 ns on the snapshot crossing, which now has a delay cell on each input
+
+Release 1.1 review
+==================
+
+The review of the changes for release 1.1 raised the finding below, given in
+the format of the review findings.
+
+.. list-table:: Release 1.1 review findings
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C3
+     - The 1.0 documents held the eighth FIFO entry to be never written.
+       Both pointers rotate, so every entry is written in turn, and what is
+       never used is an occupancy above six. A proof that the eighth entry
+       is never written would fail, and lowering ``CREDITS`` to drop it
+       would move the edge on which ``in_ready`` falls.
+     - moderate
+     - Prove that the FIFO never holds more than six words with the scan
+       inputs low, then set its depth to ``CREDITS - 2`` with ``CREDITS``
+       kept at 8 (plan 4.2, 4.3).
+     - SBY proof ``occupancy`` and its planted fault; the locked testbench
+       unchanged.
+     - passed (formal ``occupancy``, its fault fired at step 57; bench 12 of 12 with the six-entry FIFO)

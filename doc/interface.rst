@@ -67,7 +67,9 @@ Output stream
 ``out_valid`` is low while the core is in reset. When ``out_ready`` stays low,
 at most 8 words wait in the block or are on their way to the output. ``in_ready``
 falls on the edge that accepts the first bin of the eighth segment that has
-not yet left, and no word is lost.
+not yet left, and no word is lost. That segment cannot finish before a word
+leaves, so at most 7 finished words wait, one in the output register and six
+in the output FIFO.
 
 Register port
 =============

@@ -293,9 +293,11 @@ at the default ``N = 12``, 23 at ``N = 16``, 24 at ``N = 18``). With 4-bin segme
 credit is held for 4 + *T* cycles, and a segment starts every 4 cycles, so
 ``ceil((4 + T) / 4)`` credits are in use just after a segment takes its
 credit, which is 7 for every *T* from 21 to 24. One more keeps ``in_ready``
-high on the following edge. The block therefore has 8 credits, and the output
-buffer holds 8 words: the output register and a 7-word FIFO. With
-``out_ready`` high, ``in_ready`` never falls for any segment length.
+high on the following edge. The block therefore has 8 credits. The segment
+that takes the eighth credit holds ``in_ready`` low until a word leaves, so at
+most seven finished words wait, and the output buffer holds 7 words: the
+output register and a six-entry FIFO. With ``out_ready`` high, ``in_ready``
+never falls for any segment length.
 
 Output buffer
 -------------
@@ -306,7 +308,9 @@ empty. Otherwise it enters the FIFO, and the FIFO's oldest word moves into the
 output register whenever the register is empty or being emptied. ``out_valid``
 is the output register's valid flag. ``out_ready`` drives only the output
 register's load enable and the FIFO read. The credits bound the number of words
-in flight to 8, so the FIFO never overflows.
+in flight to 8, and at most seven of them are finished, so the FIFO holds at
+most six words and never overflows. The bound is proved for the whole block
+(section "Formal proofs" of the Avocet-PDM verification document).
 
 Pipeline
 ========

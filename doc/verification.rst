@@ -248,6 +248,8 @@ S2    test=core_reset, unapplied writes before a core reset; test=registers, SHI
 S3    test=registers, two clears in one transfer and two in one sweep
 S4    test=malformed, sweeps cut one to three bins after their start, then full sweeps
       at one bin a cycle with every word of the sweep before the cut
+C3    test=stalls and test=concurrency, all six FIFO entries filled with no word lost;
+      the occupancy proof (section 11)
 ===== ==================================================================================
 
 Checks seen to fail
@@ -334,6 +336,8 @@ mutants, all                                 30 of 30 caught
 mutants, control                             19 of 20 caught, one more proved equivalent
                                              and replaced
 four-state reset check                       pass (section 10)
+formal proofs and planted faults             5 of 5 proofs pass, 5 of 5 faults fire
+                                             (section 11)
 ============================================ ============================================
 
 Mutants
@@ -403,6 +407,119 @@ scratch copy with a syntax error                fail, compile error
 Icarus 12                                       fail, cell inputs undriven
 =============================================== ==================================================
 
+Formal proofs
+=============
+
+``make formal`` runs each SBY proof below in two tasks: ``prove``, a proof by
+k-induction with smtbmc and z3 from reset, and ``reach``, covers that show
+states of interest are reached from reset. ``make formal-faults`` applies each
+proof's planted fault to a copy of the RTL and requires the named property to
+fail in the base case. The following table lists the proofs.
+
+=========== ======================== ===================================== ================================== ======================
+Proof       Design                   Properties                            Planted fault                      Fault fires
+=========== ======================== ===================================== ================================== ======================
+outbuf      ``pdm_outbuf``           word order, no loss or duplicate,     output register loaded from the    ``f_word_order``
+                                     hold, credit return, no overflow,     arriving word instead of the FIFO
+                                     with at most seven words inside
+                                     assumed
+input       ``pdm_input``            credit balance, ``in_ready`` rule,    a reference bin keeps a credit     ``f_credit_held``
+                                     credit of a cut segment               held
+regs        ``pdm_regs``             handshake, read data, reset values,   snapshot register also loaded by   ``f_snap_frozen``
+                                     write timing, snapshot hold           an apply
+top         ``pdm``, datapath units  ports quiet in reset, ``in_ready``    reset synchronizers without        ``f_in_ready_reset``
+            cut, both clocks free    only after the settings               asynchronous reset
+occupancy   ``pdm``, SRAMs and       output FIFO never holds more than     phase-store stage passes segments  ``f_fifo_occupancy``
+            register file cut        six words                             of reference sweeps
+=========== ======================== ===================================== ================================== ======================
+
+Output FIFO occupancy
+---------------------
+
+The occupancy proof covers the whole block with ``scan_mode`` and ``scan_en``
+tied low. It starts in a core reset, and every other input is free,
+``rst_core_n`` included. With ``scan_mode`` low every register on the valid
+and credit path is clocked by ``clk_core``. The register file reaches the core
+only through the snapshot, its request and the status acknowledge. These
+outputs of ``pdm_regs`` are cut and free on every cycle, which covers every
+register access and every ``clk_cfg`` frequency and phase, so the model has
+one clock. The SRAM wrappers are empty cells with free outputs. Their read
+data reach only the datapath, which ends at ``out_data``. No property reads
+``out_data``, so Yosys removes the datapath and keeps every valid flag and
+every tag bit on the valid and credit path, from E0 to the output buffer.
+
+``f_fifo_occupancy`` states that ``count_q`` of the output buffer never
+exceeds 6. Induction closes at k = 1 with the invariants in the following
+table. The first, second and fourth alone close it at k = 2. The others bring
+it to k = 1, and the last states the bound that the outbuf proof assumes.
+
+=========================== ================================================ ===============================================
+Invariant                   Statement                                        Reason
+=========================== ================================================ ===============================================
+``f_credits_conserved``     The free credits, the credit of the open         Each edge moves a credit from one of these
+                            segment, the finished emitting segments in the   places to the next, and a cut segment's credit
+                            pipeline (one flag for each stage register from  goes back to the free count.
+                            E0 to E19), the words in the output buffer and
+                            the credit being returned add up to 8.
+``f_credit_held``           A credit is held exactly while an emitting       The first bin of an emitting segment takes the
+                            sweep is inside a segment whose last bin has     credit and its last bin hands it to the
+                            not been accepted.                               pipeline.
+``f_ready_credit``          ``in_ready`` high means a free credit.           ``in_ready`` is loaded from the count after
+                                                                             the same edge.
+``f_last_credit_held``      With no credit free, the open segment holds      The count reaches zero only on the first bin
+                            one.                                             of a segment, which is never its last, and
+                                                                             ``in_ready`` then stays low until a credit
+                                                                             returns.
+``f_fifo_behind_register``  A FIFO that is not empty means a full output     The register takes the oldest word whenever it
+                            register.                                        is empty or being emptied.
+``f_buffer_words``          At most 7 words are in the output buffer.        Follows from the invariants above.
+=========================== ================================================ ===============================================
+
+With no credit free the open segment holds one, so at most seven credits
+belong to words in the buffer. One of those words is in the output register,
+which leaves at most six in the FIFO.
+
+The planted fault makes the phase-store stage pass every finished segment, so
+reference sweeps send words that took no credit. Its task keeps only
+``f_fifo_occupancy``, because ``f_credits_conserved`` already fails when the
+first such segment enters that stage.
+
+A full FIFO needs a reference sweep of 512 bins before the first emitting
+segment, so the shortest trace from reset is 565 steps long. A cover of it
+with smtbmc and z3 reached no verdict in 20 minutes, even with the source
+below, so the ``reach`` task covers only the settings arriving and a
+reference segment leaving the CORDIC. The ``full`` task, which ``make
+formal`` does not run (``sby -f -d build/formal/occupancy_full
+formal/occupancy.sby full``), drives a bin on every cycle and a start flag
+whenever the core is outside a sweep, asks for 4-bin segments and holds
+``out_ready`` low. It runs abc bmc3 and expects its one assertion,
+``f_fifo_not_full``, to fail. In its trace the FIFO holds six words at step
+565 with no credit free, the eighth segment open after its first bin and
+``in_ready`` low.
+
+The following table gives the results of the occupancy proof on the RTL with
+the six-entry FIFO.
+
+=========================================== ==================================================
+Task                                        Result
+=========================================== ==================================================
+``prove``                                   pass, induction at k = 1, 3 s in ``make formal``
+``reach``                                   ``f_cover_ready`` at step 5,
+                                            ``f_cover_reference_segment`` at step 25
+``fault``                                   ``f_fifo_occupancy`` fails at step 57 of the base
+                                            case, 47 s in ``make formal-faults``
+``fault`` with the invariants kept          ``f_credits_conserved`` fails at step 26
+``full``                                    ``f_fifo_not_full`` fails at step 565 as expected,
+                                            14 s
+same proof with a seven-entry FIFO          pass, induction at k = 1
+outbuf proof, six entries, credit bound of  ``f_no_overflow`` fails at step 8
+eight words assumed
+runs of the testbench                       all six entries filled in test=stalls (both seeds,
+                                            396 and 520 cycles full) and test=concurrency
+                                            (709 cycles full), counted on a copy of the RTL
+                                            with a probe in the output buffer
+=========================================== ==================================================
+
 Limits of the testbench
 =======================
 
@@ -416,10 +533,9 @@ The following is not checked by the testbench:
   the window of section 3.3 of the interface specification may use either
   set, and only its whole-sweep result is checked.
 - STATUS during a register-port reset.
-- The eighth entry of the output buffer, which is never written: the segment
-  that takes the eighth credit holds ``in_ready`` low until a word leaves, so
-  at most seven finished words wait (the output register and six FIFO
-  entries). A six-entry FIFO passed every run.
+- Occupancy of the output FIFO beyond what the runs reach. The runs fill its
+  six entries, and the occupancy proof shows that it never holds more
+  (section 11).
 - The value of ``out_data`` during a core reset, which is checked from the
   first edge after release.
 - The wrap of a running phase past 2^31, which takes 8.4 million cycles.

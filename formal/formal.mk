@@ -5,10 +5,11 @@
 
 FORMAL_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FORMAL_BUILD  := build/formal
-FORMAL_PROOFS := outbuf input regs top
+FORMAL_PROOFS := outbuf input regs top occupancy
 
 # Property that each planted fault must fire
-FORMAL_FAULTS := outbuf:f_word_order input:f_credit_held regs:f_snap_frozen top:f_in_ready_reset
+FORMAL_FAULTS := outbuf:f_word_order input:f_credit_held regs:f_snap_frozen top:f_in_ready_reset \
+                 occupancy:f_fifo_occupancy
 
 .PHONY: formal formal-faults
 
@@ -25,7 +26,7 @@ formal:
 	    TMPDIR=/tmp sby -f -d $(FORMAL_BUILD)/$${proof}_$$task formal/$$proof.sby $$task > $$log 2>&1; \
 	    rc=$$?; \
 	    status=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$log); \
-	    printf "%-8s %-6s %-8s %4d s\n" $$proof $$task "$${status:-ERROR}" $$(( $$(date +%s) - start )); \
+	    printf "%-10s %-6s %-8s %4d s\n" $$proof $$task "$${status:-ERROR}" $$(( $$(date +%s) - start )); \
 	    if [ $$rc -ne 0 ]; then grep -E "failed|Unreached|ERROR" $$log | head -5; failed=1; fi; \
 	  done; \
 	done; \
@@ -52,7 +53,7 @@ formal-faults:
 	  TMPDIR=/tmp sby -f -d $(FORMAL_BUILD)/$${proof}_fault formal/$$proof.sby fault > $$log 2>&1; \
 	  rc=$$?; \
 	  fired=$$(sed -n 's/.*summary:   failed assertion [^.]*\.\(f_[a-z_]*\) at [^ ]*\( step [0-9]*\)\{0,1\}$$/\1\2/p' $$log | paste -sd ';' -); \
-	  printf "%-8s fault  %4d s  %s\n" $$proof $$(( $$(date +%s) - start )) "$$fired"; \
+	  printf "%-10s fault  %4d s  %s\n" $$proof $$(( $$(date +%s) - start )) "$$fired"; \
 	  if [ $$rc -ne 2 ] || ! grep -q "returned FAIL for basecase" $$log \
 	     || ! grep -q "summary:   failed assertion [^.]*\.$$property at" $$log; then \
 	    echo "$$proof: expected $$property to fail in the base case"; failed=1; \

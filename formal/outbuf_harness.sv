@@ -15,7 +15,7 @@ module outbuf_harness
   input  logic [63:0] tracked_word
 );
 
-  localparam int FIFO_DEPTH = CREDITS - 1;
+  localparam int FIFO_DEPTH = CREDITS - 2;
 
   logic        out_valid;
   logic [63:0] out_data;
@@ -65,9 +65,13 @@ module outbuf_harness
     end
   end
 
-  // Credit bound of the upstream pipeline
+  // Words inside after this edge
+  // The occupancy proof of the whole block shows that at most CREDITS - 1
+  // words are inside (f_buffer_words), and this proof assumes no more. A
+  // bound taken from the credits alone would allow CREDITS words, one more
+  // than the output register and the FIFO can hold.
   always_comb begin
-    assume (5'(outstanding_q) + 5'(word_valid) <= 5'(CREDITS) + 5'(credit_return));
+    assume (5'(inside_q) + 5'(word_valid) <= 5'(CREDITS - 1) + 5'(depart));
   end
 
   // Tracked word

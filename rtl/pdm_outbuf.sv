@@ -20,7 +20,10 @@ module pdm_outbuf
   output logic        credit_return
 );
 
-  localparam int FIFO_DEPTH = CREDITS - 1;
+  // Six entries are enough. The segment that takes the last credit holds
+  // in_ready low until a word leaves, so at most seven words wait, one in the
+  // output register and six here.
+  localparam int FIFO_DEPTH = CREDITS - 2;
 
   logic [63:0] entry [FIFO_DEPTH];
   logic [2:0]  write_ptr_q;
