@@ -59,7 +59,8 @@ floorplan  ``outline.mk``, ``tracks``, ``fastroute``,            Floorplan
            ``tapcell``, ``pdn``
 place      ``layer_rc``, ``pins``, ``stitch``, ``place``,        Placement
            ``place_repair``
-cts        ``clock_roots``, ``clock_balance``, ``post_cts``      Clock tree
+cts        ``clock_roots``, ``clock_groups``, ``clock_tree``,    Clock tree
+           ``clock_balance``, ``post_cts``
 grt        ``global_route``, ``post_grt``                        Routing
 route      (stock)                                               (Routing, via grt)
 final      (stock)                                               (none)
@@ -89,8 +90,9 @@ global placement       ``stitch.tcl``               chain order by location, bef
 global placement       ``place.tcl``                supply connections of new cells
 resizing               ``place.tcl``                supply connections of new cells
 detailed placement     ``place_repair.tcl``         setup repair and legalization
-clock tree             ``clock_roots.tcl``          clock gates split by region, moved to their registers
-clock tree             ``clock_balance.tcl``        gate branches aligned, ``clk_cfg`` tree delayed
+clock tree             ``clock_roots.tcl``          clock gates copied by group, moved to their registers
+clock tree             ``clock_tree.tcl``           leaves and trunk levels of both trees
+clock tree             ``clock_balance.tcl``        branches aligned by delay cells, ``clk_cfg`` tree delayed
 clock tree             ``post_cts.tcl``             constraints on the built tree, setup and hold repair
 global routing         ``global_route.tcl``         routing resource by layer
 global routing         ``post_grt.tcl``             slack for the gate before detailed routing
@@ -305,70 +307,74 @@ Clock tree
 The core tree starts at the test clock mux ``u_clk_mux``, which passes
 ``clk_core`` in functional mode and ``clk_cfg`` in scan shift. The
 ``clk_cfg`` tree starts at its port and clocks the register file and the
-``clk_cfg`` side of both crossings. Before the tree is built,
+``clk_cfg`` side of both crossings. Both trees are built by the project's
+own scripts, level by level from the sinks up, because the stock tree
+builder spent 25.5 of the block's 62.7 mW on its clock network in release
+1.0 (record 019). It gave every gated net a root buffer and a branching
+level of ``sg13g2_buf_16``, even for two registers, and reached the gates
+through a binary tree with a repeater every 100 um.
+
 ``clock_roots.tcl`` prepares the roots of every branch.
 
-- A clock gate whose registers spread over more than 150 um
-  (``CTS_GATE_REGION``) is copied once for each region of its registers. The
-  regions come from splitting the registers at the median of the longer side
-  until each part fits in the span or holds one register. The copies share
-  the gate's clock, enable and test enable. Until run 17 a part of fewer
-  than 16 registers was not split, and the tree builder then hung up to
-  seven registers 600 um apart on one leaf buffer, whose clock pins came
-  over sign-off's slew limit at the typical corner.
+- Each clock gate is copied once for every group of at most eight of its
+  registers within 80 um (``CTS_GATE_SINKS``, ``CTS_GATE_REGION``). The
+  groups come from splitting the registers along the longer side, at a
+  multiple of eight, until each part fits. The copies share the gate's
+  clock, enable and test enable. The 44 gates of the design become about
+  630 gates.
 - Each gate and each copy is moved to the centre of its own registers, and
   the mux to the centre of its sinks, and the placement is legalized.
-
-Global placement had put the gates beside their enable logic, up to 570 um
-from their registers, and a single gate of the store clocked write-data
-registers in both SRAM channels. With one gate for each region the gated
-leaf nets stay within their channel, and the gating checks start from a clock
-pin close to the registers. The 45 gates of the design became 212 gates.
-
 - The mux's ``clk_cfg`` input is taken off its net. Left on, the ``clk_cfg``
-  tree treated the mux as one of its sinks and put ten delay buffers in
-  front of it, which added 1.2 ns to the whole core tree in scan shift
-  (run 16).
+  tree would treat the mux as one of its sinks.
 
-The tree builder clusters at most eight sinks under one buffer
-(``CTS_CLUSTER_SIZE``), because Liberty's fanout limit of 8 binds clock nets
-too. The cluster diameter is 60 um and buffers are at most 100 um apart
-(``CTS_BUF_DISTANCE``). The tree builder puts the clock gates and the SRAM
-clock pins on the first level of each net and the free-running registers on
-a branch of their own, and its latency balancing adds delay buffers to the
-early branches. The SRAM clock pins therefore stay balanced with the
-registers that capture their read data. The gates themselves are balanced
-only coarsely: each gate's registers lie within a few tens of picoseconds,
-but the 224 branches spread from 2.45 ns to 3.06 ns at the slow corner.
+``clock_tree.tcl`` then builds both trees. A gate copy takes the place of a
+leaf buffer: it drives its registers itself when their pins and wire come to
+at most 20 fF, and through one leaf buffer otherwise. The gate's output slew
+rises by 3.7 ps/fF at the typical corner, so this keeps the register clock
+pins near 0.1 ns against sign-off's limit of 0.15 ns. Free-running registers
+on a root net are grouped into leaves of at most eight within 80 um
+(``CTS_LEAF_SPAN``), and each SRAM clock pin gets an ``sg13g2_buf_4`` of
+its own, so that its slew and with it the SRAM's input hold stay low. The
+gate copies, leaf buffers and SRAM buffers are then grouped again, at most
+eight to a buffer, with spans of 150, 400, 900 and 2,000 um
+(``CTS_TRUNK_SPANS``), until eight or fewer are left for the root buffer
+beside the mux. Every buffer is the smallest of ``sg13g2_buf_2``, ``_4``,
+``_8`` and ``_16`` whose estimated load (pin capacitance and 0.7 of the star
+length to its loads) stays under 30, 60, 150 and 400 fF, which keeps its
+output slew under about 0.15 ns at the slow corner. The ORFS clock-tree step
+is then given only the ``clk_core`` port net, which has one load, so it adds
+nothing. The deepest register sits seven cells below the port: the mux, the
+root, three trunk levels, the gate and a leaf buffer.
 
 ``clock_balance.tcl`` runs first in ``post_cts.tcl`` and works from
 placement parasitics at the slow corner.
 
 - It joins the mux's ``clk_cfg`` input to the port net again.
 - It finds the balance point of every core sink: the clock pin of the first
-  gate above it, or for registers and SRAMs without a gate the input of
-  their leaf buffer. It then adds one ``sg13g2_buf_4`` in front of every
-  branch that is more than 0.09 ns earlier than the latest, and repeats
-  until none is.
-- It puts a chain of the same buffers between the ``clk_cfg`` port net and
+  gate above it, or for registers and SRAMs without a gate the input of the
+  highest buffer above them that drives no gate.
+- The latest branch sets the target. Each round walks the tree from the
+  root and puts one delay cell in front of the highest cell under which
+  every branch still lacks at least 0.10 ns: ``sg13g2_dlygate4sd3_1``,
+  ``sd2_1``, ``sd1_1`` or ``sg13g2_buf_2``, the longest whose delay (0.62,
+  0.34, 0.26 or 0.10 ns) the branches still lack. Branches that are early
+  together thus share one cell above them. Timing is read again after each
+  round.
+- It puts a chain of ``sg13g2_buf_4`` between the ``clk_cfg`` port net and
   the root of the ``clk_cfg`` tree until the mean of its registers is within
   0.09 ns of the mean of the core registers. The mux input stays ahead of
   the chain, so in scan shift both trees reach their registers at about the
-  same time, as sign-off's port skew limit of 1.2 ns at 40 ns requires.
-
-On run 16's placement this took the branch means to 2.97 to 3.10 ns with 502
-buffers, and the ``clk_cfg`` registers from a mean of 1.12 ns to 3.05 ns,
-against a core mean of 3.04 ns.
+  same time, as the port budgets against the common mean require.
 
 The stock repair of the clock-tree step is skipped
 (``SKIP_CTS_REPAIR_TIMING = 1``). ``post_cts.tcl`` sets
 ``::clock_tree_built``, balances the tree, reads the flow constraints again
 so that the port delays count from the mean register arrival of the
-balanced tree, and repairs
-setup and then hold at both corners with the flow's margins. The
-SRAM address and data inputs need up to 1.1 ns of hold at the slow corner,
-and the repair meets it with delay cells placed in the channels in front of
-the pins. Detailed placement then legalizes the new cells.
+balanced tree, and repairs setup and then hold at both corners with the
+flow's margins. The SRAM address and data inputs need up to 1.1 ns of hold
+at the slow corner, and the repair meets it with delay cells placed in the
+channels in front of the pins. Detailed placement then legalizes the new
+cells.
 
 Routing
 =======

@@ -126,20 +126,25 @@ export HOLD_SLACK_MARGIN  = 0.06
 # -----------------------------------------------------------------------------
 
 export PRE_CTS_TCL       = $(FLOW_DIR)/scripts/clock_roots.tcl
+export CLOCK_TREE_TCL    = $(FLOW_DIR)/scripts/clock_tree.tcl
 export POST_CTS_TCL      = $(FLOW_DIR)/scripts/post_cts.tcl
 export CLOCK_BALANCE_TCL = $(FLOW_DIR)/scripts/clock_balance.tcl
 
-# A clock gate whose registers spread over more than this span (um) is copied
-# once for each region, so no gated leaf net crosses an SRAM channel.
-export CTS_GATE_REGION = 150
+# Liberty's fanout limit of 8 binds the clock nets too, so every clock gate
+# copy, leaf and trunk buffer drives at most eight pins.
+export CTS_CLUSTER_SIZE = 8
 
-# Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster holds
-# at most eight sinks. Clusters of 60 um and buffers at most 100 um apart keep
-# the clock pins near 0.2 ns of slew at the slow corner, and without a buffer
-# distance the tree builder leaves the long nets from the root unbuffered.
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+# A clock gate is copied for each group of at most eight of its registers
+# within this span (um). Such a group is light enough for the gate to drive,
+# or takes one leaf buffer.
+export CTS_GATE_SINKS  = 8
+export CTS_GATE_REGION = 80
+
+# Span (um) of a leaf of free-running registers, and of each trunk level
+# above the gates and leaves. Four levels reach across the die, so the
+# deepest register sits seven cells below the clock port.
+export CTS_LEAF_SPAN   = 80
+export CTS_TRUNK_SPANS = 150 400 900 2000
 
 # The stock repair would run before the port delays follow the tree, so repair
 # is left to post_cts.tcl.

@@ -51,7 +51,7 @@ PDM_INPUTS_synth     = $(PDM_RTL) $(wildcard flow/constraints/*.sdc) /opt/signof
 PDM_INPUTS_floorplan = $(PDM_OUTLINE) $(addprefix flow/scripts/,tracks.tcl fastroute.tcl floorplan.tcl scan.tcl \
                        macro_place.tcl tapcell.tcl pdn.tcl)
 PDM_INPUTS_place     = $(addprefix flow/scripts/,layer_rc.tcl pins.tcl stitch.tcl place.tcl place_repair.tcl)
-PDM_INPUTS_cts       = $(addprefix flow/scripts/,clock_roots.tcl clock_balance.tcl post_cts.tcl)
+PDM_INPUTS_cts       = $(addprefix flow/scripts/,clock_roots.tcl clock_groups.tcl clock_tree.tcl clock_balance.tcl post_cts.tcl)
 PDM_INPUTS_grt       = $(addprefix flow/scripts/,global_route.tcl post_grt.tcl)
 PDM_INPUTS_route     =
 PDM_INPUTS_final     =

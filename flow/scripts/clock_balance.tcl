@@ -3,16 +3,16 @@
 # Clock gate branches and the clk_cfg tree aligned
 # =============================================================================
 
-# The tree builder balances the clock gates of the core tree only coarsely:
-# each gate's registers arrive within a few tens of picoseconds of each other,
-# but the gates themselves spread over about 0.6 ns. Each early branch gets a
-# chain of buffers in front of its balance point, which is the gate's clock
-# pin or, for registers and SRAMs without a gate, the input of their leaf
-# buffer. The clk_cfg tree is then delayed to the mean of the core tree,
-# because in scan shift clk_cfg drives both trees and the port registers of
-# either must sit near the common mean. Arrivals are read at the slow corner
-# from placement parasitics, and each round adds at most one buffer to each
-# branch before timing is read again.
+# clock_tree.tcl sizes each buffer for its load and adds no delay, so the
+# gated branches spread over about 0.45 ns: a gate that drives its registers
+# alone is early, one behind a leaf buffer is late. Every branch is delayed to
+# the latest one. A branch's balance point is the gate's clock pin or, for
+# registers and SRAMs without a gate, the input of the highest buffer above
+# them that drives no gate. The clk_cfg tree is then delayed to the mean of
+# the core tree, because in scan shift clk_cfg drives both trees and the port
+# registers of either must sit near the common mean. Arrivals are read at the
+# slow corner from placement parasitics, and timing is read again after each
+# round of delay cells.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -57,10 +57,34 @@ proc clock_input {inst} {
   return NULL
 }
 
+# A buffer is plain when nothing below it is a clock gate. Plain subtrees
+# are delayed as a whole at their top, so that a branch of free-running
+# registers takes one chain of balance buffers instead of one per leaf.
+proc is_plain {inst} {
+  if {[info exists ::plain([$inst getName])]} {
+    return $::plain([$inst getName])
+  }
+  set result 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set below [$load getInst]
+      if {[is_clock_gate $below]} {
+        set result 0
+      } elseif {[string match sg13g2_buf_* [[$below getMaster] getName]] && ![is_plain $below]} {
+        set result 0
+      }
+    }
+  }
+  set ::plain([$inst getName]) $result
+  return $result
+}
+
 # Balance point of a sink: the clock pin of the first clock gate above it, or
-# the input of the leaf buffer that drives it when no gate is on its path.
+# the input of the highest plain buffer above it when no gate is on its path.
 proc balance_point {iterm} {
-  set leaf ""
+  set top ""
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
@@ -70,14 +94,12 @@ proc balance_point {iterm} {
       return [$inst findITerm CLK]
     }
     if {[string match u_clk_mux* [$inst getName]]} break
-    if {$leaf eq ""} {
-      set leaf [clock_input $inst]
-    }
     set input [clock_input $inst]
-    if {$input eq "NULL"} break
+    if {$input eq "NULL" || ![is_plain $inst]} break
+    set top $input
     set net [$input getNet]
   }
-  return [expr {$leaf eq "" ? "NULL" : $leaf}]
+  return [expr {$top eq "" ? "NULL" : $top}]
 }
 
 proc pin_name {iterm} {
@@ -209,21 +231,88 @@ set means [branch_means $branches]
 lassign [spread $means] low high
 utl::info FLW 972 [format "Clock balance: core branch means %.3f to %.3f ns before." $low $high]
 
-# The latest branches set the target. Each round delays every branch that is
-# more than the tolerance early by one buffer.
-set target $high
-for {set round 0} {$round < $::balance_rounds} {incr round} {
-  set early 0
-  dict for {point value} $means {
-    if {$target - $value > $::balance_tolerance + 0.04} {
-      delay_pin $point clock_balance
-      incr early
+# The latest branches set the target. Delay goes as high in the tree as it
+# can: a cell takes the delay that every branch below it still lacks, so
+# branches that are early together share one delay cell above them, and the
+# rest is made up nearer the gates in later rounds.
+set ::balance_cells {
+  sg13g2_dlygate4sd3_1 0.62
+  sg13g2_dlygate4sd2_1 0.34
+  sg13g2_dlygate4sd1_1 0.26
+  sg13g2_buf_2         0.10
+}
+
+proc is_clock_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[is_clock_gate $inst] || [string match sg13g2_buf_* $master]
+                || [string match sg13g2_dlygate* $master]}]
+}
+
+proc clock_children {inst} {
+  set children {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [is_clock_cell [$load getInst]]} {
+        lappend children [$load getInst]
+      }
     }
   }
-  if {$early == 0} break
+  return $children
+}
+
+# Balance points at or below a cell
+proc points_below {inst} {
+  set input [clock_input $inst]
+  if {$input ne "NULL" && [dict exists $::needs [pin_name $input]]} {
+    return [list [pin_name $input]]
+  }
+  set points {}
+  foreach child [clock_children $inst] {
+    lappend points {*}[points_below $child]
+  }
+  return $points
+}
+
+proc balance_below {inst} {
+  set points [points_below $inst]
+  if {[llength $points] == 0} return
+  set need [tcl::mathfunc::min {*}[lmap point $points {dict get $::needs $point}]]
+  foreach {cell delay} $::balance_cells {
+    if {$need >= $delay} {
+      set ::balance_cell $cell
+      delay_pin [pin_name [clock_input $inst]] clock_balance
+      dict incr ::balance_tally $cell
+      return
+    }
+  }
+  foreach child [clock_children $inst] {
+    balance_below $child
+  }
+}
+
+set ::balance_tally [dict create]
+set target $high
+set mux_net [[$mux_cell findITerm X] getNet]
+for {set round 0} {$round < $::balance_rounds} {incr round} {
+  set ::needs [dict create]
+  dict for {point value} $means {
+    dict set ::needs $point [expr {$target - $value}]
+  }
+  set before $::balance_count
+  foreach load [$mux_net getITerms] {
+    if {[$load isInputSignal] && [is_clock_cell [$load getInst]]} {
+      balance_below [$load getInst]
+    }
+  }
+  if {$::balance_count == $before} break
   estimate_parasitics -placement
   set means [branch_means $branches]
 }
+dict for {cell count} $::balance_tally {
+  utl::info FLW 979 "Clock balance: $count $cell."
+}
+set ::balance_cell sg13g2_buf_4
 lassign [spread $means] low high
 utl::info FLW 973 [format "Clock balance: core branch means %.3f to %.3f ns after %d buffers." \
   $low $high $::balance_count]

@@ -5,70 +5,22 @@
 
 # Global placement puts each clock gate beside its enable logic, up to 570 um
 # from the registers it clocks, and one gate can clock registers of both SRAM
-# channels. The tree builder then draws leaf nets of several hundred microns
-# behind such a gate. Each gate is therefore copied once for every region of
-# its registers, and each copy, like the test clock mux at the root of the core
-# tree, is moved to the centre of its own registers before the tree is built.
+# channels. Each gate is therefore copied once for every small group of its
+# registers, and each copy, like the test clock mux at the root of the core
+# tree, is moved to the centre of its own registers. A copy then drives its
+# registers directly or through one leaf buffer, so the gate takes the place
+# of a leaf buffer and no gated branch needs a tree of its own.
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
-# A region of registers no wider or taller than this keeps one gate. Hooks are
-# sourced inside a procedure, so the procedures below read it as a global.
-set ::region_span [expr {int($::env(CTS_GATE_REGION) * $dbu)}]
-
-proc pin_place {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
-
-# Splits a list of {iterm x y} at the median of the longer side until each
-# part fits in the region span. A few registers far apart are split too,
-# since the tree builder would otherwise hang them on one leaf buffer.
-proc split_region {sinks} {
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lappend xs [lindex $sink 1]
-    lappend ys [lindex $sink 2]
-  }
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] < 2 || max($width, $height) <= $::region_span} {
-    return [list $sinks]
-  }
-  set axis   [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half   [expr {[llength $sorted] / 2}]
-  return [concat [split_region [lrange $sorted 0 [expr {$half - 1}]]] \
-                 [split_region [lrange $sorted $half end]]]
-}
+source [file join [file dirname $::env(CLOCK_TREE_TCL)] clock_groups.tcl]
 
 proc move_to_centre {inst sinks} {
-  set x 0.0
-  set y 0.0
-  foreach sink $sinks {
-    set x [expr {$x + [lindex $sink 1]}]
-    set y [expr {$y + [lindex $sink 2]}]
-  }
-  set count [llength $sinks]
+  lassign [centre_of $sinks] x y
   set master [$inst getMaster]
-  $inst setLocation [expr {int($x / $count) - [$master getWidth] / 2}] \
-                    [expr {int($y / $count) - [$master getHeight] / 2}]
+  $inst setLocation [expr {int($x) - [$master getWidth] / 2}] \
+                    [expr {int($y) - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-}
-
-proc sinks_of {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks [list $iterm {*}[pin_place $iterm]]
-    }
-  }
-  return $sinks
 }
 
 # -----------------------------------------------------------------------------
@@ -86,8 +38,8 @@ set copies 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} continue
-  set sinks   [sinks_of $output]
-  set regions [split_region $sinks]
+  set sinks   [loads_of $output]
+  set regions [split_groups $sinks $::env(CTS_GATE_SINKS) $::env(CTS_GATE_REGION)]
 
   move_to_centre $gate [lindex $regions 0]
   for {set part 1} {$part < [llength $regions]} {incr part} {
@@ -118,7 +70,7 @@ puts "Clock gates: [llength $gates], copies added: $copies"
 
 foreach inst [$block getInsts] {
   if {[string match *u_clk_mux* [$inst getName]]} {
-    move_to_centre $inst [sinks_of [[$inst findITerm X] getNet]]
+    move_to_centre $inst [loads_of [[$inst findITerm X] getNet]]
   }
 }
 
@@ -131,6 +83,12 @@ foreach inst [$block getInsts] {
     [$inst findITerm A1] disconnect
   }
 }
+
+global_connect
+detailed_placement
+
+# The trees themselves are built from these gates and the mux.
+source $::env(CLOCK_TREE_TCL)
 
 global_connect
 detailed_placement
