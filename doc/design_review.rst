@@ -257,8 +257,8 @@ shows it.
 Release 1.1 review
 ==================
 
-The review of the changes for release 1.1 raised the finding below, given in
-the format of the review findings.
+The review of the changes for release 1.1 raised the findings below, given
+in the format of the review findings.
 
 .. list-table:: Release 1.1 review findings
    :header-rows: 1
@@ -270,6 +270,42 @@ the format of the review findings.
      - Fix
      - Test or run
      - Status
+   * - C1
+     - Taking the delay chain off the ``clk_cfg`` tree would clock its
+       registers early at the fast corner. In scan shift the captures from
+       that tree into the core tree (the snapshot into
+       ``u_cfg_rx.config_q`` and the first stages of the core's
+       synchronizers) and the register port's budget against the common
+       mean would then miss hold, and the functional constraints that the
+       flow repairs give these paths no hold check.
+     - serious
+     - The ``clk_cfg`` tree stays aligned with the core registers that
+       capture from it. ``clock_balance.tcl`` still puts a chain of
+       ``sg13g2_buf_4`` ahead of its root (seven in run 32) until its mean
+       is within 0.09 ns of the core mean, and the ECO stage keeps a delay
+       cell on every data input of ``config_q`` and ``core_status_q``. Hold
+       is not repaired with the shift constraints. The means of the two
+       trees lie 0.031 ns apart in release 1.1 (functional mode, slow
+       corner), and sign-off's scan-shift timing is the check.
+     - Scan-shift hold at the fast corner of every capture between the two
+       trees and of the ``cfg_*`` ports, in sign-off's report of the
+       closing run.
+     - met in run 32 (record 021): scan-shift hold at the fast corner +0.198 ns into ``config_q``, +0.080 and +0.092 ns at the core's synchronizer first stages, +0.188 ns on the status word, +0.161 ns from the ``cfg_*`` inputs and +0.092 ns to ``cfg_ack`` and ``cfg_rdata``, against +0.072, +0.050, +0.060, +0.234, +0.127 and +0.083 ns in release 1.0 (run 29)
+   * - C2
+     - Delay placed only where a listed timing relation needs it, with a
+       list that leaves out paths between clock gate branches, takes away
+       the balance that the worst setup path relies on, since that path
+       runs between two gate branches (``u_store`` gate ``e3`` into gate
+       ``e4`` of the multipliers).
+     - serious
+     - A list of relations, where one is used, is built from the timing
+       graph for every launch and capture branch pair, balance is removed
+       only where both setup and hold slack absorb the skew, and added hold
+       cells count against power. Release 1.1 uses no such list. ``clock_balance.tcl`` still delays every core
+       branch to the latest one, so no balance was removed and no relation
+       lost it.
+     - Branch-pair slack table before and after, in the run records.
+     - run 32 (record 021): 56 pairs below 0.6 ns of setup at the slow corner (35 in release 1.0), the worst +0.194 ns from a copy of ``u_store.u_gate_e3`` to one of ``u_cmul_x.u_gate_e4``, again two gate branches. 292 pairs below 0.15 ns of hold at the fast corner (498), the worst +0.030 ns
    * - C3
      - The 1.0 documents held the eighth FIFO entry to be never written.
        Both pointers rotate, so every entry is written in turn, and what is
@@ -283,3 +319,30 @@ the format of the review findings.
      - SBY proof ``occupancy`` and its planted fault; the locked testbench
        unchanged.
      - passed (formal ``occupancy``, its fault fired at step 57; bench 12 of 12 with the six-entry FIFO)
+   * - C4
+     - SRAM input hold, the worst hold of the block at the fast corner,
+       rises with the slew at the SRAM clock pin, and sign-off's clock-pin
+       slew check covers the registers only. Smaller leaf buffers or wider
+       leaves at the SRAMs would turn it negative.
+     - serious
+     - SRAM clock-pin slew is held near release 1.0's and SRAM hold is read
+       at that slew. Each SRAM clock pin has an ``sg13g2_buf_4`` of its own
+       beside it (``clock_tree.tcl``). In release 1.0 SRAMs x1 and y1
+       shared one leaf net, and y1's pins reached 0.215 ns of slew at the
+       slow corner.
+     - SRAM clock-pin slew and SRAM input hold at both corners in the
+       baseline record and in the closing run.
+     - met in run 32 (record 021): SRAM clock-pin slew 0.050 to 0.054 ns slow and 0.021 to 0.024 ns fast, against 0.036 to 0.215 ns and 0.016 to 0.144 ns in release 1.0. Worst SRAM input hold +0.063 ns slow (x1 ``A_DIN[21]``) and +0.030 ns fast (phase store ``A_MEN``), against +0.116 and +0.029 ns
+   * - C5
+     - The clock-tree stage reads arrivals late on placement parasitics,
+       where sign-off reads less, and hold before routing, so a tree
+       attempt judged there can be counted as failed or passed wrongly.
+     - moderate
+     - The clock-tree stage's insertion and hold are calibrated against
+       sign-off's on the 1.0 build, with insertion measured as sign-off
+       does, midway between early and late arrival (record 019, section
+       8), and again on run 32 (record 021). The attempts of record 020
+       were judged on the late arrival, which reads 0.12 ns above sign-off's
+       measure on release 1.0's tree and 0.085 ns above it on release 1.1's.
+     - The calibration table in the baseline record.
+     - run 32 (record 021): the clock-tree stage reads the ``clk_core`` mean at 1.683 ns against sign-off's 1.682 ns at the slow corner (release 1.0: 2.388 against 2.327 ns), and fast hold +0.061 against +0.030 ns. It reads the branch means 1.636 to 1.748 ns against sign-off's 1.565 to 1.904 ns, so the spread is not calibrated

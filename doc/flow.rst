@@ -320,8 +320,8 @@ through a binary tree with a repeater every 100 um.
   registers within 80 um (``CTS_GATE_SINKS``, ``CTS_GATE_REGION``). The
   groups come from splitting the registers along the longer side, at a
   multiple of eight, until each part fits. The copies share the gate's
-  clock, enable and test enable. The 44 gates of the design become about
-  630 gates.
+  clock, enable and test enable. The 44 gates of the design become 612
+  gates in run 32.
 - Each gate and each copy is moved to the centre of its own registers, and
   the mux to the centre of its sinks, and the placement is legalized.
 - The mux's ``clk_cfg`` input is taken off its net. Left on, the ``clk_cfg``
@@ -340,11 +340,41 @@ eight to a buffer, with spans of 150, 400, 900 and 2,000 um
 (``CTS_TRUNK_SPANS``), until eight or fewer are left for the root buffer
 beside the mux. Every buffer is the smallest of ``sg13g2_buf_2``, ``_4``,
 ``_8`` and ``_16`` whose estimated load (pin capacitance and 0.7 of the star
-length to its loads) stays under 30, 60, 150 and 400 fF, which keeps its
-output slew under about 0.15 ns at the slow corner. The ORFS clock-tree step
+length to its loads) stays under 30, 60, 150 and 400 fF, which keeps the
+slew at its output under about 0.15 ns at the slow corner. Along the long
+trunk nets the wire adds to it: in run 32 the input of a second-level
+buffer read 0.40 ns at the slow corner. The constraints set no clock-path
+slew limit, and the register and SRAM clock pins, which sign-off and the
+SRAM hold read, stay at 0.17 and 0.05 ns. The ORFS clock-tree step
 is then given only the ``clk_core`` port net, which has one load, so it adds
-nothing. The deepest register sits seven cells below the port: the mux, the
-root, three trunk levels, the gate and a leaf buffer.
+nothing. The deepest register sits seven tree cells below the port, besides
+its balance cells: the mux, the root, three trunk levels, the gate and a
+leaf buffer.
+
+Each structural choice rests on a figure of release 1.0's build (record 019)
+or on a relation that two branches must keep, as the following table gives.
+
+============================= ==================================================
+Choice                        Reason
+============================= ==================================================
+gate copies as leaf drivers   966 ``sg13g2_buf_16`` below the gates took 13.0 mW
+                              for 2,907 registers, and 114 branches of four
+                              registers or fewer carried 219 of them.
+buffers sized for their load  every tree buffer was ``sg13g2_buf_16``, with
+                              17.3 fF of input against 3.0 fF at a register
+                              clock pin, and took 21.6 mW.
+trunk levels of 150 to        the worst setup path's clock passed nine levels,
+2,000 um                      eight of them repeaters of fanout one or two.
+a buffer for each SRAM pin    SRAMs x1 and y1 shared one leaf net and saw
+                              0.215 ns of clock slew at the slow corner, which
+                              set the block's worst hold on their inputs.
+every branch balanced         the worst setup paths run between gate branches
+                              of the store and the multipliers, and 498 branch
+                              pairs hold by less than 0.15 ns at the fast
+                              corner, so no skew was given up.
+``clk_cfg`` chain kept        the scan-shift captures into the core tree and the
+                              register port are timed against the common mean.
+============================= ==================================================
 
 ``clock_balance.tcl`` runs first in ``post_cts.tcl`` and works from
 placement parasitics at the slow corner.
@@ -522,12 +552,28 @@ Run time
 ========
 
 A clean build, ``make signoff`` in a fresh clone with an empty build
-folder, took 67 minutes, with the flow at 8 threads and sign-off at 10
-(run 26). The following table gives where the time went. Detailed routing runs
-twice, once in the flow and once in the ECO stage's full reroute, and with
-sign-off's DRC it is over half of the run. The second ECO session reroutes
-only the nets that it touched and took 6 minutes on run 24's block, and
-none when no repair was needed.
+folder, takes 63 to 94 minutes on this machine. The times measured are given
+in the following table.
+
+=============================== ============ ============ ==========
+Build                           Flow threads Sign-off     Minutes
+                                             threads
+=============================== ============ ============ ==========
+run 26, commit f367e20          8            10           67
+release 1.0, commit c20d8bb     8            8            94
+run 32, commit 5fec55d          8            8            63
+=============================== ============ ============ ==========
+
+The build of release 1.0 was run with ``SIGNOFF_ARGS="-j 8"``, and run 32
+with ``SIGNOFF_ARGS="--record -j 8"``. For about the first half of run 32,
+until about 05:20 UTC, a trial build of the same design ran beside it on the
+same machine.
+
+The following table gives where the time of run 26 went. Detailed routing
+runs twice, once in the flow and once in the ECO stage's full reroute, and
+with sign-off's DRC it is over half of the run. The second ECO session
+reroutes only the nets that it touched and took 6 minutes on run 24's
+block, and none when no repair was needed.
 
 =============================== ==========
 Step (run 26)                   Minutes
@@ -549,28 +595,29 @@ total                           67
 Results
 =======
 
-The closing run (run 28 of the run records) built commit 7c53ea6 from a
-fresh clone through the ECO stage to GDS and sign-off, which gave SIGNOFF
-PASS. The figures are given in the following table. Sign-off's are with its
-own extraction (nominal capacitance times 1.12 at the slow corner and 0.88
-at the fast one), and they rest on the SRAMs' Liberty views.
+The closing run of release 1.1 (run 32 of the run records) built commit
+5fec55d from a fresh clone through the ECO stage to GDS and sign-off, which
+gave SIGNOFF PASS. The figures are given in the following table. Sign-off's
+are with its own extraction (nominal capacitance times 1.12 at the slow
+corner and 0.88 at the fast one), and they rest on the SRAMs' Liberty views.
 
 =================================== ==========================================
-Figure                              Value
+Figure (run 32)                     Value
 =================================== ==========================================
-cells after synthesis               43,612 (34,387 logic cells), 12 iterations
-instances placed, fill aside        43,966 and 5 SRAMs
-standard-cell area, final           627,730 um\ :sup:`2`
-utilization, whole core (sign-off)  63.1%
+cells after synthesis               43,678 (34,347 logic cells), 12 iterations
+instances placed, fill aside        43,495 and 5 SRAMs
+standard-cell area, final           580,456 um\ :sup:`2`
+utilization, whole core (sign-off)  60.3%
 global route overflow               0 on every layer
 detailed routing markers            0
-wire length                         1.80 m
-setup WNS, func, slow               +0.246 ns
-hold WNS, worst mode and corner     +0.029 ns (func and shift, fast)
-clock latency, mean, slow           2.37 ns
-clock skew / port skew              0.19 ns / 0.10 ns
-power, workload                     62.7 mW (25.5 mW in the clock network)
-static IR drop                      0.17% (2.09 mV)
+wire length                         1.76 m
+setup WNS, func, slow               +0.194 ns
+hold WNS, worst mode and corner     +0.030 ns (func and shift, fast)
+clock latency, mean, slow           1.68 ns
+clock skew / port skew              0.38 ns / 0.19 ns
+power, workload                     46.6 mW (9.35 mW in the clock network)
+static IR drop                      0.10% (1.21 mV)
+ECO second session                  not needed
 sign-off verdict                    PASS
 =================================== ==========================================
 

@@ -29,15 +29,14 @@ signal layers                   Metal1 to Metal5
 supply layers                   Metal1, Metal5, TopMetal1
 =============================== ==========================================
 
-Every measured figure in these notes belongs to run 28, commit 7c53ea6, the
-signed-off closing run, unless its table or sentence names another run. Run
-28 is a clean build of that commit through the ECO stage and sign-off. Run
-27 (commit 35d762b) shares its flow up to the ECO stage, which in run 28
-only adds a delay cell on each configuration snapshot input, so its pins,
-supply straps, scan chains and clock trees are the same. Figures labelled
-run 27 were read on it, and its clock arrivals differ from run 28's by at
-most 3 ps. Where a figure was measured for these notes rather than taken
-from sign-off, the table that holds it says so.
+Every measured figure in these notes belongs to run 32, commit 5fec55d, the
+signed-off closing run of release 1.1, unless its table or sentence names
+another run. Run 32 is a clean build of that commit through the ECO stage
+and sign-off. Figures labelled run 27 were read on a build of release 1.0,
+which has the same outline, macro placement and power grid but the old
+clock trees and a seven-entry output FIFO. Where a figure was measured for
+these notes rather than taken from sign-off, the table that holds it says
+so.
 
 Hand-off views
 ==============
@@ -45,7 +44,7 @@ Hand-off views
 The block is handed over as the views of the following table. ``make views``
 builds them from the final database and GDS of the ECO stage into
 ``build/views``, and ``make views-check`` loads them back. The views of
-runs 27 and 28 passed that check (section 5 of the release document).
+run 32 passed that check (section 6 of the release document).
 
 ========== ============================== ================== ==========================================
 View       File                           Corner or mode     Source
@@ -80,34 +79,39 @@ Signal pins
 The signal pins are grouped by edge as the following table shows. Positions
 are pin centres along the edge in um, y on the west and east edges and x on
 the south edge. The north edge has no pin. The table was read for these notes
-from the final database of run 27 with ``scripts/pin_table.tcl``.
+from the final database of run 32 with ``scripts/pin_table.tcl``. A bus
+whose pins fall into two groups more than 100 um apart is given in two
+rows, as the script prints it.
 
-====== ===================== ====== ====== ===== ========== ==========
-Edge   Pins                  Layer  Dir    Count From (um)  To (um)
-====== ===================== ====== ====== ===== ========== ==========
-west   ``in_data[31:0]``     Metal3 in     32    212.94     389.34
-west   ``in_sweep_start``    Metal3 in     1     458.22     458.22
-west   ``in_valid``          Metal3 in     1     459.06     459.06
-west   ``in_ready``          Metal3 out    1     459.90     459.90
-west   ``in_data[63:32]``    Metal3 in     32    685.86     766.50
-east   ``out_data[63:0]``    Metal3 out    64    140.70     267.54
-east   ``out_valid``         Metal3 out    1     238.98     238.98
-east   ``out_ready``         Metal3 in     1     246.54     246.54
-south  ``clk_core``          Metal2 in     1     803.04     803.04
-south  ``cfg_rdata[31:0]``   Metal2 out    32    818.40     877.92
-south  ``cfg_addr[3:0]``     Metal2 in     4     819.36     867.36
-south  ``cfg_wdata[31:0]``   Metal2 in     32    820.32     887.52
-south  ``cfg_req``           Metal2 in     1     835.68     835.68
-south  ``rst_cfg_n``         Metal2 in     1     848.16     848.16
-south  ``cfg_we``            Metal2 in     1     866.40     866.40
-south  ``clk_cfg``           Metal2 in     1     874.08     874.08
-south  ``cfg_ack``           Metal2 out    1     878.88     878.88
-south  ``scan_out[7:0]``     Metal2 out    8     1,034.40   1,174.56
-south  ``scan_in[7:0]``      Metal2 in     8     1,035.36   1,177.44
-south  ``scan_mode``         Metal2 in     1     1,039.20   1,039.20
-south  ``rst_core_n``        Metal2 in     1     1,041.12   1,041.12
-south  ``scan_en``           Metal2 in     1     1,042.08   1,042.08
-====== ===================== ====== ====== ===== ========== ==========
+====== ================================ ====== ====== ===== ========== ==========
+Edge   Pins                             Layer  Dir    Count From (um)  To (um)
+====== ================================ ====== ====== ===== ========== ==========
+west   ``in_data[31:0]``                Metal3 in     32    212.10     389.34
+west   ``in_sweep_start``               Metal3 in     1     458.22     458.22
+west   ``in_valid``                     Metal3 in     1     459.06     459.06
+west   ``in_ready``                     Metal3 out    1     459.90     459.90
+west   ``in_data[63:48]``,              Metal3 in     26    685.86     716.10
+       ``in_data[41:32]``
+west   ``in_data[47:42]``               Metal3 in     6     879.90     884.10
+east   ``out_data[63:0]``               Metal3 out    64    140.70     247.38
+east   ``out_ready``                    Metal3 in     1     232.26     232.26
+east   ``out_valid``                    Metal3 out    1     234.78     234.78
+south  ``clk_core``                     Metal2 in     1     803.04     803.04
+south  ``cfg_rdata[31:0]``              Metal2 out    32    818.40     877.92
+south  ``cfg_addr[3:0]``                Metal2 in     4     819.36     867.36
+south  ``cfg_wdata[31:0]``              Metal2 in     32    820.32     887.52
+south  ``cfg_req``                      Metal2 in     1     835.68     835.68
+south  ``rst_cfg_n``                    Metal2 in     1     848.16     848.16
+south  ``cfg_we``                       Metal2 in     1     866.40     866.40
+south  ``clk_cfg``                      Metal2 in     1     874.08     874.08
+south  ``cfg_ack``                      Metal2 out    1     878.88     878.88
+south  ``scan_mode``                    Metal2 in     1     1,034.40   1,034.40
+south  ``scan_in[7,6,5,3,1]``           Metal2 in     5     1,035.36   1,043.04
+south  ``scan_out[7:0]``                Metal2 out    8     1,038.24   1,174.56
+south  ``rst_core_n``                   Metal2 in     1     1,044.00   1,044.00
+south  ``scan_en``                      Metal2 in     1     1,044.96   1,044.96
+south  ``scan_in[4,2,0]``               Metal2 in     3     1,175.52   1,177.44
+====== ================================ ====== ====== ===== ========== ==========
 
 Each pin is 0.20 um wide along the edge and 0.72 um deep. Adjacent pins are
 at least 0.84 um apart on the west and east edges and 0.96 um apart on the
@@ -115,9 +119,10 @@ south edge. The flow sets one region for each group, from the SRAM positions and
 the keep-out, and the pin placer orders the pins within it by their
 connections, so a bus is not in bit order and its groups interleave. The
 order, and with it the extent of a group, can change from one run to the next
-(in run 23 ``in_sweep_start`` lay at 477.54 um). The chip must therefore take
-pin positions from the LEF view of the release, which holds every bit. The
-script prints every pin with its position:
+(in run 23 ``in_sweep_start`` lay at 477.54 um, and in run 27
+``in_data[63:32]`` ran from 685.86 to 766.50 um). The chip must therefore
+take pin positions from the LEF view of the release, which holds every bit.
+The script prints every pin with its position:
 
 .. code-block:: sh
 
@@ -152,9 +157,9 @@ Supply pins
 
 The block has one supply, ``VDD`` (1.2 V typical) and ``VSS``. Its supply
 pins are the TopMetal1 straps of the following table, read from the final
-database of run 27. The straps are drawn by ``pdn.tcl`` at a pitch of 75.6 um
-(20 rows), 37.8 um from the core's west edge, in pairs with ``VSS`` 8 um west
-of ``VDD`` (a 4 um gap).
+database of run 32 with ``scripts/pin_table.tcl``. The straps are drawn by
+``pdn.tcl`` at a pitch of 75.6 um (20 rows), 37.8 um from the core's west
+edge, in pairs with ``VSS`` 8 um west of ``VDD`` (a 4 um gap).
 
 ====== ========== ====== ========= ========================= ======== ====================
 Net    Layer      Straps Width     Centres (x, um)           Pitch    Extent (y, um)
@@ -184,7 +189,8 @@ crossing of such a strap with a TopMetal1 strap of the same net is a feed
 point. That gives 237 ``VDD`` and 210 ``VSS`` feed points, which
 ``make power-sources`` generates from the routed database into the
 sign-off configuration. Generated from the final database of run 27, they
-equal the points that the configuration holds. Every short ``VDD`` strap is
+equal the points that the configuration holds, and sign-off of run 32 fed
+its grid at the same 237 and 210 points. Every short ``VDD`` strap is
 crossed at this pitch.
 
 Static drop
@@ -192,32 +198,37 @@ Static drop
 
 The specification allows a static drop of 3% per rail, and the block and the
 chip's grid above it share that limit, because their drops add. The
-following table gives the block's worst drop for several feed grids, at the
-62.7 mW of the sustained workload at the typical corner. The 100 um row is
-sign-off's figure of run 28. The other rows were measured for these notes
-with sign-off's IR check alone (``--only ir``) on the final database of
-run 27, with the feed points generated as for sign-off but at the coarser
-pitch. They are measurements, not sign-off. The same procedure at 100 um
-gave sign-off's figures exactly.
+following table gives the block's worst drop for several feed grids, with
+the power of the sustained workload at the typical corner. The 100 um row is
+sign-off's figure of run 32, at 46.6 mW. The other rows were measured for
+these notes with sign-off's IR check alone (``--only ir``) on the final
+database of run 27, at the 62.7 mW of release 1.0, with the feed points
+generated as for sign-off but at the coarser pitch. They are measurements,
+not sign-off, and were not repeated on run 32. The same procedure at 100 um
+gave sign-off's figures of release 1.0 exactly (1.38 mV on ``VDD`` and
+2.09 mV on ``VSS``).
 
 ============================ ========== ========== ================== ================== ================
 Feed grid                    VDD points VSS points VDD drop           VSS drop           Run
 ============================ ========== ========== ================== ================== ================
-100 um, VDD at 50 + 100k um  237        210        1.38 mV (0.115%)   2.09 mV (0.174%)   sign-off, run 28
+100 um, VDD at 50 + 100k um  237        210        1.20 mV (0.100%)   1.21 mV (0.101%)   sign-off, run 32
 200 um, VDD at 50 + 200k um  129        105        3.21 mV (0.267%)   2.17 mV (0.181%)   measured, run 27
 200 um, VDD at 150 + 200k um 108        126        1.61 mV (0.134%)   2.14 mV (0.178%)   measured, run 27
 400 um, VDD at 50 + 400k um  65         63         3.21 mV (0.268%)   2.60 mV (0.217%)   measured, run 27
 ============================ ========== ========== ================== ================== ================
 
-The drop depends little on the pitch, because the TopMetal1 straps carry
-little of it and most lies in the block's grid below them. The exception is
-the west strip beside X0 (x = 12 to 50 um, y = 869 to 1,021 um), where the
-worst ``VDD`` drop of 3.21 mV lies when no ``VDD`` strap of the chip crosses
-the short strap at 868.77 to 1,028.38 um, so those rows draw their current
+On run 27 the drop depended little on the pitch, because the TopMetal1
+straps carry little of it and most lies in the block's grid below them. The
+exception is the west strip beside X0 (x = 12 to 50 um, y = 869 to
+1,021 um), where the worst ``VDD`` drop of 3.21 mV lies when no ``VDD``
+strap of the chip crosses the short strap at 868.77 to 1,028.38 um, so
+those rows draw their current
 along it from the rows at its ends. With the 200 um grid moved so that its
 ``VDD`` straps cross all three short straps, the drop falls back to 1.61 mV.
 The chip's grid should therefore put a ``VDD`` strap across each of the
-three short straps, whatever its pitch.
+three short straps, whatever its pitch. In run 32 the worst drop at the
+100 um pitch lies on both rails at the clock trunk buffer
+``clock_core_level3_546`` (x = 465.36 um).
 
 Keep-out
 ========
@@ -227,7 +238,7 @@ is the square of side *H*/5 (215.46 um) at the north-east corner of the die,
 from x = 1,400.49 to 1,615.95 um and y = 861.84 to 1,077.30 um. The block
 holds a placement blockage and routing blockages on Metal1 to Metal5 over
 it, and has no rows, cells or Metal1 to Metal5 shapes inside it
-(``make check-floorplan`` and ``make check-gds``, runs 27 and 28). The use of each
+(``make check-floorplan`` and ``make check-gds``, run 32). The use of each
 layer inside the keep-out is given in the following table.
 
 ================= ============================================ ====================
@@ -273,28 +284,28 @@ Insertion delay
 The chip's clock tree should allow for the block's own insertion delay, and
 the port budgets count from the mean arrival. The following table gives the
 arrival of the rising edge at the block's register clock pins, measured from
-each clock port by sign-off on run 27 (its timing reports of each mode and
+each clock port by sign-off on run 32 (its timing reports of each mode and
 corner). In scan shift ``clk_cfg`` reaches every register.
 
 =========== ========== ================ ========= ========== ========== ==========
 Mode        Clock      Corner           Registers Earliest   Mean       Latest
 =========== ========== ================ ========= ========== ========== ==========
-functional  clk_core   slow_1p08V_125C  3,004     2.253 ns   2.329 ns   2.426 ns
-functional  clk_core   typ_1p20V_25C    3,004     1.425 ns   1.482 ns   1.570 ns
-functional  clk_core   fast_1p32V_m40C  3,004     0.956 ns   1.007 ns   1.085 ns
-functional  clk_cfg    slow_1p08V_125C  172       2.285 ns   2.317 ns   2.348 ns
-functional  clk_cfg    typ_1p20V_25C    172       1.427 ns   1.447 ns   1.468 ns
-functional  clk_cfg    fast_1p32V_m40C  172       0.957 ns   0.970 ns   0.984 ns
-scan shift  clk_cfg    slow_1p08V_125C  3,176     2.285 ns   2.370 ns   2.470 ns
-scan shift  clk_cfg    typ_1p20V_25C    3,176     1.427 ns   1.506 ns   1.598 ns
-scan shift  clk_cfg    fast_1p32V_m40C  3,176     0.957 ns   1.024 ns   1.105 ns
+functional  clk_core   slow_1p08V_125C  2,941     1.565 ns   1.682 ns   1.904 ns
+functional  clk_core   typ_1p20V_25C    2,941     0.972 ns   1.058 ns   1.222 ns
+functional  clk_core   fast_1p32V_m40C  2,941     0.631 ns   0.699 ns   0.833 ns
+functional  clk_cfg    slow_1p08V_125C  172       1.509 ns   1.651 ns   1.746 ns
+functional  clk_cfg    typ_1p20V_25C    172       0.929 ns   1.017 ns   1.073 ns
+functional  clk_cfg    fast_1p32V_m40C  172       0.614 ns   0.672 ns   0.702 ns
+scan shift  clk_cfg    slow_1p08V_125C  3,113     1.509 ns   1.662 ns   1.885 ns
+scan shift  clk_cfg    typ_1p20V_25C    3,113     0.929 ns   1.042 ns   1.207 ns
+scan shift  clk_cfg    fast_1p32V_m40C  3,113     0.614 ns   0.693 ns   0.828 ns
 =========== ========== ================ ========= ========== ========== ==========
 
-In run 27, at the slow corner, the port registers lie within 0.097 ns of
-the mean on ``clk_core`` and 0.030 ns on ``clk_cfg`` in functional mode, and
-within 0.082 ns of the common mean in scan shift. The worst slew at a
-register clock pin is 38.5 ps at the typical corner. Sign-off of run 28
-gives a worst port skew of 0.101 ns and a clock-pin slew of 39.0 ps.
+In run 32, at the slow corner, the port registers lie within 0.187 ns of
+the mean on ``clk_core`` and 0.142 ns on ``clk_cfg`` in functional mode, and
+within 0.177 ns of the common mean in scan shift. These are sign-off's port
+skew figures, and the first is its worst port skew. The worst slew at a
+register clock pin is 104.1 ps at the typical corner.
 
 Resets
 ------
@@ -319,14 +330,14 @@ Scan
 ====
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The
-chain lengths of the final netlist of run 27, as traced by the scan shift
+chain lengths of the final netlist of run 32, as traced by the scan shift
 simulation (``make scan-shift``), are given in the following table.
 
 ======= ======= ==========================
 Chain   Flops   Functional clock domain
 ======= ======= ==========================
-0 to 5  430     ``clk_core``
-6       424     ``clk_core``
+0 to 5  421     ``clk_core``
+6       415     ``clk_core``
 7       172     ``clk_cfg``
 ======= ======= ==========================
 
@@ -355,27 +366,36 @@ apply has reached the core (section 3.3 of the interface specification).
 Limitations and open items
 ==========================
 
-The block is signed off: sign-off of run 28 passed every check, with no
-open item. Setup is met in both modes at every corner (+0.246 ns in
+The block is signed off: sign-off of run 32 passed every check, with no
+open item. Setup is met in both modes at every corner (+0.194 ns in
 functional mode at the slow corner), and hold at every corner in both
-modes (+0.029 ns at the fast corner). Run 27 had missed hold in scan shift
-at the fast corner by 0.011 ns on the configuration snapshot crossing, from
-``u_regs.snap`` to ``u_cfg_rx.config_q`` on registers placed side by side;
-the ECO stage now puts a delay cell on each ``config_q`` input. The
-limitations are the following.
+modes (+0.030 ns at the fast corner, on the phase store's ``A_MEN`` input).
+The ECO stage puts a delay cell on each input of the configuration snapshot
+crossing into ``u_cfg_rx.config_q``, because run 27 had missed hold there in
+scan shift at the fast corner by 0.011 ns. In run 32 that crossing keeps
++0.198 ns of hold in scan shift at the fast corner. The limitations are the
+following.
 
 - The Liberty views and sign-off use the flow platform's copy of the
   standard-cell Liberty, revision 0.1.3. The PDK's own copy in ``libs.ref``
   is revision 0.1.4 and times the worst setup path of run 23 about 0.24 ns
   slower. The chip must time the block with revision 0.1.3.
-- One RTL change was made after the freeze (section "RTL freeze" of the
-  architecture plan). Before it, with an apply and a clear in one register
-  write, a start flag on the edge that loaded the new settings used them
-  without the restart, and the next sweep restarted instead. The input
-  stage now counts the clear into the restart decision of that start and
-  drops the pending clear at every start flag. No register was added, and the crossing from the
-  register port is unchanged. Runs 27 and 28 were built with this change,
-  and run 26 from the RTL before it.
+- Two RTL changes were made after the freeze. The first (section "RTL
+  freeze" of the architecture plan) came before release 1.0. Before it,
+  with an apply and a clear in one register write, a start flag on the edge
+  that loaded the new settings used them without the restart, and the next
+  sweep restarted instead. The input stage now counts the clear into the
+  restart decision of that start and drops the pending clear at every start
+  flag. No register was added, and the crossing from the register port is
+  unchanged. Runs 27 and later were built with this change, and run 26 from
+  the RTL before it.
+- The second change, in release 1.1, gives the output FIFO six entries
+  instead of seven. The ``occupancy`` proof shows that it never holds more
+  than six words with ``scan_mode`` and ``scan_en`` low (section "Formal
+  proofs" of the verification document). The credit count is unchanged
+  (``CREDITS`` = 8), so ``in_ready`` follows the same rule as before, and
+  the block has 63 registers fewer. Runs 31 and 32 were built with this
+  change.
 - Capture mode is not a signed-off mode. Scan shift is timed, capture with
   ``scan_en`` low is not.
 - The static drop rests on the assumed TopMetal2 grid of section 4.2 and on

@@ -144,9 +144,11 @@ hold, fast corner               +0.029 ns     +0.030 ns
 =============================== ============= ===============
 
 At the clock-tree stage ``clock_balance.tcl`` read the mean late arrival of
-the core registers at 1.766 ns, and sign-off's mean on the routed block is
-1.682 ns, 0.08 ns apart, where release 1.0's were 2.509 and 2.327 ns. The
-closing run is record 021.
+the core registers at 1.766 ns. Sign-off's measure, midway between early and
+late, gives 1.683 ns on the clock-tree database and 1.682 ns on the routed
+block, where release 1.0's were 2.388 and 2.327 ns (record 019). The
+branch means, however, spread over 0.34 ns at sign-off against 0.11 ns at
+the clock-tree stage (record 021). The closing run is record 021.
 
 6. Not run
 ==========

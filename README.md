@@ -12,7 +12,7 @@ sets the segment length, the shifts and the fade threshold.
 
 ![Routed block](runs/routed.png)
 
-The picture shows the routed block of run 28 (1,615.95 x 1,077.30 um): the
+The picture shows the routed block of run 32 (1,615.95 x 1,077.30 um): the
 column of four two-port SRAMs on the west side, the phase store in the
 south-east corner, and the keep-out for the die's process and temperature
 monitor in the north-east corner, crossed only by the TopMetal1 supply
@@ -20,72 +20,88 @@ straps.
 
 ## Status
 
-The design is **signed off**. The closing run, run 28
-(`runs/016-clean-builds.rst`), built commit 7c53ea6 in a fresh clone with an
-empty build folder through every stage and the ECO stage, and `signoff` gave
-**SIGNOFF PASS**: 28
-checks passed, among them setup and hold in both modes at every corner,
-clocks, slew and capacitance, DRC and routing with no marker, LVS, antennas,
-equivalence, gate-level simulation, crossings, power and static drop, and
-the locked goal on the die area. Nothing is open, and `signoff/pending` no
-longer exists. The project's own checks (floorplan, clocks, GDS layers and
-keep-out, scan shift on the final netlist, four-state reset) passed. The
-hand-off views of run 28 passed `make views-check`. Capture mode is not a
-signed-off mode.
+The design is **signed off** as release 1.1. The closing run, run 32
+(`runs/021-release-1.1-build.rst`), built commit 5fec55d in a fresh clone
+with an empty build folder through every stage and the ECO stage, and
+`signoff` gave **SIGNOFF PASS**: 28 checks passed, among them setup and hold
+in both modes at every corner, clocks, slew and capacitance, DRC and routing
+with no marker, LVS, antennas, equivalence, gate-level simulation,
+crossings, power and static drop, and the locked goal on the die area.
+Nothing is open. The project's own checks (floorplan, clocks, GDS layers and
+keep-out, scan shift on the final netlist, four-state reset) passed. Capture
+mode is not a signed-off mode.
 
-The last timing miss, setup on a Y multiplier path in run 23, came from wire
-estimates that read the long Metal5 nets a third light and from an ECO
-extraction read without sign-off's corner scaling
-(`runs/015-correlation.rst`). The flow now estimates with wire figures
-fitted to sign-off's extraction, and the ECO stage repairs on an extraction
-read as sign-off reads it.
+## Releases
 
-## Release
+Each release is named by its commit. The following table lists them.
 
-Release 1.0 is the commit that first carries this section, tagged `v1.0`.
-Its design, flow and constraints are those of commit 7c53ea6, built and
-signed off as run 28 (SIGNOFF PASS), and the commits after 7c53ea6 add only
-documents, run records and the picture. Sign-off with its release bars
-(`signoff run signoff/pdm.toml --release`) at commit c20d8bb on run 28's
-build gave **SIGNOFF PASS** with 29 checks and no open item
-(`runs/018-release.rst`). `doc/release.rst` lists what is handed over, how
-each view is built, the assumptions that the chip must meet and what was
+| Release | Release commit | Design built | Closing run | Verdict |
+|---|---|---|---|---|
+| 1.0 | c20d8bb | 7c53ea6 | run 28 (`runs/016-clean-builds.rst`) | SIGNOFF PASS, release bars passed at c20d8bb (`runs/018-release.rst`) |
+| 1.1 | the commit that first carries this row | 5fec55d | run 32 (`runs/021-release-1.1-build.rst`) | SIGNOFF PASS |
+
+Release 1.1 keeps the block's function and ports. Its clock trees are built
+by the project's own scripts instead of the stock tree builder: each clock
+gate is copied for every group of at most eight registers and drives them
+alone or through one leaf buffer, every buffer is the smallest for its load,
+and balance delay goes as high in the tree as the branches allow
+(`runs/019-clock-baseline.rst`, `runs/020-clock-tree-rebuild.rst`). The
+output FIFO has six entries instead of seven, since a proof of the whole
+block shows that it never holds more than six words. Release 1.0 stays
+buildable from commit c20d8bb. The following table gives the figures that
+changed, each from sign-off of the release's closing run.
+
+| Figure | Release 1.0 (run 28) | Release 1.1 (run 32) | Release 1.1 target |
+|---|---|---|---|
+| Clock network power, workload | 25.5 mW | 9.35 mW | at most 15.0 mW |
+| Block power, workload | 62.7 mW | 46.6 mW | at most 54 mW |
+| `clk_core` mean insertion, slow corner | 2.327 ns | 1.682 ns | at most 1.8 ns |
+| Setup, slow corner | +0.246 ns | +0.194 ns | at least +0.10 ns |
+| Hold, fast corner, both modes | +0.029 ns | +0.030 ns | at least 0 |
+| Clock-pin slew, typical corner | 39.0 ps | 104.1 ps | at most 150 ps |
+| Port skew | 0.10 ns | 0.19 ns | 3% of the period or 500 ps |
+| Standard-cell area | 627,730 um2 | 580,456 um2 | |
+| Registers | 3,176 | 3,113 | |
+
+`doc/release.rst` lists what is handed over, what changed in 1.1 and why,
+how each view is built, the assumptions that the chip must meet and what was
 not run.
 
-The RTL is frozen. The outline was derived from the frozen netlist at 54%
-starting utilization (1,615.95 x 1,077.30 um, section "Floorplan" of
-`doc/plan.rst`) and is held in `flow/outline.mk`. One RTL change was made
-after the freeze, for a failing testbench case: a clear written together
-with an apply now acts at the same start flag as the new settings (section
-"RTL freeze" of `doc/plan.rst`).
+The RTL was frozen for release 1.0, and the outline was derived from the
+frozen netlist at 54% starting utilization (1,615.95 x 1,077.30 um, section
+"Floorplan" of `doc/plan.rst`) and is held in `flow/outline.mk`. Two RTL
+changes were made after the freeze, each with its reason: a clear written
+together with an apply acts at the same start flag as the new settings
+(release 1.0, section "RTL freeze" of `doc/plan.rst`), and the output FIFO
+holds six entries (release 1.1). The outline was kept.
 
 ## Targets
 
 The following table gives each target of the specification against the
-figure of the closing run, run 28: `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone of commit 7c53ea6 with an empty build folder. Its sign-off
+figure of the closing run, run 32: `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone of commit 5fec55d with an empty build folder. Its sign-off
 figures are recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `clk_core` 7.407 ns | slow corner, 5% OCV, 0.22 ns uncertainty, slack at least 0 | +0.246 ns | sign-off, run 28 |
-| Hold, functional | slow and fast corners, 0.05 ns uncertainty | +0.116 ns slow, +0.029 ns fast | sign-off, run 28 |
-| Hold, scan shift | 40 ns on `clk_cfg` | +0.116 ns slow, +0.029 ns fast | sign-off, run 28 |
-| Port skew | 3% of the period or 500 ps of the mean | 0.10 ns | sign-off, run 28 |
-| Throughput | one bin pair per cycle, 512 cycles a sweep | 512 cycles a sweep | bench `test=workload`, sign-off run 28 |
-| Latency | at most 30 cycles | 21 cycles | bench `test=workload`, sign-off run 28 |
-| Size | about 31,000 cells | 34,387 logic cells, 43,612 with synthesis buffers, 12 iterations | sign-off, run 28 |
+| Setup, `clk_core` 7.407 ns | slow corner, 5% OCV, 0.22 ns uncertainty, slack at least 0 | +0.194 ns | sign-off, run 32 |
+| Hold, functional | slow and fast corners, 0.05 ns uncertainty | +0.063 ns slow, +0.030 ns fast | sign-off, run 32 |
+| Hold, scan shift | 40 ns on `clk_cfg` | +0.063 ns slow, +0.030 ns fast | sign-off, run 32 |
+| Port skew | 3% of the period or 500 ps of the mean | 0.19 ns | sign-off, run 32 |
+| Throughput | one bin pair per cycle, 512 cycles a sweep | 512 cycles a sweep | bench `test=workload`, sign-off run 32 |
+| Latency | at most 30 cycles | 21 cycles | bench `test=workload`, sign-off run 32 |
+| Size | about 31,000 cells | 34,347 logic cells, 43,678 with synthesis buffers, 12 iterations | sign-off, run 32 |
 | Starting utilization | 54%, core less keep-out | 54.06% at the outline of the frozen netlist | `flow/outline.mk` |
-| Die area | at most 1,740,863 um2 (locked goal) | 1,740,862.9 um2 (1,615.95 x 1,077.30 um) | sign-off, run 28 |
-| Placed utilization | (sign-off's figure, whole core) | 63.1% | sign-off, run 28 |
-| Macro area | five SRAMs, at least 434,000 um2 | 434,555 um2 | sign-off, run 28 |
-| Keep-out | H/5 square, north-east, no cells, no Metal1 to Metal5 | 215.46 um square, nothing inside | `make check-floorplan`, `make check-gds`, run 28 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no wire above Metal5, none on TopMetal2 | sign-off routing figures, `make check-gds`, run 28 |
-| Static IR drop | 3% per rail | 0.17% (2.09 mV) at 62.7 mW, with the assumed TopMetal2 feed grid | sign-off, run 28 |
-| Clock-pin slew | 150 ps at the typical corner | 39.0 ps | sign-off, run 28 |
-| Slew and capacitance | Liberty and SDC limits | met | sign-off, run 28 |
-| DRC, routing | clean | no marker | sign-off, run 28 |
-| LVS, antennas | clean | pass, pass | sign-off, run 28 |
+| Die area | at most 1,740,863 um2 (locked goal) | 1,740,862.9 um2 (1,615.95 x 1,077.30 um) | sign-off, run 32 |
+| Placed utilization | (sign-off's figure, whole core) | 60.3% | sign-off, run 32 |
+| Macro area | five SRAMs, at least 434,000 um2 | 434,555 um2 | sign-off, run 32 |
+| Keep-out | H/5 square, north-east, no cells, no Metal1 to Metal5 | 215.46 um square, nothing inside | `make check-floorplan`, `make check-gds`, run 32 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no wire above Metal5, none on TopMetal2 | sign-off routing figures, `make check-gds`, run 32 |
+| Static IR drop | 3% per rail | 0.10% (1.21 mV) at 46.6 mW, with the assumed TopMetal2 feed grid | sign-off, run 32 |
+| Clock-pin slew | 150 ps at the typical corner | 104.1 ps | sign-off, run 32 |
+| Slew and capacitance | Liberty and SDC limits | met | sign-off, run 32 |
+| DRC, routing | clean | no marker | sign-off, run 32 |
+| LVS, antennas | clean | pass, pass | sign-off, run 32 |
 
 ## Layout of the repository
 

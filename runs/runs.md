@@ -33,7 +33,7 @@ Each run of the flow that decided something is listed here; the records beside t
 | 27 | 2026-12-25 | clean build of 35d762b (RTL fix of the apply-and-clear case), eighth full sign-off (FAIL, shift hold at the fast corner) | +0.10 | 0.00 | -0.011 | 0 | 0 deck markers | 1,061,852 | 016 |
 | 28 | 2026-12-25 | clean build of 7c53ea6, delay cells on the snapshot crossing; ninth full sign-off, SIGNOFF PASS | +0.25 | 0.00 | +0.029 | 0 | 0 deck markers | 1,062,285 | 016 |
 | 29 | 2026-12-26 | clean build of the release commit c20d8bb with the release bars, tenth full sign-off, SIGNOFF PASS, figures equal to run 28's | +0.25 | 0.00 | +0.029 | 0 | 0 deck markers | 1,062,285 | 018 |
-| 30 | 2026-12-26 | clock tree only, on run 29's placement: ten trees in three attempts, the last adopted (estimates at the clock-tree stage) | +0.19 | 0.00 | +0.050 | - | not run | not read | 020 |
+| 30 | 2026-12-26 | clock tree only, on run 29's placement: nine trees in three attempts, the last adopted (estimates at the clock-tree stage) | +0.19 | 0.00 | +0.050 | - | not run | not read | 020 |
 | 31 | 2026-12-26 | trial build of 5fec55d's design in a working folder, own clock trees and six-entry FIFO; full sign-off, FAIL on the record of release 1.0's figures alone | +0.19 | 0.00 | +0.030 | 0 | 0 deck markers | 1,015,011 | 020 |
 | 32 | 2026-12-26 | clean build of 5fec55d, release 1.1; eleventh full sign-off, SIGNOFF PASS, figures equal to run 31's | +0.19 | 0.00 | +0.030 | 0 | 0 deck markers | 1,015,011 | 021 |
 
