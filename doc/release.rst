@@ -7,13 +7,13 @@ Avocet-PDM release 1.1
 Release
 =======
 
-Release 1.1 hands over ``pdm``, the polarization-diversity phase demodulator,
-as an IHP SG13G2 hard macro for 135 MHz with five SRAMs. The routed block is
-that of run 32, a clean build of commit 5fec55d through the ECO stage to
-GDS, and it is signed off (section 3). The block has the ports, function,
-outline and constraints of release 1.0. Its clock trees are built by the
-project's own scripts and take 9.35 mW instead of 25.5 mW, and its output
-FIFO has six entries instead of seven (section 4).
+Release 1.1, commit 254f7cf, hands over ``pdm``, the polarization-diversity
+phase demodulator, as an IHP SG13G2 hard macro for 135 MHz with five SRAMs.
+The routed block is that of run 32, a clean build of commit 5fec55d through
+the ECO stage to GDS, and it is signed off (section 3). The block has the
+ports, function, outline and constraints of release 1.0. Its clock trees are
+built by the project's own scripts and take 9.35 mW instead of 25.5 mW, and
+its output FIFO has six entries instead of seven (section 4).
 
 Release 1.0 is commit c20d8bb, which built the design of commit 7c53ea6
 (closing run 28). It stays buildable from that commit.
@@ -83,8 +83,10 @@ Run 31, a trial build of the same design in a working folder, gave 86 of
 the 87 sign-off figures of run 32 exactly, all but the wall time of the RTL
 simulation.
 
-The release bars were judged by ``signoff run signoff/pdm.toml --release``
-at the release commit on run 32's build (run record 022).
+The release bars were then judged by ``signoff run signoff/pdm.toml
+--release`` on run 32's build at the release commit 254f7cf, without
+rebuilding. It gave SIGNOFF PASS with 29 checks, the record check among
+them, and no open item (run record "Release run of release 1.1").
 
 Figures
 -------

@@ -2,7 +2,7 @@
 018: Release run of release 1.0
 =====================================================
 
-Release 1.0 is commit c20d8bb, tagged ``v1.0``. Its design, flow and
+Release 1.0 is commit c20d8bb. Its design, flow and
 constraints are those of commit 7c53ea6, which run 28 built in a fresh
 clone and sign-off passed. The commits between them add documents, run
 records, ``runs/signoff.csv`` and the picture.

@@ -38,7 +38,7 @@ Each release is named by its commit. The following table lists them.
 | Release | Release commit | Design built | Closing run | Verdict |
 |---|---|---|---|---|
 | 1.0 | c20d8bb | 7c53ea6 | run 28 (`runs/016-clean-builds.rst`) | SIGNOFF PASS, release bars passed at c20d8bb (`runs/018-release.rst`) |
-| 1.1 | the commit that first carries this row | 5fec55d | run 32 (`runs/021-release-1.1-build.rst`) | SIGNOFF PASS |
+| 1.1 | 254f7cf | 5fec55d | run 32 (`runs/021-release-1.1-build.rst`) | SIGNOFF PASS, release bars passed at 254f7cf (`runs/022-release-1.1.rst`) |
 
 Release 1.1 keeps the block's function and ports. Its clock trees are built
 by the project's own scripts instead of the stock tree builder: each clock
