@@ -552,7 +552,7 @@ Run time
 ========
 
 A clean build, ``make signoff`` in a fresh clone with an empty build
-folder, takes 63 to 94 minutes on this machine. The times measured are given
+folder, takes 51 to 94 minutes on this machine. The times measured are given
 in the following table.
 
 =============================== ============ ============ ==========
@@ -562,12 +562,14 @@ Build                           Flow threads Sign-off     Minutes
 run 26, commit f367e20          8            10           67
 release 1.0, commit c20d8bb     8            8            94
 run 32, commit 5fec55d          8            8            63
+run 33, commit 254f7cf          8            8            51
 =============================== ============ ============ ==========
 
 The build of release 1.0 was run with ``SIGNOFF_ARGS="-j 8"``, and run 32
 with ``SIGNOFF_ARGS="--record -j 8"``. For about the first half of run 32,
 until about 05:20 UTC, a trial build of the same design ran beside it on the
-same machine.
+same machine. Run 33 ran with ``SIGNOFF_ARGS="--release -j 8"``, beside a
+continuous-integration run for its first 10 minutes.
 
 The following table gives where the time of run 26 went. Detailed routing
 runs twice, once in the flow and once in the ECO stage's full reroute, and

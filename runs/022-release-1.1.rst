@@ -30,9 +30,27 @@ In the working checkout ``signoff lock`` passed: none of the four locked
 files (limits, testbench, testbench package, reference model) is missing or
 changed.
 
-Not run
-=======
+Clean build of the release commit (run 33)
+==========================================
 
-No second clean build of the release commit was made, as run 29 was for
-release 1.0. Run 31 and run 32 already built the same design twice and gave
-equal figures.
+Run 33 is ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a fresh clone
+of commit 254f7cf with an empty build folder. Without ``--record`` the
+record check compares every figure with ``runs/signoff.csv`` of run 32.
+
+.. code-block:: text
+
+   [INFO FLW-0970] Routed block meets setup and hold on its extraction, no repair round.
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FLOORPLAN CHECK PASS
+   CLOCK CHECK PASS
+   GDS CHECK PASS
+   SCAN PASS
+   XCHECK PASS
+
+Of the 87 figures of sign-off's report, 86 equal run 32's exactly, and the
+one that differs is the wall time of the RTL simulation (2.21 s against
+2.27 s). The README's status and targets therefore hold for the release
+commit as built from it. The run took 51 minutes, with the flow at 8
+threads and sign-off at 8, and it shared the machine with a run of the
+continuous integration for its first 10 minutes.
