@@ -23,7 +23,8 @@ proc setting {name} {
 
 # Run as openroad -no_splash -threads 4 -exit scripts/clock_report.tcl with
 # CLOCK_ODB, CLOCK_CORNER and CLOCK_OUT set, and CLOCK_MODE for the timing
-# tables or CLOCK_ACTIVITY for the power tables. CLOCK_SPEF is optional.
+# tables or CLOCK_ACTIVITY for the power tables. CLOCK_SPEF and
+# CLOCK_CELL_LIBS are optional.
 set odb_file      [setting CLOCK_ODB]
 set mode          [setting CLOCK_MODE]
 set corner        [setting CLOCK_CORNER]
@@ -70,8 +71,15 @@ file mkdir $out_dir
 set stdcell_corner [dict get $corner_names $corner stdcell]
 set sram_corner    [dict get $corner_names $corner sram]
 set sram_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# CLOCK_CELL_LIBS names a folder of standard-cell Liberty files by corner, by
+# default the flow's own.
+set cell_dir [setting CLOCK_CELL_LIBS]
+if {$cell_dir eq ""} {
+  set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+}
 set liberty_files [list \
-  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${stdcell_corner}.lib \
+  $cell_dir/sg13g2_stdcell_${stdcell_corner}.lib \
   $sram_dir/RM_IHPSG13_2P_256x32_c2_bm_bist_${sram_corner}.lib \
   $sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist_${sram_corner}.lib]
 
@@ -528,37 +536,7 @@ if {$activity_file ne ""} {
 # Timing in one mode
 # =============================================================================
 
-# sdc.tcl, which the constraints source, is read first as sign-off reads it,
-# and a port held constant by the mode loses the reference pin of its input
-# delay. In scan shift scan_mode and scan_en select and gate the clock ahead
-# of their own reference pin, and a path search with -from then never
-# returns. A constant port starts no path, so no timing changes.
-source /opt/signoff/sdc.tcl
-rename ::clock_arrival::set_delay ::clock_arrival::set_delay_with_reference
-proc ::clock_arrival::set_delay {port edge clock clock_edge reference args} {
-  if {$reference ne "NULL" && [sta::pin_sim_logic_value $port] in {0 1}} {
-    set reference NULL
-  }
-  ::clock_arrival::set_delay_with_reference $port $edge $clock $clock_edge $reference {*}$args
-}
-
-# Mode constraints from the project root, as sign-off reads them
-set ::clock_tree_built 1
-set here [pwd]
-cd $project
-source flow/constraints/pdm_$mode.sdc
-cd $here
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
-set_operating_conditions -analysis_type on_chip_variation
-set ::sta_recovery_removal_checks_enabled 1
-set ::sta_gated_clock_checks_enabled 1
-
-# The clocks have no common period, and the timer says so on every search.
-suppress_message STA 1010
+source $project/scripts/mode_sdc.tcl
 
 # The constraints read arrivals for the port budgets, after which the timer
 # keeps each net's reduced model. Reading the parasitics again lets the port
