@@ -5,7 +5,7 @@
 # =============================================================================
 # REV_LIBS: folder of the standard-cell Liberty files by corner
 # REV_SPEF_DIR: corner SPEF of the final database, named as sign-off names them
-# REV_ODB: final database; REV_DIR: output folder
+# REV_ODB: final database; REV_DIR: output folder; REV_REVISION: expected revision
 
 set -uo pipefail
 cd "$(dirname "$0")/.."

@@ -4,7 +4,8 @@
 # =============================================================================
 # Run as openroad -no_splash -exit scripts/timing_rev.tcl with REV_ODB,
 # REV_SPEF, REV_MODE (func or shift), REV_CORNER (slow, typ or fast),
-# REV_CELL_LIB (standard-cell Liberty of that corner) and REV_OUT set. Prints
+# REV_CELL_LIB (standard-cell Liberty of that corner) and REV_OUT set, and
+# optionally REV_REVISION, the revision that the Liberty must carry. Prints
 # FIGURE lines, one FAIL line for each missed target, and REV PASS or REV FAIL.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
@@ -65,6 +66,9 @@ while {[gets $handle line] >= 0} {
 close $handle
 if {$revision eq ""} {
   fail "no revision line in $cell_lib"
+}
+if {[info exists ::env(REV_REVISION)] && $::env(REV_REVISION) ne "" && $::env(REV_REVISION) ne $revision} {
+  fail "$cell_lib is revision $revision, not $::env(REV_REVISION)"
 }
 
 foreach file $libraries {
@@ -320,8 +324,10 @@ puts "PORT SKEW worst at $skew_pin"
 # -----------------------------------------------------------------------------
 
 # REV_WATCH holds entries "setup FROM TO" or "hold FROM TO", separated by
-# semicolons, with FROM a launch clock pin and TO an endpoint. Each path is split so that two
-# revisions can be compared part by part.
+# semicolons, with FROM a launch clock pin, or - for the worst one, and TO
+# an endpoint. Each path is split so that two
+# revisions can be compared part by part. The data part starts at the
+# launching register's clock pin and holds its clock-to-output delay.
 if {[info exists ::env(REV_WATCH)]} {
   set watch [open $out_dir/watch.tsv w]
   puts $watch "check\tfrom\tto\tlaunch_clock_ns\tdata_ns\tcapture_clock_ns\tlibrary_ns\tslack_ns"
@@ -329,14 +335,27 @@ if {[info exists ::env(REV_WATCH)]} {
     if {[string trim $entry] eq ""} continue
     lassign [string trim $entry] check from to
     set side [dict get {setup max hold min} $check]
-    set end [lindex [find_timing_paths -from [get_pins $from] -to [get_pins $to] -path_delay $side] 0]
+    set selection [list -to [get_pins $to]]
+    if {$from ne "-"} {
+      lappend selection -from [get_pins $from]
+    }
+    set end [lindex [find_timing_paths {*}$selection -path_delay $side] 0]
     if {$end eq ""} {
       fail "no $check path from $from to $to"
     }
+    # A path end is freed by the next search, so it is read out first.
+    set from    [get_full_name [get_property $end startpoint]]
+    set arrival [expr {[$end data_arrival_time] * 1e9}]
+    set capture [ns [$end target_clk_delay]]
+    set library [ns [$end margin]]
+    set slack   [ns [$end slack]]
+    set cell [get_full_name [get_cells -of_objects [get_pins $from]]]
+    if {[dict exists $clock_pin_of $cell]} {
+      set from [dict get $clock_pin_of $cell]
+    }
     set launch [get_property [get_pins $from] [expr {$side eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
-    set data [expr {[$end data_arrival_time] * 1e9 - $launch}]
-    puts $watch [join [list $check $from $to [format %.4f $launch] [format %.4f $data] \
-      [ns [$end target_clk_delay]] [ns [$end margin]] [ns [$end slack]]] \t]
+    puts $watch [join [list $check $from $to [format %.4f $launch] [format %.4f [expr {$arrival - $launch}]] \
+      $capture $library $slack] \t]
     report_checks -from [get_pins $from] -to [get_pins $to] -path_delay $side -format full_clock_expanded \
       -fields {slew capacitance fanout} -digits 4 >> $out_dir/watch.rpt
   }

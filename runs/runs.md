@@ -37,5 +37,6 @@ Each run of the flow that decided something is listed here; the records beside t
 | 31 | 2026-12-26 | trial build of 5fec55d's design in a working folder, own clock trees and six-entry FIFO; full sign-off, FAIL on the record of release 1.0's figures alone | +0.19 | 0.00 | +0.030 | 0 | 0 deck markers | 1,015,011 | 020 |
 | 32 | 2026-12-26 | clean build of 5fec55d, release 1.1; eleventh full sign-off, SIGNOFF PASS, figures equal to run 31's | +0.19 | 0.00 | +0.030 | 0 | 0 deck markers | 1,015,011 | 021 |
 | 33 | 2026-12-26 | clean build of the release commit 254f7cf with the release bars, twelfth full sign-off, SIGNOFF PASS, figures equal to run 32's | +0.19 | 0.00 | +0.030 | 0 | 0 deck markers | 1,015,011 | 022 |
+| 34 | 2026-12-26 | run 32's final database timed on cell Liberty 0.1.4, 0.1.3 and 0.1.4 with ranges at nominal, sign-off's extraction; no build (figures on 0.1.4) | -0.03 | -0.05 | +0.005 | - | not run | 1,015,011 | 023 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 32 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1 and the SRAMs; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 32 are recorded in `signoff.csv`.
