@@ -41,9 +41,17 @@ export ADDITIONAL_FAST_LIBS  = $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
 export ADDITIONAL_TYP_LIBS   = $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib \
                                $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
 
+# Cells are timed with the kit's own Liberty (revision 0.1.4), whose input
+# capacitance ranges bound the platform's copy (0.1.3) on both sides: late
+# analysis reads the top of each range and early analysis the bottom. Repair
+# on 0.1.4 therefore also closes 0.1.3, which sign-off reads.
+CELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
 # Synthesis maps against the slow corner, and every later step repairs both.
-export CORNERS   = slow fast
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # Tristate drivers, latches and the set-reset scan flop have no use here.
 export DONT_USE_CELLS = sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 \

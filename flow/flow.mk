@@ -143,7 +143,7 @@ endef
 # -----------------------------------------------------------------------------
 
 .PHONY: picture outline synth floorplan gpl place cts grt route final eco signoff \
-        check-gpl check-grt check-floorplan check-clocks check-gds
+        check-gpl check-grt check-floorplan check-clocks check-gds check-timing-rev
 
 # The outline is frozen in flow/outline.mk. Each synthesis also writes the
 # outline that its own area would give, for comparison, and make outline
@@ -194,7 +194,8 @@ final: route
 	$(ORFS) finish
 
 # The ECO stage reads the routed database of the base variant and writes
-# 6_1_fill.odb of the eco variant, from which ORFS makes the final views.
+# 6_1_fill.odb of the eco variant, from which ORFS makes the final views. A
+# repair round on the extraction follows in each mode.
 eco: final
 	$(call pdm_refresh,eco)
 	@if [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
@@ -203,8 +204,11 @@ eco: final
 	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb -a -f $(ECO_RESULTS)/6_1_fill.sdc || \
 	  { echo "flow.mk: the ECO stage wrote no database, see $(ECO_LOGS)/6_0_eco.log"; exit 1; }; \
-	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_0_eco_routed run || \
-	  echo "flow.mk: WARNING the routed repair round stopped, the first round's database stands, see $(ECO_LOGS)/6_0_eco_routed.log"; \
+	  for mode in func shift; do \
+	    ECO_MODE=$$mode $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_routed.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_routed_$$mode run || \
+	    echo "flow.mk: WARNING the routed repair round in mode $$mode stopped, the database before it stands, see $(ECO_LOGS)/6_0_eco_routed_$$mode.log"; \
+	  done; \
 	fi
 	@if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
@@ -231,6 +235,7 @@ signoff: eco
 	$(MAKE) --no-print-directory -f flow/flow.mk check-gds GDS=$(SIGNOFF_GDS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk check-timing-rev ODB=$(SIGNOFF_ODB) || status=1; \
 	exit $$status
 
 # The README's picture of the routed block, from the final GDS.
@@ -285,3 +290,14 @@ check-clocks:
 
 check-gds:
 	$(or $(PYTHON_EXE),python3) scripts/check_gds.py $(or $(GDS),$(SIGNOFF_GDS)) $(basename $(or $(GDS),$(SIGNOFF_GDS))).def
+
+# Sign-off times the cells with the platform's Liberty, revision 0.1.3. This
+# check times both modes at three corners with the kit's revision 0.1.4 on
+# sign-off's extraction of the final database, so it runs after sign-off.
+REV_LIBS     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+REV_REVISION ?= 0.1.4
+REV_SPEF_DIR ?= build/signoff/pdm/parasitics
+
+check-timing-rev:
+	REV_LIBS=$(REV_LIBS) REV_REVISION=$(REV_REVISION) REV_SPEF_DIR=$(REV_SPEF_DIR) \
+	  REV_ODB=$(or $(ODB),$(SIGNOFF_ODB)) REV_DIR=$(WORK_HOME)/timing_rev bash scripts/timing_rev.sh

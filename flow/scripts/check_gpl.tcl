@@ -20,7 +20,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Libraries, both corners
 # -----------------------------------------------------------------------------
 
-set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 

@@ -6,7 +6,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 
-load_design 6_1_fill.odb 6_1_fill.sdc
+# ECO_MODE shift times the block with the scan-shift constraints. There
+# clk_cfg drives both trees, so the captures from one tree into the other and
+# the register port's outputs get hold checks that the flow's own constraints
+# leave out. Only hold is repaired then.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$mode eq "shift"} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/6_1_fill.odb
+  set ::clock_tree_built 1
+  read_sdc flow/constraints/pdm_shift.sdc
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  load_design 6_1_fill.odb 6_1_fill.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -15,14 +28,14 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 
 read_signoff_parasitics $::env(RESULTS_DIR)/6_0_eco
-report_corners "Extracted"
+report_corners "Extracted $mode"
 set setup_before [worst_slack slow max]
-set hold_before  [worst_slack fast min]
+set hold_before  [expr {min([worst_slack slow min], [worst_slack fast min])}]
 
 # The round runs only where the extraction finds a setup miss or less hold
 # than the sign-off margin that the flow keeps.
 if {$setup_before >= 0.0 && $hold_before >= 0.02} {
-  utl::info FLW 970 "Routed block meets setup and hold on its extraction, no repair round."
+  utl::info FLW 970 "Routed block meets setup and hold on its extraction in mode $mode, no repair round."
   exit
 }
 
@@ -36,8 +49,10 @@ remove_fillers
 global_route -start_incremental
 lassign [snapshot] places_before pins_before
 
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -repair_tns 100 -verbose
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # Unchanged cells are locked, so that legalizing moves only resized and new
@@ -110,7 +125,7 @@ proc net_of_message {log} {
   return [lsort -unique $names]
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_routed_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_routed_${mode}_drc.rpt -verbose 1]
 set routed 0
 for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
   utl::teeStringBegin
@@ -157,9 +172,9 @@ write_db $::env(RESULTS_DIR)/6_1_fill.routed.odb
 # -----------------------------------------------------------------------------
 
 extract_as_signoff $::env(RESULTS_DIR)/6_0_eco_routed
-report_corners "Rerouted"
+report_corners "Rerouted $mode"
 set setup_after [worst_slack slow max]
-set hold_after  [worst_slack fast min]
+set hold_after  [expr {min([worst_slack slow min], [worst_slack fast min])}]
 
 # The round is kept only where the sum of its setup miss and its hold miss
 # below 0.02 ns shrank.
@@ -171,9 +186,9 @@ if {[miss $setup_after $hold_after] > [miss $setup_before $hold_before]} {
   foreach suffix {.spef _slow.spef _fast.spef} {
     file rename -force $::env(RESULTS_DIR)/6_0_eco_routed$suffix $::env(RESULTS_DIR)/6_0_eco$suffix
   }
-  utl::info FLW 975 [format "Routed repair kept: setup %.3f to %.3f ns, hold %.3f to %.3f ns." \
+  utl::info FLW 975 [format "Routed repair kept in mode $mode: setup %.3f to %.3f ns, hold %.3f to %.3f ns." \
     $setup_before $setup_after $hold_before $hold_after]
 } else {
-  utl::warn FLW 976 [format "Routed repair dropped: setup %.3f to %.3f ns, hold %.3f to %.3f ns." \
+  utl::warn FLW 976 [format "Routed repair dropped in mode $mode: setup %.3f to %.3f ns, hold %.3f to %.3f ns." \
     $setup_before $setup_after $hold_before $hold_after]
 }
