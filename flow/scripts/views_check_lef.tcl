@@ -15,7 +15,18 @@ proc overlaps {box x1 y1 x2 y2} {
 }
 
 set view_dir $::env(VIEW_DIR)
-foreach view {pdm.lef pdm.gds pdm_slow.lib pdm_typ.lib pdm_fast.lib} {
+set views    {pdm.lef pdm.gds}
+set models   {}
+foreach view_set $::env(VIEW_SETS) {
+  foreach corner {slow typ fast} {
+    lappend models pdm_${view_set}_$corner
+    lappend views pdm_${view_set}_$corner.lib
+  }
+}
+if {[llength $models] == 0} {
+  error "VIEW_SETS names no revision set"
+}
+foreach view $views {
   if {![file isfile $view_dir/$view]} {
     error "no view $view_dir/$view"
   }
@@ -264,26 +275,29 @@ foreach name {VDD VSS} {
 # Liberty against the LEF
 # -----------------------------------------------------------------------------
 
-foreach corner {slow typ fast} {
-  read_liberty $view_dir/pdm_$corner.lib
+foreach model $models {
+  read_liberty $view_dir/$model.lib
   set lib_pins {}
-  foreach port [get_lib_pins pdm_$corner/pdm/*] {
+  foreach port [get_lib_pins -quiet $model/pdm/*] {
     if {[$port is_bus] || [$port name] in $supply_pins} continue
     dict set lib_pins [$port name] [get_property $port direction]
   }
+  if {[dict size $lib_pins] == 0} {
+    fail "$model.lib holds no library $model with a cell pdm"
+  }
   foreach name [dict keys $lef_pins] {
     if {![dict exists $lib_pins $name]} {
-      fail "pin $name of the LEF is missing in pdm_$corner.lib"
+      fail "pin $name of the LEF is missing in $model.lib"
     } elseif {[dict get $lib_pins $name] ne [dict get $lef_pins $name]} {
-      fail "pin $name is [dict get $lef_pins $name] in the LEF and [dict get $lib_pins $name] in pdm_$corner.lib"
+      fail "pin $name is [dict get $lef_pins $name] in the LEF and [dict get $lib_pins $name] in $model.lib"
     }
   }
   foreach name [dict keys $lib_pins] {
     if {![dict exists $lef_pins $name]} {
-      fail "pin $name of pdm_$corner.lib is missing in the LEF"
+      fail "pin $name of $model.lib is missing in the LEF"
     }
   }
-  puts "Liberty pdm_$corner: [dict size $lib_pins] signal pins"
+  puts "Liberty $model: [dict size $lib_pins] signal pins"
 }
 
 puts "LEF: [dict size $lef_pins] signal pins, supply pins $supply_pins"

@@ -4,16 +4,19 @@
 # =============================================================================
 
 set view_dir $::env(VIEW_DIR)
+set view_set $::env(VIEW_SET)
+set revision $::env(VIEW_REVISION)
 set mode     $::env(VIEW_MODE)
 set corner   $::env(VIEW_CORNER)
-set cell_lib $::env(PLATFORM_DIR)/lib
+set cell_lib $::env(VIEW_CELL_LIBS)
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set model    pdm_${view_set}_$corner
 
 set failures 0
 proc fail {message} {
-  global failures mode corner
-  puts "FAIL: $mode $corner: $message"
+  global failures view_set mode corner
+  puts "FAIL: $view_set $mode $corner: $message"
   incr failures
 }
 
@@ -35,7 +38,7 @@ proc without_warnings {what args} {
   return $messages
 }
 
-foreach view [list pdm.v pdm_$corner.spef pdm_$mode.sdc pdm_$corner.lib] {
+foreach view [list pdm.v pdm_$corner.spef pdm_$mode.sdc $model.lib] {
   if {![file isfile $view_dir/$view]} {
     error "no view $view_dir/$view"
   }
@@ -48,7 +51,14 @@ foreach view [list pdm.v pdm_$corner.spef pdm_$mode.sdc pdm_$corner.lib] {
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 
-read_liberty $cell_lib/sg13g2_stdcell_$cell_corner($corner).lib
+# Both revisions carry the same library name, so only the revision line tells
+# them apart.
+set cell_file $cell_lib/sg13g2_stdcell_$cell_corner($corner).lib
+if {[catch {exec grep -m 1 -o {\$Revision: [0-9.]* \$} $cell_file} found] || $found ne "\$Revision: $revision \$"} {
+  error "$cell_file is not revision $revision of the standard-cell Liberty: $found"
+}
+
+read_liberty $cell_file
 foreach macro $macros {
   read_liberty $sram_lib/${macro}_$sram_corner($corner).lib
 }
@@ -205,7 +215,7 @@ proc table_value {index values load} {
   return [expr {$y1 + ($y2 - $y1) * ($load - $x1) / ($x2 - $x1)}]
 }
 
-set handle [open $view_dir/pdm_$corner.lib]
+set handle [open $view_dir/$model.lib]
 set liberty [read $handle]
 close $handle
 
@@ -232,7 +242,7 @@ foreach line [split $liberty "\n"] {
       rising_edge,cell_rise -
       rising_edge,cell_fall {
         if {$index eq ""} {
-          error "pdm_$corner.lib: clock-to-output of $pin without index"
+          error "$model.lib: clock-to-output of $pin without index"
         }
         if {![dict exists $loads $pin]} {
           error "pdm_$mode.sdc sets no load on $pin"
@@ -245,25 +255,25 @@ foreach line [split $liberty "\n"] {
 
 foreach {name list} [list "setup arc" $setup "hold arc" $hold "clock-to-output arc" $clock_to_output] {
   if {[llength $list] == 0} {
-    error "pdm_$corner.lib holds no $name"
+    error "$model.lib holds no $name"
   }
 }
 
 # The models are written from the functional constraints.
 if {$mode ne "func"} {
-  set model {- - - -}
+  set figures {- - - -}
 } else {
-  set model [list \
+  set figures [list \
     [format "%.3f" [tcl::mathfunc::max {*}$setup]] \
     [format "%.3f" [tcl::mathfunc::max {*}$hold]] \
     [format "%.3f" [tcl::mathfunc::max {*}$clock_to_output]] \
     [format "%.3f" [tcl::mathfunc::min {*}$clock_to_output]]]
 }
 
-puts [format "row %-5s %-6s %9s %9s %9s %9s  %9s %9s %9s %9s" $mode $corner {*}$slacks {*}$model]
+puts [format "row %-6s %-5s %-6s %9s %9s %9s %9s  %9s %9s %9s %9s" $view_set $mode $corner {*}$slacks {*}$figures]
 
 if {$failures > 0} {
-  puts "VIEWS TIMING CHECK FAIL: $mode $corner, $failures problems"
+  puts "VIEWS TIMING CHECK FAIL: $view_set $mode $corner, $failures problems"
   exit 1
 }
-puts "VIEWS TIMING CHECK PASS: $mode $corner"
+puts "VIEWS TIMING CHECK PASS: $view_set $mode $corner"

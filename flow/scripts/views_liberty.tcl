@@ -4,13 +4,15 @@
 # =============================================================================
 
 set out_dir  $::env(VIEW_DIR)
+set view_set $::env(VIEW_SET)
 set corner   $::env(VIEW_CORNER)
-set cell_lib $::env(PLATFORM_DIR)/lib
+set cell_lib $::env(VIEW_CELL_LIBS)
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set model    pdm_${view_set}_$corner
 
 # -----------------------------------------------------------------------------
-# Libraries of this corner only
+# Libraries of this revision and corner only
 # -----------------------------------------------------------------------------
 
 # With several corners loaded, every model gets the slow clock-to-output, which
@@ -55,7 +57,7 @@ foreach line [split $text "\n"] {
   lappend kept $line
 }
 
-set model_sdc $::env(VIEW_LOGS)/model_$corner.sdc
+set model_sdc $::env(VIEW_LOGS)/$model.sdc
 set handle [open $model_sdc w]
 puts $handle [join $kept "\n"]
 close $handle
@@ -66,4 +68,4 @@ read_sdc $model_sdc
 # Model
 # -----------------------------------------------------------------------------
 
-write_timing_model -library_name pdm_$corner $out_dir/pdm_$corner.lib
+write_timing_model -library_name $model $out_dir/$model.lib

@@ -5,7 +5,7 @@
 
 set out_dir  $::env(VIEW_DIR)
 set mode     $::env(VIEW_MODE)
-set cell_lib $::env(PLATFORM_DIR)/lib
+set cell_lib $::env(VIEW_CELL_LIBS)
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
