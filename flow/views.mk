@@ -44,6 +44,13 @@ VIEW_STA_1      = sta -no_splash -exit -threads 1
 # A check session that runs past this many seconds fails.
 VIEW_CHECK_TIMEOUT ?= 600
 
+# A model arc may differ from the same figure of the flat views by this much
+# (ns). On release 1.1's views, setup, hold and insertion agree within 0.01 ps,
+# but clock-to-output on the outputs with the longest wires (scan_out[0],
+# 0.24 pF) comes out up to 3.9 ps early in the model. A model written with the
+# other revision differs by 5.4 ps or more on every arc.
+VIEW_MODEL_TOLERANCE ?= 0.005
+
 view_set     = $(word 1,$(subst _, ,$(1)))
 view_mode    = $(word 2,$(subst _, ,$(1)))
 view_corner  = $(lastword $(subst _, ,$(1)))
@@ -87,16 +94,23 @@ view-force:
 # Check
 # -----------------------------------------------------------------------------
 
-# The LEF and every Liberty model in OpenROAD, then, for each revision set,
-# netlist, SPEF and SDC of each mode at the slow and fast corners in OpenSTA.
-# Every session runs even after a failure, and the target fails if any did.
+# The LEF and every Liberty model in OpenROAD. Then, for each revision set,
+# netlist, SPEF and SDC of each mode at the slow and fast corners, and each
+# model against the flat views at its corner, in OpenSTA. Every session runs
+# even after a failure, and the target fails if any did.
 VIEW_CHECK_TIMING = $(foreach set,$(VIEW_SETS),$(foreach view,func_slow func_fast shift_slow shift_fast,$(VIEW_LOGS)/check_$(set)_$(view).log))
-VIEW_CHECK_LOGS   = $(VIEW_LOGS)/check_lef.log $(VIEW_CHECK_TIMING)
+VIEW_CHECK_MODEL  = $(foreach set,$(VIEW_SETS),$(foreach corner,$(VIEW_CORNERS),$(VIEW_LOGS)/check_model_$(set)_$(corner).log))
+VIEW_CHECK_LOGS   = $(VIEW_LOGS)/check_lef.log $(VIEW_CHECK_TIMING) $(VIEW_CHECK_MODEL)
 
 # Each session ends its log with its exit status, which a crash or a time-out
 # makes nonzero.
 $(VIEW_LOGS)/check_lef.log: view-force
 	$(VIEW_ENV) timeout $(VIEW_CHECK_TIMEOUT) $(VIEW_OPENROAD_1) flow/scripts/views_check_lef.tcl > $@ 2>&1; \
+	  echo "Session exit status $$?" >> $@
+
+$(VIEW_LOGS)/check_model_%.log: view-force
+	$(VIEW_ENV) $(call view_session,$*) VIEW_MODEL_TOLERANCE=$(VIEW_MODEL_TOLERANCE) \
+	  timeout $(VIEW_CHECK_TIMEOUT) $(VIEW_STA_1) flow/scripts/views_check_model.tcl > $@ 2>&1; \
 	  echo "Session exit status $$?" >> $@
 
 $(VIEW_LOGS)/check_rev%.log: view-force
@@ -112,18 +126,30 @@ views-check:
 	for log in $(VIEW_CHECK_LOGS); do \
 	  session=$$(basename $$log .log); \
 	  if [ ! -f $$log ]; then echo "views-check: $$session wrote no log"; status=1; continue; fi; \
-	  grep -E "^(FAIL|Error|Outline|Keep-out|Supply|LEF|Liberty|Parasitics|VIEWS)" $$log; \
+	  grep -E "^(FAIL|Error|Outline|Keep-out|Supply|LEF|Liberty|Parasitics|Earliest|VIEWS)" $$log; \
 	  grep -q "^Session exit status 0$$" $$log \
 	    || { echo "views-check: $$session ended with $$(tail -n 1 $$log), see $$log"; status=1; }; \
 	  grep -q "^VIEWS .*PASS" $$log \
 	    || { echo "views-check: $$session gave no pass, see $$log"; status=1; }; \
 	done; \
 	echo ""; \
-	echo "Port paths: worst slack of the views, beside the worst arcs of the functional Liberty model (ns)"; \
-	printf "%-6s %-5s %-6s %9s %9s %9s %9s  %9s %9s %9s %9s\n" set mode corner "in setup" "in hold" \
-	  "out setup" "out hold" "lib setup" "lib hold" "clk-q max" "clk-q min"; \
+	echo "Port paths: worst slack of the views (ns)"; \
+	printf "%-6s %-5s %-6s %9s %9s %9s %9s\n" set mode corner "in setup" "in hold" "out setup" "out hold"; \
 	for log in $(VIEW_CHECK_TIMING); do \
 	  sed -n 's/^row //p' $$log 2>/dev/null | grep . || { echo "$$(basename $$log .log): no figures"; status=1; }; \
+	done; \
+	echo ""; \
+	echo "Liberty models: worst arcs, and their largest difference from the flat views (ns)"; \
+	printf "%-6s %-6s %5s %8s %8s %9s %9s %9s  %s\n" set corner arcs setup hold "clk-q max" "clk-q min" \
+	  "largest" "at"; \
+	for log in $(VIEW_CHECK_MODEL); do \
+	  sed -n 's/^model //p' $$log 2>/dev/null | grep . || { echo "$$(basename $$log .log): no figures"; status=1; }; \
+	done; \
+	echo ""; \
+	echo "Insertion stated by the models: min and max clock tree path, rise (ns)"; \
+	printf "%-6s %-6s %-8s %9s %9s\n" set corner clock min max; \
+	for log in $(VIEW_CHECK_MODEL); do \
+	  sed -n 's/^insertion //p' $$log 2>/dev/null | grep . || { echo "$$(basename $$log .log): no insertion"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "views-check: FAIL"; else echo "views-check: PASS"; fi; \
 	exit $$status

@@ -11,7 +11,6 @@ set corner   $::env(VIEW_CORNER)
 set cell_lib $::env(VIEW_CELL_LIBS)
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-set model    pdm_${view_set}_$corner
 
 set failures 0
 proc fail {message} {
@@ -38,7 +37,7 @@ proc without_warnings {what args} {
   return $messages
 }
 
-foreach view [list pdm.v pdm_$corner.spef pdm_$mode.sdc $model.lib] {
+foreach view [list pdm.v pdm_$corner.spef pdm_$mode.sdc] {
   if {![file isfile $view_dir/$view]} {
     error "no view $view_dir/$view"
   }
@@ -191,86 +190,7 @@ foreach {label side selection} [list \
   lappend slacks $slack
 }
 
-# -----------------------------------------------------------------------------
-# Liberty model
-# -----------------------------------------------------------------------------
-
-# Setup and hold arcs are scalars. Clock-to-output tables are read at the
-# output load of the SDC.
-set loads {}
-foreach {line load port} [regexp -all -inline -line {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} $sdc] {
-  dict set loads $port $load
-}
-
-proc table_value {index values load} {
-  set index  [split [string map {" " ""} $index] ,]
-  set values [split [string map {" " ""} $values] ,]
-  if {[llength $index] != [llength $values] || [llength $index] < 2} {
-    error "clock-to-output table of [llength $values] values on [llength $index] loads"
-  }
-  set last [expr {[llength $index] - 2}]
-  for {set i 0} {$i < $last && $load > [lindex $index [expr {$i + 1}]]} {incr i} {}
-  lassign [lrange $index $i [expr {$i + 1}]] x1 x2
-  lassign [lrange $values $i [expr {$i + 1}]] y1 y2
-  return [expr {$y1 + ($y2 - $y1) * ($load - $x1) / ($x2 - $x1)}]
-}
-
-set handle [open $view_dir/$model.lib]
-set liberty [read $handle]
-close $handle
-
-set setup {}
-set hold {}
-set clock_to_output {}
-set pin ""
-set type ""
-set table ""
-set index ""
-foreach line [split $liberty "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    set type ""
-  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
-  } elseif {[regexp {^\s*(\w+)\((scalar|\w+)\)\s*\{} $line -> table]} {
-    set index ""
-  } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
-  } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
-    switch $type,$table {
-      setup_rising,rise_constraint -
-      setup_rising,fall_constraint { lappend setup $values }
-      hold_rising,rise_constraint -
-      hold_rising,fall_constraint  { lappend hold $values }
-      rising_edge,cell_rise -
-      rising_edge,cell_fall {
-        if {$index eq ""} {
-          error "$model.lib: clock-to-output of $pin without index"
-        }
-        if {![dict exists $loads $pin]} {
-          error "pdm_$mode.sdc sets no load on $pin"
-        }
-        lappend clock_to_output [table_value $index $values [dict get $loads $pin]]
-      }
-    }
-  }
-}
-
-foreach {name list} [list "setup arc" $setup "hold arc" $hold "clock-to-output arc" $clock_to_output] {
-  if {[llength $list] == 0} {
-    error "$model.lib holds no $name"
-  }
-}
-
-# The models are written from the functional constraints.
-if {$mode ne "func"} {
-  set figures {- - - -}
-} else {
-  set figures [list \
-    [format "%.3f" [tcl::mathfunc::max {*}$setup]] \
-    [format "%.3f" [tcl::mathfunc::max {*}$hold]] \
-    [format "%.3f" [tcl::mathfunc::max {*}$clock_to_output]] \
-    [format "%.3f" [tcl::mathfunc::min {*}$clock_to_output]]]
-}
-
-puts [format "row %-6s %-5s %-6s %9s %9s %9s %9s  %9s %9s %9s %9s" $view_set $mode $corner {*}$slacks {*}$figures]
+puts [format "row %-6s %-5s %-6s %9s %9s %9s %9s" $view_set $mode $corner {*}$slacks]
 
 if {$failures > 0} {
   puts "VIEWS TIMING CHECK FAIL: $view_set $mode $corner, $failures problems"
