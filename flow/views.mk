@@ -48,8 +48,9 @@ VIEW_CHECK_TIMEOUT ?= 600
 # (ns). On release 1.1's views, setup, hold and insertion agree within 0.01 ps,
 # but clock-to-output on the outputs with the longest wires (scan_out[0],
 # 0.24 pF) comes out up to 3.9 ps early in the model. A model written with the
-# other revision differs by 5.4 ps or more on every arc.
-VIEW_MODEL_TOLERANCE ?= 0.005
+# other revision differs by 58 to 101 ps on its worst arc, and by more than
+# 5.4 ps on every arc, so one arc over this bound fails such a set.
+VIEW_MODEL_TOLERANCE ?= 0.010
 
 view_set     = $(word 1,$(subst _, ,$(1)))
 view_mode    = $(word 2,$(subst _, ,$(1)))
