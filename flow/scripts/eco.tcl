@@ -54,6 +54,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# The buffers that repair_design inserts for fanout and capacitance are sized
+# before their nets have a route. In run 35 one such sg13g2_buf_1 drove 0.16 pF
+# round the SRAM column to two SRAM data inputs, 1.49 ns of slew against their
+# 0.595 ns, and nothing after it looked at slew again. A second pass reads the
+# incremental global route of those nets.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 repair_timing_helper -hold
