@@ -346,3 +346,114 @@ in the format of the review findings.
        measure on release 1.0's tree and 0.085 ns above it on release 1.1's.
      - The calibration table in the baseline record.
      - run 32 (record 021): the clock-tree stage reads the ``clk_core`` mean at 1.683 ns against sign-off's 1.682 ns at the slow corner (release 1.0: 2.388 against 2.327 ns), and fast hold +0.061 against +0.030 ns. It reads the branch means 1.636 to 1.748 ns against sign-off's 1.565 to 1.904 ns, so the spread is not calibrated
+
+Release 1.2 review
+==================
+
+Release 1.2 closes the block on revision 0.1.4 of the standard-cell Liberty,
+the PDK's own copy, as well as on the flow platform's revision 0.1.3, which
+sign-off reads. The review of that change raised the findings below. L5 to
+L7 are relations that the timing of release 1.1 on 0.1.4 showed broken or
+thinned (run record 023).
+
+.. list-table:: Release 1.2 review findings
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - Revision 0.1.4 is not a slower library. It gives about 200 input
+       pins, clock pins of flops and clock gates among them, a capacitance
+       range around 0.1.3's value, and the timer reads the top in late
+       analysis and the bottom in early analysis. A plan that treated 0.1.4
+       as a setup derate would miss hold, since the early side gets faster
+       at every corner.
+     - serious
+     - Setup and hold repair both read 0.1.4, which bounds 0.1.3 on both
+       sides. The premise was confirmed from the timer (a one-gate netlist,
+       ``report_dcalc -min`` and ``-max``) and by a copy of 0.1.4 with every
+       range set to its nominal value (``scripts/liberty_flatten.py``).
+     - Release 1.1 timed with 0.1.3, 0.1.4 and the flattened copy in both
+       modes at three corners (run 34).
+     - confirmed in run 34 (record 023): the flattened copy equals 0.1.3 within 0.1 ps in every figure; 0.1.4 reads setup 0.224 ns worse and fast hold 0.025 ns worse, with insertion (the mean of early and late) within 1 ps
+   * - L2
+     - The flow repairs against its corner lists only, and several scripts
+       name the corners: the fitted wire figures and their 1.12 and 0.88
+       scaling in ``layer_rc.tcl``, the extraction that the ECO's second
+       session reads, and the slack read by the repair gates of
+       ``post_cts.tcl``, ``post_grt.tcl`` and ``eco_routed.tcl``. A new
+       corner for 0.1.4 would be estimated with the platform's wire figures
+       and never trigger a repair.
+     - serious
+     - The corners keep their names, slow and fast, and their cell Liberty
+       (``SLOW_LIB_FILES``, ``FAST_LIB_FILES``, synthesis's ``LIB_FILES``
+       and the placement check's) is the PDK's 0.1.4. Every script that
+       names the corners then reads 0.1.4 with the fitted wire figures.
+     - The ECO's extraction report beside the project's 0.1.4 timing on
+       sign-off's extraction, and the repair gates' figures, in the closing
+       run.
+     - met in run 38 (record 025): the ECO's second session read +0.039 ns of fast hold on its 0.1.4 extraction, as the project's 0.1.4 timing does on sign-off's extraction; on release 1.1's database it read -0.031 ns of setup and +0.005 ns of fast hold, the figures of run 34 (record 024)
+   * - L3
+     - Scan-shift hold of the captures from the ``clk_cfg`` tree into the
+       core tree and back (snapshot, status word, synchronizer first
+       stages) and of the register port on 0.1.4. The flow's constraints
+       bound these crossings by ``set_max_delay`` and check no hold on
+       them, and the only cover, the ECO's delay cells on the snapshot and
+       status inputs, was sized on 0.1.3. On release 1.1, 0.1.4 took the
+       synchronizer first stages to +0.058 ns at the fast corner.
+     - serious
+     - The routed repair round of the ECO stage runs a second time with the
+       scan-shift constraints (``ECO_MODE=shift``) and repairs hold below
+       0.02 ns on 0.1.4 at both corners. ``clock_balance.tcl`` keeps the
+       ``clk_cfg`` tree's mean within 0.09 ns of the core mean, as before.
+     - The shift capture table and the register port's hold on 0.1.4 in
+       the closing run; the shift round's report.
+     - met in run 38 (record 025): on 0.1.4 at the fast corner in scan shift the captures between the trees keep +0.102 ns (``u_regs.u_sync_status_req`` first stage) to +0.177 ns (``config_q``), the ``cfg_*`` inputs +0.033 ns and ``cfg_ack`` and ``cfg_rdata`` +0.163 ns; the shift round found nothing under 0.02 ns. The ``clk_cfg`` tree arrives 0.138 ns after the core mean at the slow corner on sign-off's measure (0.031 ns before it in release 1.1), which is what thins the ``cfg_*`` inputs; the ECO does not realign it
+   * - L4
+     - The two revisions carry the same library and cell names, so a chip
+       cannot time the block's netlist with one revision while its own
+       logic uses the other, and a single Liberty model written with 0.1.3
+       would be read with 0.1.4 cells around it.
+     - moderate
+     - ``make views`` writes a Liberty model for each revision and corner,
+       named by revision in the file and library name, each in a session
+       with that revision's cell Liberty only. ``make views-check`` times
+       the flat views (netlist and corner SPEF) with each revision at the
+       slow, typical and fast corners and fails where a model's arc differs
+       from that timing by more than 10 ps.
+     - views-check on release 1.1's views and on the closing run's, and once
+       on a set written with the wrong revision.
+     - met: views-check passed on release 1.1's views and on run 38's (largest model arc 4.7 ps from the flat timing), and failed on a rev013 set of run 38 written with 0.1.4's cells (495 to 639 of 640 arcs off, the worst by 107 ps at the slow corner; record 025)
+   * - L5
+     - Setup at the slow corner on the multiplicand broadcast from
+       ``u_store`` into the partial products of ``u_cmul_x`` and
+       ``u_cmul_y`` (21 cells from the launching register, mostly ranged
+       inputs). Release 1.1 misses it on 0.1.4 by 0.031 ns.
+     - serious
+     - Repair on 0.1.4 (L2). No change of structure was needed.
+     - Setup on 0.1.4 and on 0.1.3 in the closing run.
+     - met in run 38 (record 025): setup at the slow corner +0.176 ns on 0.1.4 and +0.298 ns on 0.1.3; 85 branch pairs under 0.6 ns on 0.1.4 (232 for release 1.1), none failing
+   * - L6
+     - Hold at the fast corner, with the SRAM inputs the tightest: on 0.1.4
+       release 1.1 keeps +0.005 ns on the phase store's inputs, and the hold
+       pairs below 0.06 ns grow from 15 to 44.
+     - serious
+     - Hold repair on 0.1.4 at both corners in the flow and the ECO stage,
+       with the flow's 0.06 ns margin.
+     - Hold on 0.1.4 at every corner in both modes, and the SRAM input
+       table, in the closing run.
+     - met in run 38 (record 025): hold on 0.1.4 +0.186, +0.114 and +0.039 ns in functional mode and +0.186, +0.091 and +0.033 ns in scan shift at the slow, typical and fast corners; SRAM inputs +0.039 ns at the fast corner (phase store); 4 branch pairs under 0.06 ns (44 for release 1.1)
+   * - L7
+     - The port budgets thin on 0.1.4: hold from ``scan_in`` at the fast
+       corner falls from +0.078 to +0.058 ns in functional mode, and from
+       the stream inputs from +0.114 to +0.084 ns.
+     - moderate
+     - Covered by the repair on 0.1.4 (L2) and the shift round (L3); the
+       budgets themselves are the specification's and stay.
+     - Port-path slack per group on 0.1.4 in the closing run.
+     - met in run 38 (record 025): on 0.1.4 at the fast corner ``scan_in`` holds by +0.051 ns, the stream inputs by +0.058 ns and the ``cfg_*`` inputs by +0.068 ns in functional mode, and the ``cfg_*`` inputs by +0.033 ns in scan shift; every output by at least +0.104 ns. Several are thinner than release 1.1's on 0.1.4, all are met

@@ -277,7 +277,14 @@ placement starts afresh with them.
 Global placement runs timing-driven and routability-driven at a target
 density of 0.62, with one site of padding on each side of every cell. Both
 corners are loaded in every step (``CORNERS = slow fast``, with the SRAM
-views), so resizing and repair see slow setup and fast hold together. The
+views), so resizing and repair see slow setup and fast hold together. Both
+corners, synthesis and the placement check read the PDK's own
+standard-cell Liberty, revision 0.1.4, while sign-off reads the flow
+platform's copy, revision 0.1.3. Revision 0.1.4 gives about 200 input pins
+a capacitance range around 0.1.3's value, and the timer reads the top of
+the range in late analysis and its bottom in early analysis, so a block
+repaired on 0.1.4 meets 0.1.3 on both the setup and the hold side
+(``runs/023-revision-0.1.4-baseline.rst``). The
 stock placement stage repairs only slew and capacitance. ``place_repair.tcl``
 adds a setup repair once the placement is legal and
 legalizes the new cells. Hold is repaired after the clock tree. Setup is
@@ -450,7 +457,12 @@ report, netlist, SPEF and GDS. The steps are the following.
    except that capacitance is repaired to 35% below the limit instead of
    20%: at 20% a buffer on six clock gate enables came out at 327.9 fF
    against 300 fF after detailed routing (run 22). Each repair is followed
-   by legalization and an incremental global route.
+   by legalization and an incremental global route. Slew and capacitance
+   are repaired twice, the second time on the incremental global route of
+   the first pass's new buffers, which the first pass sizes before their
+   nets have a route: in run 35 it split a net whose fanout of 9 counted
+   five antenna diodes and drove two SRAM data inputs round the SRAM column
+   from an ``sg13g2_buf_1``, with 1.49 ns of slew against their 0.595 ns.
 4. A net that reaches SRAM inputs in channel X and in channel Y runs round
    the X1 and Y1 pair, and detailed routing drew such nets longer than their
    global route (run 20: write address bit 4, 1,253 um, 0.85 ns of slew at
@@ -476,7 +488,8 @@ report, netlist, SPEF and GDS. The steps are the following.
    equals sign-off's to the picosecond; the nominal SPEF that the stage read
    before had called the block 0.36 ns better than sign-off.
 8. A second session, ``eco_routed.tcl``, reads the written database and
-   that extraction. Where setup misses or fast hold is below 0.02 ns, it
+   that extraction. Where setup misses or hold at either corner is below
+   0.02 ns, it
    repairs setup by sizing and pin swaps (buffering is skipped, since the
    repair finds no Steiner tree on an extracted net) and hold with buffers,
    locks every other cell while the changed ones are legalized, destroys the
@@ -488,6 +501,14 @@ report, netlist, SPEF and GDS. The steps are the following.
    miss and its own extraction shows a smaller sum of setup miss and hold
    shortfall. Otherwise the first session's database stands, and the log
    says so.
+9. The same session runs once more with the scan-shift constraints and
+   repairs hold only. In scan shift ``clk_cfg`` drives both trees, so the
+   captures from one tree into the other (the configuration snapshot, the
+   status word and the synchronizer first stages) and the register port's
+   outputs have hold checks, while the flow's constraints bound those
+   crossings by ``set_max_delay`` and set no hold check on them. The delay
+   cells of step 5 stay, and this round covers whatever falls below 0.02 ns
+   on revision 0.1.4.
 
 The first session routes every signal net again, because its repair on the
 global route moves several hundred cells, and an earlier attempt to reroute

@@ -29,14 +29,14 @@ signal layers                   Metal1 to Metal5
 supply layers                   Metal1, Metal5, TopMetal1
 =============================== ==========================================
 
-Every measured figure in these notes belongs to run 32, commit 5fec55d, the
-signed-off closing run of release 1.1, unless its table or sentence names
-another run. Run 32 is a clean build of that commit through the ECO stage
-and sign-off. Figures labelled run 27 were read on a build of release 1.0,
-which has the same outline, macro placement and power grid but the old
-clock trees and a seven-entry output FIFO. Where a figure was measured for
-these notes rather than taken from sign-off, the table that holds it says
-so.
+Every measured figure in these notes belongs to run 38, commit e29ffb2, the
+signed-off closing run of release 1.2, unless its table or sentence names
+another run. Run 38 is a clean build of that commit through the ECO stage
+and sign-off. Figures labelled run 32 belong to release 1.1, and those
+labelled run 27 were read on a build of release 1.0, which has the same
+outline, macro placement and power grid but the old clock trees and a
+seven-entry output FIFO. Where a figure was measured for these notes rather
+than taken from sign-off, the table that holds it says so.
 
 Hand-off views
 ==============
@@ -52,9 +52,14 @@ View       File                           Corner or mode     Source
 GDS        ``pdm.gds``                    (none)             final GDS of the ECO stage, kit cells merged
 LEF        ``pdm.lef``                    (none)             abstract of the final database, keep-out
                                                              left open (section 5)
-Liberty    ``pdm_slow.lib``               slow_1p08V_125C    timing model of the final database
-Liberty    ``pdm_typ.lib``                typ_1p20V_25C      as above
-Liberty    ``pdm_fast.lib``               fast_1p32V_m40C    as above
+Liberty    ``pdm_rev014_slow.lib``        slow_1p08V_125C    timing model of the final database on cell
+                                                             Liberty revision 0.1.4
+Liberty    ``pdm_rev014_typ.lib``         typ_1p20V_25C      as above
+Liberty    ``pdm_rev014_fast.lib``        fast_1p32V_m40C    as above
+Liberty    ``pdm_rev013_slow.lib``        slow_1p08V_125C    timing model of the final database on cell
+                                                             Liberty revision 0.1.3
+Liberty    ``pdm_rev013_typ.lib``         typ_1p20V_25C      as above
+Liberty    ``pdm_rev013_fast.lib``        fast_1p32V_m40C    as above
 netlist    ``pdm.v``                      (none)             final netlist, scan chains included
 SPEF       ``pdm_slow.spef``              slow_1p08V_125C    extracted as sign-off extracts, capacitance
                                                              x1.12
@@ -64,11 +69,18 @@ SDC        ``pdm_func.sdc``               functional         self-contained, no 
 SDC        ``pdm_shift.sdc``              scan shift         self-contained, no sourced file
 ========== ============================== ================== ==========================================
 
-Each Liberty view is written from a session that holds its own corner only,
-because a session with several corners gives every view the slow
-clock-to-output delays. The timing models rest on the kit's Liberty views of
-the SRAMs and on the flow platform's standard-cell Liberty (section 9), at
-the same corner.
+Each Liberty view is written from a session that holds its own corner and
+its own standard-cell Liberty revision only, because a session with several
+corners gives every view the slow clock-to-output delays. The models rest on
+the kit's Liberty views of the SRAMs and on one of two revisions of the
+standard-cell Liberty at the same corner: 0.1.4, the PDK's own copy in
+``libs.ref``, which the flow repairs against, and 0.1.3, the flow platform's
+copy, which sign-off reads. The library name carries the revision
+(``pdm_rev014_slow``). Both revisions use the same library and cell names,
+so the block's netlist can be timed flat only with the revision that the
+chip's own logic uses. A chip that uses the other revision, or both, times
+the block through the Liberty model of each revision in use. The SDC and
+SPEF views serve both revisions.
 
 Pins
 ====
@@ -79,7 +91,7 @@ Signal pins
 The signal pins are grouped by edge as the following table shows. Positions
 are pin centres along the edge in um, y on the west and east edges and x on
 the south edge. The north edge has no pin. The table was read for these notes
-from the final database of run 32 with ``scripts/pin_table.tcl``. A bus
+from the final database of run 38 with ``scripts/pin_table.tcl``. A bus
 whose pins fall into two groups more than 100 um apart is given in two
 rows, as the script prints it.
 
@@ -93,9 +105,9 @@ west   ``in_ready``                     Metal3 out    1     459.90     459.90
 west   ``in_data[63:48]``,              Metal3 in     26    685.86     716.10
        ``in_data[41:32]``
 west   ``in_data[47:42]``               Metal3 in     6     879.90     884.10
-east   ``out_data[63:0]``               Metal3 out    64    140.70     247.38
+east   ``out_data[63:0]``               Metal3 out    64    140.70     246.54
 east   ``out_ready``                    Metal3 in     1     232.26     232.26
-east   ``out_valid``                    Metal3 out    1     234.78     234.78
+east   ``out_valid``                    Metal3 out    1     233.10     233.10
 south  ``clk_core``                     Metal2 in     1     803.04     803.04
 south  ``cfg_rdata[31:0]``              Metal2 out    32    818.40     877.92
 south  ``cfg_addr[3:0]``                Metal2 in     4     819.36     867.36
@@ -283,29 +295,60 @@ Insertion delay
 
 The chip's clock tree should allow for the block's own insertion delay, and
 the port budgets count from the mean arrival. The following table gives the
-arrival of the rising edge at the block's register clock pins, measured from
-each clock port by sign-off on run 32 (its timing reports of each mode and
-corner). In scan shift ``clk_cfg`` reaches every register.
+arrival of the rising edge at the block's register clock pins, from each
+clock port, on run 38 with sign-off's extraction, for each revision of the
+standard-cell Liberty. Each register's arrival is the mean of its early and
+late arrival, and the table gives the earliest, the mean and the latest of
+them. On 0.1.3 the figures are sign-off's, and on 0.1.4 those of the
+project's timing (``make check-timing-rev``). In scan shift ``clk_cfg``
+reaches every register.
 
-=========== ========== ================ ========= ========== ========== ==========
-Mode        Clock      Corner           Registers Earliest   Mean       Latest
-=========== ========== ================ ========= ========== ========== ==========
-functional  clk_core   slow_1p08V_125C  2,941     1.565 ns   1.682 ns   1.904 ns
-functional  clk_core   typ_1p20V_25C    2,941     0.972 ns   1.058 ns   1.222 ns
-functional  clk_core   fast_1p32V_m40C  2,941     0.631 ns   0.699 ns   0.833 ns
-functional  clk_cfg    slow_1p08V_125C  172       1.509 ns   1.651 ns   1.746 ns
-functional  clk_cfg    typ_1p20V_25C    172       0.929 ns   1.017 ns   1.073 ns
-functional  clk_cfg    fast_1p32V_m40C  172       0.614 ns   0.672 ns   0.702 ns
-scan shift  clk_cfg    slow_1p08V_125C  3,113     1.509 ns   1.662 ns   1.885 ns
-scan shift  clk_cfg    typ_1p20V_25C    3,113     0.929 ns   1.042 ns   1.207 ns
-scan shift  clk_cfg    fast_1p32V_m40C  3,113     0.614 ns   0.693 ns   0.828 ns
-=========== ========== ================ ========= ========== ========== ==========
+=========== ========== ====== ========= =========================== ===========================
+Mode        Clock      Corner Registers Revision 0.1.3 (ns)         Revision 0.1.4 (ns)
+                                        earliest / mean / latest    earliest / mean / latest
+=========== ========== ====== ========= =========================== ===========================
+functional  clk_core   slow   2,941     1.483 / 1.565 / 1.752       1.482 / 1.565 / 1.751
+functional  clk_core   typ    2,941     0.920 / 0.981 / 1.118       0.919 / 0.981 / 1.117
+functional  clk_core   fast   2,941     0.597 / 0.648 / 0.751       0.597 / 0.647 / 0.750
+functional  clk_cfg    slow   172       1.486 / 1.703 / 1.786       1.485 / 1.703 / 1.786
+functional  clk_cfg    typ    172       0.914 / 1.050 / 1.100       0.914 / 1.050 / 1.101
+functional  clk_cfg    fast   172       0.602 / 0.692 / 0.724       0.602 / 0.692 / 0.724
+scan shift  clk_cfg    slow   3,113     1.486 / 1.602 / 1.786       1.485 / 1.602 / 1.786
+scan shift  clk_cfg    typ    3,113     0.914 / 1.000 / 1.133       0.914 / 0.999 / 1.133
+scan shift  clk_cfg    fast   3,113     0.602 / 0.662 / 0.764       0.602 / 0.662 / 0.763
+=========== ========== ====== ========= =========================== ===========================
 
-In run 32, at the slow corner, the port registers lie within 0.187 ns of
-the mean on ``clk_core`` and 0.142 ns on ``clk_cfg`` in functional mode, and
-within 0.177 ns of the common mean in scan shift. These are sign-off's port
-skew figures, and the first is its worst port skew. The worst slew at a
-register clock pin is 104.1 ps at the typical corner.
+A capacitance range moves a pin's early and late arrival apart by about the
+same amount, so the means of the two revisions differ by less than 1 ps, and
+one clock budget serves both. The chip balances its own stream and
+register-port registers to the mean of the table at its corner. The port
+registers lie within 0.149 ns of the mean of their clock at the slow corner
+in functional mode and within 0.180 ns of the common mean in scan shift, on
+both revisions, against sign-off's limit of 3% of the period or 500 ps. The
+second is sign-off's port skew of run 38. The worst slew at a register clock pin at the typical corner is
+106.7 ps on 0.1.3 and 108.3 ps on 0.1.4.
+
+The Liberty models give the insertion as minimum and maximum clock tree
+paths, without derates, as the following table shows (rising edge, from
+``make views`` on run 38).
+
+============ ========= ===================== =====================
+Model        Corner    ``clk_core`` (ns)     ``clk_cfg`` (ns)
+                       min / max             min / max
+============ ========= ===================== =====================
+rev013       slow      1.339 / 1.611         1.310 / 1.610
+rev013       typ       0.839 / 1.039         0.817 / 1.004
+rev013       fast      0.555 / 0.709         0.553 / 0.675
+rev014       slow      1.314 / 1.626         1.300 / 1.623
+rev014       typ       0.823 / 1.051         0.809 / 1.015
+rev014       fast      0.544 / 0.719         0.547 / 0.682
+============ ========= ===================== =====================
+
+The ``clk_cfg`` registers arrive 0.138 ns after the ``clk_core`` registers
+on average at the slow corner in functional mode (0.045 ns at the fast
+corner). The clock-tree stage aligns the two trees within 0.09 ns on its
+own estimate, and the extraction made the core tree faster than that
+estimate by more than the ``clk_cfg`` tree.
 
 Resets
 ------
@@ -366,20 +409,36 @@ apply has reached the core (section 3.3 of the interface specification).
 Limitations and open items
 ==========================
 
-The block is signed off: sign-off of run 32 passed every check, with no
-open item. Setup is met in both modes at every corner (+0.194 ns in
-functional mode at the slow corner), and hold at every corner in both
-modes (+0.030 ns at the fast corner, on the phase store's ``A_MEN`` input).
-The ECO stage puts a delay cell on each input of the configuration snapshot
-crossing into ``u_cfg_rx.config_q``, because run 27 had missed hold there in
-scan shift at the fast corner by 0.011 ns. In run 32 that crossing keeps
-+0.198 ns of hold in scan shift at the fast corner. The limitations are the
+The block is signed off: sign-off of run 38 passed every check, with no
+open item, and the project's timing on revision 0.1.4 passed. Setup is met
+in both modes at every corner (+0.298 ns on 0.1.3 and +0.176 ns on 0.1.4 in
+functional mode at the slow corner), and hold at every corner in both modes
+(+0.057 ns on 0.1.3 and +0.033 ns on 0.1.4 at the fast corner). The ECO
+stage puts a delay cell on each input of the configuration snapshot crossing
+into ``u_cfg_rx.config_q`` and of the status word, and repairs hold in scan
+shift on 0.1.4 where it falls below 0.02 ns. The limitations are the
 following.
 
-- The Liberty views and sign-off use the flow platform's copy of the
-  standard-cell Liberty, revision 0.1.3. The PDK's own copy in ``libs.ref``
-  is revision 0.1.4 and times the worst setup path of run 23 about 0.24 ns
-  slower. The chip must time the block with revision 0.1.3.
+- The block is closed on both revisions of the standard-cell Liberty. The
+  flow repairs against the PDK's revision 0.1.4, sign-off reads the flow
+  platform's revision 0.1.3, and the project's own timing checks 0.1.4 on
+  sign-off's extraction. Both revisions carry the same library and cell
+  names, so a chip times the block flat (netlist and SPEF) only with the
+  revision of its own logic. A chip that uses both revisions times the
+  block through the Liberty model of each (section 2).
+- The Liberty models carry no derate and no uncertainty, since
+  ``write_timing_model`` leaves them out, and they state only the latest
+  clock-to-output delay. The chip applies its own OCV to the block's arcs.
+  On revision 0.1.4 the earliest change at an output comes up to 0.100 ns
+  before the model's clock-to-output at the slow corner (``in_ready``),
+  0.065 ns at the typical and 0.048 ns at the fast corner (run 38, ``make
+  views-check``), and on 0.1.3 at most 3 ps. Hold at the chip's registers
+  behind the block's outputs is to be judged with that allowance or on the
+  flat views.
+- The ``clk_cfg`` registers arrive 0.138 ns after the ``clk_core``
+  registers on average at the slow corner (section 6.2). The register
+  port's inputs keep +0.033 ns of hold in scan shift at the fast corner on
+  0.1.4 for that reason, the least of any port group.
 - Two RTL changes were made after the freeze. The first (section "RTL
   freeze" of the architecture plan) came before release 1.0. Before it,
   with an apply and a clear in one register write, a start flag on the edge

@@ -1,5 +1,5 @@
 =====================================
-Avocet-PDM release 1.1
+Avocet-PDM release 1.2
 =====================================
 
 .. sectnum::
@@ -7,18 +7,20 @@ Avocet-PDM release 1.1
 Release
 =======
 
-Release 1.1, commit 254f7cf, hands over ``pdm``, the polarization-diversity
+Release 1.2 hands over ``pdm``, the polarization-diversity
 phase demodulator, as an IHP SG13G2 hard macro for 135 MHz with five SRAMs.
-The routed block is that of run 32, a clean build of commit 5fec55d through
+The routed block is that of run 38, a clean build of commit e29ffb2 through
 the ECO stage to GDS, and it is signed off (section 3). The block has the
-ports, function, outline and constraints of release 1.0. Its clock trees are
-built by the project's own scripts and take 9.35 mW instead of 25.5 mW, and
-its output FIFO has six entries instead of seven (section 4).
+ports, function, outline, constraints and clock trees of release 1.1. It is
+closed on both revisions of the SG13G2 standard-cell Liberty: 0.1.3, the
+flow platform's copy, which sign-off reads, and 0.1.4, the PDK's own copy,
+which the flow now repairs against (section 4).
 
-Release 1.0 is commit c20d8bb, which built the design of commit 7c53ea6
-(closing run 28). It stays buildable from that commit.
+Release 1.1 is commit 254f7cf, which built the design of commit 5fec55d
+(closing run 32), and release 1.0 is commit c20d8bb, which built the design
+of commit 7c53ea6 (closing run 28). Both stay buildable from their commits.
 
-Every figure in this document is that of run 32 unless it names another
+Every figure in this document is that of run 38 unless it names another
 run.
 
 Contents
@@ -38,14 +40,16 @@ constraints           ``flow/constraints/``, one file for each mode    (source)
                       and the files that it reads
 implementation        ``flow/``, ORFS configuration and hook scripts   ``make eco``
 sign-off records      ``signoff/``, ``runs/signoff.csv``, ``runs/``    ``make signoff``
+timing on 0.1.4       ``scripts/timing_rev.tcl``                       ``make check-timing-rev``
 documents             ``doc/``                                         (source)
 hand-off views        ``build/views``                                  ``make views``
 ===================== ================================================ ================================
 
 The views are built from a clean checkout as follows. ``make signoff`` runs
-every stage through the ECO stage and then sign-off. ``make views`` writes
-the views from the final database and GDS of the ECO stage, each Liberty
-view in a session of its own, and ``make views-check`` loads them back.
+every stage through the ECO stage, then sign-off and the project's own
+checks, the timing on revision 0.1.4 among them. ``make views`` writes the
+views from the final database and GDS of the ECO stage, and ``make
+views-check`` loads them back.
 
 .. code-block:: sh
 
@@ -59,14 +63,14 @@ Sign-off
 Verdict
 -------
 
-**Verdict: SIGNOFF PASS (run 32, commit 5fec55d)**
+**Verdict: SIGNOFF PASS (run 38, commit e29ffb2)**
 
-Run 32 was judged by ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a
-fresh clone of commit 5fec55d with an empty build folder, and took 63
+Run 38 was judged by ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a
+fresh clone of commit e29ffb2 with an empty build folder, and took 60
 minutes. Sign-off passed 28 checks with no open item, and the project's own
 checks (floorplan, clocks, GDS layers and keep-out, scan shift on the final
-netlist, four-state reset) passed. The checks of sign-off are grouped by
-result in the following table.
+netlist, four-state reset and the timing on revision 0.1.4) passed. The
+checks of sign-off are grouped by result in the following table.
 
 ============== =========================================================================
 Result         Checks
@@ -79,164 +83,162 @@ nothing to     lock (no locked copy beside the clean clone), frozen, rebuilt, le
 judge (6)      faults, record (figures written to ``runs/signoff.csv``, not compared)
 ============== =========================================================================
 
-Run 31, a trial build of the same design in a working folder, gave 86 of
-the 87 sign-off figures of run 32 exactly, all but the wall time of the RTL
-simulation.
-
-The release bars were then judged by ``signoff run signoff/pdm.toml
---release`` on run 32's build at the release commit 254f7cf, without
-rebuilding. It gave SIGNOFF PASS with 29 checks, the record check among
-them, and no open item (run record "Release run of release 1.1").
+The release bars are judged by ``signoff run signoff/pdm.toml --release``
+at the release commit on run 38's build, without rebuilding (run record
+025).
 
 Figures
 -------
 
-The main figures of run 32 are given in the following table. Timing is with
-sign-off's extraction, and it rests on the SRAMs' Liberty views.
+The main figures of run 38 are given in the following table. Sign-off's
+figures are on revision 0.1.3. Those on revision 0.1.4 are the project's
+own timing (``make check-timing-rev``) on sign-off's extraction, with the
+same constraints, OCV derates and uncertainties. Both rest on the SRAMs'
+Liberty views.
 
-=============================== ==================================== ==================
-Figure                          Value                                Run
-=============================== ==================================== ==================
-setup, functional, slow         +0.194 ns                            sign-off, run 32
-setup, functional, typ and fast +1.599 ns, +2.278 ns                 sign-off, run 32
-hold, functional, worst corner  +0.030 ns (fast)                     sign-off, run 32
-hold, scan shift, worst corner  +0.030 ns (fast)                     sign-off, run 32
-port skew, worst                0.187 ns                             sign-off, run 32
-clock-pin slew, typical         104.1 ps                             sign-off, run 32
-``clk_core`` mean insertion     1.682 ns at the slow corner          sign-off, run 32
-throughput                      512 cycles a sweep                   sign-off, run 32
-latency                         21 cycles                            sign-off, run 32
-cells after synthesis           43,678 (34,347 logic cells)          sign-off, run 32
-utilization, whole core         60.3%                                sign-off, run 32
-wire length                     1.76 m                               sign-off, run 32
-power, sustained workload       46.6 mW at the typical corner        sign-off, run 32
-clock network power, workload   9.35 mW at the typical corner        sign-off, run 32
-static IR drop                  0.10% (1.21 mV), 100 um feed grid    sign-off, run 32
-DRC, routing, LVS, antennas     clean                                sign-off, run 32
-die                             1,615.95 x 1,077.30 um               sign-off, run 32
-=============================== ==================================== ==================
+=============================== =========================== =========================== =======================
+Figure                          Revision 0.1.3              Revision 0.1.4              Target
+=============================== =========================== =========================== =======================
+setup, functional, slow         +0.298 ns                    +0.176 ns                   +0.10 ns (0.1.3), 0
+setup, scan shift, slow         +3.600 ns                   +3.549 ns                   0
+hold, functional, slow/typ/fast +0.206/+0.132/+0.059 ns                      +0.186/+0.114/+0.039 ns     0
+hold, scan shift, slow/typ/fast +0.206/+0.123/+0.057 ns                      +0.186/+0.091/+0.033 ns     0
+register port and scan ports    met                         met, worst hold +0.033 ns   budgets of the
+                                                            (``cfg_*`` inputs, shift,   specification
+                                                            fast)
+port skew, worst                0.180 ns                  0.180 ns                    3% of the period or
+                                                                                        500 ps
+clock-pin slew, typical         106.7 ps                  108.3 ps                    150 ps
+slew, capacitance, fanout       met                         met                         Liberty and SDC
+``clk_core`` mean insertion     1.565 ns at slow          1.565 ns at slow            1.8 ns
+throughput, latency             512 cycles a sweep, 21      (function)                  512, at most 30
+                                cycles
+power, sustained workload       47.1 mW at typical                                   54 mW
+clock network power, workload   9.41 mW at typical                                15.0 mW
+static IR drop                  0.06% (0.72 mV), 100 um feed grid                                  3%
+DRC, routing, LVS, antennas     clean                                                   clean
+die                             1,615.95 x 1,077.30 um                                  1,740,863 um2
+=============================== =========================== =========================== =======================
 
-Changes from release 1.0
+Changes from release 1.1
 ========================
 
-Clock trees
------------
+Cell Liberty revision 0.1.4
+---------------------------
 
-In release 1.0 the stock tree builder spent 25.5 of the block's 62.7 mW on
-the clock network (run record 019). It gave every gated net a root buffer
-and a branching level of ``sg13g2_buf_16``, even for two registers, and
-reached the gates through a binary trunk with a repeater every 100 um. Both
-trees are now built by the project's own scripts, as section "Clock tree"
-of the flow document describes.
+The flow, sign-off and the views of release 1.1 read the flow platform's
+copy of the standard-cell Liberty, revision 0.1.3. The PDK's own copy in
+``libs.ref`` is revision 0.1.4. It gives about 200 input pins, clock pins of
+flops and clock gates among them, a capacitance range around 0.1.3's value,
+about 10% below and 12% above it at the slow corner and 12% below and 14%
+above at the fast corner, and changes the tables of a few cells by a few
+picoseconds. The timer reads the top of a range in late analysis and its
+bottom in early analysis. Run 34 timed release 1.1 with both revisions and
+with a copy of 0.1.4 whose ranges were set to their nominal value (record
+023). The copy agreed with 0.1.3 within 0.1 ps, so 0.1.4 is a load spread
+that bounds 0.1.3 on both sides. On release 1.1 it failed setup at the slow
+corner by 0.031 ns, on the multiplicand broadcast from ``u_store`` into
+``u_cmul_x``, and thinned every hold relation, the phase store's inputs to
++0.005 ns and the scan-shift synchronizer captures to +0.058 ns at the fast
+corner. A chip on the PDK's current libraries could not take that block.
 
-- ``clock_roots.tcl`` copies each clock gate for every group of at most
-  eight of its registers within 80 um and moves each copy to the centre of
-  its registers. The 44 gates of the design become 612.
-- ``clock_groups.tcl`` splits the sinks of a net into such groups by place.
-- ``clock_tree.tcl`` lets each gate copy drive its registers directly, or
-  through one leaf buffer above 20 fF of load, gives each SRAM clock pin an
-  ``sg13g2_buf_4`` of its own, and builds the trunk level by level with at
-  most eight loads a buffer, each the smallest buffer for its load.
-- ``clock_balance.tcl`` aligns every branch to the latest one, with each
-  delay cell placed as high in the tree as the branches below it allow, and
-  delays the ``clk_cfg`` tree until its mean is within 0.09 ns of the core
-  tree's.
+Repair on 0.1.4
+---------------
 
-The trees were chosen from nine trial trees, each judged at the clock-tree
-stage (run record 020). The following table compares the two releases, each
-from sign-off of its closing run.
+The flow keeps its two corners, slow and fast, and their cell Liberty, and
+synthesis's, is now the PDK's 0.1.4. Every script that names the corners
+(the fitted wire figures and their scaling in ``layer_rc.tcl``, the ECO's
+extraction, the repair gates of ``post_cts.tcl``, ``post_grt.tcl`` and
+``eco_routed.tcl``) therefore reads 0.1.4 with no other change. The
+placement check reads the same revision. Because 0.1.4 bounds 0.1.3, a
+block repaired on it meets 0.1.3 with margin: setup at the slow corner is
++0.176 ns on 0.1.4 and +0.298 ns on 0.1.3.
+
+Scan-shift hold
+---------------
+
+In scan shift ``clk_cfg`` drives both trees, so the captures from one tree
+into the other and the register port's outputs have hold checks that the
+flow's constraints, which bound the crossings by ``set_max_delay``, leave
+out. Release 1.1 covered only the snapshot and status inputs, with delay
+cells sized on 0.1.3. The routed repair round of the ECO stage now runs a
+second time with the scan-shift constraints and repairs hold below 0.02 ns
+on 0.1.4 at both corners. In run 38 nothing fell below it, and the
+tightest scan-shift relation on 0.1.4 is the ``cfg_*`` inputs, +0.033 ns at
+the fast corner. The captures between the trees keep +0.102 to +0.177 ns
+there (section 5).
+
+ECO repair of slew
+------------------
+
+The trial build of the change (run 35) failed sign-off's electrical check.
+The ECO's ``repair_design`` counted five antenna diodes into the fanout of a
+net that drives two SRAM data inputs, split it, and drove the far SRAM pins
+with a new ``sg13g2_buf_1`` round the SRAM column, with 1.49 ns of slew
+against 0.595 ns (record 024). The ECO now runs ``repair_design`` a second
+time on the incremental global route of the new buffers' nets, which found
+and buffered that net.
+
+Views by revision
+-----------------
+
+``make views`` writes a Liberty model for each revision and corner, named
+by revision in the file and library name (``pdm_rev014_slow.lib``, library
+``pdm_rev014_slow``), each in a session with that revision's cell Liberty
+only. The two revisions carry the same library and cell names, so a chip
+can time the block's netlist flat only with the revision that its own logic
+uses, and a chip that mixes revisions times the block through the model of
+each. ``make views-check`` now times the flat views at the typical corner
+too, and compares every arc of each model with the flat timing of its
+revision. It was seen to fail on a set written with the wrong revision
+(section 6).
+
+Figures against release 1.1
+---------------------------
+
+The following table compares the two releases, each from its closing run.
+The figures on 0.1.4 of release 1.1 are those of run 34.
 
 =================================== ====================== ======================
-Figure                              Release 1.0            Release 1.1
-                                    (run 28)               (run 32)
+Figure                              Release 1.1            Release 1.2
+                                    (run 32, 34)           (run 38)
 =================================== ====================== ======================
-clock network power, workload       25.5 mW                9.35 mW
-block power, workload               62.7 mW                46.6 mW
-``clk_core`` mean insertion, slow   2.327 ns               1.682 ns
-setup, functional, slow             +0.246 ns              +0.194 ns
-hold, fast, both modes              +0.029 ns              +0.030 ns
-clock-pin slew, typical             39.0 ps                104.1 ps
-port skew, worst                    0.101 ns               0.187 ns
-standard-cell area                  627,730 um\ :sup:`2`   580,456 um\ :sup:`2`
-registers                           3,176                  3,113
+setup, functional, slow, 0.1.3      +0.194 ns              +0.298 ns
+setup, functional, slow, 0.1.4      -0.031 ns              +0.176 ns
+hold, fast, both modes, 0.1.3       +0.030 ns              +0.057 ns
+hold, fast, both modes, 0.1.4       +0.005 ns              +0.033 ns
+hold, typical, both modes, 0.1.4    +0.102 ns              +0.091 ns
+shift captures, hold, fast, 0.1.4   +0.058 ns              +0.102 ns
+``cfg_*`` inputs, shift hold, fast, +0.130 ns              +0.033 ns
+0.1.4
+clock network power, workload       9.35 mW                9.41 mW
+block power, workload               46.6 mW                47.1 mW
+``clk_core`` mean insertion, slow   1.682 ns               1.565 ns
+clock-pin slew, typical, 0.1.4      105.7 ps               108.3 ps
+standard-cell area                  580,456 um\ :sup:`2`   584,133 um\ :sup:`2`
 =================================== ====================== ======================
-
-The block takes 16.1 mW less, and the clock network 16.2 mW less. The mean
-insertion on ``clk_core`` is 0.644 ns shorter, and the ``clk_cfg``
-registers follow it (1.651 ns at the slow corner). The clock-pin slew rose
-from 39.0 to 104.1 ps, because a gate copy drives up to 20 fF of registers
-itself. It stays under sign-off's limit of 150 ps. The port registers lie
-further from the mean than in release 1.0, within sign-off's limits
-(section 6.2 of the integration notes). Setup at the slow corner kept
-+0.194 ns, 0.052 ns less than in release 1.0.
-
-Output FIFO
------------
-
-The output FIFO has six entries instead of seven. A proof of the whole
-block, ``occupancy``, shows that the FIFO never holds more than six words
-with the scan inputs low (section "Formal proofs" of the verification
-document), and its planted fault makes it fail. The depth is now
-``CREDITS - 2`` with ``CREDITS`` kept at 8, so the credit count and with it
-the ``in_ready`` rule are those of release 1.0. The block has 63 registers
-fewer.
 
 Review findings
 ---------------
 
-The changes were reviewed before they were made. The findings C1 to C5 of
-the design review findings (section "Release 1.1 review") are met as the
-following table shows.
-
-===== ============================================ ==================================================
-Id    Finding                                      How release 1.1 meets it
-===== ============================================ ==================================================
-C1    Without the delay chain ahead of the         The chain is kept. ``clock_balance.tcl`` delays
-      ``clk_cfg`` tree, its registers would arrive the ``clk_cfg`` tree until its mean is within 0.09
-      early, and the scan-shift captures into the  ns of the core tree's, and sign-off reads 1.651 ns
-      core tree and the register port would miss   against 1.682 ns at the slow corner. In scan shift
-      hold.                                        at the fast corner, hold is +0.198 ns on the
-                                                   snapshot crossing, +0.188 ns on the status word,
-                                                   +0.080 ns on the synchronizer first stages, +0.161
-                                                   ns on the ``cfg_*`` inputs and +0.092 ns on the
-                                                   outputs.
-C2    Removing balance delay between clock-gate    No balance is removed. Every branch is still
-      branches would break the worst setup path,   delayed to the latest one, and only the place of
-      which runs between two of them.              the delay cells changed. Setup at the slow corner
-                                                   is +0.194 ns.
-C3    The unused capacity of the FIFO is an        Proof ``occupancy`` and its planted fault, a depth
-      occupancy above six, not an eighth entry,    of ``CREDITS - 2`` with ``CREDITS`` kept, and the
-      and a lower ``CREDITS`` would move the edge  locked testbench unchanged and passing.
-      on which ``in_ready`` falls.
-C4    SRAM input hold, the worst hold of the       Each SRAM clock pin has an ``sg13g2_buf_4`` of its
-      block, falls as the SRAM clock-pin slew      own. The worst SRAM clock-pin slew at the slow
-      rises, and sign-off's slew check covers the  corner is 54 ps, read for these notes from
-      registers only.                              sign-off's timing reports, against 215 ps in
-                                                   release 1.0 (run record 019). SRAM input hold is
-                                                   still the worst of the block, +0.030 ns at the
-                                                   fast corner on the phase store's ``A_MEN``,
-                                                   against +0.029 ns.
-C5    The clock-tree stage reads insertion and     The stage was compared with sign-off on release
-      hold on placement parasitics, so an attempt  1.0's build (run record 019). It read the mean
-      judged there could be counted wrongly.       ``clk_core`` insertion at the slow corner 0.06 ns
-                                                   late (2.388 against 2.327 ns) and the clock power
-                                                   0.4% high. On the adopted tree it read 1.766 ns
-                                                   against sign-off's 1.682 ns (run record 020).
-===== ============================================ ==================================================
+The change was reviewed before the build. Findings L1 to L7 of the design
+review findings (section "Release 1.2 review") give each finding with the
+run that shows it met.
 
 Unchanged
 ---------
 
-The block's ports, function, outline, keep-out, power grid and
-constraints are those of release 1.0, and so are the port budgets. The
-locked testbench passes unchanged, in all its 12 runs on the RTL and on the
-final netlist.
+The block's ports, function, RTL, outline, keep-out, power grid, clock
+tree scripts and constraints are those of release 1.1, and so are the port
+budgets. The locked testbench passes unchanged, in all its 12 runs on the
+RTL and on the final netlist.
 
 Open items
 ==========
 
-Sign-off of run 32 has no open item, and the project holds no pending list.
-Capture mode is not a signed-off mode, and only scan shift is timed.
+Sign-off of run 38 has no open item, the project's timing on revision 0.1.4
+passed, and the project holds no pending list. Capture mode is not a
+signed-off mode, and only scan shift is timed.
 
 Hand-off views
 ==============
@@ -249,56 +251,51 @@ View       Files in ``build/views``                             Corner or mode
 ========== ==================================================== ============================
 GDS        ``pdm.gds``                                          (none)
 LEF        ``pdm.lef``                                          (none)
-Liberty    ``pdm_slow.lib``, ``pdm_typ.lib``, ``pdm_fast.lib``  slow, typical, fast
+Liberty    ``pdm_rev014_slow.lib``, ``pdm_rev014_typ.lib``,     slow, typical, fast, on cell
+           ``pdm_rev014_fast.lib``                              Liberty 0.1.4
+Liberty    ``pdm_rev013_slow.lib``, ``pdm_rev013_typ.lib``,     slow, typical, fast, on cell
+           ``pdm_rev013_fast.lib``                              Liberty 0.1.3
 netlist    ``pdm.v``                                            (none)
 SPEF       ``pdm_slow.spef``, ``pdm_typ.spef``,                 slow (C x1.12), typical
            ``pdm_fast.spef``                                    (C x1), fast (C x0.88)
 SDC        ``pdm_func.sdc``, ``pdm_shift.sdc``                  functional, scan shift
 ========== ==================================================== ============================
 
-The views of run 32 were built by ``make views`` in the clone of commit
-5fec55d and loaded back by ``make views-check``, with three threads. The
-check reads the LEF and the Liberty views in OpenROAD, then the netlist, the
-SPEF and the SDC of each mode at the slow and fast corners in OpenSTA. Every
-net total of the three SPEF views equals that of sign-off's own extraction
-of run 32, compared for these notes. The check passed and printed the
-following.
+The views of run 38 were built by ``make views`` in the clone of commit
+e29ffb2 and loaded back by ``make views-check``. The check reads the LEF and
+every Liberty model in OpenROAD, then, for each revision, the netlist, the
+SPEF and the SDC of each mode at the slow and fast corners, and compares
+every arc of each model with the flat timing of its revision at the slow,
+typical and fast corners, with a tolerance of 10 ps. The check passed and
+printed the following, among other lines.
 
 .. code-block:: text
 
-   Outline: 1615.95 x 1077.30 um
-   Keep-out: 215.46 um square at (1400.49, 861.84)
-   Supply pin VSS: 21 TopMetal1 straps
-   Supply pin VDD: 24 TopMetal1 straps
-   Liberty pdm_slow: 226 signal pins
-   Liberty pdm_typ: 226 signal pins
-   Liberty pdm_fast: 226 signal pins
    LEF: 226 signal pins, supply pins VSS VDD
    VIEWS LEF CHECK PASS
-   Parasitics: 137 unannotated drivers, 0 of them with loads, 0 partial
-   VIEWS TIMING CHECK PASS: func slow
-   Parasitics: 137 unannotated drivers, 0 of them with loads, 0 partial
-   VIEWS TIMING CHECK PASS: func fast
-   Parasitics: 137 unannotated drivers, 0 of them with loads, 0 partial
-   VIEWS TIMING CHECK PASS: shift slow
-   Parasitics: 137 unannotated drivers, 0 of them with loads, 0 partial
-   VIEWS TIMING CHECK PASS: shift fast
-
-   Port paths: worst slack of the views, beside the worst arcs of the functional Liberty model (ns)
-   mode  corner  in setup   in hold out setup  out hold  lib setup  lib hold clk-q max clk-q min
-   func  slow       0.323     0.284     1.105     0.351      1.720     0.998     4.462     1.915
-   func  fast       2.277     0.078     2.892     0.113      0.562     0.430     1.709     0.794
-   shift slow       4.049     0.313    28.688     0.342          -         -         -         -
-   shift fast       6.155     0.106    30.669     0.091          -         -         -         -
+   VIEWS TIMING CHECK PASS: rev014 func slow
+   VIEWS TIMING CHECK PASS: rev014 shift fast
+   VIEWS MODEL CHECK PASS: pdm_rev013_slow, 640 arcs within 0.010 ns
+   VIEWS MODEL CHECK PASS: pdm_rev014_slow, 640 arcs within 0.010 ns
+   Earliest clock-to-output of pdm_rev014_slow: up to 0.100 ns before the model's arc (in_ready output fall clk_core)
+   set    mode  corner  in setup   in hold out setup  out hold
+   rev013 func  slow       0.308     0.276     1.118     0.320
+   rev013 shift fast       6.013     0.056    30.920     0.154
+   rev014 func  slow       0.182     0.229     1.094     0.307
+   rev014 func  fast       2.338     0.053     2.895     0.104
+   rev014 shift fast       5.997     0.034    30.908     0.151
+   set    corner  arcs    setup     hold clk-q max clk-q min   largest  at
+   rev013 slow     640    1.852    0.970     4.058     1.894   0.00402  scan_out[1] output fall clk_core
+   rev014 slow     640    1.954    0.988     4.098     1.917   0.00404  scan_out[1] output fall clk_core
+   rev014 typ      640    1.147    0.632     2.473     1.217   0.00468  scan_out[1] output fall clk_core
    views-check: PASS
 
-In the port table the first four columns are the worst slacks of the port
-paths, timed on the netlist, SPEF and SDC views. The others are the worst
-setup and hold arcs and the clock-to-output delays of the functional
-Liberty model. Every output slack is within 2 ps of sign-off's output setup
-or hold figure for the same mode and corner. The check was seen to fail on
-four spoilt copies of run 23's views (run record "Hand-off views and their
-check", section 2).
+The largest difference between a model's arc and the flat timing is 4.7 ps,
+on the clock-to-output of ``scan_out[1]`` at the typical corner. A set named
+for 0.1.3 but written with 0.1.4's cells failed on 495 to 639 of the 640
+arcs of each model, the worst 107 ps off at the slow corner (run record 025,
+section 5). The four spoilt views of run record 017 still fail
+the check.
 
 Integration assumptions
 =======================
@@ -314,7 +311,7 @@ TopMetal2 feed grid   ``VDD`` and ``VSS`` straps run east to west at 100 um    4
                       for each net and land on the TopMetal1 straps, with a
                       ``VDD`` strap across each of the three short ``VDD``
                       straps at x = 26.54 um. The chip's own drop stays within
-                      3% less the block's (0.10% at 100 um).
+                      3% less the block's (0.06% (0.72 mV) at 100 um).
 keep-out              The monitor is placed inside the square from (1,400.49,  5
                       861.84) to (1,615.95, 1,077.30) um. The chip may route
                       Metal1 to Metal5 there, and TopMetal1 between the
@@ -323,9 +320,9 @@ pins                  Pin positions are taken from the LEF view of this        3
                       release, because the pin placer's bit order can change
                       between runs.
 clock insertion       The chip's stream and register-port registers are        6.2
-                      balanced to the block's mean register arrival (1.682 ns
-                      on ``clk_core`` and 1.651 ns on ``clk_cfg`` at the slow
-                      corner), from which the port budgets count.
+                      balanced to the block's mean register arrival of the
+                      revision that the chip uses, from which the port budgets
+                      count.
 resets                ``rst_core_n`` stays low for at least 20 ``clk_core``    6.3
                       cycles and ``rst_cfg_n`` for at least 4 ``clk_cfg``
                       cycles, with the clocks running.
@@ -335,10 +332,13 @@ scan                  ``scan_mode`` changes only while both resets are low,    7
 ports                 Inputs are driven as by ``sg13g2_buf_2``                 3.2
                       (``sg13g2_buf_4`` on the clocks), and outputs are loaded
                       by at most 10 fF.
-cell Liberty          The block is timed with revision 0.1.3 of the            9
-                      standard-cell Liberty, the flow platform's copy, as the
-                      views and sign-off were. The PDK's revision 0.1.4 times
-                      run 23's worst setup path about 0.24 ns slower.
+cell Liberty          The block is closed on revisions 0.1.3 and 0.1.4. A      2, 9
+                      chip that times the block flat uses the netlist with the
+                      revision of its own logic, and a chip that uses both
+                      times the block through each revision's Liberty model.
+                      The models state no derate and only the latest
+                      clock-to-output, so the chip applies its own OCV to
+                      them and allows for earlier output changes at hold.
 ===================== ======================================================== ========
 
 Not run
@@ -349,21 +349,21 @@ The following was not run or not checked for this release.
 - Timing of capture mode, ATPG and fault coverage.
 - Sign-off's comparison of the locked limits, which found no locked copy
   beside the clean clone and had nothing to judge.
-- In ``make views-check``, the typical corner, which is not timed, and the
-  full ``check_setup``, of which only unclocked registers, unconstrained
-  endpoints, loops and generated clocks are checked. The Liberty models are
-  of functional mode only.
-- The comparison of the two standard-cell Liberty revisions on run 32. It
-  was made on run 23's worst setup path.
+- Sign-off's own checks on revision 0.1.4. Sign-off reads the platform's
+  0.1.3, and 0.1.4 is judged by the project's timing, which covers slack,
+  failing endpoints, insertion, clock-pin slew, slew, capacitance, fanout,
+  port paths and port skew, but not minimum pulse width.
+- In ``make views-check``, the full ``check_setup``, of which only
+  unclocked registers, unconstrained endpoints, loops and generated clocks
+  are checked. The Liberty models are of functional mode only, and their
+  earliest clock-to-output is not checked, since the models state none.
 - The static drop at the 200 um and 400 um feed pitches of the integration
   notes, which was measured on run 27 with sign-off's IR check alone and is
-  not a sign-off figure. It was not measured again on run 32. The drop with
-  the chip's real grid is left to the chip.
+  not a sign-off figure. The drop with the chip's real grid is left to the
+  chip.
 - Skew targets for each branch from path slack. Every branch is delayed to
   the latest one.
 - A slew limit on the clock trees beyond the register clock pins and the
   Liberty limits that sign-off's electrical check holds. The constraints set
-  no clock-path slew limit, and ``make check-clocks`` reads up to 0.398 ns
-  at the slow corner on the input of a trunk buffer of the core tree
-  (``clock_core_level2_533``).
+  no clock-path slew limit.
 - Chip-level checks, among them TopMetal2 spacing of the chip's grid.

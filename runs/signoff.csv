@@ -1,16 +1,16 @@
 name,figure,value
 pdm,bench_latency_cycles,21
 pdm,bench_sweep_cycles,512
-pdm,cell_area_um2,580456
+pdm,cell_area_um2,584133
 pdm,core_area_um2,1.68267e+06
 pdm,die_area_um2,1.74086e+06
-pdm,excepted_endpoints,1514
+pdm,excepted_endpoints,1519
 pdm,exceptions,18
-pdm,hold_slack_ns,0.029633
+pdm,hold_slack_ns,0.056593
 pdm,max_delays_ns,62.807
 pdm,period_ns,7.407
-pdm,power_mw,46.6406
-pdm,setup_slack_ns,0.193646
+pdm,power_mw,47.0962
+pdm,setup_slack_ns,0.297641
 pdm,synth_cells,43678
-pdm,timed_endpoints,14970
-pdm,wire_length_um,1.76367e+06
+pdm,timed_endpoints,14965
+pdm,wire_length_um,1.75995e+06
