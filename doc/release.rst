@@ -7,7 +7,7 @@ Avocet-PDM release 1.2
 Release
 =======
 
-Release 1.2 hands over ``pdm``, the polarization-diversity
+Release 1.2, commit e999f51, hands over ``pdm``, the polarization-diversity
 phase demodulator, as an IHP SG13G2 hard macro for 135 MHz with five SRAMs.
 The routed block is that of run 38, a clean build of commit e29ffb2 through
 the ECO stage to GDS, and it is signed off (section 3). The block has the
@@ -83,9 +83,10 @@ nothing to     lock (no locked copy beside the clean clone), frozen, rebuilt, le
 judge (6)      faults, record (figures written to ``runs/signoff.csv``, not compared)
 ============== =========================================================================
 
-The release bars are judged by ``signoff run signoff/pdm.toml --release``
-at the release commit on run 38's build, without rebuilding (run record
-025).
+The release bars were then judged by ``signoff run signoff/pdm.toml
+--release`` on run 38's build at the release commit e999f51, without
+rebuilding. It gave SIGNOFF PASS with 29 checks, the record check among
+them, and no open item (run record 025, section 6).
 
 Figures
 -------

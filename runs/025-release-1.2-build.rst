@@ -175,3 +175,27 @@ earliest change at an output comes up to 0.100 ns before it at the slow
 corner (``in_ready``), 0.065 ns at the typical and 0.048 ns at the fast
 corner; on 0.1.3 at most 3 ps. The integration notes give the allowance.
 
+6. Release run
+==============
+
+Release 1.2 is commit e999f51. Its design, flow and constraints are those of
+commit e29ffb2, which run 38 built, and the commits between them add
+documents, run records, ``runs/signoff.csv`` and the picture, which the
+build does not read. The clone of run 38 was brought to commit e999f51, and
+sign-off was run with its release bars on run 38's build folder without
+rebuilding anything. The run took 488 seconds at 8 threads.
+
+.. code-block:: text
+
+   signoff run signoff/pdm.toml --release -j 8
+   PASS  slack        39 of 39 items passed, 119 s
+   PASS  electrical   19 of 19 items passed, 118 s
+   PASS  drc          3 of 3 items passed, 335 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every figure that run 38 recorded in ``runs/signoff.csv`` was measured
+again within the record check's bounds, and nothing was open. The lock
+check had nothing to compare in the clone. In the working checkout
+``signoff lock`` passed: none of the four locked files (limits, testbench,
+testbench package, reference model) is missing or changed.

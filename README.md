@@ -20,7 +20,8 @@ straps.
 
 ## Status
 
-The design is **signed off** as release 1.2, closed on both revisions of the
+The design is **signed off** as release 1.2, commit e999f51, closed on both
+revisions of the
 SG13G2 standard-cell Liberty: 0.1.3, the flow platform's copy, which
 `signoff` reads, and 0.1.4, the PDK's own copy in `libs.ref`, which the flow
 repairs against. The closing run, run 38
@@ -44,7 +45,7 @@ Each release is named by its commit. The following table lists them.
 |---|---|---|---|---|
 | 1.0 | c20d8bb | 7c53ea6 | run 28 (`runs/016-clean-builds.rst`) | SIGNOFF PASS, release bars passed at c20d8bb (`runs/018-release.rst`) |
 | 1.1 | 254f7cf | 5fec55d | run 32 (`runs/021-release-1.1-build.rst`) | SIGNOFF PASS, release bars passed at 254f7cf (`runs/022-release-1.1.rst`) |
-| 1.2 | the commit that first carries this row | e29ffb2 | run 38 (`runs/025-release-1.2-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed |
+| 1.2 | e999f51 | e29ffb2 | run 38 (`runs/025-release-1.2-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at e999f51 (`runs/025-release-1.2-build.rst`, section 6) |
 
 Release 1.2 keeps the function, ports, outline and clock trees of release
 1.1. Revision 0.1.4 gives about 200 input pins a capacitance range around
