@@ -21,10 +21,9 @@ straps.
 ## Status
 
 The design is **signed off** as release 1.2, commit e999f51, closed on both
-revisions of the
-SG13G2 standard-cell Liberty: 0.1.3, the flow platform's copy, which
-`signoff` reads, and 0.1.4, the PDK's own copy in `libs.ref`, which the flow
-repairs against. The closing run, run 38
+revisions of the SG13G2 standard-cell Liberty: 0.1.3, the flow platform's
+copy, which `signoff` reads, and 0.1.4, the PDK's own copy in `libs.ref`,
+which the flow repairs against. The closing run, run 38
 (`runs/025-release-1.2-build.rst`), built commit e29ffb2 in a fresh clone
 with an empty build folder through every stage and the ECO stage, and
 `signoff` gave **SIGNOFF PASS**: 28 checks passed, among them setup and hold
