@@ -94,29 +94,35 @@ Figures
 The main figures of run 38 are given in the following table. Sign-off's
 figures are on revision 0.1.3. Those on revision 0.1.4 are the project's
 own timing (``make check-timing-rev``) on sign-off's extraction, with the
-same constraints, OCV derates and uncertainties. Both rest on the SRAMs'
-Liberty views.
+same constraints, OCV derates and uncertainties, and the clock report's
+power session (``scripts/clock_report.tcl``) with sign-off's workload
+activity. Both rest on the SRAMs' Liberty views.
 
 =============================== =========================== =========================== =======================
 Figure                          Revision 0.1.3              Revision 0.1.4              Target
 =============================== =========================== =========================== =======================
-setup, functional, slow         +0.298 ns                    +0.176 ns                   +0.10 ns (0.1.3), 0
+setup, functional, slow         +0.298 ns                   +0.176 ns                   +0.10 ns (0.1.3), 0
 setup, scan shift, slow         +3.600 ns                   +3.549 ns                   0
-hold, functional, slow/typ/fast +0.206/+0.132/+0.059 ns                      +0.186/+0.114/+0.039 ns     0
-hold, scan shift, slow/typ/fast +0.206/+0.123/+0.057 ns                      +0.186/+0.091/+0.033 ns     0
-register port and scan ports    met                         met, worst hold +0.033 ns   budgets of the
+hold, functional, slow          +0.206 ns                   +0.186 ns                   0
+hold, functional, typ           +0.132 ns                   +0.114 ns                   0
+hold, functional, fast          +0.059 ns                   +0.039 ns                   0
+hold, scan shift, slow          +0.206 ns                   +0.186 ns                   0
+hold, scan shift, typ           +0.123 ns                   +0.091 ns                   0
+hold, scan shift, fast          +0.057 ns                   +0.033 ns                   0
+port budgets                    met                         met, worst hold +0.033 ns   budgets of the
                                                             (``cfg_*`` inputs, shift,   specification
                                                             fast)
-port skew, worst                0.180 ns                  0.180 ns                    3% of the period or
+port skew, worst                0.180 ns                    0.180 ns                    3% of the period or
                                                                                         500 ps
-clock-pin slew, typical         106.7 ps                  108.3 ps                    150 ps
+clock-pin slew, typical         106.7 ps                    108.3 ps                    150 ps
 slew, capacitance, fanout       met                         met                         Liberty and SDC
-``clk_core`` mean insertion     1.565 ns at slow          1.565 ns at slow            1.8 ns
+``clk_core`` mean insertion     1.565 ns at slow            1.565 ns at slow            1.8 ns
 throughput, latency             512 cycles a sweep, 21      (function)                  512, at most 30
                                 cycles
-power, sustained workload       47.1 mW at typical                                   54 mW
-clock network power, workload   9.41 mW at typical                                15.0 mW
-static IR drop                  0.06% (0.72 mV), 100 um feed grid                                  3%
+power, sustained workload       47.1 mW at typical                                      54 mW
+clock network power, workload   9.41 mW at typical          9.61 mW at typical          15.0 mW
+static IR drop                  0.06% (0.72 mV), 100 um                                 3%
+                                feed grid
 DRC, routing, LVS, antennas     clean                                                   clean
 die                             1,615.95 x 1,077.30 um                                  1,740,863 um2
 =============================== =========================== =========================== =======================

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 024: Closure on cell Liberty revisions 0.1.3 and 0.1.4
-=====================================================
+======================================================
 
 The flow's two corners, slow and fast, now read the PDK's standard-cell
 Liberty, revision 0.1.4, in every step from synthesis to the ECO stage, and
