@@ -86,7 +86,10 @@ judge (6)      faults, record (figures written to ``runs/signoff.csv``, not comp
 The release bars were then judged by ``signoff run signoff/pdm.toml
 --release`` on run 38's build at the release commit e999f51, without
 rebuilding. It gave SIGNOFF PASS with 29 checks, the record check among
-them, and no open item (run record 025, section 6).
+them, and no open item (run record 025, section 6). Run 39, a clean build
+of the release commit with the release bars, gave the same final database
+and SIGNOFF PASS, and every project check passed (section 7 of that
+record).
 
 Figures
 -------

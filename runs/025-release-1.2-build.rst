@@ -199,3 +199,29 @@ again within the record check's bounds, and nothing was open. The lock
 check had nothing to compare in the clone. In the working checkout
 ``signoff lock`` passed: none of the four locked files (limits, testbench,
 testbench package, reference model) is missing or changed.
+
+7. Clean build of the release commit (run 39)
+=============================================
+
+Run 39 is ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a fresh clone
+of commit e999f51 with an empty build folder. Without ``--record`` the
+record check compares every figure with ``runs/signoff.csv`` of run 38.
+
+.. code-block:: text
+
+   [INFO FLW-0970] Routed block meets setup and hold on its extraction in mode func, no repair round.
+   [INFO FLW-0970] Routed block meets setup and hold on its extraction in mode shift, no repair round.
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FLOORPLAN CHECK PASS
+   CLOCK CHECK PASS
+   GDS CHECK PASS
+   SCAN PASS
+   XCHECK PASS
+   TIMING REV PASS
+
+The final database equals run 38's byte for byte, and of the 87 figures of
+sign-off's report 86 equal those of the release run on run 38's build; the
+wall time of the RTL simulation differs (1.88 s against 2.10 s). The run
+took 50 minutes, with the flow at 8 threads and sign-off at 8, and shared
+the machine with the release run for its first 9 minutes.

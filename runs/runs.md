@@ -42,5 +42,6 @@ Each run of the flow that decided something is listed here; the records beside t
 | 36 | 2026-12-26 | clean build of 484482a, stopped in the ECO stage when run 35 showed the slew fault | - | - | - | 0 | not run | - | 024 |
 | 37 | 2026-12-26 | ECO stage alone on run 35's routed database with a second repair_design pass; sign-off timing only, then the 0.1.4 timing, views and views-check | +0.30 | 0.00 | +0.057 | - | not run | not read | 024 |
 | 38 | 2026-12-26 | clean build of e29ffb2, release 1.2; thirteenth full sign-off, SIGNOFF PASS, timing on 0.1.4 passed (+0.176 ns setup, +0.033 ns hold) | +0.30 | 0.00 | +0.057 | 0 | 0 deck markers | 1,018,688 | 025 |
+| 39 | 2026-12-26 | clean build of the release commit e999f51 with the release bars, fourteenth full sign-off, SIGNOFF PASS, timing on 0.1.4 passed, figures equal to run 38's | +0.30 | 0.00 | +0.057 | 0 | 0 deck markers | 1,018,688 | 025 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 38 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1 and the SRAMs; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 38 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them.
