@@ -570,3 +570,120 @@ and the next sweep restarted instead. The input stage now counts the clear
 pulse into the restart decision of a start on that edge and drops the
 pending clear at every start flag. No register was added, and the crossing
 from the register port is unchanged.
+
+Spare cells
+===========
+
+The layout carries groups of spare gates and flip-flops over the
+standard-cell area, so that a logic fix found after the base masks are made
+can be made in the metal and via masks alone. A fix of this design rebuilds a
+gate or two in a cone, or adds a register with an enable, within a few tens
+of micrometres of the logic it changes.
+
+Kinds
+-----
+
+Each group holds one spare of every kind below. The masters are the sizes
+that the final netlist of release 1.2 uses most. The flip-flop is the
+design's own kind, ``sg13g2_sdfrbpq_1`` (3,110 instances in release 1.2), a
+scan flop with an active-low reset and only a Q output. The strong buffer
+drives an ECO route of 300 um, about 50 fF at the slow corner with the
+flow's clock-wire figure, inside the 60 fF up to which the clock tree sizing
+uses ``sg13g2_buf_4`` for an output transition near 0.15 ns.
+
+The following table lists the content of one group.
+
+=========== ================== ===== ========= ====== =====================
+Kind        Master             Count Area um2  Tie    Use
+=========== ================== ===== ========= ====== =====================
+inv         sg13g2_inv_1       2     10.9      high   inverter pair, polarity
+buf         sg13g2_buf_1       1     7.3       high   delay, isolation
+bufx        sg13g2_buf_4       1     14.5      high   long ECO route
+nand2       sg13g2_nand2_1     1     7.3       high   logic
+and2        sg13g2_and2_1      1     9.1       high   logic
+aoi21       sg13g2_a21oi_1     1     9.1       high   logic
+nor2        sg13g2_nor2_1      1     7.3       low    logic
+or2         sg13g2_or2_1       1     9.1       low    logic
+oai21       sg13g2_o21ai_1     1     9.1       low    logic
+xor2        sg13g2_xor2_1      1     14.5      low    logic, compare
+xnor2       sg13g2_xnor2_1     1     14.5      low    logic, compare
+mux2        sg13g2_mux2_1      1     18.1      low    select, hold loop
+dff         sg13g2_sdfrbpq_1   1     63.5      D low  register
+tiehi       sg13g2_tiehi       2     14.5      --     ties
+tielo       sg13g2_tielo       2     14.5      --     ties
+=========== ================== ===== ========= ====== =====================
+
+A group covers 223.2 um2 in three rows of at most 23.04 um. No spare clock
+gate is carried. Each clock gate of the design is copied for every eight of
+its registers and its branch is delayed to the latest branch of the tree,
+which takes placed delay cells. A gate made in metal would be an unbalanced
+branch, so a new enable is built from a spare ``mux2`` that feeds a spare
+flop its own output.
+
+Ties
+----
+
+Every spare input is tied through the group's own tie cells, never to a
+rail, and every gate output is left unconnected. Any constant keeps a
+spare's output and internal nodes still. The inputs of the inverters,
+buffers, ``nand2``, ``and2`` and ``aoi21`` and the flop's reset are tied high,
+the rest low, which loads the two high and two low tie cells with 8, 4, 8 and
+7 inputs against the library's default maximum fanout of 8. Each spare input
+hangs directly on a tie net, so an ECO takes one spare off its tie net
+without cutting the tie of another. The tie nets are ``dont_touch``, so no
+repair buffers them.
+
+Flip-flops
+----------
+
+A spare flop is clocked from a free-running branch of the ``clk_core`` tree.
+Its clock pin joins the root net at the test clock mux before the tree is
+built, so the tree builder clusters it with the other free-running
+registers. Its reset is tied inactive and its D input tied low. Its scan
+enable is ``scan_en``, and it is added to the end of the shortest ``clk_core``
+chain before the chains are ordered by location, so no chain mixes clocks and
+the ``clk_cfg`` chain is unchanged. A flop with a tied clock would fail the
+clock check of the project and sign-off's ``check_setup``, and one on no
+chain would fail the scan shift test. The flops are not ``dont_touch``,
+because the database refuses any new connection to a ``dont_touch``
+instance, which the tree builder and the chain stitch need.
+
+Amount and spread
+-----------------
+
+The groups are placed on the legal rows before global placement, on the
+first placement without pins, and locked there, so the placer and every
+later stage work round them. East of the SRAM column the standard-cell area
+is cut into equal tiles of at most 135 um a side, and each tile takes a group
+at its centre, moved by up to 12 um to the site with the fewest cells of the
+first placement nearby, which keeps groups off the densest spots of the
+multiplier and accumulator area. A tile centre without rows (the phase store
+and the keep-out) takes no group. Each channel between two SRAMs takes a line
+of groups along its middle, spaced so that its corners stay in reach.
+Finally, every row point that no group reaches within 140 um gets a group of
+its own, nearest the unreached points, which places groups in the input strip
+west of the column and in the corners round the phase store and the
+keep-out. No group lies in the keep-out, in an SRAM halo or within 10 um of
+the core's edge, where the pins and the port buffers are.
+
+On the first placement of release 1.2 this gives 72 groups, 48 on the grid
+east of the column, 18 in the two channels and 6 added for reach (four of
+them in the input strip), with
+16,068 um2 of spare cells, 2.75% of release 1.2's 584,133 um2 of standard
+cells. Each cell of the logic is to lie within 150 um (Manhattan, centre to
+centre) of a group holding every kind, which the project's reach check
+measures on the final database.
+
+Names and protection
+--------------------
+
+Every spare instance and tie net is named ``spare_gNN_...`` after its group.
+Gates and tie cells are ``dont_touch`` from their creation, and every spare
+is ``LOCKED`` at a legal site from its creation, so no detailed placement or
+mirroring moves or flips it. No repair resizes a ``dont_touch`` cell, and
+a flop is resized only on a failing path, which a spare flop, whose only
+path is its scan link, does not have. When the spares are created, a record
+of each (master, location, orientation, tie connections) is written beside
+the placement results, and every later stage compares its database with it
+and stops on any difference. The record also names the free spares for the
+metal-only ECO stage.

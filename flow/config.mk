@@ -104,12 +104,21 @@ export TIE_SEPARATION      = 10
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
 
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/pins.tcl
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/spares.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/scripts/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export IO_PLACER_H           = Metal3
 export IO_PLACER_V           = Metal2
+
+# Spare groups on tiles of at most SPARE_PITCH, each moved by up to
+# SPARE_SHIFT toward fewer cells, and a line of them along each channel. Every
+# row lies within SPARE_REACH of a group, and no group comes nearer than
+# SPARE_EDGE to the core's edge, where the pins and port buffers are.
+export SPARE_PITCH = 135
+export SPARE_SHIFT = 12
+export SPARE_REACH = 150
+export SPARE_EDGE  = 10
 
 export PLACE_DENSITY                      = 0.62
 export GPL_ROUTABILITY_DRIVEN             = 1
@@ -166,6 +175,11 @@ export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
+
+# Stages after global routing compare the spares with their record.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/spares_check.tcl
+export POST_FILLCELL_TCL     = $(FLOW_DIR)/scripts/spares_check.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/spares_check.tcl
 
 # Fill without decap cells, which break spacing once placed after routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

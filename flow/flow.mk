@@ -50,7 +50,8 @@ PDM_RTL = design.json $(shell python3 -c "import json; print(' '.join(json.load(
 PDM_INPUTS_synth     = $(PDM_RTL) $(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl flow/scripts/outline.tcl
 PDM_INPUTS_floorplan = $(PDM_OUTLINE) $(addprefix flow/scripts/,tracks.tcl fastroute.tcl floorplan.tcl scan.tcl \
                        macro_place.tcl tapcell.tcl pdn.tcl)
-PDM_INPUTS_place     = $(addprefix flow/scripts/,layer_rc.tcl pins.tcl stitch.tcl place.tcl place_repair.tcl)
+PDM_INPUTS_place     = $(addprefix flow/scripts/,layer_rc.tcl pins.tcl spares.tcl spares_record.tcl spares_check.tcl \
+                       stitch.tcl place.tcl place_repair.tcl)
 PDM_INPUTS_cts       = $(addprefix flow/scripts/,clock_roots.tcl clock_groups.tcl clock_tree.tcl clock_balance.tcl post_cts.tcl)
 PDM_INPUTS_grt       = $(addprefix flow/scripts/,global_route.tcl post_grt.tcl)
 PDM_INPUTS_route     =
@@ -62,7 +63,7 @@ PDM_OUTPUTS_synth     = $(PDM_RESULTS)/1_1_* $(PDM_RESULTS)/1_2_* $(PDM_RESULTS)
 PDM_OUTPUTS_floorplan = $(PDM_RESULTS)/2_1_* $(PDM_RESULTS)/2_2_* $(PDM_RESULTS)/2_3_* $(PDM_RESULTS)/2_4_* \
                         $(PDM_RESULTS)/2_floorplan.*
 PDM_OUTPUTS_place     = $(PDM_RESULTS)/3_1_* $(PDM_RESULTS)/3_2_* $(PDM_RESULTS)/3_3_* $(PDM_RESULTS)/3_4_* \
-                        $(PDM_RESULTS)/3_5_* $(PDM_RESULTS)/3_place.*
+                        $(PDM_RESULTS)/3_5_* $(PDM_RESULTS)/3_place.* $(PDM_RESULTS)/spares.txt
 PDM_OUTPUTS_cts       = $(PDM_RESULTS)/4_1_* $(PDM_RESULTS)/4_cts.*
 PDM_OUTPUTS_grt       = $(PDM_RESULTS)/5_1_* $(PDM_RESULTS)/route.guide
 PDM_OUTPUTS_route     = $(PDM_RESULTS)/5_2_* $(PDM_RESULTS)/5_3_* $(PDM_RESULTS)/5_route.*

@@ -174,6 +174,7 @@ for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_anten
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+source [file join [file dirname [file normalize [info script]]] spares_check.tcl]
 
 # -----------------------------------------------------------------------------
 # Result

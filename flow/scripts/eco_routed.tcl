@@ -22,6 +22,7 @@ if {$mode eq "shift"} {
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] spares_check.tcl]
 
 # -----------------------------------------------------------------------------
 # Timing as sign-off reads it
@@ -165,6 +166,7 @@ if {$violations ne "0" || [check_antennas] > 0} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+source [file join [file dirname [file normalize [info script]]] spares_check.tcl]
 write_db $::env(RESULTS_DIR)/6_1_fill.routed.odb
 
 # -----------------------------------------------------------------------------

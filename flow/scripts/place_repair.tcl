@@ -22,3 +22,6 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# Spares
+source [file join [file dirname [file normalize [info script]]] spares_check.tcl]

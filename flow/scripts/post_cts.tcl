@@ -40,3 +40,6 @@ foreach corner {slow fast} {
   }
 }
 report_tns
+
+# Spares
+source [file join [file dirname [file normalize [info script]]] spares_check.tcl]

@@ -25,3 +25,6 @@ foreach corner {slow fast} {
   }
 }
 close $report
+
+# Spares
+source [file join [file dirname [file normalize [info script]]] spares_check.tcl]
