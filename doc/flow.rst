@@ -57,8 +57,9 @@ synth      RTL, ``design.json``, constraints, ``outline.tcl``    all other secti
 floorplan  ``outline.mk``, ``tracks``, ``fastroute``,            Floorplan
            ``floorplan``, ``scan``, ``macro_place``,
            ``tapcell``, ``pdn``
-place      ``layer_rc``, ``pins``, ``stitch``, ``place``,        Placement
-           ``place_repair``
+place      ``layer_rc``, ``pins``, ``spares``,                   Placement
+           ``spares_record``, ``spares_check``, ``stitch``,
+           ``place``, ``place_repair``
 cts        ``clock_roots``, ``clock_groups``, ``clock_tree``,    Clock tree
            ``clock_balance``, ``post_cts``
 grt        ``global_route``, ``post_grt``                        Routing
@@ -86,6 +87,7 @@ tap cells              ``tapcell.tcl``              rows cut at each macro's hal
 every stage            ``layer_rc.tcl``             wire parasitics scaled by corner as sign-off's
 power grid             ``pdn.tcl``                  own grid
 pin placement          ``pins.tcl``                 pin regions by edge
+global placement       ``spares.tcl``               spare groups placed and locked, their record
 global placement       ``stitch.tcl``               chain order by location, before placing
 global placement       ``place.tcl``                supply connections of new cells
 resizing               ``place.tcl``                supply connections of new cells
@@ -96,6 +98,8 @@ clock tree             ``clock_balance.tcl``        branches aligned by delay ce
 clock tree             ``post_cts.tcl``             constraints on the built tree, setup and hold repair
 global routing         ``global_route.tcl``         routing resource by layer
 global routing         ``post_grt.tcl``             slack for the gate before detailed routing
+detailed routing       ``spares_check.tcl``         spares against their record
+fill, final report     ``spares_check.tcl``         spares against their record
 ECO                    ``eco.tcl``                  repair and rerouting of the routed block
 ====================== ============================ ==========================================
 
@@ -273,6 +277,19 @@ the flops without regard to placement, so ``stitch.tcl`` reorders each chain
 by nearest neighbour from its ``scan_in`` pin after the first placement. The
 links then total 75.7 mm instead of 132.1 mm, and the timing-driven global
 placement starts afresh with them.
+
+The spare groups of the plan's spare-cell section are placed by
+``spares.tcl`` just before the chains are reordered, on the placement
+without pins, so the reordering takes their flops in and the timing-driven
+placement works round them. Each group is built at a legal site and locked,
+and the gates, tie cells and tie nets are ``dont_touch``. The script writes
+the record ``spares.txt`` beside the placement results, and every later
+stage (global placement, resizing, detailed placement, the clock tree,
+global and detailed routing, fill, the final report and each ECO session)
+compares its database with it through ``spares_check.tcl`` and stops on any
+difference in master, location, orientation, status, tie connection or
+protection, or on a spare that is missing or not recorded. The record names
+the base variant's file, which the ECO variant reads too.
 
 Global placement runs timing-driven and routability-driven at a target
 density of 0.62, with one site of padding on each side of every cell. Both

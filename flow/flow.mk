@@ -243,7 +243,7 @@ signoff: eco
 PYTHON_EXE ?= python3
 
 picture:
-	$(PYTHON_EXE) scripts/layout_png.py $(PDM_FINAL_GDS) runs/routed.png 900
+	$(PYTHON_EXE) scripts/layout_png.py $(PDM_FINAL_GDS) runs/routed.png 900 $(PDM_RESULTS)/spares.txt
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -3,7 +3,7 @@
 # layout_png.py
 # Small picture of a block's GDS
 # =============================================================================
-# Usage: layout_png.py GDS PNG [WIDTH]
+# Usage: layout_png.py GDS PNG [WIDTH] [SPARE_RECORD]
 # Needs KLayout's Python module and the kit's layer properties under PDK_ROOT.
 
 import os
@@ -14,6 +14,7 @@ import klayout.lay as lay
 
 gds, png = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+record = sys.argv[4] if len(sys.argv) > 4 else ""
 
 # Layers shown, by GDS number: Metal1 to Metal5, TopMetal1 and the SRAM
 # outlines that the kit draws on the boundary layer.
@@ -28,6 +29,32 @@ view = lay.LayoutView()
 view.load_layout(gds, True)
 view.load_layer_props(properties)
 view.max_hier()
+
+# Spare groups, each the box round its cells
+if record:
+    if not os.path.exists(record):
+        sys.exit(f"layout_png: missing {record}")
+    layout = view.active_cellview().layout()
+    boxes = {}
+    for line in open(record):
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, master, x, y, orient = line.split()[:5]
+        cell = layout.cell_by_name(master)
+        size = layout.cell(cell).bbox()
+        group = name.split("_")[1]
+        box = db.Box(int(x), int(y), int(x) + size.width(), int(y) + size.height())
+        boxes[group] = boxes[group] + box if group in boxes else box
+    markers = []
+    for box in boxes.values():
+        marker = lay.Marker(view)
+        marker.set(box.enlarged(4000, 4000).to_dtype(layout.dbu))
+        marker.color = 0xff6600
+        marker.frame_color = 0xff6600
+        marker.dither_pattern = 0
+        marker.line_width = 2
+        markers.append(marker)
+    print(f"layout_png: {len(boxes)} spare groups marked")
 
 layer = view.begin_layers()
 while not layer.at_end():

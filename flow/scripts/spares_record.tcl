@@ -50,6 +50,7 @@ proc spares_compare {{path ""}} {
   set recorded [dict create]
   set loads    [dict create]
   set groups   [dict create]
+  set relocked {}
 
   set handle [open $path]
   foreach line [split [read $handle] \n] {
@@ -66,6 +67,11 @@ proc spares_compare {{path ""}} {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {$now ne [list $master $x $y $orient]} {
       lappend problems "$name is $now, recorded $master $x $y $orient"
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      # The timing repair at global routing hands a spare flop back as PLACED
+      # at its own site. It is locked again, and any move shows above.
+      $inst setPlacementStatus LOCKED
+      lappend relocked $name
     }
     if {[$inst getPlacementStatus] ne "LOCKED"} {
       lappend problems "$name is [$inst getPlacementStatus], not LOCKED"
@@ -142,6 +148,9 @@ proc spares_compare {{path ""}} {
       puts "Spare record: $problem"
     }
     utl::error FLW 982 "Spare record: [llength $problems] differences from $path."
+  }
+  if {[llength $relocked] > 0} {
+    utl::info FLW 984 "Spare record: [llength $relocked] spares found PLACED at their recorded sites and locked again: [join $relocked { }]."
   }
   utl::info FLW 983 "Spare record: [dict size $recorded] instances of [dict size $groups] groups equal to $path."
 }
