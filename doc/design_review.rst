@@ -457,3 +457,72 @@ thinned (run record 023).
        budgets themselves are the specification's and stay.
      - Port-path slack per group on 0.1.4 in the closing run.
      - met in run 38 (record 025): on 0.1.4 at the fast corner ``scan_in`` holds by +0.051 ns, the stream inputs by +0.058 ns and the ``cfg_*`` inputs by +0.068 ns in functional mode, and the ``cfg_*`` inputs by +0.033 ns in scan shift; every output by at least +0.104 ns. Several are thinner than release 1.1's on 0.1.4, all are met
+
+Release 1.3 review
+==================
+
+Release 1.3 adds spare cells for metal-only changes and a metal-only ECO
+stage that uses them. The review of the spare-cell plan raised the findings
+E1 to E5 below. Findings that the builds raised follow them.
+
+.. list-table:: Release 1.3 review findings
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - A spare flop with a tied or floating clock fails the project's clock
+       check and sign-off's ``check_setup``, and one on no chain fails the
+       scan shift test. The chains are stitched before global placement,
+       where spares are usually created.
+     - serious
+     - The spares are created just before the chain stitch, ahead of global
+       placement. Each flop's clock joins the ``clk_core`` root net at the
+       test clock mux, so the tree builder takes it in, and the flop is
+       added to the shortest ``clk_core`` chain before the chains are
+       ordered (plan, spare cells).
+     - Clock, scan and timing checks of the closing run, with the new chain
+       lengths.
+     - open
+   * - E2
+     - Rerouting only the touched nets stopped the detailed router on this
+       block before (DRT-1010, DRT-1231), so a metal-only stage without a
+       fallback stops.
+     - serious
+     - The stage destroys the wires of the nets that the router names too
+       and routes again, with the base layers unchanged.
+     - The rehearsal's ``nets_rerouted`` and its frozen comparison.
+     - open
+   * - E3
+     - A count does not see a moved, flipped or resized spare, and the ECO
+       stage's three ``detailed_placement`` runs and ``optimize_mirroring``
+       move unlocked cells.
+     - moderate
+     - Spares are locked from their creation, and a record written then is
+       compared after every stage.
+     - The record comparison in each stage's log of the closing run, and
+       once failing on a moved spare.
+     - open
+   * - E4
+     - The ``clk_cfg`` alignment lives in ``clock_balance.tcl``, and spare
+       flops become sinks of the tree, so a plan that froze the tree
+       scripts could do neither.
+     - moderate
+     - The tree scripts may change, within release 1.2's clock bounds.
+     - The clock report of the closing run and the ``clk_cfg`` offset on
+       sign-off's measure.
+     - open
+   * - E5
+     - One tie cell per group would drive 14 to 27 inputs against a maximum
+       fanout of 8, and ``repair_design`` would buffer a tie net that is not
+       ``dont_touch``.
+     - moderate
+     - At most eight loads on each tie cell, four tie cells a group, and
+       every tie net ``dont_touch``.
+     - Fanout in sign-off's electrical check and in the record.
+     - open
