@@ -144,6 +144,30 @@ it drives (``u_regs.snap``), so the launch side is named by its clock.
 In shift mode the streams have no budget. Their ports are bounded by one
 shift period instead of a clock.
 
+The flow times the functional paths with ``pdm_flow.sdc`` as sign-off times
+them with ``pdm_func.sdc``, apart from two differences that stay. First,
+``scan_en`` is free in the flow, so the scan enable is timed into every scan
+flop and clock gate against both clocks within the 15.4 ns bound of the scan
+ports, and the shift paths get hold repair. Sign-off's functional mode holds
+``scan_en`` at 0 and has none of these paths. Second, ``at_mean_arrival``
+chooses the reference register of each port budget when the constraints are
+read. A session with both corners loaded chooses one register for both,
+where sign-off chooses one for each corner, and on release 1.2 this moved
+the port paths by at most 0.004 ns.
+
+ORFS writes the chosen register into the SDC of every later stage. The
+register chosen after the clock tree, on placement parasitics, is no longer
+at the mean on the extraction. On release 1.2 it was 0.056 ns late at the
+slow corner, so the stream inputs read that much less setup than at
+sign-off, and the input ports up to that much more hold (0.056 ns at the
+slow corner and 0.021 ns at the fast one, from ``scan_in``). Everything else
+on those paths (data path, capture clock, uncertainty, derates, driver,
+loads and setup time) was equal to the picosecond when both were timed in
+one session on the ECO's extraction. The routed repair rounds of the ECO
+stage therefore read ``pdm_flow.sdc`` or ``pdm_shift.sdc`` themselves once
+the extraction is in. The first ECO session still reads the written SDC, and
+its reports of the port paths carry that offset.
+
 Outline
 =======
 

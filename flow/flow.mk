@@ -56,7 +56,7 @@ PDM_INPUTS_cts       = $(addprefix flow/scripts/,clock_roots.tcl clock_groups.tc
 PDM_INPUTS_grt       = $(addprefix flow/scripts/,global_route.tcl post_grt.tcl)
 PDM_INPUTS_route     =
 PDM_INPUTS_final     =
-PDM_INPUTS_eco       = $(addprefix flow/scripts/,eco.tcl eco_common.tcl eco_routed.tcl)
+PDM_INPUTS_eco       = $(addprefix flow/scripts/,eco.tcl eco_common.tcl eco_routed.tcl eco_clock.tcl)
 
 # Results of each stage, in the order ORFS makes them.
 PDM_OUTPUTS_synth     = $(PDM_RESULTS)/1_1_* $(PDM_RESULTS)/1_2_* $(PDM_RESULTS)/1_synth.*

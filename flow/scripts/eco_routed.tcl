@@ -11,16 +11,9 @@ source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 # the register port's outputs get hold checks that the flow's own constraints
 # leave out. Only hold is repaired then.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-if {$mode eq "shift"} {
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(RESULTS_DIR)/6_1_fill.odb
-  set ::clock_tree_built 1
-  read_sdc flow/constraints/pdm_shift.sdc
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  load_design 6_1_fill.odb 6_1_fill.sdc
-}
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] spares_check.tcl]
 
@@ -28,6 +21,16 @@ source [file join [file dirname [file normalize [info script]]] spares_check.tcl
 # Timing as sign-off reads it
 # -----------------------------------------------------------------------------
 
+# The port budgets take the register nearest the mean clock arrival as their
+# reference, so the constraints are read from the project, not as the flow
+# wrote them at the clock tree, and only once the extraction is in. Run 39's
+# written file kept a register 0.056 ns late on the extraction, and its
+# stream inputs read that much less setup than sign-off's. The extraction is
+# read again after the constraints for the port loads.
+read_signoff_parasitics $::env(RESULTS_DIR)/6_0_eco
+set ::clock_tree_built 1
+read_sdc flow/constraints/[expr {$mode eq "shift" ? "pdm_shift.sdc" : "pdm_flow.sdc"}]
+set_propagated_clock [all_clocks]
 read_signoff_parasitics $::env(RESULTS_DIR)/6_0_eco
 report_corners "Extracted $mode"
 set setup_before [worst_slack slow max]
