@@ -5,13 +5,11 @@
 
 set view_dir  $::env(VIEW_DIR)
 set view_set  $::env(VIEW_SET)
-set revision  $::env(VIEW_REVISION)
 set corner    $::env(VIEW_CORNER)
 set tolerance $::env(VIEW_MODEL_TOLERANCE)
-set cell_lib  $::env(VIEW_CELL_LIBS)
-set sram_lib  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set macros    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set model     pdm_${view_set}_$corner
+
+source [file join [file dirname [file normalize [info script]]] views_common.tcl]
 
 set failures 0
 proc fail {message} {
@@ -32,20 +30,7 @@ foreach view [list pdm.v pdm_$corner.spef pdm_func.sdc $model.lib] {
 # Flat views on this revision
 # -----------------------------------------------------------------------------
 
-array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-
-# Both revisions carry the same library name, so only the revision line tells
-# them apart.
-set cell_file $cell_lib/sg13g2_stdcell_$cell_corner($corner).lib
-if {[catch {exec grep -m 1 -o {\$Revision: [0-9.]* \$} $cell_file} found] || $found ne "\$Revision: $revision \$"} {
-  error "$cell_file is not revision $revision of the standard-cell Liberty: $found"
-}
-
-read_liberty $cell_file
-foreach macro $macros {
-  read_liberty $sram_lib/${macro}_$sram_corner($corner).lib
-}
+read_view_libraries $corner
 
 read_verilog $view_dir/pdm.v
 link_design pdm
@@ -72,27 +57,9 @@ set handle [open $view_dir/pdm_func.sdc]
 set sdc [read $handle]
 close $handle
 
-set clock_ports {}
-foreach {line port} [regexp -all -inline -line {^create_clock .*\[get_ports \{([^\}]+)\}\]$} $sdc] {
-  lappend clock_ports $port
-}
-if {[llength $clock_ports] == 0} {
-  error "pdm_func.sdc creates no clock on a port"
-}
-
-set kept {}
-foreach line [split $sdc "\n"] {
-  if {([regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $line -> port] && $port in $clock_ports) ||
-      [regexp {^set_(input_delay|output_delay|timing_derate) } $line]} {
-    continue
-  }
-  lappend kept $line
-}
-
+set clock_ports [sdc_clock_ports $sdc]
 set flat_sdc $::env(VIEW_LOGS)/flat_$model.sdc
-set handle [open $flat_sdc w]
-puts $handle [join $kept "\n"]
-close $handle
+write_model_sdc $sdc $clock_ports $flat_sdc {^set_(input_delay|output_delay|timing_derate) }
 
 read_sdc $flat_sdc
 sta::set_use_default_arrival_clock 1

@@ -5,12 +5,10 @@
 
 set view_dir $::env(VIEW_DIR)
 set view_set $::env(VIEW_SET)
-set revision $::env(VIEW_REVISION)
 set mode     $::env(VIEW_MODE)
 set corner   $::env(VIEW_CORNER)
-set cell_lib $::env(VIEW_CELL_LIBS)
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set macros   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+source [file join [file dirname [file normalize [info script]]] views_common.tcl]
 
 set failures 0
 proc fail {message} {
@@ -47,20 +45,7 @@ foreach view [list pdm.v pdm_$corner.spef pdm_$mode.sdc] {
 # Netlist, parasitics and constraints of the views
 # -----------------------------------------------------------------------------
 
-array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
-
-# Both revisions carry the same library name, so only the revision line tells
-# them apart.
-set cell_file $cell_lib/sg13g2_stdcell_$cell_corner($corner).lib
-if {[catch {exec grep -m 1 -o {\$Revision: [0-9.]* \$} $cell_file} found] || $found ne "\$Revision: $revision \$"} {
-  error "$cell_file is not revision $revision of the standard-cell Liberty: $found"
-}
-
-read_liberty $cell_file
-foreach macro $macros {
-  read_liberty $sram_lib/${macro}_$sram_corner($corner).lib
-}
+read_view_libraries $corner
 
 read_verilog $view_dir/pdm.v
 link_design pdm
