@@ -144,7 +144,8 @@ endef
 # -----------------------------------------------------------------------------
 
 .PHONY: picture outline synth floorplan gpl place cts grt route final eco signoff \
-        check-gpl check-grt check-floorplan check-clocks check-gds check-timing-rev
+        check-gpl check-grt check-floorplan check-clocks check-gds check-timing-rev \
+        check-spare-reach check-spares
 
 # The outline is frozen in flow/outline.mk. Each synthesis also writes the
 # outline that its own area would give, for comparison, and make outline
@@ -234,6 +235,8 @@ signoff: eco
 	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan ODB=$(SIGNOFF_ODB) || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk check-clocks ODB=$(SIGNOFF_ODB) || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk check-gds GDS=$(SIGNOFF_GDS) || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk check-spare-reach ODB=$(SIGNOFF_ODB) || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk check-spares || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk check-timing-rev ODB=$(SIGNOFF_ODB) || status=1; \
@@ -291,6 +294,15 @@ check-clocks:
 
 check-gds:
 	$(or $(PYTHON_EXE),python3) scripts/check_gds.py $(or $(GDS),$(SIGNOFF_GDS)) $(basename $(or $(GDS),$(SIGNOFF_GDS))).def
+
+# Every logic cell within reach of a complete spare group, and every spare of
+# the record in the final netlist and GDS with its inputs tied.
+check-spare-reach:
+	CHECK_ODB=$(or $(ODB),$(SIGNOFF_ODB)) openroad -no_splash -exit -threads $(NUM_CORES) scripts/spare_reach.tcl
+
+check-spares:
+	$(or $(PYTHON_EXE),python3) scripts/check_spares.py --record $(PDM_RESULTS)/spares.txt \
+	  --netlist $(ECO_RESULTS)/6_final.v --gds $(or $(GDS),$(SIGNOFF_GDS))
 
 # Sign-off times the cells with the platform's Liberty, revision 0.1.3. This
 # check times both modes at three corners with the kit's revision 0.1.4 on

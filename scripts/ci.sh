@@ -58,13 +58,15 @@ if wait "$flow_pid"; then
   step early signoff run signoff/pdm.toml --early build/pdm/results/ihp-sg13g2/pdm/base/3_place.odb
   step floorplan make --no-print-directory check-floorplan ODB=build/pdm/results/ihp-sg13g2/pdm/base/3_place.odb
   step scan-shift make --no-print-directory scan-shift
+  step spare-reach make --no-print-directory check-spare-reach ODB=build/pdm/results/ihp-sg13g2/pdm/base/3_place.odb
 else
   failed=$((failed + 1))
   failures+=("flow")
   echo "ci: flow FAILED ($((SECONDS - flow_start)) s), last lines of $LOGS/flow.log:"
   tail -25 "$LOGS/flow.log" | sed 's/^/    /'
-  failed=$((failed + 3))
-  failures+=("early (no placed design)" "floorplan (no placed design)" "scan-shift (no placed design)")
+  failed=$((failed + 4))
+  failures+=("early (no placed design)" "floorplan (no placed design)" "scan-shift (no placed design)"
+             "spare-reach (no placed design)")
 fi
 
 # ----------------------------------------------------------------------------
