@@ -373,14 +373,15 @@ Scan
 ====
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The
-chain lengths of the final netlist of run 32, as traced by the scan shift
-simulation (``make scan-shift``), are given in the following table.
+chain lengths of the final netlist of run 43, as traced by the scan shift
+simulation (``make scan-shift``), are given in the following table. The
+``clk_core`` chains hold the 72 spare flops (section 9), ten or eleven each.
 
 ======= ======= ==========================
 Chain   Flops   Functional clock domain
 ======= ======= ==========================
-0 to 5  421     ``clk_core``
-6       415     ``clk_core``
+0 to 2  431     ``clk_core``
+3 to 6  430     ``clk_core``
 7       172     ``clk_cfg``
 ======= ======= ==========================
 
@@ -405,6 +406,47 @@ one. ``cfg_ack`` and ``cfg_rdata`` are register outputs. Settings written to
 SEGMENT, SHIFT and THRESHOLD take effect at the first sweep start after an
 apply has reached the core (section 3.3 of the interface specification).
 ``cfg_wdata[31:23]`` are not read, because no register has a field there.
+
+Spare cells
+===========
+
+The block carries 72 groups of spare cells for metal-only changes, spread
+over the standard-cell area east of the SRAM column, along the middle of
+both channels and in the input strip west of the column. Every cell of the
+logic lies within 150 um (Manhattan, centre to centre) of a group that holds
+every kind. Each group holds the cells of the following table.
+
+=========== ====================== ===== ========================
+Kind        Master                 Count Inputs
+=========== ====================== ===== ========================
+inverter    ``sg13g2_inv_1``       2     tied high
+buffer      ``sg13g2_buf_1``       1     tied high
+buffer      ``sg13g2_buf_4``       1     tied high
+NAND        ``sg13g2_nand2_1``     1     tied high
+AND         ``sg13g2_and2_1``      1     tied high
+AOI         ``sg13g2_a21oi_1``     1     tied high
+NOR         ``sg13g2_nor2_1``      1     tied low
+OR          ``sg13g2_or2_1``       1     tied low
+OAI         ``sg13g2_o21ai_1``     1     tied low
+XOR         ``sg13g2_xor2_1``      1     tied low
+XNOR        ``sg13g2_xnor2_1``     1     tied low
+mux         ``sg13g2_mux2_1``      1     tied low
+flip-flop   ``sg13g2_sdfrbpq_1``   1     D low, reset inactive
+tie high    ``sg13g2_tiehi``       2     drive 8 and 4 inputs
+tie low     ``sg13g2_tielo``       2     drive 8 and 7 inputs
+=========== ====================== ===== ========================
+
+The 1,296 spare instances cover 16,068 um2, 2.76% of the logic's
+standard-cell area. Gate outputs are unconnected. The spare flops are
+clocked by free-running branches of the ``clk_core`` tree and sit on the
+``clk_core`` scan chains (section 7), so a metal-only change that uses one
+takes its clock and scan connection as they are. Every spare is named
+``spare_gNN_<kind>_<i>`` and every tie net ``spare_gNN_hi_<i>`` or
+``spare_gNN_lo_<i>``, so the netlist and the DEF give each one by name. The
+build writes their masters, locations, orientations and tie connections to
+``spares.txt`` beside the placement results, and ``make spare-find X=.. Y=..``
+names the nearest free spare of each kind to a location on the final
+database. The metal-only ECO stage (``eco/``) uses them.
 
 Limitations and open items
 ==========================
