@@ -196,8 +196,9 @@ final: route
 	$(ORFS) finish
 
 # The ECO stage reads the routed database of the base variant and writes
-# 6_1_fill.odb of the eco variant, from which ORFS makes the final views. A
-# repair round on the extraction follows in each mode.
+# 6_1_fill.odb of the eco variant, from which ORFS makes the final views. The
+# clk_cfg delay chain is then fitted on its extraction, and a repair round on
+# the extraction follows in each mode.
 eco: final
 	$(call pdm_refresh,eco)
 	@if [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
@@ -206,6 +207,8 @@ eco: final
 	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb -a -f $(ECO_RESULTS)/6_1_fill.sdc || \
 	  { echo "flow.mk: the ECO stage wrote no database, see $(ECO_LOGS)/6_0_eco.log"; exit 1; }; \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock run || \
+	  { echo "flow.mk: the clk_cfg chain session failed, see $(ECO_LOGS)/6_0_eco_clock.log"; exit 1; }; \
 	  for mode in func shift; do \
 	    ECO_MODE=$$mode $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_routed.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco_routed_$$mode run || \

@@ -170,7 +170,6 @@ for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_anten
   repair_antennas
   detailed_route {*}$route_args
 }
-source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
 
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -6,17 +6,23 @@
 # clock_balance.tcl sizes the chain at the clk_cfg root from late arrivals on
 # placement parasitics. Sign-off takes the mean of early and late arrival on
 # its extraction, and there the clk_cfg registers of release 1.2 came 0.138 ns
-# after the core mean at the slow corner. The routed block is therefore
-# extracted with sign-off's rules once the ECO has routed it, and the chain
-# loses the number of buffers that leaves the smaller offset at the worse of
-# the two corners. Only the chain net that takes over the tree root is routed
-# again, so the tree keeps the wires that were extracted.
+# after the core mean at the slow corner. This session reads the ECO stage's
+# extraction with sign-off's rules and removes the number of chain buffers
+# that leaves the smaller offset at the worse of the two corners. Only the
+# chain net that takes over the tree root is routed again.
 #
-# This runs after the ECO's routing, not ahead of it. The full reroute gives a
-# different routing for any change to the netlist, and on release 1.2 the
-# routed block before the ECO read the offset at half of its final value.
+# It runs on the written database of the ECO stage, because extraction drops
+# the router's patches from the wires (run 43 failed sign-off's routing check
+# with 7,801 Metal2 minimum-area markers when the extraction ran inside the
+# ECO session before the database was written).
 
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] spares_check.tcl]
 
 # -----------------------------------------------------------------------------
 # Clock means on the extraction
@@ -25,10 +31,10 @@ set block [ord::get_db_block]
 # mean_clock_arrival gives sign-off's measure, the mean over the registers of
 # the midpoint between early and late arrival.
 source /opt/signoff/sdc.tcl
-
-set stem $::env(RESULTS_DIR)/6_0_eco_clock
-extract_as_signoff $stem
-file delete $stem.spef ${stem}_slow.spef ${stem}_fast.spef
+set ::clock_tree_built 1
+read_sdc flow/constraints/pdm_flow.sdc
+set_propagated_clock [all_clocks]
+read_signoff_parasitics $::env(RESULTS_DIR)/6_0_eco
 
 set offsets [dict create]
 foreach corner {slow fast} {
@@ -99,38 +105,63 @@ if {-[dict get $offsets slow] > [dict get $steps slow] / 2} {
 # Chain change and rerouting
 # -----------------------------------------------------------------------------
 
+if {$removed == 0} {
+  utl::info FLW 988 "Clock chain: no buffer removed."
+  exit
+}
+
 # A removed buffer hands the loads of its output net to its input net, and
 # that net loses its wire.
-if {$removed > 0} {
-  global_route -start_incremental
-  for {set count 0} {$count < $removed} {incr count} {
-    set inst   [lindex $chain end]
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    set chain  [lrange $chain 0 end-1]
-    odb::dbInst_destroy $inst
-    foreach iterm [$output getITerms] {
-      $iterm disconnect
-      $iterm connect $input
-    }
-    if {[$output getNonDefaultRule] ne "NULL"} {
-      $input setNonDefaultRule [$output getNonDefaultRule]
-    }
-    odb::dbNet_destroy $output
-    if {[$input getWire] ne "NULL"} {
-      odb::dbWire_destroy [$input getWire]
-    }
+remove_fillers
+global_route -start_incremental
+for {set count 0} {$count < $removed} {incr count} {
+  set inst   [lindex $chain end]
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set chain  [lrange $chain 0 end-1]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
   }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_clock_drc.rpt -verbose 1
-  if {[check_antennas] > 0} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_clock_drc.rpt -verbose 1
+  if {[$output getNonDefaultRule] ne "NULL"} {
+    $input setNonDefaultRule [$output getNonDefaultRule]
+  }
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
   }
 }
+global_route -end_incremental
+
+# A router stop or a violation leaves the database as the ECO session wrote it.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_clock_drc.rpt -verbose 1]
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set log [utl::teeStringEnd]
+if {!$failed && [check_antennas] > 0} {
+  repair_antennas
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+}
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
+if {$failed || $violations ne "0" || [check_antennas] > 0} {
+  utl::warn FLW 989 "Clock chain: rerouting left [expr {$failed ? $message : "$violations violations or antenna misses"}], the database stays as the ECO session wrote it."
+  exit
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+source [file join [file dirname [file normalize [info script]]] spares_check.tcl]
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 set expected [dict map {corner offset} $offsets {
   expr {$offset - $removed * [dict get $steps $corner]}
 }]
 utl::info FLW 988 [format "Clock chain: %d buffers removed, clk_cfg mean less core mean expected %.3f ns slow, %.3f ns fast." \
   $removed [dict get $expected slow] [dict get $expected fast]]
+
+# The routed rounds read this extraction.
+extract_as_signoff $::env(RESULTS_DIR)/6_0_eco
