@@ -526,3 +526,25 @@ E1 to E5 below. Findings that the builds raised follow them.
        every tie net ``dont_touch``.
      - Fanout in sign-off's electrical check and in the record.
      - open
+   * - E6
+     - The timing repair of the global-routing step handed two spare flops
+       back as PLACED at their own sites, and the record check stopped the
+       build (run 40). A spare flop cannot be ``dont_touch``, since the
+       resizer then refuses a hold buffer on its output (RSZ-3009).
+     - moderate
+     - The record check locks a spare again when it finds it PLACED at its
+       recorded site, master and orientation, logs it, and fails on any
+       other difference.
+     - The record comparison in the global-routing log of the closing run.
+     - open
+   * - E7
+     - The first version of the ``clk_cfg`` alignment extracted the block
+       inside the ECO session before the database was written, which drops
+       the router's patches, and sign-off's routing check found 7,801 Metal2
+       minimum-area markers (run 43).
+     - serious
+     - The alignment runs in a session of its own on the written database,
+       reading the ECO stage's extraction, and extracts again only after it
+       has written a changed database.
+     - Sign-off's routing and DRC checks of the closing run.
+     - open
