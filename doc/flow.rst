@@ -528,7 +528,21 @@ report, netlist, SPEF and GDS. The steps are the following.
    slow corner, 0.88 pF at the fast one). On run 23's database this report
    equals sign-off's to the picosecond; the nominal SPEF that the stage read
    before had called the block 0.36 ns better than sign-off.
-8. A second session, ``eco_routed.tcl``, reads the written database and
+8. A session of its own, ``eco_clock.tcl``, reads the written database and
+   that extraction and aligns the ``clk_cfg`` tree with the ``clk_core``
+   tree on sign-off's measure, the mean over the registers of the midpoint
+   of early and late arrival at each corner. ``clock_balance.tcl`` aligns
+   the trees on placement parasitics, which read the core tree's long wires
+   later than the extraction does, and on release 1.2's database the
+   ``clk_cfg`` registers arrived 0.138 ns after the core mean at the slow
+   corner. The session removes buffers from the tree end of the
+   ``clock_cfg_delay`` chain at the ``clk_cfg`` root where that leaves a
+   smaller offset at the worse corner, routes the one changed net, writes
+   the database and extracts it again. On release 1.2's database it removed
+   one of seven buffers and left +0.016 ns at the slow corner. On the
+   layout with the spare flops the trees came out aligned (-0.005 ns at the
+   slow corner, -0.009 ns at the fast one) and nothing was removed.
+9. A further session, ``eco_routed.tcl``, reads the written database and
    that extraction. Where setup misses or hold at either corner is below
    0.02 ns, it
    repairs setup by sizing and pin swaps (buffering is skipped, since the
@@ -542,14 +556,14 @@ report, netlist, SPEF and GDS. The steps are the following.
    miss and its own extraction shows a smaller sum of setup miss and hold
    shortfall. Otherwise the first session's database stands, and the log
    says so.
-9. The same session runs once more with the scan-shift constraints and
-   repairs hold only. In scan shift ``clk_cfg`` drives both trees, so the
-   captures from one tree into the other (the configuration snapshot, the
-   status word and the synchronizer first stages) and the register port's
-   outputs have hold checks, while the flow's constraints bound those
-   crossings by ``set_max_delay`` and set no hold check on them. The delay
-   cells of step 5 stay, and this round covers whatever falls below 0.02 ns
-   on revision 0.1.4.
+10. The same session runs once more with the scan-shift constraints and
+    repairs hold only. In scan shift ``clk_cfg`` drives both trees, so the
+    captures from one tree into the other (the configuration snapshot, the
+    status word and the synchronizer first stages) and the register port's
+    outputs have hold checks, while the flow's constraints bound those
+    crossings by ``set_max_delay`` and set no hold check on them. The delay
+    cells of step 5 stay, and this round covers whatever falls below 0.02 ns
+    on revision 0.1.4.
 
 The first session routes every signal net again, because its repair on the
 global route moves several hundred cells, and an earlier attempt to reroute
