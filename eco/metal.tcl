@@ -1,0 +1,434 @@
+# =============================================================================
+# metal.tcl
+# Metal-only change on the spare cells of the routed block
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set eco_dir [file dirname [file normalize [info script]]]
+source $eco_dir/metal_common.tcl
+source $eco_dir/../flow/scripts/eco_common.tcl
+
+load_design 6_0_start.odb 6_0_start.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set report [open $::env(REPORTS_DIR)/6_0_metal.rpt w]
+proc note {text} {
+  global report
+  puts $report $text
+  puts $text
+}
+
+# -----------------------------------------------------------------------------
+# Change file
+# -----------------------------------------------------------------------------
+
+# One command a line, '#' starts a comment:
+#   spare      INSTANCE             take a free spare off its tie nets
+#   net        NET                  create a net
+#   disconnect INSTANCE/PIN NET     cut a pin from the net that it is on
+#   connect    INSTANCE/PIN NET     join an open pin to a net
+set change_path $::env(METAL_CHANGE)
+set commands {}
+set handle [open $change_path]
+set arity [dict create spare 2 net 2 disconnect 3 connect 3]
+set number 0
+while {[gets $handle line] >= 0} {
+  incr number
+  regsub {#.*$} $line "" line
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] == 0} continue
+  set command [lindex $words 0]
+  if {![dict exists $arity $command] || [llength $words] != [dict get $arity $command]} {
+    utl::error FLW 984 "$change_path line $number is no command: $line"
+  }
+  if {$command in {connect disconnect} && ![regexp {^(.+)/([^/]+)$} [lindex $words 1]]} {
+    utl::error FLW 985 "$change_path line $number names no INSTANCE/PIN: [lindex $words 1]"
+  }
+  lappend commands [list $number {*}$words]
+}
+close $handle
+if {[llength $commands] == 0} {
+  utl::error FLW 986 "$change_path holds no command."
+}
+note "change: $change_path, [llength $commands] commands"
+
+# -----------------------------------------------------------------------------
+# Spare record against the database
+# -----------------------------------------------------------------------------
+
+set record [read_spare_record $::env(METAL_SPARES)]
+set faults [record_faults $record]
+foreach fault $faults {
+  note "record: $fault"
+}
+if {[llength $faults] > 0} {
+  utl::error FLW 987 "The database differs from the spare record in [llength $faults] places."
+}
+
+set claimed {}
+foreach entry $commands {
+  lassign $entry number command name
+  if {$command ne "spare"} continue
+  if {![dict exists $record $name]} {
+    utl::error FLW 988 "$change_path line $number: $name is not in the spare record."
+  }
+  set kind [spare_kind $name]
+  if {$kind eq "" || [is_tie_kind $kind]} {
+    utl::error FLW 989 "$change_path line $number: $name is a tie cell, not a spare."
+  }
+  if {[spare_state $record $name] ne "free" || $name in $claimed} {
+    utl::error FLW 990 "$change_path line $number: spare $name is in use."
+  }
+  lappend claimed $name
+}
+
+set states [dict create]
+foreach name [dict keys $record] {
+  dict set states $name [spare_state $record $name]
+}
+set free 0
+dict for {name state} $states {
+  if {$state eq "free" && ![is_tie_kind [spare_kind $name]]} {
+    incr free
+  }
+}
+note "record: [dict size $record] spare and tie cells match the database, $free spares free"
+
+set places_before [instance_snapshot]
+set pins_before   [net_snapshot]
+
+# -----------------------------------------------------------------------------
+# Reconnection
+# -----------------------------------------------------------------------------
+
+# Only the claimed spares and the tie nets that they leave lose dont_touch,
+# since ODB refuses any connection on a dont_touch instance or net.
+proc find_pin {path number} {
+  global block change_path
+  regexp {^(.+)/([^/]+)$} $path -> inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 991 "$change_path line $number: no instance $inst_name."
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    utl::error FLW 992 "$change_path line $number: $inst_name has no signal pin $pin_name."
+  }
+  if {[$inst isDoNotTouch]} {
+    utl::error FLW 993 "$change_path line $number: $inst_name is dont_touch and not claimed."
+  }
+  return $iterm
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set tie_nets {}
+foreach entry $commands {
+  set words [lassign $entry number command]
+  switch $command {
+    spare {
+      set name [lindex $words 0]
+      set inst [$block findInst $name]
+      $inst setDoNotTouch 0
+      dict for {pin net_name} [dict get $record $name pins] {
+        set net [$block findNet $net_name]
+        $net setDoNotTouch 0
+        lappend tie_nets $net
+        [$inst findITerm $pin] disconnect
+      }
+    }
+    net {
+      set name [lindex $words 0]
+      if {[$block findNet $name] ne "NULL"} {
+        utl::error FLW 994 "$change_path line $number: net $name exists."
+      }
+      odb::dbNet_create $block $name
+    }
+    disconnect {
+      lassign $words path net_name
+      set iterm [find_pin $path $number]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $net_name} {
+        utl::error FLW 995 "$change_path line $number: $path is not on $net_name."
+      }
+      if {[$net isDoNotTouch]} {
+        utl::error FLW 996 "$change_path line $number: $net_name is dont_touch."
+      }
+      $iterm disconnect
+    }
+    connect {
+      lassign $words path net_name
+      set iterm [find_pin $path $number]
+      if {[$iterm getNet] ne "NULL"} {
+        utl::error FLW 997 "$change_path line $number: $path is on [[$iterm getNet] getName], disconnect it first."
+      }
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        utl::error FLW 998 "$change_path line $number: no net $net_name."
+      }
+      if {[$net isDoNotTouch]} {
+        utl::error FLW 996 "$change_path line $number: $net_name is dont_touch."
+      }
+      $iterm connect $net
+    }
+  }
+}
+
+# Every pin of a claimed spare is in use, and every changed net has one
+# driver and at least one load. A tie net may be left without loads.
+set pins_after [net_snapshot]
+set touched [net_changes $pins_before $pins_after]
+foreach name $claimed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      utl::error FLW 999 "Spare $name has pin [[$iterm getMTerm] getName] open after the change."
+    }
+  }
+}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set drivers [llength [$net getBTerms]]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers != 1 || ($loads == 0 && $net ni $tie_nets)} {
+    utl::error FLW 1000 "Net $name has $drivers drivers and $loads loads after the change."
+  }
+}
+note "reconnected: [llength $claimed] spares ([join $claimed {, }]), [llength $touched] nets changed"
+
+# -----------------------------------------------------------------------------
+# Spares named against the nearest free ones
+# -----------------------------------------------------------------------------
+
+# For each claimed spare, the centre of the other pins on its nets, and the
+# nearest spare of its kind that was free before the change.
+note "\nspare choice (um)"
+note [format "%-26s %10s %10s %10s  %-26s %10s" spare pins_x pins_y dist_um nearest_free dist_um]
+foreach name $claimed {
+  set xs {}
+  set ys {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq [$block findInst $name]} continue
+      lassign [$other getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  set x [expr {[llength $xs] ? ([tcl::mathop::+ {*}$xs] / [llength $xs]) : 0}]
+  set y [expr {[llength $ys] ? ([tcl::mathop::+ {*}$ys] / [llength $ys]) : 0}]
+  lassign [spare_centre $name] spare_x spare_y
+  set own [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+  set nearest [nearest_free $record [spare_kind $name] $x $y]
+  set other none
+  set distance -
+  if {$nearest ne ""} {
+    set other [lindex $nearest 0]
+    set distance [format %.2f [expr {double([lindex $nearest 1]) / $dbu}]]
+  }
+  note [format "%-26s %10.2f %10.2f %10.2f  %-26s %10s" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {double($own) / $dbu}] $other $distance]
+}
+
+# -----------------------------------------------------------------------------
+# Routing of the changed nets
+# -----------------------------------------------------------------------------
+
+set rerouted [dict create]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set rerouted $name 1
+}
+global_route -end_incremental
+
+# Layer changes only: a metal-only change cannot add a diode.
+repair_antennas -jumper_only
+
+# The router can stop on a net that the change did not touch, with a pin
+# without access point (DRT-1231) or a non-orthogonal wire read from the
+# database (DRT-1010). That net's wires are destroyed too, and routing
+# starts again.
+proc net_of_message {log} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach {-> inst_name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $log] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  foreach {-> net_name} [regexp -all -inline {non-orthogonal wire.*? on net (\S+)} $log] {
+    lappend names $net_name
+  }
+  return [lsort -unique $names]
+}
+
+proc route {} {
+  global block rerouted
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_metal_drc.rpt -verbose 1]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
+    }
+    set names [net_of_message $log]
+    utl::warn FLW 1001 "Detailed routing stopped ($message), rerouting [llength $names] more nets: $names"
+    if {[llength $names] == 0} break
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted $name 1
+    }
+  }
+  utl::error FLW 1002 "Detailed routing of the change did not finish."
+}
+
+set violations [route]
+
+# A rerouted net that still breaks the antenna rule gets a new global route
+# with jumpers and is routed again.
+proc antenna_nets {} {
+  global block rerouted
+  set names {}
+  foreach name [dict keys $rerouted] {
+    if {[$block findNet $name] ne "NULL" && [check_antennas -net $name] > 0} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+set antenna [antenna_nets]
+for {set round 1} {$round <= 2 && [llength $antenna] > 0} {incr round} {
+  note "antenna round $round: [join $antenna {, }]"
+  global_route -start_incremental
+  foreach name $antenna {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+  }
+  global_route -end_incremental
+  repair_antennas -jumper_only
+  set violations [route]
+  set antenna [antenna_nets]
+}
+set antenna_block [check_antennas -report_file $::env(REPORTS_DIR)/6_0_metal_antenna.log]
+
+note "\nnets_rerouted: [dict size $rerouted]"
+note "routing violations: $violations"
+note "antenna: [llength $antenna] rerouted nets, $antenna_block nets in the block with violations"
+if {$violations ne "0"} {
+  utl::error FLW 1003 "Detailed routing left $violations violations, see 6_0_metal_drc.rpt."
+}
+if {[llength $antenna] > 0 || $antenna_block > 0} {
+  utl::error FLW 1004 "Antenna violations remain that layer changes did not repair: $antenna"
+}
+
+# -----------------------------------------------------------------------------
+# Layout against its start
+# -----------------------------------------------------------------------------
+
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+
+set changes [instance_changes $places_before [instance_snapshot]]
+foreach name [dict keys $record] {
+  if {$name in $claimed} {
+    if {[spare_state $record $name] ne "in use"} {
+      lappend changes "$name was claimed but is [spare_state $record $name]"
+    }
+    continue
+  }
+  lappend changes {*}[spare_faults $record $name]
+  if {[spare_state $record $name] ne [dict get $states $name]} {
+    lappend changes "$name was [dict get $states $name], is [spare_state $record $name]"
+  }
+  if {![is_tie_kind [spare_kind $name]] && [spare_kind $name] ne "dff" && ![[$block findInst $name] isDoNotTouch]} {
+    lappend changes "$name lost dont_touch"
+  }
+}
+foreach change $changes {
+  note "changed: $change"
+}
+note "compared: [dict size $places_before] instances and [dict size $record] spares, [llength $changes] changes, [llength $unrouted] unrouted nets"
+if {[llength $unrouted] > 0} {
+  utl::error FLW 1005 "Nets without wires: [lrange $unrouted 0 9]"
+}
+if {[llength $changes] > 0} {
+  utl::error FLW 1006 "The change moved, created, deleted or resized cells, or disturbed unused spares."
+}
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the wires, so the database is
+# written first.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_0_start.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+note "\nspares free after the change, nearest to the die centre"
+set die [$block getDieArea]
+report_nearest $report $record [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]
+
+extract_as_signoff $::env(RESULTS_DIR)/6_0_metal
+report_corners "Metal"
+# Span: half the perimeter of the box round a net's pins, which its route
+# cannot undercut.
+note "\nslack through the changed nets (ns)"
+note [format "%-32s %8s %10s %10s %10s %10s" net span_um setup_slow setup_fast hold_slow hold_fast]
+foreach name [lsort $touched] {
+  set net [get_nets -quiet $name]
+  if {$net eq "" || [string match spare_g* $name]} continue
+  set slacks {}
+  foreach {delay corner} {max slow max fast min slow min fast} {
+    set path [lindex [find_timing_paths -through $net -path_delay $delay -scenes $corner -sort_by_slack] 0]
+    if {$path eq ""} {
+      lappend slacks none
+    } else {
+      lappend slacks [format %.3f [sta::time_sta_ui [$path slack]]]
+    }
+  }
+  set box [[$block findNet $name] getTermBBox]
+  set span [format %.1f [expr {double([$box dx] + [$box dy]) / $dbu}]]
+  note [format "%-32s %8s %10s %10s %10s %10s" $name $span {*}$slacks]
+}
+close $report

@@ -1,0 +1,257 @@
+# =============================================================================
+# metal_common.tcl
+# Spare record, spare states and layout snapshots
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Spare record
+# -----------------------------------------------------------------------------
+
+# One line a spare: instance, master, x and y (DBU), orientation, then the
+# tied pins as PIN=NET. Lines starting with '#' are comments.
+proc read_spare_record {path} {
+  if {![file exists $path]} {
+    utl::error FLW 980 "Spare record $path is missing."
+  }
+  set record [dict create]
+  set handle [open $path]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] < 5 || ![string is integer [lindex $line 2]] || ![string is integer [lindex $line 3]]} {
+      close $handle
+      utl::error FLW 981 "$path line $number is not a spare: $line"
+    }
+    lassign $line name master x y orient
+    set pins [dict create]
+    foreach pair [lrange $line 5 end] {
+      if {![regexp {^([^=]+)=(.+)$} $pair -> pin net]} {
+        close $handle
+        utl::error FLW 982 "$path line $number has a pin without net: $pair"
+      }
+      dict set pins $pin $net
+    }
+    dict set record $name [dict create master $master x $x y $y orient $orient pins $pins]
+  }
+  close $handle
+  if {[dict size $record] == 0} {
+    utl::error FLW 983 "Spare record $path lists no spare."
+  }
+  return $record
+}
+
+# spare_g03_nand2_0 gives nand2.
+proc spare_kind {name} {
+  if {![regexp {^spare_g\d+_(.+)_\d+$} $name -> kind]} {
+    return ""
+  }
+  return $kind
+}
+
+proc spare_group {name} {
+  regexp {^(spare_g\d+)_} $name -> group
+  return $group
+}
+
+proc is_tie_kind {kind} {
+  return [expr {$kind in {tiehi tielo}}]
+}
+
+# Faults of one spare against the record: absent, or master, place,
+# orientation or lock changed.
+proc spare_faults {record name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return [list "$name is absent"]
+  }
+  set entry [dict get $record $name]
+  set faults {}
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $entry master]} {
+    lappend faults "$name is $master, recorded [dict get $entry master]"
+  }
+  lassign [$inst getLocation] x y
+  if {$x != [dict get $entry x] || $y != [dict get $entry y]} {
+    lappend faults "$name is at $x $y, recorded [dict get $entry x] [dict get $entry y]"
+  }
+  if {[$inst getOrient] ne [dict get $entry orient]} {
+    lappend faults "$name is [$inst getOrient], recorded [dict get $entry orient]"
+  }
+  if {[$inst getPlacementStatus] ne "LOCKED"} {
+    lappend faults "$name is [$inst getPlacementStatus], not LOCKED"
+  }
+  return $faults
+}
+
+# A spare is free while every recorded tie is in place and a gate's output
+# is open. The flop's output is on a scan chain, so only its ties count.
+proc spare_is_free {record name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  dict for {pin net} [dict get $record $name pins] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
+      return 0
+    }
+  }
+  set kind [spare_kind $name]
+  if {$kind eq "dff" || [is_tie_kind $kind]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc spare_state {record name} {
+  if {[llength [spare_faults $record $name]] > 0} {
+    return "faulty"
+  }
+  return [expr {[spare_is_free $record $name] ? "free" : "in use"}]
+}
+
+# Every fault of the database against the record, for all spares.
+proc record_faults {record} {
+  set faults {}
+  foreach name [dict keys $record] {
+    lappend faults {*}[spare_faults $record $name]
+  }
+  return $faults
+}
+
+# -----------------------------------------------------------------------------
+# Nearest free spare
+# -----------------------------------------------------------------------------
+
+proc spare_centre {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nearest free spare of a kind to x, y (DBU), with its Manhattan distance,
+# or an empty list. Names in skip are taken as used.
+proc nearest_free {record kind x y {skip {}}} {
+  set best {}
+  foreach name [dict keys $record] {
+    if {[spare_kind $name] ne $kind || $name in $skip} continue
+    if {[spare_state $record $name] ne "free"} continue
+    lassign [spare_centre $name] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $name $distance]
+    }
+  }
+  return $best
+}
+
+proc spare_kinds {record} {
+  set kinds {}
+  foreach kind {inv buf bufx nand2 nor2 and2 or2 xor2 xnor2 mux2 aoi21 oai21 dff} {
+    foreach name [dict keys $record] {
+      if {[spare_kind $name] eq $kind} {
+        lappend kinds $kind
+        break
+      }
+    }
+  }
+  foreach name [dict keys $record] {
+    set kind [spare_kind $name]
+    if {$kind ne "" && ![is_tie_kind $kind] && $kind ni $kinds} {
+      lappend kinds $kind
+    }
+  }
+  return $kinds
+}
+
+# Table of the nearest free spare of every kind to x, y (DBU).
+proc report_nearest {handle record x y {skip {}}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts $handle [format "%-8s %-26s %10s %10s %10s %5s" kind spare x_um y_um dist_um free]
+  foreach kind [spare_kinds $record] {
+    set free 0
+    foreach name [dict keys $record] {
+      if {[spare_kind $name] eq $kind && $name ni $skip && [spare_state $record $name] eq "free"} {
+        incr free
+      }
+    }
+    set best [nearest_free $record $kind $x $y $skip]
+    if {$best eq ""} {
+      puts $handle [format "%-8s %-26s %10s %10s %10s %5d" $kind none - - - $free]
+      continue
+    }
+    lassign $best name distance
+    lassign [spare_centre $name] spare_x spare_y
+    puts $handle [format "%-8s %-26s %10.2f %10.2f %10.2f %5d" $kind $name \
+      [expr {double($spare_x) / $dbu}] [expr {double($spare_y) / $dbu}] [expr {double($distance) / $dbu}] $free]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Layout snapshots
+# -----------------------------------------------------------------------------
+
+# Master, place, orientation and status of every instance, fill included.
+proc instance_snapshot {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $places
+}
+
+proc instance_changes {before after} {
+  set changes {}
+  dict for {name place} $before {
+    if {![dict exists $after $name]} {
+      lappend changes "$name deleted ($place)"
+    } elseif {[dict get $after $name] ne $place} {
+      lappend changes "$name changed from $place to [dict get $after $name]"
+    }
+  }
+  dict for {name place} $after {
+    if {![dict exists $before $name]} {
+      lappend changes "$name created ($place)"
+    }
+  }
+  return $changes
+}
+
+# Pins of every signal net, to find the nets that a change touched.
+proc net_snapshot {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc net_changes {before after} {
+  set names {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend names $name
+    }
+  }
+  dict for {name pins} $before {
+    if {![dict exists $after $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
