@@ -106,18 +106,21 @@ set pins_before   [net_snapshot]
 # Only the claimed spares and the tie nets that they leave lose dont_touch,
 # since ODB refuses any connection on a dont_touch instance or net.
 proc find_pin {path number} {
-  global block change_path
+  global block change_path record claimed
   regexp {^(.+)/([^/]+)$} $path -> inst_name pin_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     utl::error FLW 991 "$change_path line $number: no instance $inst_name."
+  }
+  if {[dict exists $record $inst_name] && $inst_name ni $claimed} {
+    utl::error FLW 1008 "$change_path line $number: spare $inst_name is not claimed."
   }
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
     utl::error FLW 992 "$change_path line $number: $inst_name has no signal pin $pin_name."
   }
   if {[$inst isDoNotTouch]} {
-    utl::error FLW 993 "$change_path line $number: $inst_name is dont_touch and not claimed."
+    utl::error FLW 993 "$change_path line $number: $inst_name is dont_touch, so a spare line must claim it first."
   }
   return $iterm
 }
