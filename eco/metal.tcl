@@ -99,6 +99,10 @@ note "record: [dict size $record] spare and tie cells match the database, $free 
 set places_before [instance_snapshot]
 set pins_before   [net_snapshot]
 
+# Antenna violations of the start, which the change must not add to.
+set antenna_start [antenna_nets $::env(REPORTS_DIR)/6_0_metal_antenna_start.log]
+note "antenna: [llength $antenna_start] nets with violations at the start"
+
 # -----------------------------------------------------------------------------
 # Reconnection
 # -----------------------------------------------------------------------------
@@ -262,9 +266,6 @@ foreach name $touched {
 }
 global_route -end_incremental
 
-# Layer changes only: a metal-only change cannot add a diode.
-repair_antennas -jumper_only
-
 # The router can stop on a net that the change did not touch, with a pin
 # without access point (DRT-1231) or a non-orthogonal wire read from the
 # database (DRT-1010). That net's wires are destroyed too, and routing
@@ -314,44 +315,41 @@ proc route {} {
 
 set violations [route]
 
-# A rerouted net that still breaks the antenna rule gets a new global route
-# with jumpers and is routed again.
-proc antenna_nets {} {
-  global block rerouted
+# A net with a new antenna violation is rerouted with its runs lifted to
+# Metal5, since a metal-only change cannot add a diode.
+proc new_antenna_nets {} {
+  global antenna_start
   set names {}
-  foreach name [dict keys $rerouted] {
-    if {[$block findNet $name] ne "NULL" && [check_antennas -net $name] > 0} {
+  foreach name [antenna_nets $::env(REPORTS_DIR)/6_0_metal_antenna.log] {
+    if {$name ni $antenna_start} {
       lappend names $name
     }
   }
   return $names
 }
 
-set antenna [antenna_nets]
-for {set round 1} {$round <= 2 && [llength $antenna] > 0} {incr round} {
+set antenna [new_antenna_nets]
+for {set round 1} {$round <= 3 && [llength $antenna] > 0} {incr round} {
   note "antenna round $round: [join $antenna {, }]"
-  global_route -start_incremental
   foreach name $antenna {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    grt::add_net_to_route $net
+    lift_guides $net
+    dict set rerouted $name 1
   }
-  global_route -end_incremental
-  repair_antennas -jumper_only
   set violations [route]
-  set antenna [antenna_nets]
+  set antenna [new_antenna_nets]
 }
-set antenna_block [check_antennas -report_file $::env(REPORTS_DIR)/6_0_metal_antenna.log]
 
 note "\nnets_rerouted: [dict size $rerouted]"
 note "routing violations: $violations"
-note "antenna: [llength $antenna] rerouted nets, $antenna_block nets in the block with violations"
+note "antenna: [llength $antenna] nets with new violations after routing"
 if {$violations ne "0"} {
   utl::error FLW 1003 "Detailed routing left $violations violations, see 6_0_metal_drc.rpt."
 }
-if {[llength $antenna] > 0 || $antenna_block > 0} {
+if {[llength $antenna] > 0} {
   utl::error FLW 1004 "Antenna violations remain that layer changes did not repair: $antenna"
 }
 

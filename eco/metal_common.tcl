@@ -255,3 +255,67 @@ proc net_changes {before after} {
   }
   return [lsort -unique $names]
 }
+
+# -----------------------------------------------------------------------------
+# Antenna repair by layer
+# -----------------------------------------------------------------------------
+
+# Nets that break the antenna rule, from the report of check_antennas,
+# which names each on a 'Net:' line.
+proc antenna_nets {path} {
+  check_antennas -report_file $path
+  set names {}
+  if {[file exists $path]} {
+    set handle [open $path]
+    foreach {-> name} [regexp -all -inline -line {^Net: (\S+)} [read $handle]] {
+      lappend names $name
+    }
+    close $handle
+  }
+  return [lsort -unique $names]
+}
+
+# Guides of a net with its runs on Metal5. A run is a guide longer than one
+# gcell on a lower layer. It moves to Metal5, and each of its ends gets a
+# stack of guides up to Metal5, so that only short stacks at the pins stay
+# on the lower layers. repair_antennas -jumper_only reads the detailed
+# routes once they exist (GRT-0121), and it placed no jumper on a rerouted
+# net that broke the rule.
+proc lift_guides {net} {
+  set tech   [[ord::get_db] getTech]
+  set top    [$tech findLayer Metal5]
+  set boxes  {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend boxes [list [$guide getLayer] [expr {$via eq "NULL" ? [$guide getLayer] : $via}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $boxes] == 0} {
+    utl::error FLW 1009 "Net [$net getName] has no route guides to lift."
+  }
+  $net clearGuides
+  set gcell [tcl::mathfunc::min {*}[lmap box $boxes {
+    lassign $box layer via x0 y0 x1 y1
+    expr {min($x1 - $x0, $y1 - $y0)}
+  }]]
+  foreach box $boxes {
+    lassign $box layer via x0 y0 x1 y1
+    set run [expr {max($x1 - $x0, $y1 - $y0) > $gcell}]
+    if {!$run || [$layer getRoutingLevel] >= [$top getRoutingLevel]} {
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      continue
+    }
+    odb::dbGuide_create $net $top $top [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    set ends [expr {$x1 - $x0 > $y1 - $y0 ?
+      [list [list $x0 $y0 [expr {$x0 + $gcell}] $y1] [list [expr {$x1 - $gcell}] $y0 $x1 $y1]] :
+      [list [list $x0 $y0 $x1 [expr {$y0 + $gcell}]] [list $x0 [expr {$y1 - $gcell}] $x1 $y1]]}]
+    foreach end $ends {
+      for {set level [$layer getRoutingLevel]} {$level <= [$top getRoutingLevel]} {incr level} {
+        set here [$tech findRoutingLayer $level]
+        set next [$tech findRoutingLayer [expr {min($level + 1, [$top getRoutingLevel])}]]
+        odb::dbGuide_create $net $here $next [odb::new_Rect {*}$end] 0
+      }
+    }
+  }
+}
