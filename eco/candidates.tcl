@@ -91,7 +91,9 @@ proc channel_of {point} {
 # Functional nets
 # -----------------------------------------------------------------------------
 
-# One driving cell, one to four loads, no clock, scan or spare pin.
+# One driving cell, one to four loads, no clock, scan or spare pin. Nets
+# with an antenna diode are left out, because the diode protects a gate
+# where it stands and would not follow the loads.
 set nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} continue
@@ -103,7 +105,7 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock] || [string match spare_* [$inst getName]] ||
-        [$master getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        [$master getName] in {sg13g2_tiehi sg13g2_tielo sg13g2_antennanp}} {
       set usable 0
       break
     }
