@@ -29,6 +29,8 @@ help:
 	@echo "make early      sign-off of constraints on the placed design"
 	@echo "make views      hand-off views of the final block in build/views"
 	@echo "make picture    runs/routed.png from the final GDS"
+	@echo "make metal-eco CHANGE=F  metal-only change F on the final database (build/metal)"
+	@echo "make spare-find X= Y=     nearest free spare of each kind"
 	@echo "make ci         what continuous integration runs"
 
 # ----------------------------------------------------------------------------
@@ -46,6 +48,7 @@ include formal/formal.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
