@@ -13,9 +13,12 @@ METAL_LOGS    := $(METAL_HOME)/logs/ihp-sg13g2/pdm/metal
 METAL_REPORTS := $(METAL_HOME)/reports/ihp-sg13g2/pdm/metal
 METAL_SIGNOFF ?= $(METAL_HOME)/signoff
 
+# The final report compares no spare with the build's record, since the change
+# takes spares off their ties. metal.tcl compares every cell and spare with
+# the start before it writes the database.
 METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(METAL_HOME) NUM_CORES=$(NUM_CORES) \
-             OUTLINE_FILE=$(PDM_OUTLINE) FLOW_VARIANT=metal
+             OUTLINE_FILE=$(PDM_OUTLINE) FLOW_VARIANT=metal POST_FINAL_REPORT_TCL=
 
 .PHONY: metal-eco metal-candidates metal-signoff spare-find metal-start
 
