@@ -112,13 +112,14 @@ Log                                     Equal   Locked      Differences
 (eco)
 ======================================= ======= =========== ===========
 
-The check was seen to fail on a copy of the placed database in which one
-spare had been moved by one site (its status set to PLACED, moved and
-locked again, since the database refuses to move a locked instance).
+The check was seen to fail on a copy of run 41's placed database in which
+one spare had been moved by one site. A first attempt stopped in the
+database itself (``[ERROR ODB-0359] Attempt to change the origin of LOCKED
+instance spare_g30_xor2_0``), so the copy set the spare PLACED, moved it and
+locked it again.
 
 .. code-block:: text
 
-   [ERROR ODB-0359] Attempt to change the origin of LOCKED instance spare_g30_xor2_0
    moved spare_g30_xor2_0 by one site (0.48 um)
    Spare record: spare_g30_xor2_0 is sg13g2_xor2_1 1079520 476280 MX, recorded sg13g2_xor2_1 1079040 476280 MX
    [ERROR FLW-0982] Spare record: 1 differences from .../moved/base/spares.txt.
