@@ -8,8 +8,9 @@ set eco_dir [file dirname [file normalize [info script]]]
 source $eco_dir/metal_common.tcl
 source $eco_dir/../flow/scripts/eco_common.tcl
 
-load_design 6_0_start.odb 6_0_start.sdc
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_start.odb
+source $::env(LAYER_PARASITICS_FILE)
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set record [read_spare_record $::env(METAL_SPARES)]
@@ -211,7 +212,12 @@ set inside [lrange [lsort -integer -index 0 $inside] 0 199]
 # Slack
 # -----------------------------------------------------------------------------
 
+# Constraints from the project after the extraction, as in the stage.
 extract_as_signoff $::env(RESULTS_DIR)/6_0_candidates
+set ::clock_tree_built 1
+read_sdc flow/constraints/pdm_flow.sdc
+set_propagated_clock [all_clocks]
+read_signoff_parasitics $::env(RESULTS_DIR)/6_0_candidates
 
 proc slacks {net} {
   set values {}

@@ -39,13 +39,16 @@ metal-start:
 # -----------------------------------------------------------------------------
 
 # make metal-eco CHANGE=eco/rehearsal.change
+# The flow's own record check is left out of the final report, because a
+# used spare differs from the record by design. metal.tcl compares every
+# spare itself, knowing which ones the change used.
 metal-eco: metal-start
 	@test -n "$(CHANGE)" -a -f "$(CHANGE)" || { echo "eco.mk: CHANGE names no change file"; exit 1; }
 	METAL_CHANGE=$(abspath $(CHANGE)) METAL_SPARES=$(abspath $(METAL_SPARES)) \
 	  $(METAL_ORFS) RUN_SCRIPT=$(CURDIR)/eco/metal.tcl RUN_LOG_NAME_STEM=6_0_metal run
 	@test -f $(METAL_RESULTS)/6_1_fill.odb -a -f $(METAL_RESULTS)/6_1_fill.sdc || \
 	  { echo "eco.mk: the change wrote no database, see $(METAL_LOGS)/6_0_metal.log"; exit 1; }
-	$(METAL_ORFS) do-6_report do-gds
+	$(METAL_ORFS) POST_FINAL_REPORT_TCL= do-6_report do-gds
 	@grep -E "^(nets_rerouted|routing violations|antenna|compared):" $(METAL_REPORTS)/6_0_metal.rpt
 
 # make metal-candidates: nets for inverter pairs, and a change for the best

@@ -8,8 +8,9 @@ set eco_dir [file dirname [file normalize [info script]]]
 source $eco_dir/metal_common.tcl
 source $eco_dir/../flow/scripts/eco_common.tcl
 
-load_design 6_0_start.odb 6_0_start.sdc
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_start.odb
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -41,16 +42,16 @@ while {[gets $handle line] >= 0} {
   if {[llength $words] == 0} continue
   set command [lindex $words 0]
   if {![dict exists $arity $command] || [llength $words] != [dict get $arity $command]} {
-    utl::error FLW 984 "$change_path line $number is no command: $line"
+    utl::error FLW 1014 "$change_path line $number is no command: $line"
   }
   if {$command in {connect disconnect} && ![regexp {^(.+)/([^/]+)$} [lindex $words 1]]} {
-    utl::error FLW 985 "$change_path line $number names no INSTANCE/PIN: [lindex $words 1]"
+    utl::error FLW 1015 "$change_path line $number names no INSTANCE/PIN: [lindex $words 1]"
   }
   lappend commands [list $number {*}$words]
 }
 close $handle
 if {[llength $commands] == 0} {
-  utl::error FLW 986 "$change_path holds no command."
+  utl::error FLW 1016 "$change_path holds no command."
 }
 note "change: $change_path, [llength $commands] commands"
 
@@ -64,7 +65,7 @@ foreach fault $faults {
   note "record: $fault"
 }
 if {[llength $faults] > 0} {
-  utl::error FLW 987 "The database differs from the spare record in [llength $faults] places."
+  utl::error FLW 1017 "The database differs from the spare record in [llength $faults] places."
 }
 
 set claimed {}
@@ -72,14 +73,14 @@ foreach entry $commands {
   lassign $entry number command name
   if {$command ne "spare"} continue
   if {![dict exists $record $name]} {
-    utl::error FLW 988 "$change_path line $number: $name is not in the spare record."
+    utl::error FLW 1018 "$change_path line $number: $name is not in the spare record."
   }
   set kind [spare_kind $name]
   if {$kind eq "" || [is_tie_kind $kind]} {
-    utl::error FLW 989 "$change_path line $number: $name is a tie cell, not a spare."
+    utl::error FLW 1019 "$change_path line $number: $name is a tie cell, not a spare."
   }
   if {[spare_state $record $name] ne "free" || $name in $claimed} {
-    utl::error FLW 990 "$change_path line $number: spare $name is in use."
+    utl::error FLW 1020 "$change_path line $number: spare $name is in use."
   }
   lappend claimed $name
 }
@@ -114,17 +115,17 @@ proc find_pin {path number} {
   regexp {^(.+)/([^/]+)$} $path -> inst_name pin_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
-    utl::error FLW 991 "$change_path line $number: no instance $inst_name."
+    utl::error FLW 1021 "$change_path line $number: no instance $inst_name."
   }
   if {[dict exists $record $inst_name] && $inst_name ni $claimed} {
-    utl::error FLW 1008 "$change_path line $number: spare $inst_name is not claimed."
+    utl::error FLW 1038 "$change_path line $number: spare $inst_name is not claimed."
   }
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-    utl::error FLW 992 "$change_path line $number: $inst_name has no signal pin $pin_name."
+    utl::error FLW 1022 "$change_path line $number: $inst_name has no signal pin $pin_name."
   }
   if {[$inst isDoNotTouch]} {
-    utl::error FLW 993 "$change_path line $number: $inst_name is dont_touch, so a spare line must claim it first."
+    utl::error FLW 1023 "$change_path line $number: $inst_name is dont_touch, so a spare line must claim it first."
   }
   return $iterm
 }
@@ -150,7 +151,7 @@ foreach entry $commands {
     net {
       set name [lindex $words 0]
       if {[$block findNet $name] ne "NULL"} {
-        utl::error FLW 994 "$change_path line $number: net $name exists."
+        utl::error FLW 1024 "$change_path line $number: net $name exists."
       }
       odb::dbNet_create $block $name
     }
@@ -159,10 +160,10 @@ foreach entry $commands {
       set iterm [find_pin $path $number]
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getName] ne $net_name} {
-        utl::error FLW 995 "$change_path line $number: $path is not on $net_name."
+        utl::error FLW 1025 "$change_path line $number: $path is not on $net_name."
       }
       if {[$net isDoNotTouch]} {
-        utl::error FLW 996 "$change_path line $number: $net_name is dont_touch."
+        utl::error FLW 1026 "$change_path line $number: $net_name is dont_touch."
       }
       $iterm disconnect
     }
@@ -170,14 +171,14 @@ foreach entry $commands {
       lassign $words path net_name
       set iterm [find_pin $path $number]
       if {[$iterm getNet] ne "NULL"} {
-        utl::error FLW 997 "$change_path line $number: $path is on [[$iterm getNet] getName], disconnect it first."
+        utl::error FLW 1027 "$change_path line $number: $path is on [[$iterm getNet] getName], disconnect it first."
       }
       set net [$block findNet $net_name]
       if {$net eq "NULL"} {
-        utl::error FLW 998 "$change_path line $number: no net $net_name."
+        utl::error FLW 1028 "$change_path line $number: no net $net_name."
       }
       if {[$net isDoNotTouch]} {
-        utl::error FLW 996 "$change_path line $number: $net_name is dont_touch."
+        utl::error FLW 1026 "$change_path line $number: $net_name is dont_touch."
       }
       $iterm connect $net
     }
@@ -192,7 +193,7 @@ foreach name $claimed {
   foreach iterm [[$block findInst $name] getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     if {[$iterm getNet] eq "NULL"} {
-      utl::error FLW 999 "Spare $name has pin [[$iterm getMTerm] getName] open after the change."
+      utl::error FLW 1029 "Spare $name has pin [[$iterm getMTerm] getName] open after the change."
     }
   }
 }
@@ -209,7 +210,7 @@ foreach name $touched {
     }
   }
   if {$drivers != 1 || ($loads == 0 && $net ni $tie_nets)} {
-    utl::error FLW 1000 "Net $name has $drivers drivers and $loads loads after the change."
+    utl::error FLW 1030 "Net $name has $drivers drivers and $loads loads after the change."
   }
 }
 note "reconnected: [llength $claimed] spares ([join $claimed {, }]), [llength $touched] nets changed"
@@ -266,10 +267,21 @@ foreach name $touched {
 }
 global_route -end_incremental
 
+# Wires that the router would stop on are destroyed ahead of it, and their
+# nets keep their guides.
+set refused [refused_wire_nets]
+foreach name $refused {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+  dict set rerouted $name 1
+}
+note "refused wires: [llength $refused] nets rerouted ahead of the router[expr {[llength $refused] ? ": [join $refused {, }]" : ""}]"
+
 # The router can stop on a net that the change did not touch, with a pin
 # without access point (DRT-1231) or a non-orthogonal wire read from the
 # database (DRT-1010). That net's wires are destroyed too, and routing
-# starts again.
+# starts again. Each stop names only the nets of the regions routed so far,
+# and one released database held over twenty such nets, so twelve attempts
+# are allowed.
 proc net_of_message {log} {
   set block [ord::get_db_block]
   set names {}
@@ -283,7 +295,9 @@ proc net_of_message {log} {
       }
     }
   }
-  foreach {-> net_name} [regexp -all -inline {non-orthogonal wire.*? on net (\S+)} $log] {
+  # A non-greedy quantifier would make the whole expression non-greedy in
+  # Tcl and cut each name to its first character.
+  foreach {-> net_name} [regexp -all -inline {non-orthogonal wire[^\n]* on net (\S+)} $log] {
     lappend names $net_name
   }
   return [lsort -unique $names]
@@ -292,7 +306,7 @@ proc net_of_message {log} {
 proc route {} {
   global block rerouted
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_metal_drc.rpt -verbose 1]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set log [utl::teeStringEnd]
@@ -300,17 +314,20 @@ proc route {} {
       return [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
     }
     set names [net_of_message $log]
-    utl::warn FLW 1001 "Detailed routing stopped ($message), rerouting [llength $names] more nets: $names"
+    utl::warn FLW 1031 "Detailed routing stopped ($message), rerouting [llength $names] more nets: $names"
     if {[llength $names] == 0} break
     foreach name $names {
       set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 1040 "Detailed routing named net $name, which the database does not hold."
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       dict set rerouted $name 1
     }
   }
-  utl::error FLW 1002 "Detailed routing of the change did not finish."
+  utl::error FLW 1032 "Detailed routing of the change did not finish."
 }
 
 set violations [route]
@@ -347,10 +364,10 @@ note "\nnets_rerouted: [dict size $rerouted]"
 note "routing violations: $violations"
 note "antenna: [llength $antenna] nets with new violations after routing"
 if {$violations ne "0"} {
-  utl::error FLW 1003 "Detailed routing left $violations violations, see 6_0_metal_drc.rpt."
+  utl::error FLW 1033 "Detailed routing left $violations violations, see 6_0_metal_drc.rpt."
 }
 if {[llength $antenna] > 0} {
-  utl::error FLW 1004 "Antenna violations remain that layer changes did not repair: $antenna"
+  utl::error FLW 1034 "Antenna violations remain that layer changes did not repair: $antenna"
 }
 
 # -----------------------------------------------------------------------------
@@ -390,10 +407,10 @@ foreach change $changes {
 }
 note "compared: [dict size $places_before] instances and [dict size $record] spares, [llength $changes] changes, [llength $unrouted] unrouted nets"
 if {[llength $unrouted] > 0} {
-  utl::error FLW 1005 "Nets without wires: [lrange $unrouted 0 9]"
+  utl::error FLW 1035 "Nets without wires: [lrange $unrouted 0 9]"
 }
 if {[llength $changes] > 0} {
-  utl::error FLW 1006 "The change moved, created, deleted or resized cells, or disturbed unused spares."
+  utl::error FLW 1036 "The change moved, created, deleted or resized cells, or disturbed unused spares."
 }
 
 # -----------------------------------------------------------------------------
@@ -410,7 +427,14 @@ note "\nspares free after the change, nearest to the die centre"
 set die [$block getDieArea]
 report_nearest $report $record [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]
 
+# The port budgets take the register nearest the mean clock arrival as
+# their reference, so the project's constraints are read once the
+# extraction is in, and the extraction again for the port loads.
 extract_as_signoff $::env(RESULTS_DIR)/6_0_metal
+set ::clock_tree_built 1
+read_sdc flow/constraints/pdm_flow.sdc
+set_propagated_clock [all_clocks]
+read_signoff_parasitics $::env(RESULTS_DIR)/6_0_metal
 report_corners "Metal"
 # Span: half the perimeter of the box round a net's pins, which its route
 # cannot undercut.

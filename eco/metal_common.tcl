@@ -11,7 +11,7 @@
 # tied pins as PIN=NET. Lines starting with '#' are comments.
 proc read_spare_record {path} {
   if {![file exists $path]} {
-    utl::error FLW 980 "Spare record $path is missing."
+    utl::error FLW 1010 "Spare record $path is missing."
   }
   set record [dict create]
   set handle [open $path]
@@ -22,14 +22,14 @@ proc read_spare_record {path} {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     if {[llength $line] < 5 || ![string is integer [lindex $line 2]] || ![string is integer [lindex $line 3]]} {
       close $handle
-      utl::error FLW 981 "$path line $number is not a spare: $line"
+      utl::error FLW 1011 "$path line $number is not a spare: $line"
     }
     lassign $line name master x y orient
     set pins [dict create]
     foreach pair [lrange $line 5 end] {
       if {![regexp {^([^=]+)=(.+)$} $pair -> pin net]} {
         close $handle
-        utl::error FLW 982 "$path line $number has a pin without net: $pair"
+        utl::error FLW 1012 "$path line $number has a pin without net: $pair"
       }
       dict set pins $pin $net
     }
@@ -37,7 +37,7 @@ proc read_spare_record {path} {
   }
   close $handle
   if {[dict size $record] == 0} {
-    utl::error FLW 983 "Spare record $path lists no spare."
+    utl::error FLW 1013 "Spare record $path lists no spare."
   }
   return $record
 }
@@ -257,6 +257,48 @@ proc net_changes {before after} {
 }
 
 # -----------------------------------------------------------------------------
+# Wires that the router refuses
+# -----------------------------------------------------------------------------
+
+# Nets whose stored wires the detailed router reads as non-orthogonal and
+# stops on (DRT-1010). Besides a plain diagonal, the router drops the point
+# ahead of an extended end point, so a short jog before such a point reads
+# as a diagonal from the point before the jog. Every case that stopped the
+# router on a released database was of that kind, at macro and port pins.
+proc refused_wire_nets {} {
+  set names {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    set points {}
+    set refused 0
+    while {!$refused} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                           $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set points {}
+      } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set points [lrange $points end end]
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [$decoder getPoint]
+        set before [expr {$opcode == $odb::dbWireDecoder_POINT_EXT ? [lindex $points end-1] : [lindex $points end]}]
+        if {$before ne "" && [lindex $before 0] != [lindex $point 0] && [lindex $before 1] != [lindex $point 1]} {
+          set refused 1
+        }
+        lappend points $point
+      }
+    }
+    if {$refused} {
+      lappend names [$net getName]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $names
+}
+
+# -----------------------------------------------------------------------------
 # Antenna repair by layer
 # -----------------------------------------------------------------------------
 
@@ -292,7 +334,7 @@ proc lift_guides {net} {
       [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   if {[llength $boxes] == 0} {
-    utl::error FLW 1009 "Net [$net getName] has no route guides to lift."
+    utl::error FLW 1039 "Net [$net getName] has no route guides to lift."
   }
   $net clearGuides
   set gcell [tcl::mathfunc::min {*}[lmap box $boxes {

@@ -16,7 +16,7 @@ foreach fault $faults {
   puts "record: $fault"
 }
 if {[llength $faults] > 0} {
-  utl::error FLW 1007 "The database differs from the spare record in [llength $faults] places."
+  utl::error FLW 1037 "The database differs from the spare record in [llength $faults] places."
 }
 
 set x [expr {round($::env(SPARE_X) * $dbu)}]
