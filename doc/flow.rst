@@ -571,6 +571,43 @@ only those nets stopped on DRT-1010 and DRT-1231 (runs 15 and 17). The
 second session's changes are few (run 24: 2 cells resized, 3 pin swaps, 22
 hold buffers, 58 nets), and its router ran clean without a restart.
 
+Metal-only ECO stage
+====================
+
+A metal-only change reconnects spare cells on the released routed database
+(``results/.../eco/6_final.odb``) and reroutes only the nets that it
+touches. No cell is created, deleted, moved or resized, fill included. The
+change is a file of commands, one a line, with ``#`` starting a comment. The
+commands are given in the following table.
+
+================================= ===============================================
+Command                           Effect
+================================= ===============================================
+``spare INSTANCE``                takes a free spare off its tie nets
+``net NET``                       creates a net
+``disconnect INSTANCE/PIN NET``   cuts a pin from the net that it is on
+``connect INSTANCE/PIN NET``      joins an open pin to a net
+================================= ===============================================
+
+``make metal-eco CHANGE=FILE`` runs ``eco/metal.tcl`` in the ``metal``
+variant of ``build/metal`` and then the stock final report and GDS, so the
+released build is left as it is. The stage fails when the database differs
+from the spare record (``base/spares.txt``), when a claimed spare is absent
+or in use, when a spare pin is used without a claim, when a changed net is
+left without exactly one driver and a load, when detailed routing leaves a
+marker, when a new antenna violation remains after the net is rerouted with
+its runs lifted to Metal5 (no diode can be added), and when any instance or
+unused spare differs from the start. Nets whose stored wires the router
+would refuse (DRT-1010) lose their wires before routing, and nets named by
+a router stop are rerouted too, up to twelve times.
+
+``make spare-find X=.. Y=..`` lists the nearest free spare of each kind,
+``make metal-candidates`` proposes nets for inverter pairs from slack and
+geometry, and ``make metal-signoff`` runs sign-off on ``eco/rehearsal.toml``,
+whose ``[frozen]`` table holds cells, fill, logic, pins, outline and the
+layers above Metal5. The router also rewires neighbours of the changed nets
+on Metal1 to Metal5, so those layers are not held.
+
 Checks
 ======
 

@@ -29,10 +29,12 @@ signal layers                   Metal1 to Metal5
 supply layers                   Metal1, Metal5, TopMetal1
 =============================== ==========================================
 
-Every measured figure in these notes belongs to run 38, commit e29ffb2, the
-signed-off closing run of release 1.2, unless its table or sentence names
-another run. Run 38 is a clean build of that commit through the ECO stage
-and sign-off. Figures labelled run 32 belong to release 1.1, and those
+The timing, insertion, scan and spare figures in these notes belong to run
+45, commit f5a5de3, the signed-off closing run of release 1.3, a clean build
+of that commit through the ECO stage and sign-off. Release 1.3 kept the
+outline, pins, macro placement and power grid of release 1.2, and the
+figures labelled run 38 were read on release 1.2's closing build and were
+not measured again. Figures labelled run 32 belong to release 1.1, and those
 labelled run 27 were read on a build of release 1.0, which has the same
 outline, macro placement and power grid but the old clock trees and a
 seven-entry output FIFO. Where a figure was measured for these notes rather
@@ -296,59 +298,60 @@ Insertion delay
 The chip's clock tree should allow for the block's own insertion delay, and
 the port budgets count from the mean arrival. The following table gives the
 arrival of the rising edge at the block's register clock pins, from each
-clock port, on run 38 with sign-off's extraction, for each revision of the
-standard-cell Liberty. Each register's arrival is the mean of its early and
-late arrival, and the table gives the earliest, the mean and the latest of
-them. On 0.1.3 the figures are sign-off's, and on 0.1.4 those of the
-project's timing (``make check-timing-rev``). In scan shift ``clk_cfg``
-reaches every register.
+clock port, on run 45 with sign-off's extraction, for each revision of the
+standard-cell Liberty, from the project's timing (``scripts/timing_rev.sh``
+with each revision's Liberty; on 0.1.3 its slack equals sign-off's to the
+picosecond). Each register's arrival is the mean of its early and late
+arrival, and the table gives the earliest, the mean and the latest of them.
+In scan shift ``clk_cfg`` reaches every register. The ``clk_core``
+registers include the 72 spare flops.
 
 =========== ========== ====== ========= =========================== ===========================
 Mode        Clock      Corner Registers Revision 0.1.3 (ns)         Revision 0.1.4 (ns)
                                         earliest / mean / latest    earliest / mean / latest
 =========== ========== ====== ========= =========================== ===========================
-functional  clk_core   slow   2,941     1.483 / 1.565 / 1.752       1.482 / 1.565 / 1.751
-functional  clk_core   typ    2,941     0.920 / 0.981 / 1.118       0.919 / 0.981 / 1.117
-functional  clk_core   fast   2,941     0.597 / 0.648 / 0.751       0.597 / 0.647 / 0.750
-functional  clk_cfg    slow   172       1.486 / 1.703 / 1.786       1.485 / 1.703 / 1.786
-functional  clk_cfg    typ    172       0.914 / 1.050 / 1.100       0.914 / 1.050 / 1.101
-functional  clk_cfg    fast   172       0.602 / 0.692 / 0.724       0.602 / 0.692 / 0.724
-scan shift  clk_cfg    slow   3,113     1.486 / 1.602 / 1.786       1.485 / 1.602 / 1.786
-scan shift  clk_cfg    typ    3,113     0.914 / 1.000 / 1.133       0.914 / 0.999 / 1.133
-scan shift  clk_cfg    fast   3,113     0.602 / 0.662 / 0.764       0.602 / 0.662 / 0.763
+functional  clk_core   slow   3,013     1.532 / 1.635 / 1.837       1.531 / 1.634 / 1.836
+functional  clk_core   typ    3,013     0.954 / 1.027 / 1.181       0.954 / 1.026 / 1.181
+functional  clk_core   fast   3,013     0.613 / 0.677 / 0.805       0.613 / 0.676 / 0.804
+functional  clk_cfg    slow   172       1.430 / 1.629 / 1.767       1.430 / 1.629 / 1.767
+functional  clk_cfg    typ    172       0.882 / 1.007 / 1.087       0.882 / 1.007 / 1.087
+functional  clk_cfg    fast   172       0.587 / 0.668 / 0.713       0.587 / 0.667 / 0.713
+scan shift  clk_cfg    slow   3,185     1.430 / 1.622 / 1.824       1.430 / 1.621 / 1.823
+scan shift  clk_cfg    typ    3,185     0.882 / 1.014 / 1.169       0.882 / 1.013 / 1.168
+scan shift  clk_cfg    fast   3,185     0.587 / 0.672 / 0.801       0.587 / 0.672 / 0.800
 =========== ========== ====== ========= =========================== ===========================
 
 A capacitance range moves a pin's early and late arrival apart by about the
-same amount, so the means of the two revisions differ by less than 1 ps, and
+same amount, so the means of the two revisions differ by about 1 ps, and
 one clock budget serves both. The chip balances its own stream and
-register-port registers to the mean of the table at its corner. The port
-registers lie within 0.149 ns of the mean of their clock at the slow corner
-in functional mode and within 0.180 ns of the common mean in scan shift, on
-both revisions, against sign-off's limit of 3% of the period or 500 ps. The
-second is sign-off's port skew of run 38. The worst slew at a register clock pin at the typical corner is
-106.7 ps on 0.1.3 and 108.3 ps on 0.1.4.
+register-port registers to the mean of the table at its corner. Sign-off's
+port skew of run 45, the spread of the port registers round the mean of
+their clock, is 0.173 ns, against its limit of 3% of the period or 500 ps.
+The worst slew at a register clock pin at the typical corner is 98.1 ps on
+0.1.3 and 101.1 ps on 0.1.4.
 
 The Liberty models give the insertion as minimum and maximum clock tree
 paths, without derates, as the following table shows (rising edge, from
-``make views`` on run 38).
+``make views`` on run 45).
 
 ============ ========= ===================== =====================
 Model        Corner    ``clk_core`` (ns)     ``clk_cfg`` (ns)
                        min / max             min / max
 ============ ========= ===================== =====================
-rev013       slow      1.339 / 1.611         1.310 / 1.610
-rev013       typ       0.839 / 1.039         0.817 / 1.004
-rev013       fast      0.555 / 0.709         0.553 / 0.675
-rev014       slow      1.314 / 1.626         1.300 / 1.623
-rev014       typ       0.823 / 1.051         0.809 / 1.015
-rev014       fast      0.544 / 0.719         0.547 / 0.682
+rev013       slow      1.385 / 1.693         1.279 / 1.615
+rev013       typ       0.872 / 1.101         0.797 / 1.002
+rev013       fast      0.571 / 0.763         0.541 / 0.667
+rev014       slow      1.365 / 1.710         1.267 / 1.630
+rev014       typ       0.856 / 1.117         0.788 / 1.014
+rev014       fast      0.560 / 0.777         0.534 / 0.676
 ============ ========= ===================== =====================
 
-The ``clk_cfg`` registers arrive 0.138 ns after the ``clk_core`` registers
-on average at the slow corner in functional mode (0.045 ns at the fast
-corner). The clock-tree stage aligns the two trees within 0.09 ns on its
-own estimate, and the extraction made the core tree faster than that
-estimate by more than the ``clk_cfg`` tree.
+The ``clk_cfg`` registers arrive 0.005 ns before the ``clk_core`` registers
+on average at the slow corner in functional mode (0.009 ns before at the
+fast corner). The ECO stage measures both trees on its extraction with
+sign-off's measure and shortens the ``clk_cfg`` delay chain where the
+``clk_cfg`` tree is late, which on run 45 found nothing to remove. In
+release 1.2 the ``clk_cfg`` registers arrived 0.138 ns after the core mean.
 
 Resets
 ------
@@ -451,11 +454,11 @@ database. The metal-only ECO stage (``eco/``) uses them.
 Limitations and open items
 ==========================
 
-The block is signed off: sign-off of run 38 passed every check, with no
+The block is signed off: sign-off of run 45 passed every check, with no
 open item, and the project's timing on revision 0.1.4 passed. Setup is met
-in both modes at every corner (+0.298 ns on 0.1.3 and +0.176 ns on 0.1.4 in
+in both modes at every corner (+0.354 ns on 0.1.3 and +0.141 ns on 0.1.4 in
 functional mode at the slow corner), and hold at every corner in both modes
-(+0.057 ns on 0.1.3 and +0.033 ns on 0.1.4 at the fast corner). The ECO
+(+0.066 ns on 0.1.3 and +0.045 ns on 0.1.4 at the fast corner). The ECO
 stage puts a delay cell on each input of the configuration snapshot crossing
 into ``u_cfg_rx.config_q`` and of the status word, and repairs hold in scan
 shift on 0.1.4 where it falls below 0.02 ns. The limitations are the
@@ -471,16 +474,15 @@ following.
 - The Liberty models carry no derate and no uncertainty, since
   ``write_timing_model`` leaves them out, and they state only the latest
   clock-to-output delay. The chip applies its own OCV to the block's arcs.
-  On revision 0.1.4 the earliest change at an output comes up to 0.100 ns
-  before the model's clock-to-output at the slow corner (``in_ready``),
-  0.065 ns at the typical and 0.048 ns at the fast corner (run 38, ``make
+  On revision 0.1.4 the earliest change at an output comes up to 0.066 ns
+  before the model's clock-to-output at the slow corner (``scan_out[1]``),
+  0.051 ns at the typical and 0.040 ns at the fast corner (run 45, ``make
   views-check``), and on 0.1.3 at most 3 ps. Hold at the chip's registers
   behind the block's outputs is to be judged with that allowance or on the
   flat views.
-- The ``clk_cfg`` registers arrive 0.138 ns after the ``clk_core``
-  registers on average at the slow corner (section 6.2). The register
-  port's inputs keep +0.033 ns of hold in scan shift at the fast corner on
-  0.1.4 for that reason, the least of any port group.
+- The spare cells take part in no function. A metal-only change that uses
+  them is made with the stage in ``eco/`` and signed off on its own
+  (section 9).
 - Two RTL changes were made after the freeze. The first (section "RTL
   freeze" of the architecture plan) came before release 1.0. Before it,
   with an apply and a clear in one register write, a start flag on the edge
