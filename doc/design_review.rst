@@ -488,7 +488,7 @@ E1 to E5 below. Findings that the builds raised follow them.
        ordered (plan, spare cells).
      - Clock, scan and timing checks of the closing run, with the new chain
        lengths.
-     - open
+     - met in run 45 (record 027): sign-off's clocks, constrained and timing checks passed with the 72 spare flops on the tree, the project's clock check passed, and the scan shift test traced 431, 431, 431, 430, 430, 430, 430 and 172 flops with all 3,185 scan flops on a chain
    * - E2
      - Rerouting only the touched nets stopped the detailed router on this
        block before (DRT-1010, DRT-1231), so a metal-only stage without a
@@ -507,7 +507,7 @@ E1 to E5 below. Findings that the builds raised follow them.
        compared after every stage.
      - The record comparison in each stage's log of the closing run, and
        once failing on a moved spare.
-     - open
+     - met in run 45 (record 027): each stage from global placement through the ECO sessions logged the record equal once; the check failed on a copy with one spare moved by one site
    * - E4
      - The ``clk_cfg`` alignment lives in ``clock_balance.tcl``, and spare
        flops become sinks of the tree, so a plan that froze the tree
@@ -516,7 +516,7 @@ E1 to E5 below. Findings that the builds raised follow them.
      - The tree scripts may change, within release 1.2's clock bounds.
      - The clock report of the closing run and the ``clk_cfg`` offset on
        sign-off's measure.
-     - open
+     - met in run 45 (record 027): on sign-off's measure the ``clk_cfg`` mean is 0.005 ns before the core mean at the slow corner and 0.009 ns before it at the fast corner (release 1.2: 0.138 and 0.045 ns after); clock network power 9.99 mW, ``clk_core`` mean insertion 1.635 ns at the slow corner
    * - E5
      - One tie cell per group would drive 14 to 27 inputs against a maximum
        fanout of 8, and ``repair_design`` would buffer a tie net that is not
@@ -525,7 +525,7 @@ E1 to E5 below. Findings that the builds raised follow them.
      - At most eight loads on each tie cell, four tie cells a group, and
        every tie net ``dont_touch``.
      - Fanout in sign-off's electrical check and in the record.
-     - open
+     - met in run 45 (record 027): sign-off's electrical check passed with no fanout above 8; the spare check found at most 8 loads on each of the 288 tie nets
    * - E6
      - The timing repair of the global-routing step handed two spare flops
        back as PLACED at their own sites, and the record check stopped the
@@ -536,7 +536,7 @@ E1 to E5 below. Findings that the builds raised follow them.
        recorded site, master and orientation, logs it, and fails on any
        other difference.
      - The record comparison in the global-routing log of the closing run.
-     - open
+     - met in run 45 (record 027): the global-routing log locked ``spare_g43_dff_0`` and ``spare_g52_dff_0`` again at their recorded sites, and every later stage found the record equal
    * - E7
      - The first version of the ``clk_cfg`` alignment extracted the block
        inside the ECO session before the database was written, which drops
@@ -547,4 +547,4 @@ E1 to E5 below. Findings that the builds raised follow them.
        reading the ECO stage's extraction, and extracts again only after it
        has written a changed database.
      - Sign-off's routing and DRC checks of the closing run.
-     - open
+     - met in run 45 (record 027): sign-off's routing and DRC checks passed with no marker; the alignment session found nothing to remove

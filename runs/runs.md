@@ -43,5 +43,11 @@ Each run of the flow that decided something is listed here; the records beside t
 | 37 | 2026-12-26 | ECO stage alone on run 35's routed database with a second repair_design pass; sign-off timing only, then the 0.1.4 timing, views and views-check | +0.30 | 0.00 | +0.057 | - | not run | not read | 024 |
 | 38 | 2026-12-26 | clean build of e29ffb2, release 1.2; thirteenth full sign-off, SIGNOFF PASS, timing on 0.1.4 passed (+0.176 ns setup, +0.033 ns hold) | +0.30 | 0.00 | +0.057 | 0 | 0 deck markers | 1,018,688 | 025 |
 | 39 | 2026-12-26 | clean build of the release commit e999f51 with the release bars, fourteenth full sign-off, SIGNOFF PASS, timing on 0.1.4 passed, figures equal to run 38's | +0.30 | 0.00 | +0.057 | 0 | 0 deck markers | 1,018,688 | 025 |
+| 40 | 2026-12-26 | spare cells, from placement on run 39's floorplan (9caf335); stopped at global routing by the spare record check, two spare flops handed back as PLACED | -0.03 | - | +0.061 | 0 | not run | - | 026 |
+| 41 | 2026-12-26 | spare cells, from placement (ba5c500) through the ECO stage; sign-off 28 passed, record failed against release 1.2's figures | +0.35 | 0.00 | +0.066 | 0 | 0 deck markers | 1,033,561 | 026 |
+| 42 | 2026-12-26 | ECO stage alone on run 41's routed database (095ed61): clk_cfg chain fitted on the extraction, nothing removed; not signed off | +0.14 (ECO, 0.1.4) | 0.00 | +0.048 (ECO, 0.1.4) | - | not run | 1,033,561 | 026 |
+| 43 | 2026-12-26 | clean build of 00a9bec; sign-off's routing check failed, 7,801 Metal2 minimum-area markers from the extraction inside the ECO session; stopped | +0.35 | 0.00 | +0.066 | 0 | 7,808 router markers | 1,033,561 | 027 |
+| 44 | 2026-12-26 | ECO stage of f5a5de3 on run 43's build, final database equal to run 41's; sign-off stopped after routing and timing passed | +0.35 | 0.00 | +0.066 | - | 0 router markers | 1,033,561 | 027 |
+| 45 | 2026-12-26 | clean build of f5a5de3, release 1.3; fifteenth full sign-off, SIGNOFF PASS, timing on 0.1.4 passed (+0.141 ns setup, +0.045 ns hold), spare checks passed | +0.35 | 0.00 | +0.066 | 0 | 0 deck markers | 1,033,561 | 027 |
 
-The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 38 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1 and the SRAMs; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 38 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them.
+The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 45 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1, the SRAMs and the 72 spare groups as orange boxes; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 45 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them.
