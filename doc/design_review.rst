@@ -497,7 +497,7 @@ E1 to E5 below. Findings that the builds raised follow them.
      - The stage destroys the wires of the nets that the router names too
        and routes again, with the base layers unchanged.
      - The rehearsal's ``nets_rerouted`` and its frozen comparison.
-     - open
+     - met in run 46 (record 028): the rehearsal rerouted 9 nets with no router stop and no marker (``nets_rerouted: 9``, 15 in sign-off's frozen figures, with the neighbours that the router moved), and the frozen comparison with run 45's database passed with base layers, logic, pins and outline kept; the DRT-1010 and DRT-1231 restarts were not exercised
    * - E3
      - A count does not see a moved, flipped or resized spare, and the ECO
        stage's three ``detailed_placement`` runs and ``optimize_mirroring``

@@ -1,5 +1,5 @@
 =====================================
-Avocet-PDM release 1.2
+Avocet-PDM release 1.3
 =====================================
 
 .. sectnum::
@@ -7,20 +7,23 @@ Avocet-PDM release 1.2
 Release
 =======
 
-Release 1.2, commit e999f51, hands over ``pdm``, the polarization-diversity
+Release 1.3 hands over ``pdm``, the polarization-diversity
 phase demodulator, as an IHP SG13G2 hard macro for 135 MHz with five SRAMs.
-The routed block is that of run 38, a clean build of commit e29ffb2 through
+The routed block is that of run 45, a clean build of commit f5a5de3 through
 the ECO stage to GDS, and it is signed off (section 3). The block has the
-ports, function, outline, constraints and clock trees of release 1.1. It is
-closed on both revisions of the SG13G2 standard-cell Liberty: 0.1.3, the
-flow platform's copy, which sign-off reads, and 0.1.4, the PDK's own copy,
-which the flow now repairs against (section 4).
+ports, function, outline, SRAM placement, constraints and clock-tree
+structure of release 1.2, and is closed on both revisions of the SG13G2
+standard-cell Liberty, 0.1.3, which sign-off reads, and 0.1.4, which the
+flow repairs against. It adds 72 groups of spare cells for metal-only
+changes, and a metal-only ECO stage that uses them, rehearsed once on this
+block (section 4).
 
-Release 1.1 is commit 254f7cf, which built the design of commit 5fec55d
-(closing run 32), and release 1.0 is commit c20d8bb, which built the design
-of commit 7c53ea6 (closing run 28). Both stay buildable from their commits.
+Release 1.2 is commit e999f51 (design of e29ffb2, closing run 38), release
+1.1 is commit 254f7cf (design of 5fec55d, closing run 32), and release 1.0
+is commit c20d8bb (design of 7c53ea6, closing run 28). All stay buildable
+from their commits.
 
-Every figure in this document is that of run 38 unless it names another
+Every figure in this document is that of run 45 unless it names another
 run.
 
 Contents
@@ -39,6 +42,9 @@ formal proofs         ``formal/``                                      ``make fo
 constraints           ``flow/constraints/``, one file for each mode    (source)
                       and the files that it reads
 implementation        ``flow/``, ORFS configuration and hook scripts   ``make eco``
+spare record          ``spares.txt`` beside the placement results      ``make place``
+metal-only stage      ``eco/``, stage, change files, sign-off          ``make metal-eco``,
+                      configuration                                    ``make metal-signoff``
 sign-off records      ``signoff/``, ``runs/signoff.csv``, ``runs/``    ``make signoff``
 timing on 0.1.4       ``scripts/timing_rev.tcl``                       ``make check-timing-rev``
 documents             ``doc/``                                         (source)
@@ -47,9 +53,9 @@ hand-off views        ``build/views``                                  ``make vi
 
 The views are built from a clean checkout as follows. ``make signoff`` runs
 every stage through the ECO stage, then sign-off and the project's own
-checks, the timing on revision 0.1.4 among them. ``make views`` writes the
-views from the final database and GDS of the ECO stage, and ``make
-views-check`` loads them back.
+checks, the timing on revision 0.1.4 and the spare checks among them. ``make
+views`` writes the views from the final database and GDS of the ECO stage,
+and ``make views-check`` loads them back.
 
 .. code-block:: sh
 
@@ -63,14 +69,15 @@ Sign-off
 Verdict
 -------
 
-**Verdict: SIGNOFF PASS (run 38, commit e29ffb2)**
+**Verdict: SIGNOFF PASS (run 45, commit f5a5de3)**
 
-Run 38 was judged by ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a
-fresh clone of commit e29ffb2 with an empty build folder, and took 60
-minutes. Sign-off passed 28 checks with no open item, and the project's own
-checks (floorplan, clocks, GDS layers and keep-out, scan shift on the final
-netlist, four-state reset and the timing on revision 0.1.4) passed. The
-checks of sign-off are grouped by result in the following table.
+Run 45 was judged by ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a
+fresh clone of commit f5a5de3 with an empty build folder, and took
+63 minutes. Sign-off passed 28 checks with no open item, and the
+project's own checks (floorplan, clocks, GDS layers and keep-out, spare
+reach, spares in the netlist and GDS, scan shift on the final netlist,
+four-state reset and the timing on revision 0.1.4) passed. The checks of
+sign-off are grouped by result in the following table.
 
 ============== =========================================================================
 Result         Checks
@@ -83,18 +90,14 @@ nothing to     lock (no locked copy beside the clean clone), frozen, rebuilt, le
 judge (6)      faults, record (figures written to ``runs/signoff.csv``, not compared)
 ============== =========================================================================
 
-The release bars were then judged by ``signoff run signoff/pdm.toml
---release`` on run 38's build at the release commit e999f51, without
-rebuilding. It gave SIGNOFF PASS with 29 checks, the record check among
-them, and no open item (run record 025, section 6). Run 39, a clean build
-of the release commit with the release bars, gave the same final database
-and SIGNOFF PASS, and every project check passed (section 7 of that
-record).
+The release bars are judged by ``signoff run signoff/pdm.toml --release``
+at the release commit on run 45's build, without rebuilding (run record
+027, section 5).
 
 Figures
 -------
 
-The main figures of run 38 are given in the following table. Sign-off's
+The main figures of run 45 are given in the following table. Sign-off's
 figures are on revision 0.1.3. Those on revision 0.1.4 are the project's
 own timing (``make check-timing-rev``) on sign-off's extraction, with the
 same constraints, OCV derates and uncertainties, and the clock report's
@@ -104,149 +107,195 @@ activity. Both rest on the SRAMs' Liberty views.
 =============================== =========================== =========================== =======================
 Figure                          Revision 0.1.3              Revision 0.1.4              Target
 =============================== =========================== =========================== =======================
-setup, functional, slow         +0.298 ns                   +0.176 ns                   +0.10 ns (0.1.3), 0
-setup, scan shift, slow         +3.600 ns                   +3.549 ns                   0
-hold, functional, slow          +0.206 ns                   +0.186 ns                   0
-hold, functional, typ           +0.132 ns                   +0.114 ns                   0
-hold, functional, fast          +0.059 ns                   +0.039 ns                   0
-hold, scan shift, slow          +0.206 ns                   +0.186 ns                   0
-hold, scan shift, typ           +0.123 ns                   +0.091 ns                   0
-hold, scan shift, fast          +0.057 ns                   +0.033 ns                   0
-port budgets                    met                         met, worst hold +0.033 ns   budgets of the
-                                                            (``cfg_*`` inputs, shift,   specification
-                                                            fast)
-port skew, worst                0.180 ns                    0.180 ns                    3% of the period or
+setup, functional, slow         +0.354 ns                   +0.141 ns                   +0.10 ns (0.1.3), 0
+setup, scan shift, slow         +3.813 ns                   +3.728 ns                   0
+hold, functional, slow          +0.221 ns                   +0.196 ns                   0
+hold, functional, typ           +0.137 ns                   +0.111 ns                   0
+hold, functional, fast          +0.066 ns                   +0.048 ns                   0
+hold, scan shift, slow          +0.221 ns                   +0.196 ns                   0
+hold, scan shift, typ           +0.137 ns                   +0.117 ns                   0
+hold, scan shift, fast          +0.066 ns                   +0.045 ns                   0
+port budgets                    met                         met, worst hold             budgets of the
+                                                            +0.051 ns (stream inputs,   specification
+                                                            functional, fast)
+port skew, worst                0.173 ns                    0.173 ns                    3% of the period or
                                                                                         500 ps
-clock-pin slew, typical         106.7 ps                    108.3 ps                    150 ps
+clock-pin slew, typical         98.1 ps                     101.1 ps                    150 ps
 slew, capacitance, fanout       met                         met                         Liberty and SDC
-``clk_core`` mean insertion     1.565 ns at slow            1.565 ns at slow            1.8 ns
+``clk_core`` mean insertion     1.634 ns at slow            1.634 ns at slow            1.8 ns
 throughput, latency             512 cycles a sweep, 21      (function)                  512, at most 30
                                 cycles
-power, sustained workload       47.1 mW at typical                                      54 mW
-clock network power, workload   9.41 mW at typical          9.61 mW at typical          15.0 mW
-static IR drop                  0.06% (0.72 mV), 100 um                                 3%
+power, sustained workload       47.7 mW at typical                                      54 mW
+clock network power, workload   9.99 mW at typical          10.19 mW at typical         15.0 mW
+static IR drop                  0.08% (0.96 mV), 100 um                                 3%
                                 feed grid
 DRC, routing, LVS, antennas     clean                                                   clean
+spare cells                     72 groups, 16,068 um2,                                  2 to 3%
+                                2.76% of the logic
+spare reach                     137.7 um worst                                          150 um
 die                             1,615.95 x 1,077.30 um                                  1,740,863 um2
 =============================== =========================== =========================== =======================
 
-Changes from release 1.1
+Changes from release 1.2
 ========================
 
-Cell Liberty revision 0.1.4
----------------------------
+Spare cells
+-----------
 
-The flow, sign-off and the views of release 1.1 read the flow platform's
-copy of the standard-cell Liberty, revision 0.1.3. The PDK's own copy in
-``libs.ref`` is revision 0.1.4. It gives about 200 input pins, clock pins of
-flops and clock gates among them, a capacitance range around 0.1.3's value,
-about 10% below and 12% above it at the slow corner and 12% below and 14%
-above at the fast corner, and changes the tables of a few cells by a few
-picoseconds. The timer reads the top of a range in late analysis and its
-bottom in early analysis. Run 34 timed release 1.1 with both revisions and
-with a copy of 0.1.4 whose ranges were set to their nominal value (record
-023). The copy agreed with 0.1.3 within 0.1 ps, so 0.1.4 is a load spread
-that bounds 0.1.3 on both sides. On release 1.1 it failed setup at the slow
-corner by 0.031 ns, on the multiplicand broadcast from ``u_store`` into
-``u_cmul_x``, and thinned every hold relation, the phase store's inputs to
-+0.005 ns and the scan-shift synchronizer captures to +0.058 ns at the fast
-corner. A chip on the PDK's current libraries could not take that block.
+Release 1.2 carried no spare cells, so every logic change after the base
+masks would have needed a full mask set. Release 1.3 places 72 groups of
+spare gates and flip-flops before global placement, on a grid of tiles of
+at most 135 um over the area east of the SRAM column, along the middle of
+both channels, and where the grid leaves rows out of reach, in the input
+strip and round the phase store and the keep-out. Each group holds two
+inverters, two buffers (one ``sg13g2_buf_4`` for a 300 um route), NAND, NOR,
+AND, OR, XOR, XNOR, a 2:1 mux, AOI, OAI and a scan flop of the design's own
+kind, ``sg13g2_sdfrbpq_1``, with two tie-high and two tie-low cells of its
+own, each driving at most eight inputs on a ``dont_touch`` net. No spare
+clock gate is carried (section "Spare cells" of the architecture plan). The
+spares cover 16,068 um\ :sup:`2`, 2.76% of the logic's standard-cell area,
+and every logic cell lies within 137.7 um of a complete group.
 
-Repair on 0.1.4
----------------
+The spare flops are clocked by free-running branches of the ``clk_core``
+tree and are added to the shortest ``clk_core`` chains before the chains
+are ordered, so the chains are now 431 or 430 flops long (172 on
+``clk_cfg``, unchanged). They cost the clock network 62 leaf buffers, nine
+trunk buffers and 22 balance cells, 0.58 mW at the typical corner on 0.1.3
+(9.41 to 9.99 mW), and raised the ``clk_core`` mean insertion at the slow
+corner from 1.565 to 1.634 ns, because the flops in the input strip hang
+on the longest trunk branches and every branch is delayed to the latest
+(run record 026, section 4).
 
-The flow keeps its two corners, slow and fast, and their cell Liberty, and
-synthesis's, is now the PDK's 0.1.4. Every script that names the corners
-(the fitted wire figures and their scaling in ``layer_rc.tcl``, the ECO's
-extraction, the repair gates of ``post_cts.tcl``, ``post_grt.tcl`` and
-``eco_routed.tcl``) therefore reads 0.1.4 with no other change. The
-placement check reads the same revision. Because 0.1.4 bounds 0.1.3, a
-block repaired on it meets 0.1.3 with margin: setup at the slow corner is
-+0.176 ns on 0.1.4 and +0.298 ns on 0.1.3.
+Every spare is locked from its creation and the gates and tie nets are
+``dont_touch``. ``spares.tcl`` writes a record of the spares, and every later
+stage, the ECO sessions included, compares its database with it and stops on
+any difference. The timing repair at global routing handed two spare flops
+back as PLACED at their sites (run 40); the check now locks such a spare
+again and still fails on any other difference. ``make check-spare-reach``
+measures the reach on the final database, and ``make check-spares`` finds
+every spare of the record in the final netlist, with its ties, and in the
+GDS. Both run in ``make signoff``, and the reach check in CI on the placed
+design.
 
-Scan-shift hold
----------------
+Metal-only ECO stage
+--------------------
 
-In scan shift ``clk_cfg`` drives both trees, so the captures from one tree
-into the other and the register port's outputs have hold checks that the
-flow's constraints, which bound the crossings by ``set_max_delay``, leave
-out. Release 1.1 covered only the snapshot and status inputs, with delay
-cells sized on 0.1.3. The routed repair round of the ECO stage now runs a
-second time with the scan-shift constraints and repairs hold below 0.02 ns
-on 0.1.4 at both corners. In run 38 nothing fell below it, and the
-tightest scan-shift relation on 0.1.4 is the ``cfg_*`` inputs, +0.033 ns at
-the fast corner. The captures between the trees keep +0.102 to +0.177 ns
-there (section 5).
+A metal-only change is written as a change file in ``eco/`` (spares to
+take, nets to create, pins to disconnect and connect) and applied by ``make
+metal-eco CHANGE=FILE`` to a copy of the final database in the ``metal``
+variant of ``build/metal``, so the released build is untouched. The stage
+compares the database with the spare record, fails on a requested spare that
+is absent or in use, clears ``dont_touch`` only on the spares and tie nets it
+reconnects, destroys the wires of the touched nets and routes them
+incrementally. Nets whose wires the router would refuse (DRT-1010) and nets
+named by a router stop lose their wires too and are routed again. No diode
+can be added in metal, so a net with a new antenna violation is routed again
+with its guides lifted to Metal5, and the stage fails when that does not
+clear it. ``repair_antennas -jumper_only`` placed no jumper on a
+detailed-routed database and was not used. Before it writes the database,
+the stage compares every instance, fill included, and every unused spare
+with the start and fails on any difference. ``make spare-find X=.. Y=..``
+names the nearest free spare of each kind, and ``make metal-signoff`` runs
+sign-off's frozen comparison, timing, layout and decks with
+``eco/rehearsal.toml``, whose ``[frozen]`` table keeps the base layers,
+logic, pins and outline and the layers above Metal5 with the release as its
+start.
 
-ECO repair of slew
-------------------
+The stage was rehearsed on run 45's final database (run 46, run record
+028) with two inverter pairs from spares: one into the net that drives the
+enables of three clock-gate copies and a fanout buffer, across groups
+``spare_g14`` and ``spare_g16`` (routes of 169 and 542 um), and one from
+``spare_g15`` into a net in channel Y. The stage rerouted 9 nets with no
+routing marker and no new antenna violation, and found every instance
+unchanged. Sign-off's frozen comparison with run 45's final database as
+its start, and its timing, layout and decks checks, passed all 18 checks,
+with no cell added, removed, resized or moved and 15 nets rerouted, and the
+rehearsal timed on revision 0.1.4 with no failing endpoint. A copy with one
+filler removed failed the frozen comparison.
 
-The trial build of the change (run 35) failed sign-off's electrical check.
-The ECO's ``repair_design`` counted five antenna diodes into the fanout of a
-net that drives two SRAM data inputs, split it, and drove the far SRAM pins
-with a new ``sg13g2_buf_1`` round the SRAM column, with 1.49 ns of slew
-against 0.595 ns (record 024). The ECO now runs ``repair_design`` a second
-time on the incremental global route of the new buffers' nets, which found
-and buffered that net.
+``clk_cfg`` alignment
+---------------------
 
-Views by revision
------------------
+``clock_balance.tcl`` aligns the ``clk_cfg`` tree with the core tree on
+placement parasitics, which read the core tree's long wires later than the
+extraction. On release 1.2 sign-off measured the ``clk_cfg`` registers
+0.138 ns after the core mean at the slow corner, which left the ``cfg_*``
+inputs +0.033 ns of scan-shift hold at the fast corner on 0.1.4. The ECO
+stage now measures both trees on its extraction with sign-off's measure and
+removes buffers from the ``clk_cfg`` delay chain where the ``clk_cfg`` tree
+is late. On release 1.2's database it removed one buffer and took the
+offset to +0.016 ns and the ``cfg_*`` inputs to +0.091 ns. On release 1.3
+the spare flops had already moved the core mean later, the trees came out
+0.005 ns apart at the slow corner, and nothing was removed. A first version
+that extracted inside the ECO session dropped the router's patches, and
+run 43 failed sign-off's routing check on it. The alignment now runs in a
+session of its own on the written database.
 
-``make views`` writes a Liberty model for each revision and corner, named
-by revision in the file and library name (``pdm_rev014_slow.lib``, library
-``pdm_rev014_slow``), each in a session with that revision's cell Liberty
-only. The two revisions carry the same library and cell names, so a chip
-can time the block's netlist flat only with the revision that its own logic
-uses, and a chip that mixes revisions times the block through the model of
-each. ``make views-check`` now times the flat views at the typical corner
-too, and compares every arc of each model with the flat timing of its
-revision. It was seen to fail on a set written with the wrong revision
-(section 6).
+Flow constraints against sign-off's
+-----------------------------------
 
-Figures against release 1.1
+The ECO stage's report read setup 0.056 ns below sign-off's on the stream
+inputs of release 1.2. Timed both ways in one session on the same
+extraction, the paths differed only in the reference register of the port
+budget: ORFS writes the register that ``at_mean_arrival`` chose at the
+clock tree, on placement parasitics, into every later stage's SDC, and on
+the extraction that register was 0.056 ns late. Everything else (data path,
+capture clock, uncertainty, derates, driver, loads, setup time) was equal to
+the picosecond. The ECO stage's routed rounds now read the project's
+constraints after the extraction. Two differences stay and are written
+down in the flow document: ``scan_en`` is free in the flow, and a session
+with both corners loaded chooses one reference register for both.
+
+Views
+-----
+
+The library loading and the clock-port filter that the views scripts
+repeated are in one sourced file, ``views_common.tcl``. The views of release
+1.2 written before and after this change are equal, the SPEF's date line
+aside.
+
+Figures against release 1.2
 ---------------------------
 
 The following table compares the two releases, each from its closing run.
-The figures on 0.1.4 of release 1.1 are those of run 34.
 
 =================================== ====================== ======================
-Figure                              Release 1.1            Release 1.2
-                                    (run 32, 34)           (run 38)
+Figure                              Release 1.2            Release 1.3
+                                    (run 38)               (run 45)
 =================================== ====================== ======================
-setup, functional, slow, 0.1.3      +0.194 ns              +0.298 ns
-setup, functional, slow, 0.1.4      -0.031 ns              +0.176 ns
-hold, fast, both modes, 0.1.3       +0.030 ns              +0.057 ns
-hold, fast, both modes, 0.1.4       +0.005 ns              +0.033 ns
-hold, typical, both modes, 0.1.4    +0.102 ns              +0.091 ns
-shift captures, hold, fast, 0.1.4   +0.058 ns              +0.102 ns
-``cfg_*`` inputs, shift hold, fast, +0.130 ns              +0.033 ns
+setup, functional, slow, 0.1.3      +0.298 ns              +0.354 ns
+setup, functional, slow, 0.1.4      +0.176 ns              +0.141 ns
+hold, fast, both modes, 0.1.3       +0.057 ns              +0.066 ns
+hold, fast, both modes, 0.1.4       +0.033 ns              +0.045 ns
+``cfg_*`` inputs, shift hold, fast, +0.033 ns              +0.137 ns
 0.1.4
-clock network power, workload       9.35 mW                9.41 mW
-block power, workload               46.6 mW                47.1 mW
-``clk_core`` mean insertion, slow   1.682 ns               1.565 ns
-clock-pin slew, typical, 0.1.4      105.7 ps               108.3 ps
-standard-cell area                  580,456 um\ :sup:`2`   584,133 um\ :sup:`2`
+clock network power, workload       9.41 mW                9.99 mW
+block power, workload               47.1 mW                47.7 mW
+``clk_core`` mean insertion, slow   1.565 ns               1.634 ns
+clock-pin slew, typical, 0.1.4      108.3 ps               101.1 ps
+standard-cell area                  584,133 um\ :sup:`2`   599,006 um\ :sup:`2`
+spare cells                         none                   16,068 um\ :sup:`2`
+utilization, whole core             60.5%                  61.4%
 =================================== ====================== ======================
 
 Review findings
 ---------------
 
-The change was reviewed before the build. Findings L1 to L7 of the design
-review findings (section "Release 1.2 review") give each finding with the
-run that shows it met.
+The spare-cell plan was reviewed before the build. Findings E1 to E5 of the
+design review findings (section "Release 1.3 review") give each finding
+with the run that shows it, and E6 and E7 the faults that the builds found.
 
 Unchanged
 ---------
 
-The block's ports, function, RTL, outline, keep-out, power grid, clock
-tree scripts and constraints are those of release 1.1, and so are the port
-budgets. The locked testbench passes unchanged, in all its 12 runs on the
-RTL and on the final netlist.
+The block's ports, function, RTL, outline, keep-out, SRAM placement, power
+grid and port budgets are those of release 1.2. The locked testbench
+passes unchanged, in all its 12 runs on the RTL and on the final netlist.
 
 Open items
 ==========
 
-Sign-off of run 38 has no open item, the project's timing on revision 0.1.4
+Sign-off of run 45 has no open item, the project's timing on revision 0.1.4
 passed, and the project holds no pending list. Capture mode is not a
 signed-off mode, and only scan shift is timed.
 
@@ -271,8 +320,8 @@ SPEF       ``pdm_slow.spef``, ``pdm_typ.spef``,                 slow (C x1.12), 
 SDC        ``pdm_func.sdc``, ``pdm_shift.sdc``                  functional, scan shift
 ========== ==================================================== ============================
 
-The views of run 38 were built by ``make views`` in the clone of commit
-e29ffb2 and loaded back by ``make views-check``. The check reads the LEF and
+The views of run 45 were built by ``make views`` in the clone of commit
+f5a5de3 and loaded back by ``make views-check``. The check reads the LEF and
 every Liberty model in OpenROAD, then, for each revision, the netlist, the
 SPEF and the SDC of each mode at the slow and fast corners, and compares
 every arc of each model with the flat timing of its revision at the slow,
@@ -287,25 +336,23 @@ printed the following, among other lines.
    VIEWS TIMING CHECK PASS: rev014 shift fast
    VIEWS MODEL CHECK PASS: pdm_rev013_slow, 640 arcs within 0.010 ns
    VIEWS MODEL CHECK PASS: pdm_rev014_slow, 640 arcs within 0.010 ns
-   Earliest clock-to-output of pdm_rev014_slow: up to 0.100 ns before the model's arc (in_ready output fall clk_core)
+   Earliest clock-to-output of pdm_rev014_slow: up to 0.066 ns before the model's arc (scan_out[1] output rise clk_core)
    set    mode  corner  in setup   in hold out setup  out hold
-   rev013 func  slow       0.308     0.276     1.118     0.320
-   rev013 shift fast       6.013     0.056    30.920     0.154
-   rev014 func  slow       0.182     0.229     1.094     0.307
-   rev014 func  fast       2.338     0.053     2.895     0.104
-   rev014 shift fast       5.997     0.034    30.908     0.151
+   rev013 func  slow       0.576     0.261     2.484     0.320
+   rev013 shift fast       6.082     0.139    31.117     0.089
+   rev014 func  slow       0.453     0.220     2.481     0.313
+   rev014 func  fast       2.302     0.049     3.141     0.086
+   rev014 shift fast       6.044     0.111    31.108     0.086
    set    corner  arcs    setup     hold clk-q max clk-q min   largest  at
-   rev013 slow     640    1.852    0.970     4.058     1.894   0.00402  scan_out[1] output fall clk_core
-   rev014 slow     640    1.954    0.988     4.098     1.917   0.00404  scan_out[1] output fall clk_core
-   rev014 typ      640    1.147    0.632     2.473     1.217   0.00468  scan_out[1] output fall clk_core
+   rev013 slow     640    1.529    1.008     3.014     1.883   0.00485  scan_out[4] output fall clk_core
+   rev014 slow     640    1.628    1.026     3.031     1.905   0.00484  scan_out[4] output fall clk_core
+   rev014 typ      640    0.969    0.655     1.904     1.194   0.00557  scan_out[4] output fall clk_core
    views-check: PASS
 
-The largest difference between a model's arc and the flat timing is 4.7 ps,
-on the clock-to-output of ``scan_out[1]`` at the typical corner. A set named
-for 0.1.3 but written with 0.1.4's cells failed on 495 to 639 of the 640
-arcs of each model, the worst 107 ps off at the slow corner (run record 025,
-section 5). The four spoilt views of run record 017 still fail
-the check.
+The largest difference between a model's arc and the flat timing is 6.0 ps,
+on the clock-to-output of ``scan_out[4]`` at the fast corner. The
+wrong-revision set of run record 025 and the four spoilt views of run
+record 017 were not built again for this release.
 
 Integration assumptions
 =======================
@@ -377,3 +424,13 @@ The following was not run or not checked for this release.
   Liberty limits that sign-off's electrical check holds. The constraints set
   no clock-path slew limit.
 - Chip-level checks, among them TopMetal2 spacing of the chip's grid.
+- A metal-only change that uses a spare flop, which must also rewire the
+  flop's scan link. The rehearsal used inverters only.
+- The reach check and the spare check on a database after a metal-only
+  change. Both count a used spare as missing from its group, so they are
+  run on the released database only, and the metal-only stage makes its own
+  comparison with the start.
+- Sign-off's frozen comparison with the metal and via layers Metal1 to
+  Metal5 held. The router rewires neighbours of the changed nets on those
+  layers, so the rehearsal's ``[frozen]`` table holds only the layers above
+  Metal5 besides the base layers, logic, pins and outline.

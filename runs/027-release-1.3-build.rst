@@ -97,20 +97,23 @@ record, once each, as the following count of the log lines of run 45
 shows. The global-routing step locked the same two flops again as in
 run 41.
 
-======================================= ======= =========== ===========
-Log                                     Equal   Locked      Differences
-                                                again
-======================================= ======= =========== ===========
-``3_3_place_gp``, ``3_4_place_resized``, 1 each  0           0
-``3_5_place_dp``, ``4_1_cts``
-``5_1_grt``                             1       2 flops     0
-``5_2_route``, ``5_3_fillcell``,        1 each  0           0
-``6_report`` (base)
-``6_0_eco``, ``6_0_eco_clock``,         1 each  0           0
-``6_0_eco_routed_func``,
-``6_0_eco_routed_shift``, ``6_report``
-(eco)
-======================================= ======= =========== ===========
+============================ ====== ============= ===========
+Log                          Equal  Locked again  Differences
+============================ ====== ============= ===========
+``3_3_place_gp``             1      0             0
+``3_4_place_resized``        1      0             0
+``3_5_place_dp``             1      0             0
+``4_1_cts``                  1      0             0
+``5_1_grt``                  1      2 flops       0
+``5_2_route``                1      0             0
+``5_3_fillcell``             1      0             0
+``6_report``, base           1      0             0
+``6_0_eco``                  1      0             0
+``6_0_eco_clock``            1      0             0
+``6_0_eco_routed_func``      1      0             0
+``6_0_eco_routed_shift``     1      0             0
+``6_report``, eco            1      0             0
+============================ ====== ============= ===========
 
 The check was seen to fail on a copy of run 41's placed database in which
 one spare had been moved by one site. A first attempt stopped in the
