@@ -7,7 +7,7 @@ Avocet-PDM release 1.3
 Release
 =======
 
-Release 1.3 hands over ``pdm``, the polarization-diversity
+Release 1.3, commit 6295478, hands over ``pdm``, the polarization-diversity
 phase demodulator, as an IHP SG13G2 hard macro for 135 MHz with five SRAMs.
 The routed block is that of run 45, a clean build of commit f5a5de3 through
 the ECO stage to GDS, and it is signed off (section 3). The block has the
@@ -90,9 +90,10 @@ nothing to     lock (no locked copy beside the clean clone), frozen, rebuilt, le
 judge (6)      faults, record (figures written to ``runs/signoff.csv``, not compared)
 ============== =========================================================================
 
-The release bars are judged by ``signoff run signoff/pdm.toml --release``
-at the release commit on run 45's build, without rebuilding (run record
-027, section 5).
+The release bars were then judged by ``signoff run signoff/pdm.toml
+--release`` on run 45's build at the release commit 6295478, without
+rebuilding. It gave SIGNOFF PASS with 29 checks, the record check among
+them, and no open item (run record 027, section 5).
 
 Figures
 -------
@@ -122,7 +123,7 @@ port skew, worst                0.173 ns                    0.173 ns            
                                                                                         500 ps
 clock-pin slew, typical         98.1 ps                     101.1 ps                    150 ps
 slew, capacitance, fanout       met                         met                         Liberty and SDC
-``clk_core`` mean insertion     1.634 ns at slow            1.634 ns at slow            1.8 ns
+``clk_core`` mean insertion     1.635 ns at slow            1.634 ns at slow            1.8 ns
 throughput, latency             512 cycles a sweep, 21      (function)                  512, at most 30
                                 cycles
 power, sustained workload       47.7 mW at typical                                      54 mW
@@ -162,7 +163,7 @@ are ordered, so the chains are now 431 or 430 flops long (172 on
 ``clk_cfg``, unchanged). They cost the clock network 62 leaf buffers, nine
 trunk buffers and 22 balance cells, 0.58 mW at the typical corner on 0.1.3
 (9.41 to 9.99 mW), and raised the ``clk_core`` mean insertion at the slow
-corner from 1.565 to 1.634 ns, because the flops in the input strip hang
+corner from 1.565 to 1.635 ns, because the flops in the input strip hang
 on the longest trunk branches and every branch is delayed to the latest
 (run record 026, section 4).
 
@@ -271,7 +272,7 @@ hold, fast, both modes, 0.1.4       +0.033 ns              +0.045 ns
 0.1.4
 clock network power, workload       9.41 mW                9.99 mW
 block power, workload               47.1 mW                47.7 mW
-``clk_core`` mean insertion, slow   1.565 ns               1.634 ns
+``clk_core`` mean insertion, slow   1.565 ns               1.635 ns
 clock-pin slew, typical, 0.1.4      108.3 ps               101.1 ps
 standard-cell area                  584,133 um\ :sup:`2`   599,006 um\ :sup:`2`
 spare cells                         none                   16,068 um\ :sup:`2`

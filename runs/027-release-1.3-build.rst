@@ -160,3 +160,25 @@ flops long, with every one of the 3,185 scan flops on a chain.
 Sign-off's electrical check passed, with no fanout above 8, the tie nets
 included, and its clock check found every register, the spare flops among
 them, clocked.
+
+5. Release run
+==============
+
+The release bars were judged by ``signoff run signoff/pdm.toml --release
+-j 8`` at the release commit 6295478 on run 45's build, without
+rebuilding. The release commit changes no file of the flow, the RTL, the
+constraints or the checks against f5a5de3, only the metal-only stage in
+``eco/``, the ``Makefile``'s include of it, documents and records.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 407 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Sign-off passed 29 checks, the record check among them, which compared the
+figures with those of run 45 in ``runs/signoff.csv``, and nothing was open.
+Lock did not apply, since the clone holds no locked copy beside it, and
+``signoff lock`` passed in the working checkout. With ``--release`` the DRC
+check left out the kit's extra rules, which run 45's DRC had run and passed.

@@ -20,21 +20,21 @@ straps. The orange boxes are the 72 groups of spare cells.
 
 ## Status
 
-The design is **signed off** as release 1.3, closed on both revisions of
-the SG13G2 standard-cell Liberty: 0.1.3, the flow platform's copy, which
-`signoff` reads, and 0.1.4, the PDK's own copy in `libs.ref`,
+The design is **signed off** as release 1.3, commit 6295478, closed on both
+revisions of the SG13G2 standard-cell Liberty: 0.1.3, the flow platform's
+copy, which `signoff` reads, and 0.1.4, the PDK's own copy in `libs.ref`,
 which the flow repairs against. Release 1.3 adds 72 groups of spare cells
 for metal-only changes and a metal-only ECO stage that uses them. The
 closing run, run 45 (`runs/027-release-1.3-build.rst`), built commit f5a5de3
-in a fresh clone with an empty build folder through every stage and the
-ECO stage, and `signoff` gave **SIGNOFF PASS**: 28 checks passed, among them
+in a fresh clone with an empty build folder through every stage and the ECO
+stage, and `signoff` gave **SIGNOFF PASS**: 28 checks passed, among them
 setup and hold in both modes at every corner, clocks, slew and capacitance,
 DRC and routing with no marker, LVS, antennas, equivalence, gate-level
-simulation, crossings, power and static drop, and the locked goal on the
-die area. Nothing is open. The project's own checks passed: floorplan,
-clocks, GDS layers and keep-out, spare reach, spares in the netlist and GDS,
-scan shift on the final netlist, four-state reset, and the timing of both
-modes at three corners on revision 0.1.4 (`make check-timing-rev`), which
+simulation, crossings, power and static drop, and the locked goal on the die
+area. Nothing is open. The project's own checks passed: floorplan, clocks,
+GDS layers and keep-out, spare reach, spares in the netlist and GDS, scan
+shift on the final netlist, four-state reset, and the timing of both modes
+at three corners on revision 0.1.4 (`make check-timing-rev`), which
 `signoff` does not read. Capture mode is not a signed-off mode.
 
 ## Releases
@@ -46,7 +46,7 @@ Each release is named by its commit. The following table lists them.
 | 1.0 | c20d8bb | 7c53ea6 | run 28 (`runs/016-clean-builds.rst`) | SIGNOFF PASS, release bars passed at c20d8bb (`runs/018-release.rst`) |
 | 1.1 | 254f7cf | 5fec55d | run 32 (`runs/021-release-1.1-build.rst`) | SIGNOFF PASS, release bars passed at 254f7cf (`runs/022-release-1.1.rst`) |
 | 1.2 | e999f51 | e29ffb2 | run 38 (`runs/025-release-1.2-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at e999f51 (`runs/025-release-1.2-build.rst`, section 6) |
-| 1.3 | the commit that first carries this row | f5a5de3 | run 45 (`runs/027-release-1.3-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed |
+| 1.3 | 6295478 | f5a5de3 | run 45 (`runs/027-release-1.3-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at 6295478 (`runs/027-release-1.3-build.rst`, section 5) |
 
 Release 1.3 keeps the function, ports, outline, SRAM placement and
 clock-tree structure of release 1.2. It places 72 groups of spare gates and
@@ -73,7 +73,7 @@ extraction, constraints, derates and uncertainties.
 | Port paths, worst hold, 0.1.4 | +0.033 ns (`cfg_*` inputs, shift, fast) | +0.051 ns (stream inputs, functional, fast) | budgets met |
 | Clock-pin slew, typical corner, 0.1.3 / 0.1.4 | 106.7 / 108.3 ps | 98.1 / 101.1 ps | at most 150 ps |
 | Slew, capacitance, fanout, 0.1.4 | met | met | Liberty limits |
-| `clk_core` mean insertion, slow corner | 1.565 ns | 1.634 ns | at most 1.8 ns |
+| `clk_core` mean insertion, slow corner | 1.565 ns | 1.635 ns | at most 1.8 ns |
 | `clk_cfg` mean less `clk_core` mean, slow / fast | +0.138 / +0.045 ns | -0.005 / -0.009 ns | |
 | Clock network power, workload | 9.41 mW | 9.99 mW | at most 15.0 mW |
 | Block power, workload | 47.1 mW | 47.7 mW | at most 54 mW |
