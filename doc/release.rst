@@ -93,7 +93,10 @@ judge (6)      faults, record (figures written to ``runs/signoff.csv``, not comp
 The release bars were then judged by ``signoff run signoff/pdm.toml
 --release`` on run 45's build at the release commit 6295478, without
 rebuilding. It gave SIGNOFF PASS with 29 checks, the record check among
-them, and no open item (run record 027, section 5).
+them, and no open item (run record 027, section 5). Run 47, a clean build
+of the release commit with the release bars, gave the same final database
+and SIGNOFF PASS, and every project check passed (section 6 of that
+record).
 
 Figures
 -------

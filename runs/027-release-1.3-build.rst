@@ -182,3 +182,27 @@ figures with those of run 45 in ``runs/signoff.csv``, and nothing was open.
 Lock did not apply, since the clone holds no locked copy beside it, and
 ``signoff lock`` passed in the working checkout. With ``--release`` the DRC
 check left out the kit's extra rules, which run 45's DRC had run and passed.
+
+6. Run 47: clean build of the release commit
+============================================
+
+Run 47 is ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a fresh clone
+of the release commit 6295478 with an empty build folder, at 8 threads. It
+took 51 minutes, beside the release run of section 5.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FLOORPLAN CHECK PASS
+   CLOCK CHECK PASS
+   GDS CHECK PASS
+   SPARE REACH PASS
+   SPARES PASS
+   SCAN PASS
+   XCHECK PASS
+   TIMING REV PASS
+
+Its final database and DEF are equal byte for byte to those of run 45, and
+86 of its 87 sign-off figures are equal to run 45's. Only the RTL
+simulation's wall time differs.

@@ -50,5 +50,6 @@ Each run of the flow that decided something is listed here; the records beside t
 | 44 | 2026-12-26 | ECO stage of f5a5de3 on run 43's build, final database equal to run 41's; sign-off stopped after routing and timing passed | +0.35 | 0.00 | +0.066 | - | 0 router markers | 1,033,561 | 027 |
 | 45 | 2026-12-26 | clean build of f5a5de3, release 1.3; fifteenth full sign-off, SIGNOFF PASS, timing on 0.1.4 passed (+0.141 ns setup, +0.045 ns hold), spare checks passed | +0.35 | 0.00 | +0.066 | 0 | 0 deck markers | 1,033,561 | 027 |
 | 46 | 2026-12-26 | metal-only ECO rehearsal on run 45's final database (c3cf9c1): two inverter pairs from spares, 9 nets rerouted by the stage; sign-off of frozen, timing, layout and decks, 18 passed, timing on 0.1.4 passed | +0.35 | 0.00 | +0.066 | - | 0 deck markers | 1,033,561 | 028 |
+| 47 | 2026-12-26 | clean build of the release commit 6295478 with the release bars, sixteenth full sign-off, SIGNOFF PASS, every project check passed, final database equal to run 45's | +0.35 | 0.00 | +0.066 | 0 | 0 deck markers | 1,033,561 | 027 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 45 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1, the SRAMs and the 72 spare groups as orange boxes; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 45 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them.
