@@ -113,6 +113,8 @@ Address Name         Access Reset     Fields
                                       pending, [2] clear pending
 0x5     SWEEPS       r      0x0       [15:0] sweeps started, [31:16] malformed
                                       sweeps, both modulo 2^16
+0x6     ID           r      see below [31:16] block code, [15:8] base-layer release,
+                                      [7:0] metal revision
 ======= ============ ====== ========= ===============================================
 
 The segment length codes are the following.
@@ -139,6 +141,30 @@ SWEEPS is the core's status, received by the status crossing. It counts every
 accepted start flag, and every malformed sweep (one cut by a start flag before
 its bin 511, or followed by a beat past bin 511). Both counts are cleared by a
 core reset.
+
+Identification
+--------------
+
+ID is a constant that tells the block and its layout revision apart. It has
+no storage, so it reads the same value in every state in which the port
+answers, during and directly after either reset included, and a write to it is
+ignored with a normal acknowledge. Release 1.3 has no ID register and reads
+zero at 0x6, as at every address not listed, so a read of zero there marks
+release 1.3 and a non-zero read a later revision.
+
+The fields of ID are the following.
+
+======= ============== ============ ===================================================
+Bits    Field          Release 1.4  Meaning
+======= ============== ============ ===================================================
+[31:16] block code     0x000A       this demodulator block
+[15:8]  base release   0x13         release of the base layers, major in [15:12] and
+                                    minor in [11:8] (1.3)
+[7:0]   metal revision 0x01         count of metal-only revisions on those base layers
+======= ============== ============ ===================================================
+
+Release 1.4 therefore reads 0x000A1301 at 0x6. Addresses 0x7 to 0xF still read
+zero and ignore writes.
 
 Settings take effect
 --------------------
@@ -284,6 +310,12 @@ access in scan mode             With ``scan_en`` low, as in functional mode, wit
                                 the core also on ``clk_cfg``. The reset ports act
                                 at once, so a request is acknowledged from the
                                 first edge after the release.
+read of ID                      Returns 0x000A1301 in release 1.4 in every state   ``test=registers``,
+                                in which the port answers: in traffic, during a    ``test=core_reset``,
+                                core reset, and in the first access after either   ``test=cfg_reset``,
+                                reset ends. Release 1.3 returns zero.              ``test=concurrency``
+write to ID                     Ignored, with a normal acknowledge. The next read  ``test=registers``
+                                returns the ID.
 access with ``scan_en`` high    Not allowed. The shift passes through every        not run
                                 register, so their contents and ``cfg_rdata`` are
                                 not defined.

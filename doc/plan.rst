@@ -687,3 +687,66 @@ of each (master, location, orientation, tie connections) is written beside
 the placement results, and every later stage compares its database with it
 and stops on any difference. The record also names the free spares for the
 metal-only ECO stage.
+
+Identification register in metal
+================================
+
+Release 1.4 adds the read-only register ID at address 0x6 of the register
+port (value and fields in the interface specification, section
+Identification). It is made in the metal and via layers alone, from spare
+gates on release 1.3's final database, so its base layers are those of
+release 1.3. Release 1.3's RTL, constraints and flow stay as they are, and
+``make`` still builds release 1.3's database from them. The RTL and bench
+changes are patches that ``make`` applies to a copy in the build folder. The
+patched RTL is synthesized with the released settings only as the reference
+for the equivalence check of the metal netlist.
+
+Function
+--------
+
+In the patched RTL the ID is one more case of the read mux. The read data
+register loads the mux output when ``access`` and not ``cfg_we``, with
+``access = cfg_req && !cfg_ack_q``, and loads zero otherwise, so
+``cfg_rdata`` is zero while ``cfg_ack`` is low. The read mux gives zero at
+address 0x6 in release 1.3, so the metal change needs no gate of the
+existing cones. For each ID bit that is 1, the read data register's D input
+becomes D OR ``read_id``, where ``read_id`` is ``access && !cfg_we &&
+cfg_addr == 6``. The ``!cfg_ack_q`` term in ``access`` clears the register on
+the acknowledge cycle, as for every other address.
+
+The value 0x000A1301 has six bits set (0, 8, 9, 12, 17 and 19), whose
+registers lie between x = 793 and 911 um along the south edge, under spare
+groups g01 and g02. The decode takes ``access``, the inverted ``cfg_we``,
+``!cfg_addr[3] && cfg_addr[2]``, ``cfg_addr[1]`` and ``cfg_addr[0]`` from
+existing nets of release 1.3's netlist, and its four gates come from group
+g02. The ORs are built from the kinds that a group carries, with at most one
+spare of a kind taken from a group.
+
+The following table gives the spares of the change. Distances are taken in
+the change's run record.
+
+===== ======================== =================================================
+Group Spares                   Function
+===== ======================== =================================================
+g02   and2, nand2, oai21, inv  ``read_id`` decode
+g01   or2                      bit 0
+g01   nor2 and inv             bit 8
+g01   aoi21 and inv            bit 9, with A2 held on the group's high tie
+g01   mux2                     bit 12, selecting the group's high tie
+g02   or2                      bit 17
+g02   mux2                     bit 19, selecting the group's high tie
+===== ======================== =================================================
+
+``read_id`` drives six inputs, within the fanout limit of 8, so it needs no
+buffer. Each tie net keeps at most eight loads.
+
+Later metal revisions
+---------------------
+
+A later metal-only release on the same base layers raises the metal revision
+field by one. A bit that rises takes one more OR from the nearest group that
+holds a free kind. A bit that falls has its OR input taken off ``read_id``
+and tied to the group's low tie, which leaves the OR in place as a buffer of
+the old D. A release that rebuilds all layers writes the ID into the RTL
+itself, with its own release in the base-release field and a metal revision
+of zero.
