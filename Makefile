@@ -26,8 +26,9 @@ help:
 	@echo "make gpl        flow through global placement, with its checks"
 	@echo "make place      flow through detailed placement"
 	@echo "make function   sign-off: lock, design, bench, coverage, mutants"
+	@echo "make signoff    release 1.3 and release 1.4 built, signed off and checked"
 	@echo "make early      sign-off of constraints on the placed design"
-	@echo "make views      hand-off views of the final block in build/views"
+	@echo "make views      hand-off views of release 1.4 in build/metal/views"
 	@echo "make picture    runs/routed.png from the final GDS"
 	@echo "make metal-eco CHANGE=F  metal-only change F on the final database (build/metal)"
 	@echo "make spare-find X= Y=     nearest free spare of each kind"
@@ -45,10 +46,38 @@ lint:
 
 include tb/bench.mk
 include formal/formal.mk
-include flow/flow.mk
 include scripts/checks.mk
+
+# Release 1.4 is release 1.3's layout with the ID register made in metal.
+# Its goals below run release 1.3's recipes, which stay in the frozen flow
+# makefiles, as sub-makes, so those makefiles are read here only for other
+# goals.
+RELEASE_GOALS := signoff views views-check
+
+ifeq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
+include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
+else
+.PHONY: $(RELEASE_GOALS)
+
+# Release 1.3 through its ECO stage with its sign-off and checks, then the
+# metal change, release 1.4's sign-off and the same checks on it. Either
+# failing fails the goal, and the second runs when the first failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -f flow/flow.mk signoff || status=1; \
+	$(MAKE) --no-print-directory metal-release || status=1; \
+	exit $$status
+
+# Hand-off views of release 1.4. Release 1.3's are made with
+# make -f flow/flow.mk -f flow/views.mk views.
+views:
+	$(MAKE) --no-print-directory metal-views
+
+views-check:
+	$(MAKE) --no-print-directory metal-views-check
+endif
 
 # ----------------------------------------------------------------------------
 # Sign-off

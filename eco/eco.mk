@@ -20,7 +20,8 @@ METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(METAL_HOME) NUM_CORES=$(NUM_CORES) \
              OUTLINE_FILE=$(PDM_OUTLINE) FLOW_VARIANT=metal POST_FINAL_REPORT_TCL=
 
-.PHONY: metal-eco metal-candidates metal-signoff spare-find metal-start
+.PHONY: metal-eco metal-candidates metal-signoff spare-find metal-start \
+        metal-source metal-synth metal-build metal-xcheck metal-scan-shift metal-release
 
 # -----------------------------------------------------------------------------
 # Start
@@ -71,3 +72,86 @@ spare-find:
 
 metal-signoff:
 	signoff run eco/rehearsal.toml --only frozen,timing,layout,decks --out $(METAL_SIGNOFF) $(SIGNOFF_ARGS)
+
+# =============================================================================
+# Release 1.4: the ID register in metal
+# =============================================================================
+
+METAL_CHANGE_FILE ?= eco/id.change
+METAL_RTL_PATCH    = eco/id_rtl.patch
+METAL_PATCHES      = $(METAL_RTL_PATCH) eco/id_bench.patch
+METAL_SOURCE       = $(METAL_HOME)/source
+METAL_SYNTH_HOME   = $(METAL_HOME)/synth
+METAL_SYNTH        = $(METAL_SYNTH_HOME)/results/ihp-sg13g2/pdm/base/1_2_yosys.v
+METAL_CONFIG       = eco/pdm_metal.toml
+
+# A step is redone when the content of its inputs changes, as for the stages
+# of flow.mk: each keeps a sha256 stamp of its inputs beside its results.
+metal_stamp = cat $(1) | sha256sum | cut -d' ' -f1
+
+# -----------------------------------------------------------------------------
+# Patched RTL and bench
+# -----------------------------------------------------------------------------
+
+# The copy is written again on every call, since it is cheap. Synthesis of
+# the copy, with the released settings, is the reference of the equivalence
+# check and runs only when the copy or the flow's synthesis inputs change.
+metal-source:
+	$(or $(PYTHON_EXE),python3) eco/source.py --out $(METAL_SOURCE) $(METAL_PATCHES)
+
+METAL_SYNTH_INPUTS = $(METAL_RTL_PATCH) design.json $(PDM_INPUTS_synth) flow/config.mk
+
+metal-synth: metal-source
+	@stamp=$$($(call metal_stamp,$(METAL_SYNTH_INPUTS) $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null))); \
+	if [ -f $(METAL_SYNTH) ] && [ "$$(cat $(METAL_SYNTH_HOME)/stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "eco.mk: synthesis of the patched copy is current"; \
+	else \
+	  rm -rf $(METAL_SYNTH_HOME) && mkdir -p $(METAL_SYNTH_HOME) && \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	    WORK_HOME=$(METAL_SYNTH_HOME) NUM_CORES=$(NUM_CORES) OUTLINE_FILE=$(PDM_OUTLINE) \
+	    DESIGN_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(METAL_SOURCE)/design.json'))['files']))")" \
+	    synth && \
+	  echo $$stamp > $(METAL_SYNTH_HOME)/stamp; \
+	fi
+	@test -f $(METAL_SYNTH) || { echo "eco.mk: no netlist of the patched copy"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Metal-only change on release 1.3's final database
+# -----------------------------------------------------------------------------
+
+METAL_BUILD_INPUTS = $(METAL_CHANGE_FILE) eco/metal.tcl eco/metal_common.tcl \
+                     flow/scripts/eco_common.tcl $(METAL_START) $(METAL_SPARES)
+
+metal-build: eco
+	@stamp=$$($(call metal_stamp,$(METAL_BUILD_INPUTS))); \
+	if [ -f $(METAL_RESULTS)/6_final.gds ] && [ "$$(cat $(METAL_RESULTS)/stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "eco.mk: the metal variant is current"; \
+	else \
+	  $(MAKE) --no-print-directory metal-eco CHANGE=$(METAL_CHANGE_FILE) && \
+	  echo $$stamp > $(METAL_RESULTS)/stamp; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Checks of the metal variant
+# -----------------------------------------------------------------------------
+
+metal-xcheck: metal-source
+	XCHECK_BUILD=$(METAL_HOME)/xcheck bash scripts/xcheck.sh $(METAL_SOURCE)/rtl
+
+metal-scan-shift:
+	SCAN_RUN=$(METAL_HOME)/scan bash scripts/scan_shift.sh $(METAL_RESULTS)/6_final.v
+
+# Sign-off of release 1.4 with its own configuration, then the project's
+# checks on its final database. Each runs even when an earlier one fails.
+metal-release: metal-synth metal-build
+	@status=0; \
+	signoff run $(METAL_CONFIG) --out $(METAL_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan ODB=$(METAL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk check-clocks ODB=$(METAL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk check-gds GDS=$(METAL_RESULTS)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory metal-spare-reach || status=1; \
+	$(MAKE) --no-print-directory metal-check-spares || status=1; \
+	$(MAKE) --no-print-directory metal-scan-shift || status=1; \
+	$(MAKE) --no-print-directory metal-xcheck || status=1; \
+	$(MAKE) --no-print-directory metal-timing-rev || status=1; \
+	exit $$status

@@ -49,7 +49,7 @@ fi
 [ -f "$netlist" ] || verdict FAIL "$netlist missing"
 echo "netlist $netlist"
 
-run=build/scan/$(basename "$netlist" .v)
+run=${SCAN_RUN:-build/scan/$(basename "$netlist" .v)}
 rm -rf "$run/obj" "$run/chains.args"
 mkdir -p "$run"
 
