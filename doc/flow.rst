@@ -168,6 +168,16 @@ stage therefore read ``pdm_flow.sdc`` or ``pdm_shift.sdc`` themselves once
 the extraction is in. The first ECO session still reads the written SDC, and
 its reports of the port paths carry that offset.
 
+On release 1.3 the written register is early instead. Timed on run 45's
+final database with sign-off's slow-corner extraction and revision 0.1.3,
+the written constraints give the stream inputs 0.038 ns more setup and
+0.035 ns less hold than ``pdm_flow.sdc`` (+0.617 against +0.579 ns, and
++0.224 against +0.259 ns), and ``scan_in`` 0.030 ns less hold. The
+``cfg_*`` inputs read the same in both, because the written ``clk_cfg``
+reference is still the register at the mean. The first ECO session's
+reports of these paths differ from sign-off's by those amounts, and the
+script is left as it is, since release 1.3's scripts are frozen.
+
 Outline
 =======
 

@@ -718,8 +718,9 @@ The value 0x000A1301 has six bits set (0, 8, 9, 12, 17 and 19), whose
 registers lie between x = 793 and 911 um along the south edge, under spare
 groups g01 and g02. The decode takes ``access``, the inverted ``cfg_we``,
 ``!cfg_addr[3] && cfg_addr[2]``, ``cfg_addr[1]`` and ``cfg_addr[0]`` from
-existing nets of release 1.3's netlist, and its four gates come from group
-g02. The ORs are built from the kinds that a group carries, with at most one
+existing nets of release 1.3's netlist. Its first three gates come from
+group g02, and the AND that drives ``read_id`` comes from g01, beside four of
+the six ORs. The ORs are built from the kinds that a group carries, with at most one
 spare of a kind taken from a group.
 
 The following table gives the spares of the change. Distances are taken in
@@ -728,7 +729,9 @@ the change's run record.
 ===== ======================== =================================================
 Group Spares                   Function
 ===== ======================== =================================================
-g02   and2, nand2, oai21, inv  ``read_id`` decode
+g02   and2                     read access, ``access && !cfg_we``
+g02   nand2 and nor2           address 0x6
+g01   and2                     ``read_id``
 g01   or2                      bit 0
 g01   nor2 and inv             bit 8
 g01   aoi21 and inv            bit 9, with A2 held on the group's high tie

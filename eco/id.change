@@ -7,7 +7,7 @@
 # register: D becomes D | read_id. The read mux gives zero at address 0x6, so
 # the old D is low whenever read_id is high.
 
-# Decode in group g02
+# Decode in groups g02 and g01
 # read_id = access & !cfg_we & (cfg_addr == 6), built from the existing nets
 #   _18815_  access = cfg_req & !cfg_ack_q
 #   _18812_  !cfg_we
@@ -16,11 +16,11 @@
 #   net3962  cfg_addr[0]
 spare      spare_g02_and2_0
 spare      spare_g02_nand2_0
-spare      spare_g02_oai21_0
-spare      spare_g02_inv_0
+spare      spare_g02_nor2_0
+spare      spare_g01_and2_0
 net        metal_id_read
 net        metal_id_addr_n
-net        metal_id_sel_n
+net        metal_id_addr
 net        metal_id_sel
 connect    spare_g02_and2_0/A _18815_
 connect    spare_g02_and2_0/B _18812_
@@ -28,12 +28,12 @@ connect    spare_g02_and2_0/X metal_id_read
 connect    spare_g02_nand2_0/A _18804_
 connect    spare_g02_nand2_0/B net3963
 connect    spare_g02_nand2_0/Y metal_id_addr_n
-connect    spare_g02_oai21_0/A1 metal_id_addr_n
-connect    spare_g02_oai21_0/A2 net3962
-connect    spare_g02_oai21_0/B1 metal_id_read
-connect    spare_g02_oai21_0/Y metal_id_sel_n
-connect    spare_g02_inv_0/A metal_id_sel_n
-connect    spare_g02_inv_0/Y metal_id_sel
+connect    spare_g02_nor2_0/A metal_id_addr_n
+connect    spare_g02_nor2_0/B net3962
+connect    spare_g02_nor2_0/Y metal_id_addr
+connect    spare_g01_and2_0/A metal_id_read
+connect    spare_g01_and2_0/B metal_id_addr
+connect    spare_g01_and2_0/X metal_id_sel
 
 # Bit 0, metal revision
 spare      spare_g01_or2_0

@@ -48,6 +48,12 @@ step formal make --no-print-directory formal
 step formal-faults make --no-print-directory formal-faults
 step xcheck make --no-print-directory xcheck
 
+# Release 1.4 patches a copy of the RTL and bench in the build folder
+step metal-source make --no-print-directory metal-source
+step metal-function signoff run eco/pdm_metal.toml --only lock,design,bench,coverage,mutants \
+  --out build/metal/signoff_function
+step metal-xcheck make --no-print-directory metal-xcheck
+
 # ----------------------------------------------------------------------------
 # Placed design
 # ----------------------------------------------------------------------------
