@@ -548,3 +548,80 @@ E1 to E5 below. Findings that the builds raised follow them.
        has written a changed database.
      - Sign-off's routing and DRC checks of the closing run.
      - met in run 45 (record 027): sign-off's routing and DRC checks passed with no marker; the alignment session found nothing to remove
+
+Release 1.4 review
+==================
+
+Release 1.4 adds the read-only register ID at address 0x6, made in the metal
+and via layers from spare gates of release 1.3. The review of its plan
+raised the findings I1 to I5 below. Findings that the builds raised follow
+them.
+
+.. list-table:: Release 1.4 review findings
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - I1
+     - The bench's register model expects zero at 0x6 in every run that
+       reads it, so the first read of ID fails the patched bench, and the
+       bench already holds its limit of twelve runs.
+     - serious
+     - The test patch changes the bench's register model at 0x6 and adds
+       the ID checks inside existing runs.
+     - The patched bench on the patched RTL and on the metal netlist, and
+       the locked bench on release 1.3.
+     - open
+   * - I2
+     - A change copied from the resynthesized cones needs masters that no
+       spare group carries.
+     - moderate
+     - The change is written by function, D OR ``read_id`` on each bit
+       that is 1, with ``read_id`` including ``!cfg_ack_q``.
+     - Equivalence of the metal netlist with the resynthesized patched
+       copy, and the bench's check that ``cfg_rdata`` is zero while
+       ``cfg_ack`` is low.
+     - open
+   * - I3
+     - The 0.1.4 timing check on the metal database reads release 1.3's
+       extraction by default and does not fail on unannotated nets, so it
+       could pass on old wires and overwrite release 1.3's results.
+     - moderate
+     - Its own parasitics and folder for the metal variant, and a failure
+       on unannotated nets.
+     - The check on the metal variant, and once failing on release 1.3's
+       extraction.
+     - open
+   * - I4
+     - Editing the flow scripts for the parser and the shared retry loop
+       would change release 1.3's ECO-stage inputs, which are frozen.
+     - moderate
+     - Changes inside ``eco/`` only, and the parser fault of
+       ``eco_routed.tcl`` listed in the release notes.
+     - Release 1.3's final database byte-identical to run 45's in the
+       closing run.
+     - open
+   * - I5
+     - ``make spare-find`` names one spare of each kind, while the change
+       needs several OR functions near the same registers.
+     - moderate
+     - A count of spares, and an ID value sized to the groups within
+       reach.
+     - The change's record with each spare's group and distance.
+     - open
+   * - I6
+     - The first trial decoded ``read_id`` with an ``oai21``, whose
+       function is the NAND of an OR and not of an AND, so ``read_id`` was
+       high at address 0x5 as well and SWEEPS read the ID bits ORed in
+       (run 48).
+     - serious
+     - The decode is an AND of the read access and a NOR-based match of
+       address 0x6, from ``and2``, ``nand2`` and ``nor2`` spares.
+     - Sign-off's equiv and rtl checks and the workload on the final
+       netlist, which failed on the trial.
+     - open

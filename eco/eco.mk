@@ -21,7 +21,8 @@ METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              OUTLINE_FILE=$(PDM_OUTLINE) FLOW_VARIANT=metal POST_FINAL_REPORT_TCL=
 
 .PHONY: metal-eco metal-candidates metal-signoff spare-find metal-start \
-        metal-source metal-synth metal-build metal-xcheck metal-scan-shift metal-release
+        metal-source metal-synth metal-build metal-xcheck metal-scan-shift metal-release \
+        metal-mask-diff
 
 # -----------------------------------------------------------------------------
 # Start
@@ -140,6 +141,12 @@ metal-xcheck: metal-source
 
 metal-scan-shift:
 	SCAN_RUN=$(METAL_HOME)/scan bash scripts/scan_shift.sh $(METAL_RESULTS)/6_final.v
+
+# Layers of the metal variant's GDS that differ from release 1.3's, for the
+# integration notes
+metal-mask-diff:
+	$(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(ECO_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds \
+	  | tee $(METAL_REPORTS)/mask_diff.txt
 
 # Sign-off of release 1.4 with its own configuration, then the project's
 # checks on its final database. Each runs even when an earlier one fails.
