@@ -6,6 +6,7 @@
 # REV_LIBS: folder of the standard-cell Liberty files by corner
 # REV_SPEF_DIR: corner SPEF of the final database, named as sign-off names them
 # REV_ODB: final database; REV_DIR: output folder; REV_REVISION: expected revision
+# REV_THREADS: threads a session; REV_JOBS: sessions at once
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -16,13 +17,17 @@ odb=${REV_ODB:-build/pdm/results/ihp-sg13g2/pdm/eco/6_final.odb}
 out=${REV_DIR:-build/timing_rev}
 timeout=${REV_TIMEOUT:-900}
 threads=${REV_THREADS:-2}
+sessions=${REV_JOBS:-6}
 
 declare -A corner_name=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 mkdir -p "$out"
 
-# Every session in the background
+# Sessions in the background, at most REV_JOBS at once
 for mode in func shift; do
   for corner in slow typ fast; do
+    while [ "$(jobs -rp | wc -l)" -ge "$sessions" ]; do
+      wait -n
+    done
     name=${corner_name[$corner]}
     REV_ODB=$odb REV_SPEF=$spef_dir/$name.spef REV_MODE=$mode REV_CORNER=$corner \
     REV_CELL_LIB=$libs/sg13g2_stdcell_$name.lib REV_OUT=$out/${mode}_$corner \
@@ -57,18 +62,21 @@ done
 
 # Table of the main figures
 echo ""
-printf "%-5s %-4s %8s %8s %5s %8s %8s %5s %8s %8s %6s %4s %4s\n" mode corn setup tns fail hold tns fail \
-  "core ins" "port skw" "ck slw" slew cap
+printf "%-5s %-4s %8s %8s %5s %8s %8s %5s %8s %8s %6s %4s %4s %4s %4s %4s\n" mode corn setup tns fail hold tns fail \
+  "core ins" "port skw" "ck slw" slew cap spef unan part
 for mode in func shift; do
   for corner in slow typ fast; do
     file=$out/${mode}_$corner/figures.tsv
     [ -f "$file" ] || { echo "$mode $corner: no figures"; status=1; continue; }
     value() { awk -F'\t' -v key="$1" '$1 == key { print $2; found = 1 } END { if (!found) print "?" }' "$file"; }
-    printf "%-5s %-4s %8s %8s %5s %8s %8s %5s %8s %8s %6s %4s %4s\n" $mode $corner \
+    row=$(printf "%-5s %-4s %8s %8s %5s %8s %8s %5s %8s %8s %6s %4s %4s %4s %4s %4s" $mode $corner \
       "$(value setup_wns)" "$(value setup_tns)" "$(value setup_failing)" \
       "$(value hold_wns)" "$(value hold_tns)" "$(value hold_failing)" \
       "$(value insertion_clk_$([ $mode = func ] && echo core || echo cfg)_mean)" \
-      "$(value port_skew)" "$(value clock_pin_slew_ps)" "$(value slew_violations)" "$(value capacitance_violations)"
+      "$(value port_skew)" "$(value clock_pin_slew_ps)" "$(value slew_violations)" "$(value capacitance_violations)" \
+      "$(value spef_messages)" "$(value unannotated_nets)" "$(value partially_annotated_nets)")
+    echo "$row"
+    case "$row " in *" ? "*) echo "$mode $corner: figure missing from $file"; status=1 ;; esac
     grep -q $'\t?$' "$file" && { echo "$mode $corner: unread figure"; status=1; }
   done
 done

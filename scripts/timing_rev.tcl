@@ -76,10 +76,17 @@ foreach file $libraries {
 }
 read_db $odb_file
 
+# The reader's messages are kept for the annotation check below, which
+# fails on any of them.
 proc load_parasitics {} {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::spef_file] 1]
-  read_spef $::spef_file
+  sta::redirect_string_begin
+  set code [catch {read_spef $::spef_file} message]
+  set ::spef_messages [string trim [sta::redirect_string_end]]
   sta::set_path_divider /
+  if {$code} {
+    fail "read_spef $::spef_file: $message"
+  }
 }
 load_parasitics
 
@@ -108,6 +115,107 @@ proc ns {seconds} {
 }
 
 figure revision $revision ""
+
+# -----------------------------------------------------------------------------
+# Parasitic annotation
+# -----------------------------------------------------------------------------
+
+# A metal change keeps most net names, so the released layout's SPEF would
+# still annotate a rewired net with its old wires. Every net with a driver and
+# a load must therefore be annotated in full, and the SPEF must name no pin
+# that the database has moved off its net. Drivers without a load (unused
+# spares, unread inputs and SRAM outputs) stay unannotated and pass.
+set handle [open $out_dir/spef_read.log w]
+puts $handle $spef_messages
+close $handle
+set spef_lines [lsearch -all -inline -not [split $spef_messages \n] {}]
+
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
+
+set found   [dict create]
+set drivers [dict create unannotated {} {partially unannotated} {}]
+set section ""
+set handle [open $out_dir/annotation.rpt]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section $kind
+    dict set found $kind $count
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin]} {
+    dict lappend drivers $section $pin
+  } elseif {$section eq "partially unannotated" && [regexp {^  \S+$} $line]} {
+    continue
+  } elseif {[string trim $line] ne ""} {
+    fail "unparsed line in $out_dir/annotation.rpt: $line"
+  }
+}
+close $handle
+foreach kind {unannotated {partially unannotated}} {
+  if {![dict exists $found $kind]} {
+    fail "annotation report has no count of $kind drivers"
+  }
+  if {[dict get $found $kind] != [llength [dict get $drivers $kind]]} {
+    fail "annotation report counts [dict get $found $kind] $kind drivers but lists\
+      [llength [dict get $drivers $kind]]"
+  }
+}
+
+proc driver_net {name} {
+  set block [ord::get_db_block]
+  if {[string first / $name] >= 0} {
+    set term [$block findITerm $name]
+  } else {
+    set term [$block findBTerm $name]
+  }
+  if {$term eq "NULL"} {
+    fail "annotation report names $name, which the database does not hold"
+  }
+  return [$term getNet]
+}
+
+proc has_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set unannotated_nets {}
+foreach pin [dict get $drivers unannotated] {
+  set net [driver_net $pin]
+  if {$net ne "NULL" && [has_load $net]} {
+    lappend unannotated_nets [$net getName]
+  }
+}
+set partial_nets {}
+foreach pin [dict get $drivers {partially unannotated}] {
+  set net [driver_net $pin]
+  lappend partial_nets [expr {$net eq "NULL" ? $pin : [$net getName]}]
+}
+
+figure spef_messages [llength $spef_lines] ""
+figure unannotated_drivers [dict get $found unannotated] ""
+figure unannotated_nets [llength $unannotated_nets] ""
+figure partially_annotated_nets [llength $partial_nets] ""
+if {[llength $spef_lines] > 0} {
+  set named [lsort -unique [lmap {line net} [regexp -all -inline -line {net (\S+)\.$} $spef_messages] {set net}]]
+  miss "the SPEF reader gave [llength $spef_lines] messages (spef_read.log) on nets\
+    [lrange $named 0 4], the first: [lindex $spef_lines 0]"
+}
+if {[llength $unannotated_nets] > 0} {
+  miss "[llength $unannotated_nets] nets with a driver and a load have no parasitics:\
+    [lrange $unannotated_nets 0 4]"
+}
+if {[llength $partial_nets] > 0} {
+  miss "[llength $partial_nets] nets have loads outside their parasitics:\
+    [lrange $partial_nets 0 4]"
+}
 
 # -----------------------------------------------------------------------------
 # Setup and hold
