@@ -71,3 +71,18 @@ spare-find:
 
 metal-signoff:
 	signoff run eco/rehearsal.toml --only frozen,timing,layout,decks --out $(METAL_SIGNOFF) $(SIGNOFF_ARGS)
+
+# -----------------------------------------------------------------------------
+# Timing on Liberty 0.1.4
+# -----------------------------------------------------------------------------
+
+# The check reads the metal sign-off's own extraction. The released SPEF would
+# time rewired nets on their old wires, which the check fails on.
+METAL_REV_ODB      ?= $(METAL_RESULTS)/6_final.odb
+METAL_REV_SPEF_DIR ?= $(METAL_SIGNOFF)/parasitics
+
+.PHONY: metal-timing-rev
+
+metal-timing-rev:
+	REV_LIBS=$(REV_LIBS) REV_REVISION=$(REV_REVISION) REV_SPEF_DIR=$(METAL_REV_SPEF_DIR) \
+	  REV_ODB=$(METAL_REV_ODB) REV_DIR=$(METAL_HOME)/timing_rev bash scripts/timing_rev.sh
