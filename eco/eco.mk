@@ -86,3 +86,23 @@ METAL_REV_SPEF_DIR ?= $(METAL_SIGNOFF)/parasitics
 metal-timing-rev:
 	REV_LIBS=$(REV_LIBS) REV_REVISION=$(REV_REVISION) REV_SPEF_DIR=$(METAL_REV_SPEF_DIR) \
 	  REV_ODB=$(METAL_REV_ODB) REV_DIR=$(METAL_HOME)/timing_rev bash scripts/timing_rev.sh
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# flow/views.mk writes and checks the views of the database and GDS that it
+# is given, so the metal variant only names its own.
+METAL_VIEW_DIR ?= $(METAL_HOME)/views
+METAL_VIEW_ODB ?= $(METAL_RESULTS)/6_final.odb
+METAL_VIEW_GDS ?= $(METAL_RESULTS)/6_final.gds
+
+METAL_VIEW_VARS = VIEW_DIR=$(METAL_VIEW_DIR) PDM_FINAL_ODB=$(METAL_VIEW_ODB) PDM_FINAL_GDS=$(METAL_VIEW_GDS)
+
+.PHONY: metal-views metal-views-check
+
+metal-views:
+	$(MAKE) --no-print-directory -f flow/views.mk views $(METAL_VIEW_VARS)
+
+metal-views-check:
+	$(MAKE) --no-print-directory -f flow/views.mk views-check $(METAL_VIEW_VARS)
