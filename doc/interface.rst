@@ -147,8 +147,10 @@ Identification
 
 ID is a constant that tells the block and its layout revision apart. It has
 no storage, so it reads the same value in every state in which the port
-answers, during and directly after either reset included, and a write to it is
-ignored with a normal acknowledge. Release 1.3 has no ID register and reads
+answers: in traffic, during a core reset, in scan mode with ``scan_en`` low,
+and in the first access after either reset ends, a request that waited
+through a port reset included. A write to it is ignored with a normal
+acknowledge, and no register changes. Release 1.3 has no ID register and reads
 zero at 0x6, as at every address not listed, so a read of zero there marks
 release 1.3 and a non-zero read a later revision.
 
@@ -312,10 +314,12 @@ access in scan mode             With ``scan_en`` low, as in functional mode, wit
                                 first edge after the release.
 read of ID                      Returns 0x000A1301 in release 1.4 in every state   ``test=registers``,
                                 in which the port answers: in traffic, during a    ``test=core_reset``,
-                                core reset, and in the first access after either   ``test=cfg_reset``,
-                                reset ends. Release 1.3 returns zero.              ``test=concurrency``
-write to ID                     Ignored, with a normal acknowledge. The next read  ``test=registers``
-                                returns the ID.
+                                core reset, in scan mode with ``scan_en`` low,     ``test=cfg_reset``,
+                                and in the first access after either reset ends.   ``test=concurrency``
+                                Release 1.3 returns zero.
+write to ID                     Ignored, with a normal acknowledge, and no         ``test=registers``
+                                register changes. A read of ID that follows, also
+                                one held from the write, returns the ID.
 access with ``scan_en`` high    Not allowed. The shift passes through every        not run
                                 register, so their contents and ``cfg_rdata`` are
                                 not defined.

@@ -201,6 +201,35 @@ reset of 4 cycles then falls with a read waiting through it, and one more
 sweep follows. ``scan_mode`` falls again while both resets are low, and two
 sweeps in functional mode end the run.
 
+ID register runs
+================
+
+Release 1.4 runs the bench with a patch that adds the ID register at 0x6
+(interface specification, section Identification). The patch changes the
+bench's register model to return the ID at 0x6 and adds the ID checks inside
+four existing runs, so the twelve runs and their stimulus are otherwise
+those above. The following table lists the additions.
+
+====================== ====================================================================
+Run                    ID checks added
+====================== ====================================================================
+test=registers         Reset value of every address with the ID at 0x6 and zero at 0x7 to
+                       0xF. Writes of all ones, zero and the ID's complement to 0x6, each
+                       held into a read of the ID, then every address read and compared.
+test=core_reset        An ID read during each of the 24 core resets, and on odd steps the
+                       ID as the first access after the reset ends. An ID read in scan
+                       mode with ``scan_en`` low after both resets.
+test=cfg_reset         On odd steps the ID as the first access after a port reset ends,
+                       and after both resets end.
+test=concurrency       An ID read in the core reset of 120 cycles, and ID reads back to
+                       back while the streams run, which must number at least one.
+====================== ====================================================================
+
+Every read of 0x6 is compared with the ID by the access monitor, which also
+fails on a non-zero ``cfg_rdata`` while ``cfg_ack`` is low. The locked bench
+reads zero at 0x6 and so fails ``test=registers`` on release 1.4, and the
+patched bench fails the four runs above on release 1.3.
+
 Figures
 =======
 
