@@ -123,7 +123,11 @@ metal-synth: metal-source
 METAL_BUILD_INPUTS = $(METAL_CHANGE_FILE) eco/metal.tcl eco/metal_common.tcl \
                      flow/scripts/eco_common.tcl $(METAL_START) $(METAL_SPARES)
 
-metal-build: eco
+# The released database comes from flow.mk's eco goal, which make signoff
+# runs first. It is not a prerequisite here, because ORFS remakes synthesis
+# by file dates when a restored build folder meets a fresh checkout.
+metal-build:
+	@test -f $(METAL_START) || { echo "eco.mk: no released database $(METAL_START), run make -f flow/flow.mk eco"; exit 1; }
 	@stamp=$$($(call metal_stamp,$(METAL_BUILD_INPUTS))); \
 	if [ -f $(METAL_RESULTS)/6_final.gds ] && [ "$$(cat $(METAL_RESULTS)/stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "eco.mk: the metal variant is current"; \
