@@ -61,11 +61,11 @@ metal-candidates: metal-start
 	METAL_SPARES=$(abspath $(METAL_SPARES)) \
 	  $(METAL_ORFS) RUN_SCRIPT=$(CURDIR)/eco/candidates.tcl RUN_LOG_NAME_STEM=6_0_candidates run
 
-# make spare-find X=500 Y=300 (um)
+# make spare-find X=500 Y=300 [N=3] (um, N spares of each kind)
 spare-find:
 	@test -n "$(X)" -a -n "$(Y)" || { echo "eco.mk: give X and Y in um"; exit 1; }
 	SPARE_ODB=$(or $(ODB),$(METAL_START)) SPARE_RECORD=$(METAL_SPARES) SPARE_X=$(X) SPARE_Y=$(Y) \
-	  openroad -no_splash -exit eco/spare_find.tcl
+	  SPARE_COUNT=$(or $(N),1) openroad -no_splash -exit eco/spare_find.tcl
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -135,20 +135,21 @@ proc spare_centre {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Nearest free spare of a kind to x, y (DBU), with its Manhattan distance,
-# or an empty list. Names in skip are taken as used.
-proc nearest_free {record kind x y {skip {}}} {
-  set best {}
+# Free spares of a kind as {name distance} pairs (DBU, Manhattan), nearest
+# first, ties in record order. Names in skip are taken as used.
+proc free_by_distance {record kind x y {skip {}}} {
+  set found {}
   foreach name [dict keys $record] {
     if {[spare_kind $name] ne $kind || $name in $skip} continue
     if {[spare_state $record $name] ne "free"} continue
     lassign [spare_centre $name] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $name $distance]
-    }
+    lappend found [list $name [expr {abs($spare_x - $x) + abs($spare_y - $y)}]]
   }
-  return $best
+  return [lsort -integer -index 1 $found]
+}
+
+proc nearest_free {record kind x y {skip {}}} {
+  return [lindex [free_by_distance $record $kind $x $y $skip] 0]
 }
 
 proc spare_kinds {record} {
@@ -170,26 +171,23 @@ proc spare_kinds {record} {
   return $kinds
 }
 
-# Table of the nearest free spare of every kind to x, y (DBU).
-proc report_nearest {handle record x y {skip {}}} {
+# Table of the count nearest free spares of every kind to x, y (DBU)
+proc report_nearest {handle record x y {skip {}} {count 1}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  puts $handle [format "%-8s %-26s %10s %10s %10s %5s" kind spare x_um y_um dist_um free]
+  puts $handle [format "%-8s %-26s %-10s %10s %10s %10s %5s" kind spare group x_um y_um dist_um free]
   foreach kind [spare_kinds $record] {
-    set free 0
-    foreach name [dict keys $record] {
-      if {[spare_kind $name] eq $kind && $name ni $skip && [spare_state $record $name] eq "free"} {
-        incr free
-      }
-    }
-    set best [nearest_free $record $kind $x $y $skip]
-    if {$best eq ""} {
-      puts $handle [format "%-8s %-26s %10s %10s %10s %5d" $kind none - - - $free]
+    set spares [free_by_distance $record $kind $x $y $skip]
+    if {[llength $spares] == 0} {
+      puts $handle [format "%-8s %-26s %-10s %10s %10s %10s %5d" $kind none - - - - 0]
       continue
     }
-    lassign $best name distance
-    lassign [spare_centre $name] spare_x spare_y
-    puts $handle [format "%-8s %-26s %10.2f %10.2f %10.2f %5d" $kind $name \
-      [expr {double($spare_x) / $dbu}] [expr {double($spare_y) / $dbu}] [expr {double($distance) / $dbu}] $free]
+    foreach entry [lrange $spares 0 [expr {$count - 1}]] {
+      lassign $entry name distance
+      lassign [spare_centre $name] spare_x spare_y
+      puts $handle [format "%-8s %-26s %-10s %10.2f %10.2f %10.2f %5d" $kind $name [spare_group $name] \
+        [expr {double($spare_x) / $dbu}] [expr {double($spare_y) / $dbu}] [expr {double($distance) / $dbu}] \
+        [llength $spares]]
+    }
   }
 }
 

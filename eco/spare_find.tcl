@@ -1,6 +1,6 @@
 # =============================================================================
 # spare_find.tcl
-# Nearest free spare of every kind to a point
+# Nearest free spares of every kind to a point
 # =============================================================================
 
 source [file join [file dirname [file normalize [info script]]] metal_common.tcl]
@@ -19,7 +19,11 @@ if {[llength $faults] > 0} {
   utl::error FLW 1037 "The database differs from the spare record in [llength $faults] places."
 }
 
+set count [expr {[info exists ::env(SPARE_COUNT)] ? $::env(SPARE_COUNT) : 1}]
+if {![string is integer -strict $count] || $count < 1} {
+  utl::error FLW 1041 "SPARE_COUNT '$count' is not a count of spares."
+}
 set x [expr {round($::env(SPARE_X) * $dbu)}]
 set y [expr {round($::env(SPARE_Y) * $dbu)}]
-puts "Nearest free spares to $::env(SPARE_X) $::env(SPARE_Y) um in $::env(SPARE_ODB)"
-report_nearest stdout $record $x $y
+puts "Free spares nearest to $::env(SPARE_X) $::env(SPARE_Y) um, $count of each kind, in $::env(SPARE_ODB)"
+report_nearest stdout $record $x $y {} $count
