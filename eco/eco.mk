@@ -68,6 +68,26 @@ spare-find:
 	  SPARE_COUNT=$(or $(N),1) openroad -no_splash -exit eco/spare_find.tcl
 
 # -----------------------------------------------------------------------------
+# Spares of the metal variant
+# -----------------------------------------------------------------------------
+
+.PHONY: metal-check-spares metal-spare-reach
+
+# The change that made the variant in METAL_HOME: CHANGE, or else release
+# 1.4's own
+CHECKED_CHANGE = $(or $(CHANGE),$(METAL_CHANGE_FILE))
+
+metal-check-spares:
+	@test -f "$(CHECKED_CHANGE)" || { echo "eco.mk: no change file '$(CHECKED_CHANGE)'"; exit 1; }
+	$(or $(PYTHON_EXE),python3) scripts/check_spares.py --record $(METAL_SPARES) --change $(CHECKED_CHANGE) \
+	  --netlist $(METAL_RESULTS)/6_final.v --gds $(METAL_RESULTS)/6_final.gds
+
+metal-spare-reach:
+	@test -f "$(CHECKED_CHANGE)" || { echo "eco.mk: no change file '$(CHECKED_CHANGE)'"; exit 1; }
+	CHECK_ODB=$(METAL_RESULTS)/6_final.odb SPARE_CHANGE=$(CHECKED_CHANGE) \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/spare_reach.tcl
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 

@@ -85,6 +85,50 @@ def read_record(path):
 
 
 # -----------------------------------------------------------------------------
+# Change file of the metal-only stage
+# -----------------------------------------------------------------------------
+
+CHANGE_ARITY = {"spare": 2, "net": 2, "disconnect": 3, "connect": 3}
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_change(path):
+    claimed = []
+    connections = {}
+    cuts = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if CHANGE_ARITY.get(words[0]) != len(words):
+            stop(f"{path} line {number} is not understood: {line}")
+        command = words[0]
+        if command == "spare":
+            if words[1] in claimed:
+                stop(f"{path} line {number}: {words[1]} is claimed twice")
+            claimed.append(words[1])
+        elif command in ("connect", "disconnect"):
+            match = re.fullmatch(r"(.+)/([^/]+)", words[1])
+            if not match:
+                stop(f"{path} line {number} names no INSTANCE/PIN: {words[1]}")
+            pin = (unescape(match.group(1)), match.group(2))
+            net = unescape(words[2])
+            if command == "connect":
+                connections[pin] = (number, net)
+            else:
+                cuts.append((number, pin, net))
+                if connections.get(pin, (0, None))[1] == net:
+                    del connections[pin]
+    if not claimed and not connections and not cuts:
+        stop(f"{path} holds no change")
+    cuts = [(number, pin, net) for number, pin, net in cuts if connections.get(pin, (0, None))[1] != net]
+    return claimed, connections, cuts
+
+
+# -----------------------------------------------------------------------------
 # LEF: pin directions and sizes
 # -----------------------------------------------------------------------------
 
@@ -282,9 +326,11 @@ def main():
         f"{sram_lef}/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"])
     parser.add_argument("--allow-in-use", action="store_true",
                         help="spares taken by a metal-only ECO pass if they kept master and place")
+    parser.add_argument("--change", help="change file of the metal-only stage that made the netlist")
     options = parser.parse_args()
 
-    for path in [options.record, options.netlist, options.gds] + options.lef:
+    inputs = [options.record, options.netlist, options.gds] + options.lef + ([options.change] if options.change else [])
+    for path in inputs:
         if not Path(path).is_file():
             stop(f"{path} does not exist")
 
@@ -295,7 +341,11 @@ def main():
     masters = read_lef(options.lef)
     module, ports, instances, aliases = read_netlist(options.netlist)
     layout, top, placed, references = read_gds(options.gds)
+    claimed, connections, cuts = read_change(options.change) if options.change else ([], {}, [])
     print(f"Record {options.record}: {len(spares)} spares")
+    if options.change:
+        print(f"Change {options.change}: {len(claimed)} spares claimed, {len(connections)} connections, "
+              f"{len(cuts)} pins cut")
     print(f"Netlist {options.netlist}: module {module}, {len(instances)} instances")
     print(f"GDS {options.gds}: top cell {top.name}, {references} references")
     if top.name != module:
@@ -405,12 +455,48 @@ def main():
                     moved.append(f"{pin}={instance['pins'][pin]}")
         if moved:
             in_use.append(name)
-            if not options.allow_in_use:
+            if not options.allow_in_use and name not in claimed:
                 fail(f"{name} is not as recorded: {' '.join(moved)}")
 
     for net, driver in tie_driver.items():
         if net not in on_net:
             fail(f"tie net {net} of {driver} is not in the netlist")
+
+    # -------------------------------------------------------------------------
+    # Change
+    # -------------------------------------------------------------------------
+
+    # A claimed spare takes every pin from the change, except the flop's live
+    # pins, which stay on the clock tree and the scan chain unless it names them.
+    for name in claimed:
+        kind = kind_of.get(name)
+        if name not in spares:
+            fail(f"{options.change}: {name} is claimed but not in the record")
+            continue
+        if kind is None or kind in TIE_NET:
+            fail(f"{options.change}: {name} is claimed but is no spare gate or flop")
+            continue
+        if name not in instances or name in missing:
+            continue
+        if name not in in_use:
+            fail(f"{name} is claimed but still as recorded")
+        master = spares[name]["master"]
+        for pin in sorted(signal_pins(masters, master, "INPUT") | signal_pins(masters, master, "OUTPUT")):
+            if (name, pin) in connections or (kind == "dff" and pin in FLOP_LIVE):
+                continue
+            fail(f"{name}/{pin} is on {instances[name]['pins'].get(pin) or 'no net'}, the change does not name it")
+
+    for (name, pin), (number, net) in connections.items():
+        if name in spares and name not in claimed:
+            fail(f"{options.change} line {number}: {name} is a spare that no spare line claims")
+        if name not in instances:
+            fail(f"{options.change} line {number}: no instance {name} in the netlist")
+        elif instances[name]["pins"].get(pin) != net:
+            found = instances[name]["pins"].get(pin) or "no net"
+            fail(f"{options.change} line {number}: {name}/{pin} is on {found}, not {net}")
+    for number, (name, pin), net in cuts:
+        if name in instances and instances[name]["pins"].get(pin) == net:
+            fail(f"{options.change} line {number}: {name}/{pin} is still on {net}")
 
     # -------------------------------------------------------------------------
     # GDS
@@ -455,6 +541,10 @@ def main():
     print(f"Netlist: {free} spares free, {len(missing)} missing or of another master, {len(in_use)} in use"
           + (f" ({', '.join(in_use[:5])}{' ...' if len(in_use) > 5 else ''})" if in_use else ""))
     print(f"GDS: {matched} of {len(spares)} spares placed as recorded")
+    if options.change:
+        unused = len(spares) - len(claimed) - len(missing)
+        print(f"Change: {len(connections)} connections and {len(cuts)} cuts compared, {len(claimed)} spares claimed, "
+              f"{unused} unused spares and tie cells compared with the record")
     if fail.count > SHOWN:
         print(f"... {fail.count - SHOWN} more problems not shown")
     if fail.count:

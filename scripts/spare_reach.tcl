@@ -7,6 +7,10 @@
 # reach in um (default 150, the specification's). Antenna diodes are measured
 # with the logic and counted on a line of their own, because each stands at a
 # pin that a metal-only change may rewire.
+# SPARE_CHANGE names the change file of a metal variant. Its claimed spares
+# must be in use and no other, and their groups no longer count as complete.
+# The reach is then reported but not checked, because a used group leaves
+# cells beyond it by design.
 
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) :
                     "build/pdm/results/ihp-sg13g2/pdm/eco/6_final.odb"}]
@@ -19,6 +23,24 @@ if {![string is double -strict $limit] || $limit <= 0} {
 if {![file exists $odb_file]} {
   puts "SPARE REACH FAIL: $odb_file does not exist"
   exit 1
+}
+
+set change [expr {[info exists ::env(SPARE_CHANGE)] ? $::env(SPARE_CHANGE) : ""}]
+set claimed {}
+if {$change ne ""} {
+  if {![file exists $change]} {
+    puts "SPARE REACH FAIL: change file $change does not exist"
+    exit 1
+  }
+  set handle [open $change]
+  foreach {-> name} [regexp -all -inline -line {^\s*spare\s+(\S+)\s*(?:#.*)?$} [read $handle]] {
+    lappend claimed $name
+  }
+  close $handle
+  if {[llength $claimed] == 0} {
+    puts "SPARE REACH FAIL: change file $change claims no spare"
+    exit 1
+  }
 }
 
 set failures 0
@@ -184,17 +206,25 @@ foreach group [lsort [dict keys $groups]] {
   set centre_y [expr {($y1 + $y2) / 2}]
 
   set lacking {}
+  set used {}
   foreach {member cell} $kinds {
     if {![dict exists $members $member]} {
       lappend lacking "$member missing"
       continue
     }
     set inst [dict get $members $member]
+    set free [spare_free $inst]
     if {[[$inst getMaster] getName] ne $cell} {
       lappend lacking "$member is [[$inst getMaster] getName]"
     } elseif {[$inst getPlacementStatus] eq "NONE"} {
       lappend lacking "$member unplaced"
-    } elseif {![spare_free $inst]} {
+    } elseif {[$inst getName] in $claimed} {
+      if {$free} {
+        lappend lacking "$member claimed by the change but free"
+      } else {
+        lappend used $member
+      }
+    } elseif {!$free} {
       lappend lacking "$member in use"
     }
   }
@@ -214,12 +244,21 @@ foreach group [lsort [dict keys $groups]] {
     lappend lacking "no tie cell"
   }
 
-  set state [expr {[llength $lacking] == 0 ? "complete" : "incomplete"}]
+  set state [expr {[llength $lacking] + [llength $used] == 0 ? "complete" : "incomplete"}]
+  if {[llength $used] > 0} {
+    append state ", used by the change: [join $used {, }]"
+  }
   puts [format "  %-10s %9.2f %9.2f %4d  %s" $group [um $centre_x] [um $centre_y] [dict size $members] $state]
   if {[llength $lacking] > 0} {
     fail "$group lacks a kind: [join $lacking {, }]"
-  } else {
+  } elseif {[llength $used] == 0} {
     lappend complete [list $centre_x $centre_y $group]
+  }
+}
+foreach name $claimed {
+  if {![regexp {^(spare_g\d+)_(.+)$} $name -> group member] || ![dict exists $groups $group] ||
+      [lsearch -exact -index 0 [dict get $groups $group] $member] < 0 || ![dict exists $kinds $member]} {
+    fail "$name, claimed by the change, is no spare gate or flop of the database"
   }
 }
 puts [format "Groups: %d, complete: %d" [dict size $groups] [llength $complete]]
@@ -257,14 +296,22 @@ if {[llength $complete] > 0} {
   }
 }
 
+# Beyond the reach is a failure only on the released database.
+proc beyond_reach {message} {
+  if {$::change eq ""} {
+    fail $message
+  } else {
+    puts "REPORT: $message"
+  }
+}
 foreach entry [lrange [lsort -integer -decreasing -index 0 $beyond] 0 4] {
   lassign $entry distance inst group
-  fail [format "%s (%s) at (%.2f, %.2f) is %.2f um from %s, the nearest complete group" \
+  beyond_reach [format "%s (%s) at (%.2f, %.2f) is %.2f um from %s, the nearest complete group" \
     [$inst getName] [[$inst getMaster] getName] [um [lindex [$inst getLocation] 0]] \
     [um [lindex [$inst getLocation] 1]] [um $distance] $group]
 }
 if {[llength $beyond] > 0} {
-  fail [format "%d logic cells are farther than %.1f um from a complete group" [llength $beyond] $limit]
+  beyond_reach [format "%d logic cells are farther than %.1f um from a complete group" [llength $beyond] $limit]
 }
 
 # -----------------------------------------------------------------------------
@@ -285,9 +332,16 @@ if {[llength $complete] == 0} {
   puts [format "Reach: %d of %d cells within %.1f um of a complete group, %d beyond, worst %.2f um" \
     [expr {[llength $logic] - [llength $beyond]}] [llength $logic] $limit [llength $beyond] [um $worst]]
 }
+if {$change ne ""} {
+  puts "Reach is reported, not checked, on this metal variant: groups that lost a spare to $change do not count."
+}
 
 if {$failures > 0} {
   puts "SPARE REACH FAIL: $failures problems"
   exit 1
 }
-puts "SPARE REACH PASS"
+if {$change ne ""} {
+  puts "SPARE REACH PASS: spares in use exactly as claimed, reach reported only"
+} else {
+  puts "SPARE REACH PASS"
+}
