@@ -71,7 +71,7 @@ spare-find:
 # Spares of the metal variant
 # -----------------------------------------------------------------------------
 
-.PHONY: metal-check-spares metal-spare-reach
+.PHONY: metal-check-spares metal-spare-reach metal-picture
 
 # The change that made the variant in METAL_HOME: CHANGE, or else release
 # 1.4's own
@@ -86,6 +86,12 @@ metal-spare-reach:
 	@test -f "$(CHECKED_CHANGE)" || { echo "eco.mk: no change file '$(CHECKED_CHANGE)'"; exit 1; }
 	CHECK_ODB=$(METAL_RESULTS)/6_final.odb SPARE_CHANGE=$(CHECKED_CHANGE) \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/spare_reach.tcl
+
+# Spare groups in orange, the spares that the change uses in blue
+metal-picture:
+	@test -f "$(CHECKED_CHANGE)" || { echo "eco.mk: no change file '$(CHECKED_CHANGE)'"; exit 1; }
+	$(or $(PYTHON_EXE),python3) scripts/layout_png.py $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/spares.png 600 \
+	  $(METAL_SPARES) $(CHECKED_CHANGE)
 
 # -----------------------------------------------------------------------------
 # Sign-off
