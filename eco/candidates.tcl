@@ -4,13 +4,8 @@
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set eco_dir [file dirname [file normalize [info script]]]
-source $eco_dir/metal_common.tcl
-source $eco_dir/../flow/scripts/eco_common.tcl
-
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_0_start.odb
-source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [file normalize [info script]]] metal_common.tcl]
+read_metal_start
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set record [read_spare_record $::env(METAL_SPARES)]

@@ -4,13 +4,8 @@
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set eco_dir [file dirname [file normalize [info script]]]
-source $eco_dir/metal_common.tcl
-source $eco_dir/../flow/scripts/eco_common.tcl
-
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_0_start.odb
-source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [file normalize [info script]]] metal_common.tcl]
+read_metal_start
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -282,27 +277,6 @@ note "refused wires: [llength $refused] nets rerouted ahead of the router[expr {
 # starts again. Each stop names only the nets of the regions routed so far,
 # and one released database held over twenty such nets, so twelve attempts
 # are allowed.
-proc net_of_message {log} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach {-> inst_name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $log] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend names [$net getName]
-      }
-    }
-  }
-  # A non-greedy quantifier would make the whole expression non-greedy in
-  # Tcl and cut each name to its first character.
-  foreach {-> net_name} [regexp -all -inline {non-orthogonal wire[^\n]* on net (\S+)} $log] {
-    lappend names $net_name
-  }
-  return [lsort -unique $names]
-}
-
 proc route {} {
   global block rerouted
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_metal_drc.rpt -verbose 1]

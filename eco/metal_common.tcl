@@ -1,7 +1,20 @@
 # =============================================================================
 # metal_common.tcl
-# Spare record, spare states and layout snapshots
+# Session start, spare record, snapshots and router stops
 # =============================================================================
+
+source [file join [file dirname [file normalize [info script]]] .. flow scripts eco_common.tcl]
+
+# -----------------------------------------------------------------------------
+# Session start
+# -----------------------------------------------------------------------------
+
+# Liberty, the stage's start database and the layer parasitics
+proc read_metal_start {} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/6_0_start.odb
+  source $::env(LAYER_PARASITICS_FILE)
+}
 
 # -----------------------------------------------------------------------------
 # Spare record
@@ -294,6 +307,44 @@ proc refused_wire_nets {} {
   }
   odb::delete_dbWireDecoder $decoder
   return $names
+}
+
+# -----------------------------------------------------------------------------
+# Router stops
+# -----------------------------------------------------------------------------
+
+# Instances and nets that a stopped detailed route names: a pin without
+# access point (DRT-1231) or a non-orthogonal wire read from the database
+# (DRT-1010). A non-greedy quantifier would make the whole expression
+# non-greedy in Tcl and cut each net name to its first character.
+proc router_stops {log} {
+  set instances {}
+  foreach {-> name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $log] {
+    lappend instances $name
+  }
+  set nets {}
+  foreach {-> name} [regexp -all -inline {non-orthogonal wire[^\n]* on net (\S+)} $log] {
+    lappend nets $name
+  }
+  return [list [lsort -unique $instances] [lsort -unique $nets]]
+}
+
+# Signal nets to reroute after a stop: those named, and every net on the
+# instance of a pin without access point
+proc net_of_message {log} {
+  set block [ord::get_db_block]
+  lassign [router_stops $log] instances names
+  foreach inst_name $instances {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
 }
 
 # -----------------------------------------------------------------------------
