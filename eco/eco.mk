@@ -71,7 +71,7 @@ spare-find:
 # Spares of the metal variant
 # -----------------------------------------------------------------------------
 
-.PHONY: metal-check-spares metal-spare-reach metal-picture
+.PHONY: metal-check-spares metal-spare-reach metal-picture metal-parser-check
 
 # The change that made the variant in METAL_HOME: CHANGE, or else release
 # 1.4's own
@@ -92,6 +92,10 @@ metal-picture:
 	@test -f "$(CHECKED_CHANGE)" || { echo "eco.mk: no change file '$(CHECKED_CHANGE)'"; exit 1; }
 	$(or $(PYTHON_EXE),python3) scripts/layout_png.py $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/spares.png 600 \
 	  $(METAL_SPARES) $(CHECKED_CHANGE)
+
+# Real router stops through the parser of the metal stage, no database
+metal-parser-check:
+	tclsh eco/parser_check.tcl tests/fixtures/router_stops.txt
 
 # -----------------------------------------------------------------------------
 # Sign-off
