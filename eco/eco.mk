@@ -61,11 +61,41 @@ metal-candidates: metal-start
 	METAL_SPARES=$(abspath $(METAL_SPARES)) \
 	  $(METAL_ORFS) RUN_SCRIPT=$(CURDIR)/eco/candidates.tcl RUN_LOG_NAME_STEM=6_0_candidates run
 
-# make spare-find X=500 Y=300 (um)
+# make spare-find X=500 Y=300 [N=3] (um, N spares of each kind)
 spare-find:
 	@test -n "$(X)" -a -n "$(Y)" || { echo "eco.mk: give X and Y in um"; exit 1; }
 	SPARE_ODB=$(or $(ODB),$(METAL_START)) SPARE_RECORD=$(METAL_SPARES) SPARE_X=$(X) SPARE_Y=$(Y) \
-	  openroad -no_splash -exit eco/spare_find.tcl
+	  SPARE_COUNT=$(or $(N),1) openroad -no_splash -exit eco/spare_find.tcl
+
+# -----------------------------------------------------------------------------
+# Spares of the metal variant
+# -----------------------------------------------------------------------------
+
+.PHONY: metal-check-spares metal-spare-reach metal-picture metal-parser-check
+
+# The change that made the variant in METAL_HOME: CHANGE, or else release
+# 1.4's own
+CHECKED_CHANGE = $(or $(CHANGE),$(METAL_CHANGE_FILE))
+
+metal-check-spares:
+	@test -f "$(CHECKED_CHANGE)" || { echo "eco.mk: no change file '$(CHECKED_CHANGE)'"; exit 1; }
+	$(or $(PYTHON_EXE),python3) scripts/check_spares.py --record $(METAL_SPARES) --change $(CHECKED_CHANGE) \
+	  --netlist $(METAL_RESULTS)/6_final.v --gds $(METAL_RESULTS)/6_final.gds
+
+metal-spare-reach:
+	@test -f "$(CHECKED_CHANGE)" || { echo "eco.mk: no change file '$(CHECKED_CHANGE)'"; exit 1; }
+	CHECK_ODB=$(METAL_RESULTS)/6_final.odb SPARE_CHANGE=$(CHECKED_CHANGE) \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/spare_reach.tcl
+
+# Spare groups in orange, the spares that the change uses in blue
+metal-picture:
+	@test -f "$(CHECKED_CHANGE)" || { echo "eco.mk: no change file '$(CHECKED_CHANGE)'"; exit 1; }
+	$(or $(PYTHON_EXE),python3) scripts/layout_png.py $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/spares.png 600 \
+	  $(METAL_SPARES) $(CHECKED_CHANGE)
+
+# Real router stops through the parser of the metal stage, no database
+metal-parser-check:
+	tclsh eco/parser_check.tcl tests/fixtures/router_stops.txt
 
 # -----------------------------------------------------------------------------
 # Sign-off
