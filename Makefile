@@ -31,7 +31,13 @@ help:
 	@echo "make views      hand-off views of release 1.4 in build/metal/views"
 	@echo "make picture    runs/routed.png from the final GDS"
 	@echo "make metal-eco CHANGE=F  metal-only change F on the final database (build/metal)"
-	@echo "make spare-find X= Y=     nearest free spare of each kind"
+	@echo "make spare-find X= Y= [N=] the N nearest free spares of each kind"
+	@echo "make metal-release        release 1.4: patched copy, metal change, sign-off, checks"
+	@echo "make metal-check-spares  spares of the metal variant against record and change"
+	@echo "make metal-spare-reach   reach of the groups the change leaves complete"
+	@echo "make metal-timing-rev    0.1.4 timing of the metal variant on its own extraction"
+	@echo "make metal-picture       spares.png of the metal variant, used spares marked"
+	@echo "make metal-parser-check  real router stops through the metal stage's parser"
 	@echo "make ci         what continuous integration runs"
 
 # ----------------------------------------------------------------------------

@@ -611,7 +611,7 @@ unused spare differs from the start. Nets whose stored wires the router
 would refuse (DRT-1010) lose their wires before routing, and nets named by
 a router stop are rerouted too, up to twelve times.
 
-``make spare-find X=.. Y=..`` lists the nearest free spare of each kind,
+``make spare-find X=.. Y=.. N=..`` lists the N nearest free spares of each kind, with group and distance,
 ``make metal-candidates`` proposes nets for inverter pairs from slack and
 geometry, and ``make metal-signoff`` runs sign-off on ``eco/rehearsal.toml``,
 whose ``[frozen]`` table holds cells, fill, logic, pins, outline and the

@@ -53,6 +53,7 @@ step metal-source make --no-print-directory metal-source
 step metal-function signoff run eco/pdm_metal.toml --only lock,design,bench,coverage,mutants \
   --out build/metal/signoff_function
 step metal-xcheck make --no-print-directory metal-xcheck
+step metal-parser make --no-print-directory metal-parser-check
 
 # ----------------------------------------------------------------------------
 # Placed design
