@@ -87,10 +87,14 @@ metal-spare-reach:
 	CHECK_ODB=$(METAL_RESULTS)/6_final.odb SPARE_CHANGE=$(CHECKED_CHANGE) \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/spare_reach.tcl
 
-# Spare groups in orange, the spares that the change uses in blue
+# Spare groups in orange, the spares that the change uses in blue. The
+# README's picture is made with METAL_PICTURE=runs/routed.png and a width of 900.
+METAL_PICTURE       ?= $(METAL_REPORTS)/spares.png
+METAL_PICTURE_WIDTH ?= 600
+
 metal-picture:
 	@test -f "$(CHECKED_CHANGE)" || { echo "eco.mk: no change file '$(CHECKED_CHANGE)'"; exit 1; }
-	$(or $(PYTHON_EXE),python3) scripts/layout_png.py $(METAL_RESULTS)/6_final.gds $(METAL_REPORTS)/spares.png 600 \
+	$(or $(PYTHON_EXE),python3) scripts/layout_png.py $(METAL_RESULTS)/6_final.gds $(METAL_PICTURE) $(METAL_PICTURE_WIDTH) \
 	  $(METAL_SPARES) $(CHECKED_CHANGE)
 
 # Real router stops through the parser of the metal stage, no database
@@ -195,6 +199,7 @@ metal-release: metal-synth metal-build
 	$(MAKE) --no-print-directory metal-scan-shift || status=1; \
 	$(MAKE) --no-print-directory metal-xcheck || status=1; \
 	$(MAKE) --no-print-directory metal-timing-rev || status=1; \
+	$(MAKE) --no-print-directory metal-mask-diff || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
