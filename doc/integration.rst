@@ -29,9 +29,13 @@ signal layers                   Metal1 to Metal5
 supply layers                   Metal1, Metal5, TopMetal1
 =============================== ==========================================
 
-The timing, insertion, scan and spare figures in these notes belong to run
-45, commit f5a5de3, the signed-off closing run of release 1.3, a clean build
-of that commit through the ECO stage and sign-off. Release 1.3 kept the
+Release 1.4 is release 1.3's layout with the ID register made in the metal
+and via layers (section 10). Its final database comes from run 51, which
+built release 1.3 from a clean checkout, applied the change and signed off
+both. The timing, insertion, scan and spare figures in these notes belong to
+run 45, commit f5a5de3, the signed-off closing run of release 1.3, a clean
+build of that commit through the ECO stage and sign-off, and hold for
+release 1.4 too, where section 10 gives no other figure. Release 1.3 kept the
 outline, pins, macro placement and power grid of release 1.2, and the
 figures labelled run 38 were read on release 1.2's closing build and were
 not measured again. Figures labelled run 32 belong to release 1.1, and those
@@ -409,6 +413,8 @@ one. ``cfg_ack`` and ``cfg_rdata`` are register outputs. Settings written to
 SEGMENT, SHIFT and THRESHOLD take effect at the first sweep start after an
 apply has reached the core (section 3.3 of the interface specification).
 ``cfg_wdata[31:23]`` are not read, because no register has a field there.
+Release 1.4 answers a read of address 0x6 with the ID register (section 10),
+where release 1.3 reads zero.
 
 Spare cells
 ===========
@@ -448,8 +454,50 @@ takes its clock and scan connection as they are. Every spare is named
 ``spare_gNN_lo_<i>``, so the netlist and the DEF give each one by name. The
 build writes their masters, locations, orientations and tie connections to
 ``spares.txt`` beside the placement results, and ``make spare-find X=.. Y=..``
-names the nearest free spare of each kind to a location on the final
-database. The metal-only ECO stage (``eco/``) uses them.
+names the N nearest free spares of each kind to a location on the final
+database. The metal-only ECO stage (``eco/``) uses them. Release 1.4 uses
+twelve gates of groups g01 and g02 for the ID register (section 10), so
+1,284 spares remain, among them 924 gates. Those two groups were the only
+complete ones near the register port, and with them out of the count
+457 of 43,764 logic cells lie more than 150 um from a complete group, the
+worst at 249.2 um (run 50, ``make metal-spare-reach``).
+
+Releases 1.3 and 1.4
+====================
+
+Release 1.4 adds the read-only ID register at address 0x6 of the register
+port, made from spare gates of release 1.3 in the metal and via layers
+alone. Every cell, fill cell, pin and the outline are those of release 1.3,
+as sign-off's frozen comparison with release 1.3's final database shows.
+The masks that change are given in the following table, from a layer-by-layer
+comparison of the two GDS files (run 50, ``make metal-mask-diff``).
+
+=========================================== ================================
+Layers                                      Release 1.4 against 1.3
+=========================================== ================================
+Metal1, Metal2, Metal3, Metal4, Metal5      changed
+Via1, Via2, Via3, Via4                      changed
+TopVia1, TopMetal1, TopVia2, TopMetal2      unchanged
+every base layer (Activ, GatPoly, Cont,     unchanged
+wells, implants and the rest)
+=========================================== ================================
+
+Software tells the releases apart by a read of address 0x6. Release 1.3
+returns zero there, as at every address without a register, and release 1.4
+returns 0x000A1301: block code 0x000A in bits 31 to 16, base-layer release
+0x13 (1.3) in bits 15 to 8, and metal revision 1 in bits 7 to 0. A later
+metal-only revision on the same base layers raises the metal revision, and a
+release that rebuilds all layers writes its own release into bits 15 to 8
+(section "Identification" of the interface specification). The read answers
+in every state in which the port answers, during a core reset included, and
+a write to 0x6 is ignored with a normal acknowledge.
+
+Ports, pin positions, timing arcs of the other ports, power and clock trees
+are those of release 1.3. The hand-off views of release 1.4 are written from
+its own database, and its Liberty models differ from release 1.3's only in
+the setup arcs of ``cfg_addr`` and ``cfg_req``, which grow by up to 0.70 ns
+through the ID decode (0.1.4, slow corner, run 49's views), well inside the
+port's 8 ns input budget.
 
 Limitations and open items
 ==========================

@@ -1,5 +1,5 @@
 =====================================
-Avocet-PDM release 1.3
+Avocet-PDM release 1.4
 =====================================
 
 .. sectnum::
@@ -7,55 +7,69 @@ Avocet-PDM release 1.3
 Release
 =======
 
-Release 1.3, commit 6295478, hands over ``pdm``, the polarization-diversity
-phase demodulator, as an IHP SG13G2 hard macro for 135 MHz with five SRAMs.
-The routed block is that of run 45, a clean build of commit f5a5de3 through
-the ECO stage to GDS, and it is signed off (section 3). The block has the
-ports, function, outline, SRAM placement, constraints and clock-tree
-structure of release 1.2, and is closed on both revisions of the SG13G2
-standard-cell Liberty, 0.1.3, which sign-off reads, and 0.1.4, which the
-flow repairs against. It adds 72 groups of spare cells for metal-only
-changes, and a metal-only ECO stage that uses them, rehearsed once on this
-block (section 4).
+Release 1.4, commit RELEASE_COMMIT, hands over ``pdm``, the
+polarization-diversity phase demodulator, as an IHP SG13G2 hard macro for
+135 MHz with five SRAMs. It is release 1.3's layout with one change made in
+the metal and via layers alone: a read-only identification register, ID, at
+address 0x6 of the register port, built from twelve spare gates of release
+1.3. Its base layers, every cell and fill cell, its pins and its outline
+are those of release 1.3, and the layers from TopVia1 up are unchanged too.
+Release 1.3 reads zero at 0x6, so a read tells the two apart.
 
-Release 1.2 is commit e999f51 (design of e29ffb2, closing run 38), release
-1.1 is commit 254f7cf (design of 5fec55d, closing run 32), and release 1.0
-is commit c20d8bb (design of 7c53ea6, closing run 28). All stay buildable
-from their commits.
+Release 1.3's RTL, constraints, flow and scripts under ``flow/``, and its
+locked testbench and model, are unchanged. ``make signoff`` builds release
+1.3's final database from them, signs it off with ``signoff/pdm.toml``,
+applies the change and signs off release 1.4 with its own configuration,
+``eco/pdm_metal.toml``. Both are signed off in run 51 (section 3).
 
-Every figure in this document is that of run 45 unless it names another
+Release 1.3 is commit 6295478 (design of f5a5de3, closing run 45), release
+1.2 is commit e999f51 (closing run 38), release 1.1 is commit 254f7cf
+(closing run 32), and release 1.0 is commit c20d8bb (closing run 28). All
+stay buildable from their commits.
+
+Every figure in this document is that of run 51 unless it names another
 run.
 
 Contents
 ========
 
-The release holds the items of the following table. The views are not
-committed. They are built from a checkout with the installed tools.
+The release holds the items of the following table. The views and the
+patched copy are not committed. They are built from a checkout with the
+installed tools.
 
 ===================== ================================================ ================================
 Item                  Content                                          Built or run by
 ===================== ================================================ ================================
-RTL                   ``rtl/``, the files listed in ``design.json``    (source)
+RTL of release 1.3    ``rtl/``, the files listed in ``design.json``    (source)
+RTL change            ``eco/id_rtl.patch``, one more case of the read  ``make metal-source``
+                      mux, applied to a copy in ``build/metal/source``
 reference model       ``model/``                                       (source)
-testbench             ``tb/``                                          ``make bench``
+testbench             ``tb/``, locked, of release 1.3                  ``make bench``
+test change           ``eco/id_bench.patch``, applied to the copy      ``make metal-source``
 formal proofs         ``formal/``                                      ``make formal``
 constraints           ``flow/constraints/``, one file for each mode    (source)
-                      and the files that it reads
-implementation        ``flow/``, ORFS configuration and hook scripts   ``make eco``
-spare record          ``spares.txt`` beside the placement results      ``make place``
-metal-only stage      ``eco/``, stage, change files, sign-off          ``make metal-eco``,
-                      configuration                                    ``make metal-signoff``
-sign-off records      ``signoff/``, ``runs/signoff.csv``, ``runs/``    ``make signoff``
-timing on 0.1.4       ``scripts/timing_rev.tcl``                       ``make check-timing-rev``
+implementation        ``flow/``, ORFS configuration and hook scripts   ``make -f flow/flow.mk eco``
+metal change          ``eco/id.change``, run by ``eco/metal.tcl``      ``make metal-build``
+reference netlist     synthesis of the patched copy with the released  ``make metal-synth``
+                      settings, read only by sign-off's equivalence
+sign-off              ``signoff/pdm.toml`` (release 1.3),              ``make signoff``
+                      ``eco/pdm_metal.toml`` (release 1.4), both
+                      including ``signoff/pdm.common.toml``;
+                      ``runs/signoff.csv``, ``runs/``
+timing on 0.1.4       ``scripts/timing_rev.tcl``                       ``make check-timing-rev``,
+                                                                       ``make metal-timing-rev``
 documents             ``doc/``                                         (source)
-hand-off views        ``build/views``                                  ``make views``
+hand-off views        ``build/metal/views``                            ``make views``
 ===================== ================================================ ================================
 
 The views are built from a clean checkout as follows. ``make signoff`` runs
-every stage through the ECO stage, then sign-off and the project's own
-checks, the timing on revision 0.1.4 and the spare checks among them. ``make
-views`` writes the views from the final database and GDS of the ECO stage,
-and ``make views-check`` loads them back.
+release 1.3's flow through the ECO stage with its sign-off and checks, then
+``make metal-release``: the patched copy and its synthesis, the metal change
+on release 1.3's final database, sign-off of release 1.4 and the project's
+checks on it. A failure of either release fails the goal. ``make views``
+writes the views of release 1.4 from its final database and GDS, and ``make
+views-check`` loads them back. Release 1.3's views are made with ``make -f
+flow/flow.mk -f flow/views.mk views``.
 
 .. code-block:: sh
 
@@ -69,239 +83,197 @@ Sign-off
 Verdict
 -------
 
-**Verdict: SIGNOFF PASS (run 45, commit f5a5de3)**
+**Verdict: SIGNOFF PASS for release 1.4 and for release 1.3 (run 51,
+commit BUILT_COMMIT)**
 
-Run 45 was judged by ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a
-fresh clone of commit f5a5de3 with an empty build folder, and took
-63 minutes. Sign-off passed 28 checks with no open item, and the
-project's own checks (floorplan, clocks, GDS layers and keep-out, spare
-reach, spares in the netlist and GDS, scan shift on the final netlist,
-four-state reset and the timing on revision 0.1.4) passed. The checks of
-sign-off are grouped by result in the following table.
+Run 51 was judged by ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a fresh
+clone of commit BUILT_COMMIT with an empty build folder, and took
+RUN51_MINUTES minutes. Release 1.3's final database is byte-identical to that
+of run 45. The checks of sign-off are grouped by result in the following
+table.
 
-============== =========================================================================
-Result         Checks
-============== =========================================================================
-passed (28)    design, size, placement, structure, antenna, grid, parasitics,
-               electrical, corners, slack, crossings, equiv, constrained, clocks,
-               exceptions, sdc, routing, macros, bench, power, lvs, coverage, rtl,
-               gatesim, mutants, ir, drc, goals
-nothing to     lock (no locked copy beside the clean clone), frozen, rebuilt, levels,
-judge (6)      faults, record (figures written to ``runs/signoff.csv``, not compared)
-============== =========================================================================
+============== ======================================== ========================================
+Result         Release 1.3 (``signoff/pdm.toml``)       Release 1.4 (``eco/pdm_metal.toml``)
+============== ======================================== ========================================
+passed         RUN51_PASS13                             RUN51_PASS14
+nothing to     RUN51_NA13                               RUN51_NA14
+judge
+============== ======================================== ========================================
 
-The release bars were then judged by ``signoff run signoff/pdm.toml
---release`` on run 45's build at the release commit 6295478, without
-rebuilding. It gave SIGNOFF PASS with 29 checks, the record check among
-them, and no open item (run record 027, section 5). Run 47, a clean build
-of the release commit with the release bars, gave the same final database
-and SIGNOFF PASS, and every project check passed (section 6 of that
-record).
+The project's own checks passed on both: floorplan, clocks, GDS layers and
+keep-out, spares (on release 1.3 against the record, on release 1.4 against
+the record and the change), spare reach (checked on release 1.3, reported
+on release 1.4), scan shift on each final netlist, four-state reset on each
+RTL, and the timing on revision 0.1.4 on each release's own extraction.
+
+The release bars were then judged by ``signoff run --release`` with each
+configuration on run 51's build at the release commit, without rebuilding
+(run record 030, section RELEASE_SECTION).
 
 Figures
 -------
 
-The main figures of run 45 are given in the following table. Sign-off's
-figures are on revision 0.1.3. Those on revision 0.1.4 are the project's
-own timing (``make check-timing-rev``) on sign-off's extraction, with the
-same constraints, OCV derates and uncertainties, and the clock report's
-power session (``scripts/clock_report.tcl``) with sign-off's workload
-activity. Both rest on the SRAMs' Liberty views.
+The main figures of both releases are given in the following table.
+Sign-off's figures are on revision 0.1.3. Those on revision 0.1.4 are the
+project's own timing on sign-off's extraction of each release, with the
+same constraints, OCV derates and uncertainties.
 
-=============================== =========================== =========================== =======================
-Figure                          Revision 0.1.3              Revision 0.1.4              Target
-=============================== =========================== =========================== =======================
-setup, functional, slow         +0.354 ns                   +0.141 ns                   +0.10 ns (0.1.3), 0
-setup, scan shift, slow         +3.813 ns                   +3.728 ns                   0
-hold, functional, slow          +0.221 ns                   +0.196 ns                   0
-hold, functional, typ           +0.137 ns                   +0.111 ns                   0
-hold, functional, fast          +0.066 ns                   +0.048 ns                   0
-hold, scan shift, slow          +0.221 ns                   +0.196 ns                   0
-hold, scan shift, typ           +0.137 ns                   +0.117 ns                   0
-hold, scan shift, fast          +0.066 ns                   +0.045 ns                   0
-port budgets                    met                         met, worst hold             budgets of the
-                                                            +0.051 ns (stream inputs,   specification
-                                                            functional, fast)
-port skew, worst                0.173 ns                    0.173 ns                    3% of the period or
-                                                                                        500 ps
-clock-pin slew, typical         98.1 ps                     101.1 ps                    150 ps
-slew, capacitance, fanout       met                         met                         Liberty and SDC
-``clk_core`` mean insertion     1.635 ns at slow            1.634 ns at slow            1.8 ns
-throughput, latency             512 cycles a sweep, 21      (function)                  512, at most 30
-                                cycles
-power, sustained workload       47.7 mW at typical                                      54 mW
-clock network power, workload   9.99 mW at typical          10.19 mW at typical         15.0 mW
-static IR drop                  0.08% (0.96 mV), 100 um                                 3%
-                                feed grid
-DRC, routing, LVS, antennas     clean                                                   clean
-spare cells                     72 groups, 16,068 um2,                                  2 to 3%
-                                2.76% of the logic
-spare reach                     137.7 um worst                                          150 um
-die                             1,615.95 x 1,077.30 um                                  1,740,863 um2
-=============================== =========================== =========================== =======================
+=================================== ================= ================= =======================
+Figure                              Release 1.3       Release 1.4       Target of release 1.4
+=================================== ================= ================= =======================
+setup, functional, slow, 0.1.3      +0.354 ns         +0.354 ns         at least +0.10 ns
+setup, scan shift, slow, 0.1.3      +3.813 ns         +3.808 ns         0
+hold, both modes, slow, 0.1.3       +0.221 ns         +0.221 ns         0
+hold, both modes, typical, 0.1.3    +0.137 ns         +0.138 ns         0
+hold, both modes, fast, 0.1.3       +0.066 ns         +0.066 ns         0
+setup, functional, slow, 0.1.4      +0.141 ns         +0.141 ns         0
+hold, functional, fast, 0.1.4       +0.048 ns         +0.048 ns         0
+hold, scan shift, fast, 0.1.4       +0.045 ns         +0.045 ns         0
+port skew, 0.1.3                    0.173 ns          0.173 ns          3% or 500 ps
+clock-pin slew, typical, 0.1.3      98.1 ps           98.1 ps           150 ps
+power, workload                     47.65 mW          47.65 mW          at most 54 mW
+clock network power, workload       9.99 mW           9.99 mW           at most 15.0 mW
+``clk_core`` mean insertion, slow   1.635 ns          1.635 ns          1.8 ns
+cells added, removed, resized,      (start)           0, 0, 0, 0        0
+moved
+nets rerouted (sign-off's count)    (start)           36
+wire length                         1,791,552 um      1,793,392 um
+spares used                         none              12 gates of g01,
+                                                      g02
+spares left                         1,296 (1,008      1,284 (996 gates
+                                    gates free)       free)
+logic cells beyond 150 um of a      0 (worst          457 (worst
+complete group                      137.7 um)         249.2 um)
+ID read at 0x6                      0                 0x000A1301        RTL and final netlist
+=================================== ================= ================= =======================
 
-Changes from release 1.2
+Changes from release 1.3
 ========================
 
-Spare cells
------------
+The ID register
+---------------
 
-Release 1.2 carried no spare cells, so every logic change after the base
-masks would have needed a full mask set. Release 1.3 places 72 groups of
-spare gates and flip-flops before global placement, on a grid of tiles of
-at most 135 um over the area east of the SRAM column, along the middle of
-both channels, and where the grid leaves rows out of reach, in the input
-strip and round the phase store and the keep-out. Each group holds two
-inverters, two buffers (one ``sg13g2_buf_4`` for a 300 um route), NAND, NOR,
-AND, OR, XOR, XNOR, a 2:1 mux, AOI, OAI and a scan flop of the design's own
-kind, ``sg13g2_sdfrbpq_1``, with two tie-high and two tie-low cells of its
-own, each driving at most eight inputs on a ``dont_touch`` net. No spare
-clock gate is carried (section "Spare cells" of the architecture plan). The
-spares cover 16,068 um\ :sup:`2`, 2.76% of the logic's standard-cell area,
-and every logic cell lies within 137.7 um of a complete group.
+ID is specified in the interface specification (section Identification):
+block code 0x000A, base-layer release 0x13 and metal revision 1, so release
+1.4 reads 0x000A1301. In the patched RTL it is one more case of the read
+mux. The read data register loads the mux on ``access && !cfg_we`` and zero
+otherwise, with ``access = cfg_req && !cfg_ack_q``, and the mux gives zero at
+0x6 in release 1.3. The metal change is therefore written by function: for
+each ID bit that is 1, the register's D input becomes D OR ``read_id``, with
+``read_id = access && !cfg_we && cfg_addr == 6``. The ``!cfg_ack_q`` term
+clears the register on the acknowledge cycle, so ``cfg_rdata`` stays zero
+while ``cfg_ack`` is low.
 
-The spare flops are clocked by free-running branches of the ``clk_core``
-tree and are added to the shortest ``clk_core`` chains before the chains
-are ordered, so the chains are now 431 or 430 flops long (172 on
-``clk_cfg``, unchanged). They cost the clock network 62 leaf buffers, nine
-trunk buffers and 22 balance cells, 0.58 mW at the typical corner on 0.1.3
-(9.41 to 9.99 mW), and raised the ``clk_core`` mean insertion at the slow
-corner from 1.565 to 1.635 ns, because the flops in the input strip hang
-on the longest trunk branches and every branch is delayed to the latest
-(run record 026, section 4).
+The six bits that are 1 have their registers along the south edge under
+spare groups g01 and g02. The decode takes five existing nets of release
+1.3's netlist and uses an ``and2``, a ``nand2`` and a ``nor2`` of g02 and an
+``and2`` of g01. The ORs are an ``or2`` and a ``mux2`` of each group, a
+``nor2`` with an inverter and an ``aoi21`` with an inverter of g01. Run
+record 029 gives each spare with its group and distance. ``read_id`` drives
+six inputs, and no tie net has more than eight loads.
 
-Every spare is locked from its creation and the gates and tie nets are
-``dont_touch``. ``spares.tcl`` writes a record of the spares, and every later
-stage, the ECO sessions included, compares its database with it and stops on
-any difference. The timing repair at global routing handed two spare flops
-back as PLACED at their sites (run 40); the check now locks such a spare
-again and still fails on any other difference. ``make check-spare-reach``
-measures the reach on the final database, and ``make check-spares`` finds
-every spare of the record in the final netlist, with its ties, and in the
-GDS. Both run in ``make signoff``, and the reach check in CI on the placed
-design.
+A first change file decoded ``read_id`` with an ``oai21`` whose function was
+the wrong one, so ``read_id`` was also high at address 0x5 (run 48). Sign-off's
+equivalence and RTL checks and the workload on the final netlist failed on
+it, and the decode was rewritten.
 
-Metal-only ECO stage
---------------------
+Patches and their copy
+----------------------
 
-A metal-only change is written as a change file in ``eco/`` (spares to
-take, nets to create, pins to disconnect and connect) and applied by ``make
-metal-eco CHANGE=FILE`` to a copy of the final database in the ``metal``
-variant of ``build/metal``, so the released build is untouched. The stage
-compares the database with the spare record, fails on a requested spare that
-is absent or in use, clears ``dont_touch`` only on the spares and tie nets it
-reconnects, destroys the wires of the touched nets and routes them
-incrementally. Nets whose wires the router would refuse (DRT-1010) and nets
-named by a router stop lose their wires too and are routed again. No diode
-can be added in metal, so a net with a new antenna violation is routed again
-with its guides lifted to Metal5, and the stage fails when that does not
-clear it. ``repair_antennas -jumper_only`` placed no jumper on a
-detailed-routed database and was not used. Before it writes the database,
-the stage compares every instance, fill included, and every unused spare
-with the start and fails on any difference. ``make spare-find X=.. Y=..``
-names the nearest free spare of each kind, and ``make metal-signoff`` runs
-sign-off's frozen comparison, timing, layout and decks with
-``eco/rehearsal.toml``, whose ``[frozen]`` table keeps the base layers,
-logic, pins and outline and the layers above Metal5 with the release as its
-start.
+``make metal-source`` copies the RTL and bench files of ``design.json`` into
+``build/metal/source``, applies ``eco/id_rtl.patch`` and
+``eco/id_bench.patch`` exactly (no fuzz, no offset), and writes a design file
+for the copy. ``make metal-synth`` synthesizes the copy with the released
+settings. That netlist is the reference of sign-off's equivalence check and
+is used for nothing else. The test patch changes the bench's register model
+at 0x6 and adds the ID checks inside four existing runs, since the bench
+holds its limit of twelve (section "ID register runs" of the verification
+document, and run record 029 for the reason of each changed line).
 
-The stage was rehearsed on run 45's final database (run 46, run record
-028) with two inverter pairs from spares: one into the net that drives the
-enables of three clock-gate copies and a fanout buffer, across groups
-``spare_g14`` and ``spare_g16`` (routes of 169 and 542 um), and one from
-``spare_g15`` into a net in channel Y. The stage rerouted 9 nets with no
-routing marker and no new antenna violation, and found every instance
-unchanged. Sign-off's frozen comparison with run 45's final database as
-its start, and its timing, layout and decks checks, passed all 18 checks,
-with no cell added, removed, resized or moved and 15 nets rerouted, and the
-rehearsal timed on revision 0.1.4 with no failing endpoint. A copy with one
-filler removed failed the frozen comparison.
+Metal change and its sign-off
+-----------------------------
 
-``clk_cfg`` alignment
----------------------
+``make metal-build`` runs ``eco/metal.tcl`` with ``eco/id.change`` on a copy
+of release 1.3's final database in ``build/metal``, so the released build
+is untouched. It rerouted 31 nets with no routing marker and no new antenna
+violation, and found every instance, fill included, and every unused spare
+equal to the start. ``eco/pdm_metal.toml`` runs every group that
+``signoff/pdm.toml`` runs: the function groups on the patched copy (the
+bench also on the final netlist), equivalence with the resynthesized copy,
+the RTL check with the patched RTL, the frozen comparison with release 1.3's
+final database (base layers, pins, outline, and TopVia1 to TopMetal2), and
+timing, layout, decks, power and static drop. Its goals hold the targets of
+the release (no cell added, removed, resized or moved, setup of at least
++0.10 ns, hold of at least 0, power and clock network power). Modes, macros,
+scan, structure, crossings and power sources are in
+``signoff/pdm.common.toml``, which both configurations include, and their
+merged settings for release 1.3 were compared equal to the former file.
 
-``clock_balance.tcl`` aligns the ``clk_cfg`` tree with the core tree on
-placement parasitics, which read the core tree's long wires later than the
-extraction. On release 1.2 sign-off measured the ``clk_cfg`` registers
-0.138 ns after the core mean at the slow corner, which left the ``cfg_*``
-inputs +0.033 ns of scan-shift hold at the fast corner on 0.1.4. The ECO
-stage now measures both trees on its extraction with sign-off's measure and
-removes buffers from the ``clk_cfg`` delay chain where the ``clk_cfg`` tree
-is late. On release 1.2's database it removed one buffer and took the
-offset to +0.016 ns and the ``cfg_*`` inputs to +0.091 ns. On release 1.3
-the spare flops had already moved the core mean later, the trees came out
-0.005 ns apart at the slow corner, and nothing was removed. A first version
-that extracted inside the ECO session dropped the router's patches, and
-run 43 failed sign-off's routing check on it. The alignment now runs in a
-session of its own on the written database.
-
-Flow constraints against sign-off's
+Project checks on the metal variant
 -----------------------------------
 
-The ECO stage's report read setup 0.056 ns below sign-off's on the stream
-inputs of release 1.2. Timed both ways in one session on the same
-extraction, the paths differed only in the reference register of the port
-budget: ORFS writes the register that ``at_mean_arrival`` chose at the
-clock tree, on placement parasitics, into every later stage's SDC, and on
-the extraction that register was 0.056 ns late. Everything else (data path,
-capture clock, uncertainty, derates, driver, loads, setup time) was equal to
-the picosecond. The ECO stage's routed rounds now read the project's
-constraints after the extraction. Two differences stay and are written
-down in the flow document: ``scan_en`` is free in the flow, and a session
-with both corners loaded chooses one reference register for both.
+The 0.1.4 timing check now fails on any message of the SPEF reader, on a
+net with a driver and a load but no parasitics, and on a net with loads
+outside its parasitics. ``make metal-timing-rev`` reads the metal sign-off's
+own extraction and writes under ``build/metal``. On release 1.4's database
+with release 1.3's extraction it failed in every session (run record 029).
+The spare checks read the change file: every spare of the record is in the
+netlist and the GDS, the used ones are connected as the change says, every
+unused one is still tied, and no tie net has more than eight loads. The
+reach of the groups that the change leaves complete is reported. ``make
+spare-find`` takes a count, ``make metal-mask-diff`` compares the GDS with
+release 1.3's layer by layer, and the layout picture marks the spares that
+the change uses.
 
-Views
------
+Inside ``eco/`` the opening lines of ``metal.tcl`` and ``candidates.tcl`` and
+the router-stop parser are kept once, in ``metal_common.tcl``. The parser was
+shown on ten real DRT-1010 lines and a DRT-1231 line of earlier runs (``make
+metal-parser-check``).
 
-The library loading and the clock-port filter that the views scripts
-repeated are in one sourced file, ``views_common.tcl``. The views of release
-1.2 written before and after this change are equal, the SPEF's date line
-aside.
+Faults of release 1.3's flow
+----------------------------
 
-Figures against release 1.2
----------------------------
+Release 1.3's scripts are frozen, so the following faults stay in them. They
+are to be fixed at the next release that rebuilds all layers.
 
-The following table compares the two releases, each from its closing run.
-
-=================================== ====================== ======================
-Figure                              Release 1.2            Release 1.3
-                                    (run 38)               (run 45)
-=================================== ====================== ======================
-setup, functional, slow, 0.1.3      +0.298 ns              +0.354 ns
-setup, functional, slow, 0.1.4      +0.176 ns              +0.141 ns
-hold, fast, both modes, 0.1.3       +0.057 ns              +0.066 ns
-hold, fast, both modes, 0.1.4       +0.033 ns              +0.045 ns
-``cfg_*`` inputs, shift hold, fast, +0.033 ns              +0.137 ns
-0.1.4
-clock network power, workload       9.41 mW                9.99 mW
-block power, workload               47.1 mW                47.7 mW
-``clk_core`` mean insertion, slow   1.565 ns               1.635 ns
-clock-pin slew, typical, 0.1.4      108.3 ps               101.1 ps
-standard-cell area                  584,133 um\ :sup:`2`   599,006 um\ :sup:`2`
-spare cells                         none                   16,068 um\ :sup:`2`
-utilization, whole core             60.5%                  61.4%
-=================================== ====================== ======================
+- ``flow/scripts/eco_routed.tcl``: ``net_of_message`` reads a DRT-1010 line
+  with ``non-orthogonal wire.*? on net (\S+)``. Tcl makes the whole
+  expression non-greedy, so each net name is cut to its first character,
+  and the restart of the routed rounds on DRT-1010 has never run. The
+  metal stage has its own parser, which reads whole names.
+- ``flow/flow.mk``: the stage stamps touch the results of a stage when its
+  inputs are unchanged, but not ``clock_period.txt``. A restored build
+  folder under a fresh checkout therefore makes ORFS synthesize again by
+  file dates. The result was byte-identical on run 45's folder. Clean builds
+  are not affected.
+- The first ECO session reports the port paths on the SDC that ORFS wrote
+  at the clock tree. On release 1.3 its stream inputs read 0.038 ns more
+  setup and 0.035 ns less hold than sign-off's constraints (flow document,
+  section on the flow constraints). The routed rounds read the project's
+  constraints.
 
 Review findings
 ---------------
 
-The spare-cell plan was reviewed before the build. Findings E1 to E5 of the
-design review findings (section "Release 1.3 review") give each finding
-with the run that shows it, and E6 and E7 the faults that the builds found.
+Findings I1 to I5 of the design review findings (section "Release 1.4
+review") give each finding of the plan review with the run that shows it,
+and I6 the fault of run 48.
 
 Unchanged
 ---------
 
-The block's ports, function, RTL, outline, keep-out, SRAM placement, power
-grid and port budgets are those of release 1.2. The locked testbench
-passes unchanged, in all its 12 runs on the RTL and on the final netlist.
+The block's ports, pin positions, outline, keep-out, SRAM placement, power
+grid, clock trees, scan chains and port budgets are those of release 1.3,
+as are the function and timing of every path outside the register port's
+read data. The locked testbench and model pass unchanged on release 1.3, in
+all 12 runs on the RTL and on the final netlist.
 
 Open items
 ==========
 
-Sign-off of run 45 has no open item, the project's timing on revision 0.1.4
-passed, and the project holds no pending list. Capture mode is not a
-signed-off mode, and only scan shift is timed.
+Sign-off of both releases in run 51 has no open item, the project's timing
+on revision 0.1.4 passed on both, and the project holds no pending list.
+Capture mode is not a signed-off mode, and only scan shift is timed.
 
 Hand-off views
 ==============
@@ -310,7 +282,7 @@ The hand-off views are given in the following table, with their corner or
 mode. Section 2 of the integration notes gives the source of each.
 
 ========== ==================================================== ============================
-View       Files in ``build/views``                             Corner or mode
+View       Files in ``build/metal/views``                       Corner or mode
 ========== ==================================================== ============================
 GDS        ``pdm.gds``                                          (none)
 LEF        ``pdm.lef``                                          (none)
@@ -429,12 +401,19 @@ The following was not run or not checked for this release.
   no clock-path slew limit.
 - Chip-level checks, among them TopMetal2 spacing of the chip's grid.
 - A metal-only change that uses a spare flop, which must also rewire the
-  flop's scan link. The rehearsal used inverters only.
-- The reach check and the spare check on a database after a metal-only
-  change. Both count a used spare as missing from its group, so they are
-  run on the released database only, and the metal-only stage makes its own
-  comparison with the start.
+  flop's scan link. The ID register uses gates only.
+- The router's retry on router-named nets and the rerouting of a net with a
+  new antenna violation with lifted guides, in a real metal-only run. The
+  router did not stop and no antenna violation appeared in runs 49 and 51.
+  The parser was shown on recorded router lines only.
 - Sign-off's frozen comparison with the metal and via layers Metal1 to
   Metal5 held. The router rewires neighbours of the changed nets on those
-  layers, so the rehearsal's ``[frozen]`` table holds only the layers above
-  Metal5 besides the base layers, logic, pins and outline.
+  layers, so release 1.4's ``[frozen]`` table holds only the layers above
+  Metal5 besides the base layers, pins and outline. Connections are not
+  held either, since the change is functional. Equivalence with the
+  resynthesized patched copy and the RTL check judge them instead.
+- A spare reach of 150 um on release 1.4. The reach of the groups that the
+  change leaves complete is reported, not checked (457 logic cells beyond
+  150 um near the register port).
+- The patched RTL through the full flow. Its synthesis serves only as the
+  reference of the equivalence check.
