@@ -140,8 +140,9 @@ nets rerouted (sign-off's count)    (start)           36
 wire length                         1,791,552 um      1,793,392 um
 spares used                         none              12 gates of g01,
                                                       g02
-spares left                         1,296 (1,008      1,284 (996 gates
-                                    gates free)       free)
+spares left                         1,296 (1,008      1,284 (996
+                                    gates and flops   gates and flops
+                                    free)             free)
 logic cells beyond 150 um of a      0 (worst          457 (worst
 complete group                      137.7 um)         249.2 um)
 ID read at 0x6                      0                 0x000A1301        RTL and final netlist
