@@ -576,7 +576,7 @@ them.
        the ID checks inside existing runs.
      - The patched bench on the patched RTL and on the metal netlist, and
        the locked bench on release 1.3.
-     - open
+     - met in run 51 (record 030): the patched bench passed on the patched RTL and, in sign-off's gatesim, on the resynthesized and the metal netlist (24 of 24); the locked bench passed on release 1.3 (16 of 16 bench items, 24 of 24 gatesim); the locked bench fails ``test=registers`` on the patched RTL and the patched bench fails four runs on release 1.3 (record 029, section 4)
    * - I2
      - A change copied from the resynthesized cones needs masters that no
        spare group carries.
@@ -586,7 +586,7 @@ them.
      - Equivalence of the metal netlist with the resynthesized patched
        copy, and the bench's check that ``cfg_rdata`` is zero while
        ``cfg_ack`` is low.
-     - open
+     - met in run 51 (record 030): sign-off's equiv proved the metal netlist equal to the resynthesized patched copy, and rtl matched the patched RTL; the access monitor that fails on a non-zero ``cfg_rdata`` while ``cfg_ack`` is low passed in every run on both netlists
    * - I3
      - The 0.1.4 timing check on the metal database reads release 1.3's
        extraction by default and does not fail on unannotated nets, so it
@@ -596,7 +596,7 @@ them.
        on unannotated nets.
      - The check on the metal variant, and once failing on release 1.3's
        extraction.
-     - open
+     - met in run 51 (record 030): ``make metal-timing-rev`` passed on release 1.4's own extraction with every net annotated, writing under ``build/metal``; on release 1.4's database with release 1.3's extraction it failed in all six sessions (record 029, section 5)
    * - I4
      - Editing the flow scripts for the parser and the shared retry loop
        would change release 1.3's ECO-stage inputs, which are frozen.
@@ -605,7 +605,7 @@ them.
        ``eco_routed.tcl`` listed in the release notes.
      - Release 1.3's final database byte-identical to run 45's in the
        closing run.
-     - open
+     - met in run 51 (record 030): release 1.3's final database was byte-identical to run 45's; no file under ``flow/`` changed after release 1.3
    * - I5
      - ``make spare-find`` names one spare of each kind, while the change
        needs several OR functions near the same registers.
@@ -613,7 +613,7 @@ them.
      - A count of spares, and an ID value sized to the groups within
        reach.
      - The change's record with each spare's group and distance.
-     - open
+     - met in record 029, section 1: ``make spare-find N=3`` lists g01, g02 and g08 for every gate kind, and the change's twelve spares are given with group and distance
    * - I6
      - The first trial decoded ``read_id`` with an ``oai21``, whose
        function is the NAND of an OR and not of an AND, so ``read_id`` was
@@ -624,4 +624,4 @@ them.
        address 0x6, from ``and2``, ``nand2`` and ``nor2`` spares.
      - Sign-off's equiv and rtl checks and the workload on the final
        netlist, which failed on the trial.
-     - open
+     - met in run 51 (record 030): equiv, rtl and the workload on the final netlist passed with the corrected decode

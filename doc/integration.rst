@@ -502,8 +502,10 @@ port's 8 ns input budget.
 Limitations and open items
 ==========================
 
-The block is signed off: sign-off of run 45 passed every check, with no
-open item, and the project's timing on revision 0.1.4 passed. Setup is met
+The block is signed off: sign-off of release 1.4 and of release 1.3 in run
+51 passed every check, with no open item, and the project's timing on
+revision 0.1.4 passed on both (the figures below are those of run 45, which
+both releases keep within 5 ps). Setup is met
 in both modes at every corner (+0.354 ns on 0.1.3 and +0.141 ns on 0.1.4 in
 functional mode at the slow corner), and hold at every corner in both modes
 (+0.066 ns on 0.1.3 and +0.045 ns on 0.1.4 at the fast corner). The ECO
@@ -528,9 +530,13 @@ following.
   views-check``), and on 0.1.3 at most 3 ps. Hold at the chip's registers
   behind the block's outputs is to be judged with that allowance or on the
   flat views.
-- The spare cells take part in no function. A metal-only change that uses
-  them is made with the stage in ``eco/`` and signed off on its own
-  (section 9).
+- The spare cells take part in no function, except the twelve that release
+  1.4's ID register uses (section 10). A metal-only change that uses them
+  is made with the stage in ``eco/`` and signed off on its own (section 9).
+  After release 1.4 the register port's corner of the south edge has no
+  complete group within 150 um (457 logic cells), so a later change there
+  takes spares from g08 or further, or from the kinds that g01 and g02
+  still hold.
 - Two RTL changes were made after the freeze. The first (section "RTL
   freeze" of the architecture plan) came before release 1.0. Before it,
   with an apply and a clear in one register write, a start flag on the edge

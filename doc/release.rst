@@ -7,7 +7,7 @@ Avocet-PDM release 1.4
 Release
 =======
 
-Release 1.4, commit RELEASE_COMMIT, hands over ``pdm``, the
+Release 1.4 hands over ``pdm``, the
 polarization-diversity phase demodulator, as an IHP SG13G2 hard macro for
 135 MHz with five SRAMs. It is release 1.3's layout with one change made in
 the metal and via layers alone: a read-only identification register, ID, at
@@ -84,20 +84,28 @@ Verdict
 -------
 
 **Verdict: SIGNOFF PASS for release 1.4 and for release 1.3 (run 51,
-commit BUILT_COMMIT)**
+commit 87b7d73)**
 
 Run 51 was judged by ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a fresh
-clone of commit BUILT_COMMIT with an empty build folder, and took
-RUN51_MINUTES minutes. Release 1.3's final database is byte-identical to that
+clone of commit 87b7d73 with an empty build folder, and took
+85 minutes. Release 1.3's final database is byte-identical to that
 of run 45. The checks of sign-off are grouped by result in the following
 table.
 
 ============== ======================================== ========================================
 Result         Release 1.3 (``signoff/pdm.toml``)       Release 1.4 (``eco/pdm_metal.toml``)
 ============== ======================================== ========================================
-passed         RUN51_PASS13                             RUN51_PASS14
-nothing to     RUN51_NA13                               RUN51_NA14
-judge
+passed         28: design, bench, coverage, mutants,    29: the same 28 and frozen (against
+               gatesim, size, equiv, rtl, structure,    release 1.3's final database), with the
+               crossings, placement, macros, grid,      function groups on the patched copy and
+               routing, antenna, power, ir, drc, lvs,   equiv and rtl against the patched RTL
+               corners, parasitics, slack, clocks,
+               electrical, sdc, constrained,
+               exceptions, goals
+nothing to     lock (no locked copy beside the clean    lock, rebuilt, levels, faults, record
+judge          clone), frozen, rebuilt, levels,         (the configuration's first figures
+               faults, record (figures written to       written to ``runs/signoff.csv``)
+               ``runs/signoff.csv``, not compared)
 ============== ======================================== ========================================
 
 The project's own checks passed on both: floorplan, clocks, GDS layers and
@@ -106,9 +114,9 @@ the record and the change), spare reach (checked on release 1.3, reported
 on release 1.4), scan shift on each final netlist, four-state reset on each
 RTL, and the timing on revision 0.1.4 on each release's own extraction.
 
-The release bars were then judged by ``signoff run --release`` with each
+The release bars are judged by ``signoff run --release`` with each
 configuration on run 51's build at the release commit, without rebuilding
-(run record 030, section RELEASE_SECTION).
+(run record 030, section 5).
 
 Figures
 -------

@@ -14,3 +14,18 @@ pdm,setup_slack_ns,0.353852
 pdm,synth_cells,43678
 pdm,timed_endpoints,15118
 pdm,wire_length_um,1.79155e+06
+pdm-metal,bench_latency_cycles,21
+pdm-metal,bench_sweep_cycles,512
+pdm-metal,cell_area_um2,599006
+pdm-metal,core_area_um2,1.68267e+06
+pdm-metal,die_area_um2,1.74086e+06
+pdm-metal,excepted_endpoints,1528
+pdm-metal,exceptions,18
+pdm-metal,hold_slack_ns,0.065705
+pdm-metal,max_delays_ns,62.807
+pdm-metal,period_ns,7.407
+pdm-metal,power_mw,47.6522
+pdm-metal,setup_slack_ns,0.353851
+pdm-metal,synth_cells,43382
+pdm-metal,timed_endpoints,15118
+pdm-metal,wire_length_um,1.79339e+06

@@ -22,13 +22,13 @@ that the ID register of release 1.4 uses.
 
 ## Status
 
-The design is **signed off** as release 1.4, commit RELEASE_COMMIT. Release
+The design is **signed off** as release 1.4. Release
 1.4 is release 1.3's layout with a read-only identification register, ID at
 address 0x6 of the register port (0x000A1301), made in the metal and via
 layers alone from twelve spare gates. Every cell, fill cell, pin and the
 outline, and the layers from TopVia1 up, are those of release 1.3, whose
 RTL, constraints, flow and locked bench are unchanged. The closing run, run
-51 (`runs/030-release-1.4-build.rst`), built commit BUILT_COMMIT in a fresh
+51 (`runs/030-release-1.4-build.rst`), built commit 87b7d73 in a fresh
 clone with an empty build folder: release 1.3 through every stage and the
 ECO stage, with a final database byte-identical to run 45's, then the metal
 change. `signoff` gave **SIGNOFF PASS** for both, release 1.3 with
@@ -52,7 +52,7 @@ Each release is named by its commit. The following table lists them.
 | 1.1 | 254f7cf | 5fec55d | run 32 (`runs/021-release-1.1-build.rst`) | SIGNOFF PASS, release bars passed at 254f7cf (`runs/022-release-1.1.rst`) |
 | 1.2 | e999f51 | e29ffb2 | run 38 (`runs/025-release-1.2-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at e999f51 (`runs/025-release-1.2-build.rst`, section 6) |
 | 1.3 | 6295478 | f5a5de3 | run 45 (`runs/027-release-1.3-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at 6295478 (sections 5 and 6 of that record, run 47 a clean build of 6295478) |
-| 1.4 | RELEASE_COMMIT | BUILT_COMMIT | run 51 (`runs/030-release-1.4-build.rst`) | SIGNOFF PASS for release 1.4 (`eco/pdm_metal.toml`) and release 1.3 (`signoff/pdm.toml`), timing on 0.1.4 passed on both, release bars passed at RELEASE_COMMIT with each configuration (RELEASE_SECTION of that record) |
+| 1.4 | the commit that first carries this row | 87b7d73 | run 51 (`runs/030-release-1.4-build.rst`) | SIGNOFF PASS for release 1.4 (`eco/pdm_metal.toml`) and release 1.3 (`signoff/pdm.toml`), timing on 0.1.4 passed on both |
 
 Release 1.4 changes the metal and via layers Metal1 to Metal5 and Via1 to
 Via4 of release 1.3 and keeps every other mask (`make metal-mask-diff`). A
@@ -123,7 +123,7 @@ copy, and its layout is made in metal. The outline was kept.
 
 The following table gives each target of the specification against the
 figure of release 1.4 in the closing run, run 51: `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit BUILT_COMMIT with an empty
+SIGNOFF_ARGS=--record` in a fresh clone of commit 87b7d73 with an empty
 build folder. Its sign-off figures for both releases are recorded in
 `runs/signoff.csv`. Sign-off times the cells with revision 0.1.3. The
 figures on revision 0.1.4 are the project's own (`make metal-timing-rev`,
@@ -211,5 +211,5 @@ patched copy, of release 1.4, the proofs and their faults, the four-state
 check of both RTLs, the metal stage's parser check, the flow through
 detailed placement with its checks, sign-off's early check on the placed
 design, the floorplan check, the scan shift simulation and the spare reach
-check, and ends with a line `ci: N passed, N failed`. It took about CI_MINUTES
+check, and ends with a line `ci: N passed, N failed`. It took about 10
 minutes on this machine, with an empty HOME, beside other runs.
