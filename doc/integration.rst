@@ -460,7 +460,7 @@ twelve gates of groups g01 and g02 for the ID register (section 10), so
 1,284 spares remain, among them 924 gates. Those two groups were the only
 complete ones near the register port, and with them out of the count
 457 of 43,764 logic cells lie more than 150 um from a complete group, the
-worst at 249.2 um (run 50, ``make metal-spare-reach``).
+worst at 249.2 um (run 51, ``make metal-spare-reach``).
 
 Releases 1.3 and 1.4
 ====================
@@ -470,7 +470,7 @@ port, made from spare gates of release 1.3 in the metal and via layers
 alone. Every cell, fill cell, pin and the outline are those of release 1.3,
 as sign-off's frozen comparison with release 1.3's final database shows.
 The masks that change are given in the following table, from a layer-by-layer
-comparison of the two GDS files (run 50, ``make metal-mask-diff``).
+comparison of the two GDS files (run 51, ``make metal-mask-diff``).
 
 =========================================== ================================
 Layers                                      Release 1.4 against 1.3
@@ -496,7 +496,7 @@ Ports, pin positions, timing arcs of the other ports, power and clock trees
 are those of release 1.3. The hand-off views of release 1.4 are written from
 its own database, and its Liberty models differ from release 1.3's only in
 the setup arcs of ``cfg_addr`` and ``cfg_req``, which grow by up to 0.70 ns
-through the ID decode (0.1.4, slow corner, run 49's views), well inside the
+through the ID decode (0.1.4, slow corner, run 51), well inside the
 port's 8 ns input budget.
 
 Limitations and open items

@@ -305,13 +305,13 @@ SPEF       ``pdm_slow.spef``, ``pdm_typ.spef``,                 slow (C x1.12), 
 SDC        ``pdm_func.sdc``, ``pdm_shift.sdc``                  functional, scan shift
 ========== ==================================================== ============================
 
-The views of run 45 were built by ``make views`` in the clone of commit
-f5a5de3 and loaded back by ``make views-check``. The check reads the LEF and
-every Liberty model in OpenROAD, then, for each revision, the netlist, the
-SPEF and the SDC of each mode at the slow and fast corners, and compares
-every arc of each model with the flat timing of its revision at the slow,
-typical and fast corners, with a tolerance of 10 ps. The check passed and
-printed the following, among other lines.
+The views of release 1.4 were built by ``make views`` in the clone of run 51
+and loaded back by ``make views-check``. The check reads the LEF and every
+Liberty model in OpenROAD, then, for each revision, the netlist, the SPEF
+and the SDC of each mode at the slow and fast corners, and compares every
+arc of each model with the flat timing of its revision at the slow, typical
+and fast corners, with a tolerance of 10 ps. The check passed and printed
+the following, among other lines.
 
 .. code-block:: text
 
@@ -323,20 +323,21 @@ printed the following, among other lines.
    VIEWS MODEL CHECK PASS: pdm_rev014_slow, 640 arcs within 0.010 ns
    Earliest clock-to-output of pdm_rev014_slow: up to 0.066 ns before the model's arc (scan_out[1] output rise clk_core)
    set    mode  corner  in setup   in hold out setup  out hold
-   rev013 func  slow       0.576     0.261     2.484     0.320
-   rev013 shift fast       6.082     0.139    31.117     0.089
-   rev014 func  slow       0.453     0.220     2.481     0.313
+   rev013 func  slow       0.576     0.261     2.483     0.320
+   rev014 func  slow       0.453     0.220     2.479     0.313
    rev014 func  fast       2.302     0.049     3.141     0.086
-   rev014 shift fast       6.044     0.111    31.108     0.086
+   rev014 shift fast       6.043     0.111    31.108     0.086
    set    corner  arcs    setup     hold clk-q max clk-q min   largest  at
-   rev013 slow     640    1.529    1.008     3.014     1.883   0.00485  scan_out[4] output fall clk_core
-   rev014 slow     640    1.628    1.026     3.031     1.905   0.00484  scan_out[4] output fall clk_core
-   rev014 typ      640    0.969    0.655     1.904     1.194   0.00557  scan_out[4] output fall clk_core
+   rev013 slow     640    1.661    1.008     3.014     1.883   0.00485  scan_out[4] output fall clk_core
+   rev014 slow     640    1.732    1.026     3.031     1.905   0.00484  scan_out[4] output fall clk_core
+   rev014 typ      640    1.000    0.655     1.904     1.194   0.00557  scan_out[4] output fall clk_core
    views-check: PASS
 
 The largest difference between a model's arc and the flat timing is 6.0 ps,
-on the clock-to-output of ``scan_out[4]`` at the fast corner. The
-wrong-revision set of run record 025 and the four spoilt views of run
+on the clock-to-output of ``scan_out[4]`` at the fast corner, as for release
+1.3. The largest setup arc is that of ``cfg_addr`` through the ID decode,
+1.732 ns on 0.1.4 at the slow corner (1.628 ns was release 1.3's largest).
+The wrong-revision set of run record 025 and the four spoilt views of run
 record 017 were not built again for this release.
 
 Integration assumptions

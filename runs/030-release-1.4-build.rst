@@ -109,9 +109,32 @@ and the clock network 9.992 mW against 9.992 mW.
 4. Views
 ========
 
-VIEWS_PLACEHOLDER
+``make views`` and ``make views-check`` ran in the clone of run 51 after
+it, at 4 jobs, and wrote and checked release 1.4's views in
+``build/metal/views``. The check passed.
+
+.. code-block:: text
+
+   LEF: 226 signal pins, supply pins VSS VDD
+   VIEWS LEF CHECK PASS
+   VIEWS TIMING CHECK PASS: rev014 func slow
+   VIEWS MODEL CHECK PASS: pdm_rev014_slow, 640 arcs within 0.010 ns
+   Earliest clock-to-output of pdm_rev014_slow: up to 0.066 ns before the model's arc (scan_out[1] output rise clk_core)
+   set    corner  arcs    setup     hold clk-q max clk-q min   largest  at
+   rev013 slow     640    1.661    1.008     3.014     1.883   0.00485  scan_out[4] output fall clk_core
+   rev014 slow     640    1.732    1.026     3.031     1.905   0.00484  scan_out[4] output fall clk_core
+   rev014 fast     640    0.586    0.449     1.279     0.791   0.00601  scan_out[4] output fall clk_core
+   views-check: PASS
+
+The largest setup arc of the models is now that of ``cfg_addr`` through the
+ID decode, 1.732 ns on 0.1.4 at the slow corner against 1.628 ns for
+release 1.3's worst arc, within the port's 8 ns budget. The largest
+difference between a model's arc and the flat timing is 6.0 ps, as for
+release 1.3.
 
 5. Release runs
 ===============
 
-RELEASE_PLACEHOLDER
+Each configuration is judged with ``signoff run --release`` at the release
+commit, the commit that first carries this section, on run 51's build
+without rebuilding.
