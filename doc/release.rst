@@ -7,7 +7,7 @@ Avocet-PDM release 1.4
 Release
 =======
 
-Release 1.4 hands over ``pdm``, the
+Release 1.4, commit 7cea398, hands over ``pdm``, the
 polarization-diversity phase demodulator, as an IHP SG13G2 hard macro for
 135 MHz with five SRAMs. It is release 1.3's layout with one change made in
 the metal and via layers alone: a read-only identification register, ID, at
@@ -114,9 +114,11 @@ the record and the change), spare reach (checked on release 1.3, reported
 on release 1.4), scan shift on each final netlist, four-state reset on each
 RTL, and the timing on revision 0.1.4 on each release's own extraction.
 
-The release bars are judged by ``signoff run --release`` with each
-configuration on run 51's build at the release commit, without rebuilding
-(run record 030, section 5).
+The release bars were then judged by ``signoff run --release`` with each
+configuration on run 51's build at the release commit 7cea398, without
+rebuilding. Both gave SIGNOFF PASS with nothing open, release 1.3 with 30
+checks and release 1.4 with 31, the lock and the record comparison among
+them (run record 030, section 5).
 
 Figures
 -------

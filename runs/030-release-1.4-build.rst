@@ -135,6 +135,28 @@ release 1.3.
 5. Release runs
 ===============
 
-Each configuration is judged with ``signoff run --release`` at the release
-commit, the commit that first carries this section, on run 51's build
-without rebuilding.
+Each configuration was judged with ``signoff run --release -j 6`` at the
+release commit 7cea398, on run 51's build without rebuilding, in the
+working checkout with the locked copy beside it, the two side by side.
+
+.. code-block:: sh
+
+   signoff run signoff/pdm.toml --release -j 6 --out build/signoff_release/pdm
+   signoff run eco/pdm_metal.toml --release -j 6 --out build/metal/signoff_release
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        12 of 12 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pdm-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+Both passed with nothing open, the lock and the record comparison among
+the checks. With ``--release`` sign-off's DRC left out the kit's extra rules
+(``note: the kit's extra rules were not run: this is a release of over
+10,000 cells``). Run 51's DRC ran them on both databases and passed.
