@@ -118,7 +118,9 @@ The release bars were then judged by ``signoff run --release`` with each
 configuration on run 51's build at the release commit 7cea398, without
 rebuilding. Both gave SIGNOFF PASS with nothing open, release 1.3 with 30
 checks and release 1.4 with 31, the lock and the record comparison among
-them (run record 030, section 5).
+them (run record 030, section 5). Run 52, a clean build of the release
+commit with the release bars, gave the same final databases and SIGNOFF
+PASS for both, and every project check passed (section 6 of that record).
 
 Figures
 -------

@@ -160,3 +160,23 @@ Both passed with nothing open, the lock and the record comparison among
 the checks. With ``--release`` sign-off's DRC left out the kit's extra rules
 (``note: the kit's extra rules were not run: this is a release of over
 10,000 cells``). Run 51's DRC ran them on both databases and passed.
+
+6. Run 52: clean build of the release commit
+============================================
+
+Run 52 is ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a fresh clone
+of the release commit 7cea398 with an empty build folder, so both releases
+were rebuilt and judged with the release bars. It took 68 minutes and ended
+with exit status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS pdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS pdm-metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+   MASK DIFF: 9 of 34 layers differ
+
+Both record checks passed against the figures of run 51, and the lock
+check had no locked copy beside the clean clone. Release 1.3's final
+database and release 1.4's final database and DEF are equal byte for byte
+to those of run 51, and every project check passed on both, with the same
+output as in run 51.

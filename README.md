@@ -52,7 +52,7 @@ Each release is named by its commit. The following table lists them.
 | 1.1 | 254f7cf | 5fec55d | run 32 (`runs/021-release-1.1-build.rst`) | SIGNOFF PASS, release bars passed at 254f7cf (`runs/022-release-1.1.rst`) |
 | 1.2 | e999f51 | e29ffb2 | run 38 (`runs/025-release-1.2-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at e999f51 (`runs/025-release-1.2-build.rst`, section 6) |
 | 1.3 | 6295478 | f5a5de3 | run 45 (`runs/027-release-1.3-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at 6295478 (sections 5 and 6 of that record, run 47 a clean build of 6295478) |
-| 1.4 | 7cea398 | 87b7d73 | run 51 (`runs/030-release-1.4-build.rst`) | SIGNOFF PASS for release 1.4 (`eco/pdm_metal.toml`) and release 1.3 (`signoff/pdm.toml`), timing on 0.1.4 passed on both, release bars passed at 7cea398 with each configuration (section 5 of that record) |
+| 1.4 | 7cea398 | 87b7d73 | run 51 (`runs/030-release-1.4-build.rst`) | SIGNOFF PASS for release 1.4 (`eco/pdm_metal.toml`) and release 1.3 (`signoff/pdm.toml`), timing on 0.1.4 passed on both, release bars passed at 7cea398 with each configuration (sections 5 and 6 of that record, run 52 a clean build of 7cea398) |
 
 Release 1.4 changes the metal and via layers Metal1 to Metal5 and Via1 to
 Via4 of release 1.3 and keeps every other mask (`make metal-mask-diff`). A

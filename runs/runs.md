@@ -55,5 +55,6 @@ Each run of the flow that decided something is listed here; the records beside t
 | 49 | 2026-12-26 | ID register in metal, corrected decode (fa34f71): 12 spares, 31 nets rerouted, no marker; sign-off of logic, timing, layout and decks, 23 passed (goals needs the bench's figures) | +0.35 | 0.00 | +0.066 | - | 0 deck markers | 1,033,561 | 029 |
 | 50 | 2026-12-26 | make metal-release on run 49's database (1e0eae5): sign-off of release 1.4's configuration, 30 passed, record not yet written; every project check passed, timing on 0.1.4 passed | +0.35 | 0.00 | +0.066 | - | 0 deck markers | 1,033,561 | 029 |
 | 51 | 2026-12-26 | clean build of 87b7d73, release 1.4 and release 1.3 in one make signoff; release 1.3 byte-identical to run 45, SIGNOFF PASS 28; release 1.4 (ID register in metal) SIGNOFF PASS 29 with the frozen comparison; every project check passed on both, timing on 0.1.4 passed on both | +0.35 | 0.00 | +0.066 | 0 | 0 deck markers | 1,033,561 | 030 |
+| 52 | 2026-12-26 | clean build of the release commit 7cea398 with the release bars, both releases: SIGNOFF PASS 29 (release 1.3) and 30 (release 1.4), every project check passed, final databases equal to run 51's | +0.35 | 0.00 | +0.066 | 0 | 0 deck markers | 1,033,561 | 030 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 45 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1, the SRAMs and the 72 spare groups as orange boxes; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 45 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them.
