@@ -13,6 +13,18 @@ start = "build/pdm/results/ihp-sg13g2/pdm/eco/6_final.odb"
 metal = "build/metal/results/ihp-sg13g2/pdm/metal"
 
 # -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/pdm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/pdm_shift.sdc"]
+
+# -----------------------------------------------------------------------------
 # Build results
 # -----------------------------------------------------------------------------
 

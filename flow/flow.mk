@@ -45,21 +45,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PDM_STAGES = synth floorplan place cts grt route final eco
 
-PDM_RTL = design.json $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# PDM_DESIGN names the design file and PDM_CONSTRAINTS the constraint set, a
+# folder with one SDC file for each mode; the 150 MHz grade sets its own.
+PDM_DESIGN      ?= design.json
+PDM_CONSTRAINTS ?= flow/constraints
+PDM_RTL = $(PDM_DESIGN) $(shell python3 -c "import json; print(' '.join(json.load(open('$(PDM_DESIGN)'))['files']))")
 
-PDM_INPUTS_synth     = $(PDM_RTL) $(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl flow/scripts/outline.tcl
-PDM_INPUTS_floorplan = $(PDM_OUTLINE) $(addprefix flow/scripts/,tracks.tcl fastroute.tcl floorplan.tcl scan.tcl \
-                       macro_place.tcl tapcell.tcl pdn.tcl)
-PDM_INPUTS_place     = $(addprefix flow/scripts/,layer_rc.tcl pins.tcl spares.tcl spares_record.tcl spares_check.tcl \
-                       stitch.tcl place.tcl place_repair.tcl)
-PDM_INPUTS_cts       = $(addprefix flow/scripts/,clock_roots.tcl clock_groups.tcl clock_tree.tcl clock_balance.tcl post_cts.tcl)
-PDM_INPUTS_grt       = $(addprefix flow/scripts/,global_route.tcl post_grt.tcl)
-PDM_INPUTS_route     =
-PDM_INPUTS_final     =
-PDM_INPUTS_eco       = $(addprefix flow/scripts/,eco.tcl eco_common.tcl eco_routed.tcl eco_clock.tcl)
+PDM_INPUTS_synth     ?= $(PDM_RTL) $(wildcard $(PDM_CONSTRAINTS)/*.sdc) /opt/signoff/sdc.tcl flow/scripts/outline.tcl
+PDM_INPUTS_floorplan ?= $(PDM_OUTLINE) $(addprefix flow/scripts/,tracks.tcl fastroute.tcl floorplan.tcl scan.tcl \
+                        macro_place.tcl tapcell.tcl pdn.tcl)
+PDM_INPUTS_place     ?= $(addprefix flow/scripts/,layer_rc.tcl pins.tcl spares.tcl spares_record.tcl spares_check.tcl \
+                        stitch.tcl place.tcl place_repair.tcl)
+PDM_INPUTS_cts       ?= $(addprefix flow/scripts/,clock_roots.tcl clock_groups.tcl clock_tree.tcl clock_balance.tcl post_cts.tcl)
+PDM_INPUTS_grt       ?= $(addprefix flow/scripts/,global_route.tcl post_grt.tcl)
+PDM_INPUTS_route     ?=
+PDM_INPUTS_final     ?=
+PDM_INPUTS_eco       ?= $(addprefix flow/scripts/,eco.tcl eco_common.tcl eco_routed.tcl eco_clock.tcl)
 
 # Results of each stage, in the order ORFS makes them.
-PDM_OUTPUTS_synth     = $(PDM_RESULTS)/1_1_* $(PDM_RESULTS)/1_2_* $(PDM_RESULTS)/1_synth.*
+PDM_OUTPUTS_synth     = $(PDM_RESULTS)/clock_period.txt $(PDM_RESULTS)/1_1_* $(PDM_RESULTS)/1_2_* $(PDM_RESULTS)/1_synth.*
 PDM_OUTPUTS_floorplan = $(PDM_RESULTS)/2_1_* $(PDM_RESULTS)/2_2_* $(PDM_RESULTS)/2_3_* $(PDM_RESULTS)/2_4_* \
                         $(PDM_RESULTS)/2_floorplan.*
 PDM_OUTPUTS_place     = $(PDM_RESULTS)/3_1_* $(PDM_RESULTS)/3_2_* $(PDM_RESULTS)/3_3_* $(PDM_RESULTS)/3_4_* \
@@ -265,7 +269,7 @@ check-gpl:
 	@status=0; \
 	for mode in flow func shift; do \
 	  log=$(PDM_LOGS)/check_gpl_$$mode.log; \
-	  CHECK_ODB=$(CHECK_ODB) CHECK_MODE=$$mode CHECK_SDC=flow/constraints/pdm_$$mode.sdc \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_MODE=$$mode CHECK_SDC=$(PDM_CONSTRAINTS)/pdm_$$mode.sdc \
 	    openroad -no_splash -exit -threads $(NUM_CORES) -log $$log flow/scripts/check_gpl.tcl > /dev/null 2>&1 \
 	    || { echo "check-gpl: $$mode failed, see $$log"; grep -E "^(FAIL|\[ERROR)" $$log; status=1; }; \
 	  if grep -E "\[WARNING STA-[0-9]+\].*not found" $$log; then \

@@ -3,21 +3,11 @@
 # Sign-off settings common to every layout variant
 # =============================================================================
 
-# Read by the configurations of release 1.3's layout and of each metal-only
-# revision on its base layers, so that modes, macros, scan, structure,
-# crossings and power sources cannot differ between them.
-
-# -----------------------------------------------------------------------------
-# Modes
-# -----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["flow/constraints/pdm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/constraints/pdm_shift.sdc"]
+# Read by the configurations of release 1.3's layout, of each metal-only
+# revision on its base layers and of the 150 MHz grade, so that macros, scan,
+# structure, crossings and power sources cannot differ between them. Each
+# configuration names its own modes, since the constraint set follows the
+# clock.
 
 # -----------------------------------------------------------------------------
 # SRAM macros

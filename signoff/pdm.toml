@@ -11,6 +11,18 @@ design   = "design.json"
 patience = 4
 
 # -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/pdm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/pdm_shift.sdc"]
+
+# -----------------------------------------------------------------------------
 # Build results
 # -----------------------------------------------------------------------------
 
