@@ -25,3 +25,28 @@ include $(GRADE_DIR)/../flow/config.mk
 # -----------------------------------------------------------------------------
 
 export ABC_CLOCK_PERIOD_IN_PS = 6666
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Every signal pin is placed at release 1.4's position from the drop-in table,
+# so ORFS skips the pin placer.
+export FOOTPRINT_TCL = $(GRADE_DIR)/scripts/pins.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# ORFS drops FOOTPRINT_TCL after the floorplan and runs the pin placer on the
+# pins that are left, which are none. Release 1.3's pin regions name placed
+# pins and would stop it.
+export PRE_IO_PLACEMENT_TCL =
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Each SRAM is clocked this much (ns) ahead of the registers, so that its read
+# data reaches the capture registers at its pins within the shorter period.
+export SRAM_CLOCK_ADVANCE = 0.6

@@ -14,8 +14,10 @@ verdict() {
   exit $?
 }
 
-# An RTL folder other than rtl/ can be given to try the check on a faulty copy.
+# An RTL folder other than rtl/ can be given to try the check on a faulty copy,
+# and XCHECK_DESIGN names another design file, such as the 150 MHz grade's.
 rtl=${1:-rtl}
+design=${XCHECK_DESIGN:-design.json}
 build=${XCHECK_BUILD:-build/xcheck}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
@@ -24,8 +26,8 @@ for tool in iverilog vvp python3 timeout; do
 done
 
 # Sources
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-  || verdict FAIL "design.json not read"
+files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))") \
+  || verdict FAIL "$design not read"
 files=$(echo "$files" | sed "s#rtl/#$rtl/#g")
 
 models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
