@@ -166,7 +166,8 @@ Bits    Field          Release 1.4  Meaning
 ======= ============== ============ ===================================================
 
 Release 1.4 therefore reads 0x000A1301 at 0x6. Addresses 0x7 to 0xF still read
-zero and ignore writes.
+zero and ignore writes. Release 2.0 has the ID in its RTL, with the value of
+section 6.1.
 
 Settings take effect
 --------------------
@@ -312,8 +313,8 @@ access in scan mode             With ``scan_en`` low, as in functional mode, wit
                                 the core also on ``clk_cfg``. The reset ports act
                                 at once, so a request is acknowledged from the
                                 first edge after the release.
-read of ID                      Returns 0x000A1301 in release 1.4 in every state   ``test=registers``,
-                                in which the port answers: in traffic, during a    ``test=core_reset``,
+read of ID                      Returns the release's ID in every state in which   ``test=registers``,
+                                the port answers: in traffic, during a             ``test=core_reset``,
                                 core reset, in scan mode with ``scan_en`` low,     ``test=cfg_reset``,
                                 and in the first access after either reset ends.   ``test=concurrency``
                                 Release 1.3 returns zero.
@@ -334,3 +335,108 @@ their ports straight through. The eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_mode`` may change only while both resets are low. In
 functional mode ``scan_mode`` and ``scan_en`` are low, and ``scan_out`` is not
 defined.
+
+150 MHz grade
+=============
+
+Release 2.0 runs ``clk_core`` at 150 MHz (6.666 ns) and drops into the place
+of release 1.4, with the same outline, keep-out, pins, TopMetal1 straps and
+register port. ``clk_cfg`` stays at 50 MHz and scan shift at 25 MHz. Every
+rule of this document that is stated in cycles holds for the grade unchanged:
+the ports and stream rules, the latency of 21 cycles from a segment's last bin
+to its word, the 8 credits and the output FIFO, the register map, the window
+in which settings take effect, and every case of the tables of section 4. The
+grade differs from release 1.4 only in its clock period, its ID value and the
+reset lengths in time that follow from the period.
+
+ID value
+--------
+
+The ID register of section 3.3 is part of the grade's RTL rather than made in
+metal. Its fields are the following.
+
+======= ============== ============ ===================================================
+Bits    Field          Release 2.0  Meaning
+======= ============== ============ ===================================================
+[31:16] block code     0x000A       this demodulator block
+[15:8]  base release   0x20         release of the base layers (2.0)
+[7:0]   metal revision 0x00         no metal-only revision on those base layers yet
+======= ============== ============ ===================================================
+
+A read of 0x6 therefore returns 0x000A2000. Software tells the grade from
+release 1.4 by the base release field.
+
+Minimum reset lengths
+---------------------
+
+Both resets keep their minimum lengths in cycles of their own clock. The
+following table gives those lengths in time at the grade's clocks.
+
+=========== ======================== ========== ==============================
+Reset       Minimum length           Time       Cycles of the other clock
+=========== ======================== ========== ==============================
+rst_core_n  20 ``clk_core`` cycles   133.3 ns   over 6 ``clk_cfg`` cycles
+rst_cfg_n   4 ``clk_cfg`` cycles     80.0 ns    over 12 ``clk_core`` cycles
+=========== ======================== ========== ==============================
+
+At 135 MHz the core reset lasted 148.1 ns and covered over seven ``clk_cfg``
+cycles. The grade's covers only six, which is enough, as the next section
+shows.
+
+Core reset length
+-----------------
+
+A core reset does not have to outlast the ``clk_cfg`` side of both handshakes,
+only that side's answers to the reset itself. At the assertion the core side
+drops ``snap_ack`` and ``status_req`` and raises ``need`` at once. The
+``clk_cfg`` side sees each change through its two-stage synchronizer and acts
+on it with one register. Because the first edge may miss the change, its last
+answer comes on the third rising ``clk_cfg`` edge after the assertion, at most
+60 ns after it. Two of these answers belong to requests from before the
+reset. The ``clk_cfg`` side drops ``snap_req`` if it saw the acknowledge just
+before the reset, and it may load SWEEPS once more and raise ``status_ack`` for
+one cycle if the reset cut a status request that it had begun to see.
+
+After the reset the core side starts both handshakes again from its reset
+state, and it cannot tell these answers from answers to a new request. Each of
+them must therefore have passed the core side's synchronizer before the core
+acts, which takes three ``clk_core`` edges after the ``clk_cfg`` edge (20.0 ns
+at 6.666 ns). The core acts first on the third ``clk_core`` edge after
+``rst_core_n`` rises, because the reset synchronizer releases the domain on the
+second. A reset of N cycles of period T places that edge more than (N + 2)T
+after the assertion, so the requirement is (N + 2)T > 60 ns + 3T, or
+N > 60 ns / T + 1. This gives 11 cycles at 6.666 ns and 10 cycles at 7.407 ns.
+With 20 cycles at 6.666 ns the core first acts more than 146.7 ns after the
+assertion, at least 66.7 ns after the last answer has crossed. The grade therefore
+keeps the minimum of 20 cycles and the crossing of release 1.4.
+
+If the core acted before an answer had crossed, one of the following would
+happen:
+
+- The core would still see the snapshot request that the ``clk_cfg`` side has
+  dropped, load the same snapshot and raise ``snap_ack``. The ``clk_cfg`` side
+  could take that acknowledge for the transfer that ``need`` starts next and
+  drop its request before the core has loaded it. That transfer, with any
+  apply or clear in it, would be lost, and its snapshot would no longer be
+  held while the core loads it.
+- The core would start a status transfer before the last ``status_ack``
+  arrives, and reload its status holding register while the ``clk_cfg`` side
+  may still be loading SWEEPS from it. SWEEPS could then read a mix of two
+  count pairs, and the late acknowledge would end the new transfer before the
+  ``clk_cfg`` side has loaded it.
+
+Requests and acknowledges that are still in flight when the reset ends need
+no time of their own. A snapshot request that is still high was never
+acknowledged, so its snapshot is still held, and the core loads it on its
+first edge, a second time at most, which has no further effect. The request
+that ``need`` starts may rise at any time during the reset or after it, and
+the core loads it in the same way. A ``status_ack`` that is still high from
+before the reset holds back the core's first status transfer until it falls,
+as in normal operation. The ``clk_cfg`` side is therefore not always idle when
+a reset ends, and it does not need to be.
+
+In scan mode both sides run on ``clk_cfg`` and the core's reset port acts at
+once, so the same count asks for five rising ``clk_cfg`` edges inside the core
+reset. A reset of 133.3 ns holds at least six. test=core_reset and
+test=cfg_reset run the resets of section 4.3 at the minimum lengths with
+``clk_core`` at 6.666 ns.

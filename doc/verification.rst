@@ -395,11 +395,20 @@ core is in reset because ``in_ready`` is cleared at once, so the first clock
 edge inside any core reset clears it. Every flop that it feeds is held in
 reset across that edge, and the SRAM read that it enables changes no stored
 word. In functional mode the reset synchronizer places at least two edges
-inside every core reset, and in scan mode a reset of 148 ns spans at least
-seven ``clk_cfg`` edges. Only a scan-mode core reset that holds no
-``clk_cfg`` edge would let the flop replay its bin, and such a reset is
-shorter than the specification allows. Resets in the cycle after the last
-bin of an emitting segment are run in both modes and show no difference.
+inside every core reset, whatever the period. In scan mode the bench's core
+reset of 20 ``clk_core`` cycles ends on a falling ``clk_cfg`` edge and spans
+at least seven rising ``clk_cfg`` edges at 7.407 ns (148.1 ns). At the 150 MHz
+grade's 6.666 ns its 20 cycles take 133.3 ns, and it spans at least six. Only a
+scan-mode core reset that holds no ``clk_cfg`` edge would let the flop replay
+its bin, and such a reset is shorter than the specification allows at either
+period. Resets in the cycle after the last bin of an emitting segment are run
+in both modes and show no difference.
+
+The grade's sign-off run of the mutants, on its RTL with the ID patch on the
+bench and ``clk_core`` at 6.666 ns, catches all 30 mutants and 19 of the 20 in
+control logic. One more is proved equivalent and replaced (the reset term of
+the SEGMENT clock-gate enable stuck at 0). The only survivor is again
+``u_input.e0_valid_q`` without reset, and the shorter reset adds none.
 
 Four-state reset check
 ======================

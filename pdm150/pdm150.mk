@@ -96,3 +96,62 @@ pdm150-classes:
 	  CLASS_OUT=$(CLASS_DIR)/rev013.txt openroad -no_splash -exit -threads 4 pdm150/scripts/path_classes.tcl
 	CLASS_ODB=$(CLASS_ODB) CLASS_SDC=$(GRADE_CONSTRAINTS)/pdm_func.sdc CLASS_LIBS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib \
 	  CLASS_OUT=$(CLASS_DIR)/rev014.txt openroad -no_splash -exit -threads 4 pdm150/scripts/path_classes.tcl
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: pdm150-signoff pdm150-timing-rev pdm150-check-clocks pdm150-scan-shift pdm150-xcheck \
+        pdm150-dropin pdm150-views pdm150-views-check pdm150-picture
+
+GRADE_CHECK_VARS = PDM_LIMITS=signoff/pdm150.limits.toml CHECK_SPEF_DIR=$(GRADE_SIGNOFF)/parasitics
+
+pdm150-timing-rev:
+	$(GRADE_FLOW) check-timing-rev ODB=$(GRADE_FINAL_ODB) $(GRADE_CHECK_VARS) REV_SPEF_DIR=$(GRADE_SIGNOFF)/parasitics
+
+pdm150-check-clocks:
+	$(GRADE_FLOW) check-clocks ODB=$(GRADE_FINAL_ODB) $(GRADE_CHECK_VARS)
+
+pdm150-scan-shift:
+	SCAN_RUN=$(GRADE_HOME)/scan bash scripts/scan_shift.sh $(GRADE_ECO_RESULTS)/6_final.v
+
+pdm150-xcheck:
+	XCHECK_DESIGN=$(GRADE_DESIGN_FILE) XCHECK_BUILD=$(GRADE_HOME)/xcheck bash scripts/xcheck.sh
+
+# The final abstract compared with release 1.4's, beside the final database
+pdm150-dropin:
+	$(MAKE) --no-print-directory check-dropin ODB=$(GRADE_FINAL_ODB)
+
+# Every stage of the grade, sign-off and the project's checks on the final
+# database. Each check runs even when an earlier one fails.
+pdm150-signoff: pdm150-eco pdm150-source
+	@status=0; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(GRADE_FLOW) check-floorplan ODB=$(GRADE_FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory pdm150-check-clocks || status=1; \
+	$(GRADE_FLOW) check-gds GDS=$(GRADE_FINAL_GDS) || status=1; \
+	$(GRADE_FLOW) check-spare-reach ODB=$(GRADE_FINAL_ODB) || status=1; \
+	$(GRADE_FLOW) check-spares || status=1; \
+	$(MAKE) --no-print-directory pdm150-scan-shift || status=1; \
+	$(MAKE) --no-print-directory pdm150-xcheck || status=1; \
+	$(MAKE) --no-print-directory pdm150-timing-rev || status=1; \
+	$(MAKE) --no-print-directory pdm150-dropin || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+GRADE_VIEW_VARS = VIEW_DIR=$(GRADE_HOME)/views PDM_FINAL_ODB=$(GRADE_FINAL_ODB) PDM_FINAL_GDS=$(GRADE_FINAL_GDS) \
+                  PDM_CONSTRAINTS=$(GRADE_CONSTRAINTS)
+
+pdm150-views:
+	$(MAKE) --no-print-directory -f flow/views.mk views $(GRADE_VIEW_VARS)
+	$(MAKE) --no-print-directory check-dropin-lef LEF=$(GRADE_HOME)/views/pdm.lef
+
+pdm150-views-check:
+	$(MAKE) --no-print-directory -f flow/views.mk views-check $(GRADE_VIEW_VARS)
+
+pdm150-picture:
+	$(or $(PYTHON_EXE),python3) scripts/layout_png.py $(GRADE_FINAL_GDS) $(or $(GRADE_PICTURE),runs/routed150.png) \
+	  $(or $(GRADE_PICTURE_WIDTH),600) $(GRADE_RESULTS)/spares.txt
