@@ -291,13 +291,39 @@ proc balance_below {inst} {
   }
 }
 
+# With SRAM_CLOCK_ADVANCE set (ns), the SRAM branches are balanced to that
+# much ahead of the latest register branch, so that each SRAM launches its
+# read data early into the registers at its pins.
+set advance [expr {[info exists ::env(SRAM_CLOCK_ADVANCE)] ? $::env(SRAM_CLOCK_ADVANCE) : 0.0}]
+set sram_points {}
+if {$advance > 0.0} {
+  dict for {point names} $branches {
+    set sram_sinks [lsearch -all -inline -regexp $names {/[AB]_CLK$}]
+    if {[llength $sram_sinks] == [llength $names]} {
+      lappend sram_points $point
+    } elseif {[llength $sram_sinks] > 0} {
+      utl::error FLW 968 "Clock balance: branch $point mixes SRAM clock pins with registers."
+    }
+  }
+  utl::info FLW 969 [format "Clock balance: %d SRAM branches %.3f ns ahead of the registers." \
+    [llength $sram_points] $advance]
+}
+if {$advance > 0.0} {
+  set register_means [dict filter $means script {point value} {expr {$point ni $sram_points}}]
+  lassign [spread $register_means] low high
+}
+
 set ::balance_tally [dict create]
 set target $high
 set mux_net [[$mux_cell findITerm X] getNet]
 for {set round 0} {$round < $::balance_rounds} {incr round} {
   set ::needs [dict create]
   dict for {point value} $means {
-    dict set ::needs $point [expr {$target - $value}]
+    if {$point in $sram_points} {
+      dict set ::needs $point [expr {$target - $advance - $value}]
+    } else {
+      dict set ::needs $point [expr {$target - $value}]
+    }
   }
   set before $::balance_count
   foreach load [$mux_net getITerms] {
@@ -316,6 +342,9 @@ set ::balance_cell sg13g2_buf_4
 lassign [spread $means] low high
 utl::info FLW 973 [format "Clock balance: core branch means %.3f to %.3f ns after %d buffers." \
   $low $high $::balance_count]
+foreach point $sram_points {
+  utl::info FLW 967 [format "Clock balance: SRAM branch %s at %.3f ns." $point [dict get $means $point]]
+}
 
 # -----------------------------------------------------------------------------
 # clk_cfg tree

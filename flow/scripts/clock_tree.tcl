@@ -51,6 +51,11 @@ set ::buffer_sizes {
 # of the registers. The SRAM's input hold time rises with it.
 set ::sram_buffer sg13g2_buf_4
 
+# With SRAM_CLOCK_ADVANCE set (ns), the SRAM leaves hang on a short trunk of
+# their own from the root instead of the register trunk, so that balancing
+# can clock them that much ahead of the registers.
+set ::sram_advance [expr {[info exists ::env(SRAM_CLOCK_ADVANCE)] ? $::env(SRAM_CLOCK_ADVANCE) : 0.0}]
+
 # Largest load (pF) that a clock gate drives without a buffer. The gate's
 # output slew rises by 3.7 ps/fF at the typical corner, so this keeps the
 # register clock pins near 0.1 ns against the limit of 0.15 ns.
@@ -179,13 +184,19 @@ foreach inst [$block getInsts] {
 proc build_tree {net root_x root_y tag} {
   set registers {}
   set others {}
+  set srams {}
   foreach load [loads_of $net] {
     set inst [[lindex $load 0] getInst]
     if {[is_clock_gate $inst] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend others $load
     } elseif {[[$inst getMaster] isBlock]} {
       lassign $load iterm x y
-      lappend others [add_buffer $::sram_buffer $net [list $load] $x $y ${tag}_sram]
+      set leaf [add_buffer $::sram_buffer $net [list $load] $x $y ${tag}_sram]
+      if {$::sram_advance > 0.0} {
+        lappend srams $leaf
+      } else {
+        lappend others $leaf
+      }
     } else {
       lappend registers $load
     }
@@ -194,6 +205,14 @@ proc build_tree {net root_x root_y tag} {
     set others [concat $others [buffer_level $net $registers $::leaf_span ${tag}_leaf]]
   }
   build_trunk $net $others $root_x $root_y $tag
+
+  # SRAM trunk: one buffer for each group of leaves, driven by a buffer of
+  # its own beside the root, so that the root net keeps its light load
+  if {[llength $srams] > 0} {
+    set inputs [buffer_level $net $srams [lindex $::trunk_spans end] ${tag}_sram_trunk]
+    set cell [buffer_cell [load_of $inputs $root_x $root_y]]
+    add_buffer $cell $net $inputs $root_x $root_y ${tag}_sram_root
+  }
 }
 
 # The core tree is rooted at the test clock mux, which clock_roots.tcl moved

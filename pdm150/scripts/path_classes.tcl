@@ -4,7 +4,8 @@
 # =============================================================================
 # openroad -exit pdm150/scripts/path_classes.tcl with CLASS_ODB (a placed
 # database), CLASS_SDC (a mode's constraints), CLASS_LIBS (folder of the
-# standard-cell Liberty by corner) and CLASS_OUT (report) set.
+# standard-cell Liberty by corner) and CLASS_OUT (report) set, and
+# CLASS_PROPAGATED=1 on a database with its clock tree.
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -44,7 +45,17 @@ close $handle
 
 read_db $odb_file
 source flow/scripts/layer_rc.tcl
+
+# From the clock tree on, the port delays follow the mean register arrival
+# and clocks are propagated.
+set propagated [expr {[info exists ::env(CLASS_PROPAGATED)] && $::env(CLASS_PROPAGATED)}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -158,7 +169,7 @@ set handle [open $out_file w]
 puts $handle "# Worst setup path of each class at the slow corner, placement estimates"
 puts $handle "# database $odb_file"
 puts $handle "# constraints $sdc_file, cell Liberty revision $revision"
-puts $handle [format "# %d endpoints read, clocks ideal" [llength $path_ends]]
+puts $handle [format "# %d endpoints read, clocks %s" [llength $path_ends] [expr {$propagated ? "propagated" : "ideal"}]]
 puts $handle [format "%-44s %8s %6s %7s %5s %6s %8s  %s" class slack ends failing cells fanout wire_um "start / end"]
 foreach row $rows {
   lassign $row slack class entry
