@@ -297,6 +297,7 @@ check-floorplan:
 
 check-clocks:
 	CHECK_ODB=$(or $(ODB),$(SIGNOFF_ODB)) NUM_CORES=$(NUM_CORES) \
+	  PDM_CONSTRAINTS=$(PDM_CONSTRAINTS) PDM_LIMITS=$(PDM_LIMITS) \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_clocks.tcl
 
 check-gds:
@@ -317,7 +318,9 @@ check-spares:
 REV_LIBS     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 REV_REVISION ?= 0.1.4
 REV_SPEF_DIR ?= build/signoff/pdm/parasitics
+PDM_LIMITS   ?= signoff/pdm.limits.toml
 
 check-timing-rev:
 	REV_LIBS=$(REV_LIBS) REV_REVISION=$(REV_REVISION) REV_SPEF_DIR=$(REV_SPEF_DIR) \
+	  PDM_CONSTRAINTS=$(PDM_CONSTRAINTS) PDM_LIMITS=$(PDM_LIMITS) \
 	  REV_ODB=$(or $(ODB),$(SIGNOFF_ODB)) REV_DIR=$(WORK_HOME)/timing_rev bash scripts/timing_rev.sh

@@ -9,6 +9,7 @@ VIEW_THREADS     ?= 3
 VIEW_JOBS        ?= 6
 PDM_FINAL_ODB    ?= build/pdm/results/ihp-sg13g2/pdm/eco/6_final.odb
 PDM_FINAL_GDS    ?= build/pdm/results/ihp-sg13g2/pdm/eco/6_final.gds
+PDM_CONSTRAINTS  ?= flow/constraints
 KEEPOUT_FRACTION ?= $(shell awk '$$1 == "export" && $$2 == "KEEPOUT_FRACTION" { print $$4 }' flow/config.mk)
 
 # -----------------------------------------------------------------------------
@@ -77,7 +78,7 @@ views:
 	$(VIEW_ENV) $(VIEW_OPENROAD) -log $(VIEW_LOGS)/layout.log flow/scripts/views.tcl > /dev/null \
 	  || { echo "views: layout views failed, see $(VIEW_LOGS)/layout.log"; exit 1; }
 	for mode in func shift; do \
-	  $(VIEW_ENV) VIEW_MODE=$$mode VIEW_CELL_LIBS=$(VIEW_CELL_LIBS_$(VIEW_SDC_SET)) \
+	  $(VIEW_ENV) VIEW_MODE=$$mode VIEW_CELL_LIBS=$(VIEW_CELL_LIBS_$(VIEW_SDC_SET)) PDM_CONSTRAINTS=$(PDM_CONSTRAINTS) \
 	    $(VIEW_OPENROAD) -log $(VIEW_LOGS)/sdc_$$mode.log flow/scripts/views_sdc.tcl > /dev/null \
 	    || { echo "views: $$mode constraints failed, see $(VIEW_LOGS)/sdc_$$mode.log"; exit 1; }; \
 	done

@@ -6,6 +6,8 @@
 # CHECK_ODB names the database (default: the final one), CHECK_SPEF_DIR the
 # folder of sign-off's CORNER.spef files, CLOCK_SLEW_LIMIT a limit in ns that
 # replaces the SDC's clock-path transition limit where it is tighter.
+# PDM_CONSTRAINTS names the constraint set (default: flow/constraints) and
+# PDM_LIMITS the limits file whose clock periods it must match.
 
 set project   [pwd]
 set modes     {func shift}
@@ -14,6 +16,9 @@ set odb_file  [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) :
                      "build/pdm/results/ihp-sg13g2/pdm/eco/6_final.odb"}]
 set spef_dir  [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) :
                      "build/signoff/pdm/parasitics"}]
+set constraint_set [expr {[info exists ::env(PDM_CONSTRAINTS)] && $::env(PDM_CONSTRAINTS) ne "" ?
+                          $::env(PDM_CONSTRAINTS) : "flow/constraints"}]
+source [file join [file dirname [file normalize [info script]]] clock_limits.tcl]
 
 set corner_names [dict create \
   slow {stdcell slow_1p08V_125C sram slow_1p08V_125C} \
@@ -76,9 +81,15 @@ if {[info exists ::env(CLOCK_CHECK_MODE)]} {
   }
 
   set ::clock_tree_built 1
-  set sdc_file flow/constraints/pdm_${mode}.sdc
+  set sdc_file $constraint_set/pdm_${mode}.sdc
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+
+  # Clock periods against the limits
+  foreach message [clock_period_misses $mode $sdc_file] {
+    puts "FAIL: $mode $corner: $message"
+    incr failures
+  }
 
   # Parasitics: sign-off's, else extracted, else estimated from placement
   set spef_file $spef_dir/${stdcell_corner}.spef

@@ -16,6 +16,12 @@ xcheck:
 scan-shift:
 	cd $(CHECKS_ROOT) && bash scripts/scan_shift.sh $(SCAN_NETLIST)
 
+# Recorded and written router stops through the ECO stage's parser, no database
+.PHONY: eco-parser-check
+
+eco-parser-check:
+	cd $(CHECKS_ROOT) && tclsh scripts/eco_parser_check.tcl
+
 # Feed points of the assumed chip grid, written into signoff/pdm.toml
 POWER_ODB ?= build/pdm/results/ihp-sg13g2/pdm/eco/6_final.odb
 

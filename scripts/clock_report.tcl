@@ -24,7 +24,8 @@ proc setting {name} {
 # Run as openroad -no_splash -threads 4 -exit scripts/clock_report.tcl with
 # CLOCK_ODB, CLOCK_CORNER and CLOCK_OUT set, and CLOCK_MODE for the timing
 # tables or CLOCK_ACTIVITY for the power tables. CLOCK_SPEF and
-# CLOCK_CELL_LIBS are optional.
+# CLOCK_CELL_LIBS are optional, and PDM_CONSTRAINTS names the constraint set
+# of the timing tables (default: flow/constraints).
 set odb_file      [setting CLOCK_ODB]
 set mode          [setting CLOCK_MODE]
 set corner        [setting CLOCK_CORNER]

@@ -19,10 +19,17 @@ proc ::clock_arrival::set_delay {port edge clock clock_edge reference args} {
   ::clock_arrival::set_delay_with_reference $port $edge $clock $clock_edge $reference {*}$args
 }
 
+# PDM_CONSTRAINTS names the constraint set, a folder relative to the project
+# root, and defaults to the 135 MHz set.
+set constraint_set flow/constraints
+if {[info exists ::env(PDM_CONSTRAINTS)] && $::env(PDM_CONSTRAINTS) ne ""} {
+  set constraint_set $::env(PDM_CONSTRAINTS)
+}
+
 set ::clock_tree_built 1
 set here [pwd]
 cd $::project
-source flow/constraints/pdm_$::mode.sdc
+source $constraint_set/pdm_$::mode.sdc
 cd $here
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {

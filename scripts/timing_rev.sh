@@ -7,6 +7,7 @@
 # REV_SPEF_DIR: corner SPEF of the final database, named as sign-off names them
 # REV_ODB: final database; REV_DIR: output folder; REV_REVISION: expected revision
 # REV_THREADS: threads a session; REV_JOBS: sessions at once
+# PDM_CONSTRAINTS: constraint set; PDM_LIMITS: limits file of its clock periods
 
 set -uo pipefail
 cd "$(dirname "$0")/.."

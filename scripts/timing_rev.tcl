@@ -5,8 +5,10 @@
 # Run as openroad -no_splash -exit scripts/timing_rev.tcl with REV_ODB,
 # REV_SPEF, REV_MODE (func or shift), REV_CORNER (slow, typ or fast),
 # REV_CELL_LIB (standard-cell Liberty of that corner) and REV_OUT set, and
-# optionally REV_REVISION, the revision that the Liberty must carry. Prints
-# FIGURE lines, one FAIL line for each missed target, and REV PASS or REV FAIL.
+# optionally REV_REVISION, the revision that the Liberty must carry,
+# PDM_CONSTRAINTS, the constraint set, and PDM_LIMITS, the limits file that
+# the constraints' clock periods must match. Prints FIGURE lines, one FAIL
+# line for each missed target, and REV PASS or REV FAIL.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 
@@ -91,6 +93,16 @@ proc load_parasitics {} {
 load_parasitics
 
 source $project/scripts/mode_sdc.tcl
+
+# A constraint set of another grade would time the block at the wrong period.
+source $project/scripts/clock_limits.tcl
+set period_misses [clock_period_misses $mode $constraint_set/pdm_$mode.sdc]
+foreach message $period_misses {
+  puts "FAIL: $mode $corner: $message"
+}
+if {[llength $period_misses] > 0} {
+  fail "the constraints of $constraint_set do not match [limits_file]"
+}
 
 # The constraints read arrivals for the port budgets, and the port loads and
 # driving cells reach the reduced net models only once the parasitics are

@@ -28,11 +28,15 @@ source [file join [file dirname [file normalize [info script]]] spares_check.tcl
 # Clock means on the extraction
 # -----------------------------------------------------------------------------
 
+# PDM_CONSTRAINTS names the constraint set, by default the 135 MHz one.
+set constraint_set [expr {[info exists ::env(PDM_CONSTRAINTS)] && $::env(PDM_CONSTRAINTS) ne "" ?
+                          $::env(PDM_CONSTRAINTS) : "flow/constraints"}]
+
 # mean_clock_arrival gives sign-off's measure, the mean over the registers of
 # the midpoint between early and late arrival.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-read_sdc flow/constraints/pdm_flow.sdc
+read_sdc $constraint_set/pdm_flow.sdc
 set_propagated_clock [all_clocks]
 read_signoff_parasitics $::env(RESULTS_DIR)/6_0_eco
 

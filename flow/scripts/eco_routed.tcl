@@ -21,6 +21,10 @@ source [file join [file dirname [file normalize [info script]]] spares_check.tcl
 # Timing as sign-off reads it
 # -----------------------------------------------------------------------------
 
+# PDM_CONSTRAINTS names the constraint set, by default the 135 MHz one.
+set constraint_set [expr {[info exists ::env(PDM_CONSTRAINTS)] && $::env(PDM_CONSTRAINTS) ne "" ?
+                          $::env(PDM_CONSTRAINTS) : "flow/constraints"}]
+
 # The port budgets take the register nearest the mean clock arrival as their
 # reference, so the constraints are read from the project, not as the flow
 # wrote them at the clock tree, and only once the extraction is in. Run 39's
@@ -29,7 +33,7 @@ source [file join [file dirname [file normalize [info script]]] spares_check.tcl
 # read again after the constraints for the port loads.
 read_signoff_parasitics $::env(RESULTS_DIR)/6_0_eco
 set ::clock_tree_built 1
-read_sdc flow/constraints/[expr {$mode eq "shift" ? "pdm_shift.sdc" : "pdm_flow.sdc"}]
+read_sdc $constraint_set/[expr {$mode eq "shift" ? "pdm_shift.sdc" : "pdm_flow.sdc"}]
 set_propagated_clock [all_clocks]
 read_signoff_parasitics $::env(RESULTS_DIR)/6_0_eco
 report_corners "Extracted $mode"
@@ -123,7 +127,7 @@ proc net_of_message {log} {
       }
     }
   }
-  foreach {-> net_name} [regexp -all -inline {non-orthogonal wire.*? on net (\S+)} $log] {
+  foreach {-> net_name} [regexp -all -inline {non-orthogonal wire[^\n]* on net (\S+)} $log] {
     lappend names $net_name
   }
   return [lsort -unique $names]

@@ -38,8 +38,11 @@ foreach corner {slow typ fast} {
 # Constraints on the built tree
 # -----------------------------------------------------------------------------
 
+# PDM_CONSTRAINTS names the constraint set, by default the 135 MHz one.
+set constraint_set [expr {[info exists ::env(PDM_CONSTRAINTS)] && $::env(PDM_CONSTRAINTS) ne "" ?
+                          $::env(PDM_CONSTRAINTS) : "flow/constraints"}]
 set ::clock_tree_built 1
-read_sdc flow/constraints/pdm_$mode.sdc
+read_sdc $constraint_set/pdm_$mode.sdc
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp $out_dir/pdm_$mode.sdc
