@@ -16,7 +16,7 @@ GRADE_CONSTRAINTS  = pdm150/constraints
 GRADE_CONFIG       = signoff/pdm150.toml
 GRADE_SIGNOFF      = build/signoff/pdm150
 GRADE_SOURCE       = $(GRADE_HOME)/source
-GRADE_THREADS     ?= 8
+GRADE_THREADS     ?= 6
 
 include pdm150/dropin.mk
 
