@@ -625,3 +625,83 @@ them.
      - Sign-off's equiv and rtl checks and the workload on the final
        netlist, which failed on the trial.
      - met in run 51 (record 030): equiv, rtl and the workload on the final netlist passed with the corrected decode
+
+Release 2.0 review
+==================
+
+Release 2.0 is a 150 MHz grade of the block on new base layers, a drop-in
+for release 1.4. The review of its plan raised the findings G1 to G5 below.
+Findings that the builds raised follow them.
+
+.. list-table:: Release 2.0 review findings
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - The locked bench fixes the latency at 21 cycles and compares
+       ``in_ready`` and ``out_valid`` with its model on every edge, so an
+       added pipeline stage fails every stream run.
+     - serious
+     - The grade is cycle-identical to release 1.4 at its ports, with no
+       stage added. Speed comes from logic moved between stages,
+       duplicated registers, restructured logic, clock skew and placement.
+     - The locked bench with only the ID patch on the grade's RTL and
+       final netlist at 6.666 ns.
+     - open
+   * - G2
+     - The common sign-off file's modes and the project's timing, clock and
+       mode scripts name the 135 MHz constraints, so the grade's 0.1.4
+       timing would pass at 7.407 ns, and the shared crossing and reset
+       bounds are 7.407 ns.
+     - serious
+     - The grade's own constraint set at 6.666 ns, modes in each
+       configuration, and the set and its limits file passed to every
+       check, which fails on a clock period that the limits do not give.
+     - The grade's 0.1.4 check seen failing on the 7.407 ns set, and the
+       merged settings of releases 1.3 and 1.4 compared equal.
+     - met in the working builds: the merged settings of ``signoff/pdm.toml``, ``eco/pdm_metal.toml`` and ``eco/rehearsal.toml`` compared equal to before (``scripts/merged_settings.py``); the 0.1.4 check with the 7.407 ns set against the grade's limits failed in every functional session with the period mismatch, and with the defaults gave run 51's figures unchanged
+   * - G3
+     - The SRAM reads are captured at the macro pins already and are about
+       0.44 ns short at 6.666 ns, and no RTL change shortens them.
+     - serious
+     - Each SRAM clocked 0.6 ns ahead of its capture registers, budgeted
+       against the SRAM input setup and hold at every corner.
+     - Each SRAM's clock offset and its input setup and hold at every
+       corner in the closing run.
+     - open
+   * - G4
+     - At 6.666 ns the locked bench's core reset of 20 cycles is 133 ns,
+       under the 140 ns that the specification gave as its reason.
+     - moderate
+     - The requirement derived from the handshake: the core reset must
+       outlast the ``clk_cfg`` side's answers to it, 11 cycles at 6.666 ns,
+       so 20 cycles stand and the crossing is unchanged.
+     - The locked bench's reset runs at 6.666 ns, and the derivation in
+       the interface specification.
+     - met in the function runs at 6.666 ns: ``core_reset``, ``cfg_reset`` and ``concurrency`` passed with the ID patch; the derivation is in the interface specification, section "150 MHz grade"
+   * - G5
+     - Moving the store SRAMs moves the three short TopMetal1 ``VDD``
+       straps and leaves the input pins facing a macro, so the LEF
+       comparison fails late.
+     - moderate
+     - The SRAM column keeps release 1.4's position, pins are placed from
+       release 1.4's LEF view, and a check compares pins, straps, outline
+       and keep-out at the floorplan and on the final LEF.
+     - The comparison at the floorplan and on the final LEF, seen failing
+       once on a moved pin.
+     - open
+   * - G6
+     - The SRAM clock trunk hung on the test clock mux's output net, whose
+       long wire to the SRAM column slowed every branch of the core tree:
+       the latest branch rose from 1.81 to 2.71 ns before balancing
+       (run 54).
+     - serious
+     - The SRAM trunk is driven by a buffer of its own beside the root.
+     - The clock balance of run 55 and the insertion of the closing run.
+     - open

@@ -5,7 +5,10 @@
 
 module regs_harness
   import pdm_pkg::*;
-(
+#(
+  // Read value of ID at 0x6: zero up to release 1.3, 0x000A2000 in the 150 MHz grade
+  parameter logic [31:0] ID_VALUE = '0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_req,
@@ -124,7 +127,8 @@ module regs_harness
         ADDR_SEGMENT:   f_read_segment: assert (cfg_rdata == {30'd0, segment});
         ADDR_SHIFT:     f_read_shift: assert (cfg_rdata == {25'd0, shift[5:3], 1'b0, shift[2:0]});
         ADDR_THRESHOLD: f_read_threshold: assert (cfg_rdata == {9'd0, threshold});
-        ADDR_COMMAND, 4'h6, 4'h7, 4'h8, 4'h9, 4'ha, 4'hb, 4'hc, 4'hd, 4'he, 4'hf:
+        4'h6:           f_read_id: assert (cfg_rdata == ID_VALUE);
+        ADDR_COMMAND, 4'h7, 4'h8, 4'h9, 4'ha, 4'hb, 4'hc, 4'hd, 4'he, 4'hf:
                         f_read_zero: assert (cfg_rdata == '0);
         default: ;
       endcase

@@ -26,6 +26,10 @@ include $(GRADE_DIR)/../flow/config.mk
 
 export ABC_CLOCK_PERIOD_IN_PS = 6666
 
+# The platform reads FOOTPRINT_TCL (floorplan below) as a pad ring and adds
+# its pad libraries, from which synthesis would take input pads as buffers.
+export LOAD_ADDITIONAL_FILES = 0
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------

@@ -155,3 +155,41 @@ pdm150-views-check:
 pdm150-picture:
 	$(or $(PYTHON_EXE),python3) scripts/layout_png.py $(GRADE_FINAL_GDS) $(or $(GRADE_PICTURE),runs/routed150.png) \
 	  $(or $(GRADE_PICTURE_WIDTH),600) $(GRADE_RESULTS)/spares.txt
+
+# -----------------------------------------------------------------------------
+# Formal proofs
+# -----------------------------------------------------------------------------
+
+# The proofs of formal/ on the grade's RTL: each of its own files replaces
+# the file of that name in a copy of the proof, and the register proof reads
+# the grade's ID value at 0x6. Planted faults are release 1.3's and stay with
+# make formal-faults.
+GRADE_FORMAL = $(GRADE_HOME)/formal
+GRADE_ID     = 32'h000A2000
+
+.PHONY: pdm150-formal
+
+pdm150-formal:
+	@mkdir -p $(GRADE_FORMAL); \
+	failed=0; \
+	for proof in $(FORMAL_PROOFS); do \
+	  copy=$(GRADE_FORMAL)/$$proof.sby; \
+	  cp formal/$$proof.sby $$copy; \
+	  for file in pdm150/rtl/*.sv; do \
+	    name=$$(basename $$file); \
+	    sed -i -e "s#^rtl/$$name\$$#$$file#" -e "s#^~fault: rtl/$$name\$$#~fault: $$file#" $$copy; \
+	  done; \
+	  if [ $$proof = regs ]; then \
+	    sed -i "s#--top regs_harness#--top regs_harness -G ID_VALUE=$(GRADE_ID)#" $$copy; \
+	    grep -q "ID_VALUE=$(GRADE_ID)" $$copy || { echo "pdm150-formal: the ID value was not set in $$copy"; failed=1; }; \
+	  fi; \
+	  for task in prove reach; do \
+	    log=$(GRADE_FORMAL)/$${proof}_$$task.log; \
+	    TMPDIR=/tmp sby -f -d $(GRADE_FORMAL)/$${proof}_$$task $$copy $$task > $$log 2>&1; \
+	    rc=$$?; \
+	    status=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$log); \
+	    printf "%-10s %-6s %s\n" $$proof $$task "$${status:-ERROR}"; \
+	    if [ $$rc -ne 0 ]; then grep -E "failed|Unreached|ERROR" $$log | head -5; failed=1; fi; \
+	  done; \
+	done; \
+	exit $$failed

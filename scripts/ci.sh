@@ -54,6 +54,14 @@ step metal-function signoff run eco/pdm_metal.toml --only lock,design,bench,cove
   --out build/metal/signoff_function
 step metal-xcheck make --no-print-directory metal-xcheck
 step metal-parser make --no-print-directory metal-parser-check
+step eco-parser make --no-print-directory eco-parser-check
+
+# Release 2.0, the 150 MHz grade, patches the locked bench with its ID value
+step pdm150-source make --no-print-directory pdm150-source
+step pdm150-function signoff run signoff/pdm150.toml --only lock,design,bench,coverage,mutants \
+  --out build/pdm150/signoff_function
+step pdm150-formal make --no-print-directory pdm150-formal
+step pdm150-xcheck make --no-print-directory pdm150-xcheck
 
 # ----------------------------------------------------------------------------
 # Placed design
