@@ -160,8 +160,8 @@ pdm150-picture:
 # Formal proofs
 # -----------------------------------------------------------------------------
 
-# The proofs of formal/ on the grade's RTL: each of its own files replaces
-# the file of that name in a copy of the proof, and the register proof reads
+# The proofs of formal/ on the grade's RTL: each of its own files in its
+# design file replaces the file of that name in a copy of the proof, and the register proof reads
 # the grade's ID value at 0x6. Planted faults are release 1.3's and stay with
 # make formal-faults.
 GRADE_FORMAL = $(GRADE_HOME)/formal
@@ -175,7 +175,7 @@ pdm150-formal:
 	for proof in $(FORMAL_PROOFS); do \
 	  copy=$(GRADE_FORMAL)/$$proof.sby; \
 	  cp formal/$$proof.sby $$copy; \
-	  for file in pdm150/rtl/*.sv; do \
+	  for file in $(filter pdm150/%,$(GRADE_RTL)); do \
 	    name=$$(basename $$file); \
 	    sed -i -e "s#^rtl/$$name\$$#$$file#" -e "s#^~fault: rtl/$$name\$$#~fault: $$file#" $$copy; \
 	  done; \
