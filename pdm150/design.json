@@ -9,16 +9,16 @@
     "rtl/sram_2p_256x32.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/pdm_input.sv",
-    "rtl/pdm_store.sv",
-    "rtl/pdm_cmul.sv",
+    "pdm150/rtl/pdm_store.sv",
+    "pdm150/rtl/pdm_cmul.sv",
     "rtl/pdm_accum.sv",
     "rtl/pdm_norm.sv",
-    "rtl/pdm_cordic.sv",
+    "pdm150/rtl/pdm_cordic.sv",
     "rtl/pdm_unwrap.sv",
     "rtl/pdm_outbuf.sv",
     "pdm150/rtl/pdm_regs.sv",
     "rtl/pdm_cfg_rx.sv",
-    "rtl/pdm.sv"
+    "pdm150/rtl/pdm.sv"
   ],
   "inc": [],
   "clocks": [
