@@ -430,16 +430,24 @@ released through a two-stage synchronizer in their own domain. While
 its port. Each reset must stay low for at least the length given below, from a
 running clock.
 
-=========== ============================================== =====================
+=========== ============================================== =========================
 Reset       Minimum length                                 Reason
-=========== ============================================== =====================
-rst_core_n  20 ``clk_core`` cycles (148 ns, over 7          ``clk_cfg`` side of
-            ``clk_cfg`` cycles)                             both handshakes
+=========== ============================================== =========================
+rst_core_n  20 ``clk_core`` cycles (148.1 ns at 135 MHz,   answers of the ``clk_cfg``
+            133.3 ns at 150 MHz)                           side cross back before
+                                                           the core acts
+rst_cfg_n   4 ``clk_cfg`` cycles (80 ns, over 10           ``clk_core`` side of
+            ``clk_core`` cycles at 135 MHz, 12 at 150 MHz)  both handshakes
                                                            returns to idle
-rst_cfg_n   4 ``clk_cfg`` cycles (80 ns, over 10            ``clk_core`` side of
-            ``clk_core`` cycles)                            both handshakes
-                                                           returns to idle
-=========== ============================================== =====================
+=========== ============================================== =========================
+
+The core reset need not outlast the ``clk_cfg`` side's handshakes, only its
+answers to the reset, which come within three ``clk_cfg`` edges (60 ns) and
+then take three ``clk_core`` edges to cross back. The core acts first on the
+third ``clk_core`` edge after release, so a reset of N cycles of period T
+needs N > 60 ns / T + 1, which is 10 cycles at 7.407 ns and 11 at 6.666 ns.
+The derivation is given in the interface specification, section "150 MHz
+grade".
 
 A core reset alone clears the pipeline, the output buffer (words in flight are
 lost), the credits (back to 8), the sweep state (out of sync), the received
@@ -753,3 +761,153 @@ and tied to the group's low tie, which leaves the OR in place as a buffer of
 the old D. A release that rebuilds all layers writes the ID into the RTL
 itself, with its own release in the base-release field and a metal revision
 of zero.
+
+150 MHz grade
+=============
+
+Release 2.0 is a grade of the block for a 150 MS/s beat ADC, with
+``clk_core`` at 150 MHz (6.666 ns) and every other figure of the
+specification unchanged, the port budgets included. It is a drop-in for
+release 1.4: the outline, keep-out, pins and TopMetal1 straps are those of
+release 1.4's LEF view, and the register map, latency (21 cycles), credits (8)
+and output FIFO depth are release 1.4's, with ``in_ready`` and ``out_valid``
+on the same edges. No pipeline stage is added. The grade's own files are in
+``pdm150/``: its design file, the units that differ from release 1.4, its
+constraint set, its flow configuration and its pin table.
+
+Constraints
+-----------
+
+The grade's constraint set in ``pdm150/constraints`` is release 1.3's with
+the ``clk_core`` period at 6.666 ns. The bounds of the crossings and of the
+reset ports are one grade period (6.666 ns), and the scan ports' bound in
+functional mode is the 8 ns outside the block plus one period (14.666 ns).
+Every project check that reads a mode's constraints takes the set and the
+limits file as arguments and fails when the set's clock periods differ from
+the limits.
+
+Paths at 6.666 ns
+-----------------
+
+Release 1.4's RTL was built through placement at 6.666 ns with the grade's
+constraints and release 1.3's flow, and the worst path of each pair of
+launching and capturing units was read at the slow corner on both cell
+Liberty revisions (Avocet-PDM run record 031). The following table gives the
+classes that decide the grade, on revision 0.1.4 with placement estimates.
+
+================================== ============ ============ =====================
+Class                              Placed,      After the    Cells, fanout,
+                                   ideal clocks tree         wire
+================================== ============ ============ =====================
+SRAM read into the E2 capture      +0.065 ns    +0.472 ns    3, 1, 658 um
+``u_store`` to ``u_cmul`` (E4)     +0.097 ns    +0.155 ns    25, 8, 1,404 um
+``u_norm`` to ``u_cordic`` (E11)   +0.081 ns    +0.175 ns    20, 8, 1,140 um
+``u_cordic`` stages                +0.212 ns    +0.162 ns    21, 8, 1,109 um
+``u_norm`` E8 to E9                +0.147 ns    +0.240 ns    22, 8, 807 um
+input stream into ``u_input``      +0.297 ns    +0.118 ns    9, 7, 991 um
+accumulator loop                   +1.015 ns    +0.820 ns    22, 8, 943 um
+================================== ============ ============ =====================
+
+After the tree the SRAMs were already clocked 0.6 ns early (see below).
+Release 1.3 lost about 0.3 ns between its placed figure and sign-off on
+0.1.4, so every logic class under about +0.3 ns at placement needs help. The
+accumulator loop keeps ample slack and stays a one-cycle loop.
+
+RTL changes
+-----------
+
+Two units change. Both are exact, so the grade stays bit-exact with the
+reference model.
+
+Booth recoding in E3. Each channel's E4 stage forms radix-4 Booth rows of
+``a*c``, ``b*d``, ``b*c`` and ``-(a*d)`` from the E3 registers. In release
+1.4 the prior values ``c`` and ``d`` are recoded inside E4, and every
+operand bit and digit fans out to the rows of both products, across 1.4 to
+1.8 mm of wire from the store's channel to the multipliers. This class was
++0.097 ns after placement in the trial and -0.361 ns in a second placement of
+the same RTL, the least stable of the block. The recoding (one, two and sign
+of each digit) moves into E3, the bank-mux stage, which kept +3.08 ns, and
+the E3 registers are duplicated, one copy of the current bin and the digits
+for ``re`` and one for ``im``. The ``im`` copy of ``d``'s digits carries its
+sign already inverted for ``-(a*d)``, so E4 has no negate input. E3 grows from
+64 to 160 flops in each channel, 192 flops in all. The copies are kept apart
+in synthesis, which would otherwise merge registers with equal inputs.
+
+Zero test of the CORDIC's second iteration. Each CORDIC stage performs two
+iterations, and each iteration selects its result by the sign of Y and by
+``Y == 0``. In release 1.4 the second iteration's zero test reads the first
+iteration's selected result, so it waits for that iteration's carries and
+select. The grade takes it from the first iteration's operands instead:
+``Y - (X >> i)`` is zero when ``Y == X >> i``, and ``Y + (X >> i)`` is zero when
+every bit of ``Y ^ (X >> i)`` equals the next lower bit of ``Y | (X >> i)``.
+Logic moves within the stage only, and no flop is added. A form that also
+computed the second iteration for both first outcomes in parallel gave no
+better placed slack for about 6,000 more cells, and was not taken.
+
+Pipeline
+--------
+
+The grade's pipeline is release 1.4's, edge for edge. The following table
+gives what each stage holds where it differs from the section "Pipeline".
+
+====== ============= ===========================================================
+Edge   Unit          Work in the grade
+====== ============= ===========================================================
+E3     pdm_store     bank mux, Booth digits of ``c`` and ``d``, one operand copy
+                     for each product
+E4     pdm_cmul      Booth rows from the registered digits, reduced to carry-save
+E11    pdm_cordic    iterations 0 and 1, the second zero test from the first
+...    pdm_cordic    operands, in every stage
+====== ============= ===========================================================
+
+SRAM clock offsets
+------------------
+
+The SRAM reads are registered at the macro pins already. At the slow corner
+the read takes 5.27 to 5.40 ns from the clock (5.53 to 5.67 ns with the late
+derate), and the capture register's setup is 0.35 ns, so with the 0.22 ns of
+uncertainty no register placement closes 6.666 ns with margin. Each SRAM is
+therefore clocked 0.6 ns ahead of the registers (``SRAM_CLOCK_ADVANCE``). The
+SRAM leaf buffers hang on a trunk of their own, driven by a buffer beside the
+tree's root, and the balancing puts that trunk 0.6 ns ahead of the latest
+register branch at the slow corner. At the fast corner the same cells give
+about half the offset.
+
+The advance is paid for at the SRAM inputs, which have the whole period less
+the offset. The following table gives the budget at the slow corner, with the
+Liberty's setup and hold ranges of the macros.
+
+================= ==================== ==================== =========================
+SRAM pin          Setup (slow)         Hold (slow)          Effect of the advance
+================= ==================== ==================== =========================
+address           -1.27 to -0.07 ns    0.17 to 1.38 ns      setup has over 4 ns left
+write data, mask  -1.09 to -0.34 ns    0.45 to 1.20 ns      setup has over 4 ns left
+enables           -0.61 to +0.97 ns    -0.17 to +0.94 ns    0.6 ns less setup, from
+                                                            E1 registers one gate away
+read data out     5.27 to 5.40 ns      1.87 ns (fast)       0.6 ns more for the read,
+                  (clock to output)                         hold needs none
+================= ==================== ==================== =========================
+
+The hold of the inputs gains the same offset, so fewer delay cells are
+needed in front of the pins, and the read data's clock-to-output at the fast
+corner (1.87 ns) is far above the offset, so the capture registers need no
+hold delay. The phase store shares the SRAM trunk and is read at E17 into a
+register beside its pins in the same way. ``make pdm150-sram-budget`` reports
+each SRAM's offset from the mean register arrival and the worst setup and
+hold of its inputs and read data at three corners on both revisions, and
+fails on a negative slack.
+
+Floorplan
+---------
+
+The grade keeps release 1.3's floorplan scripts, so the SRAM column, the
+phase store, the power grid and the keep-out are where they were. The three
+short TopMetal1 ``VDD`` straps at the west edge follow the SRAM column, so the
+column's position is part of the drop-in, and no macro moved. The pins are
+not placed by the pin placer: ``pdm150/scripts/pins.tcl`` places each signal
+pin at its position in ``pdm150/dropin.txt``, a table written from release
+1.4's LEF view by ``scripts/dropin.py``. ``make check-dropin`` writes the LEF
+of a database as the hand-off view is written and compares its outline,
+pins, straps and keep-out with the table. It runs on the floorplan, where a
+difference stops the build, and again on the final database and the final
+LEF view.

@@ -101,7 +101,7 @@ pdm150-classes:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-.PHONY: pdm150-signoff pdm150-timing-rev pdm150-check-clocks pdm150-scan-shift pdm150-xcheck \
+.PHONY: pdm150-signoff pdm150-sram-budget pdm150-timing-rev pdm150-check-clocks pdm150-scan-shift pdm150-xcheck \
         pdm150-dropin pdm150-views pdm150-views-check pdm150-picture
 
 GRADE_CHECK_VARS = PDM_LIMITS=signoff/pdm150.limits.toml CHECK_SPEF_DIR=$(GRADE_SIGNOFF)/parasitics
@@ -117,6 +117,36 @@ pdm150-scan-shift:
 
 pdm150-xcheck:
 	XCHECK_DESIGN=$(GRADE_DESIGN_FILE) XCHECK_BUILD=$(GRADE_HOME)/xcheck bash scripts/xcheck.sh
+
+# Each SRAM's clock offset from the mean register arrival, and the worst
+# setup and hold of its inputs and of its read data, at three corners on both
+# cell Liberty revisions, from sign-off's extraction
+GRADE_BUDGET = $(GRADE_HOME)/sram_budget
+BUDGET_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+BUDGET_LIBS = rev013:$(FLOW_HOME)/platforms/ihp-sg13g2/lib rev014:$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+pdm150-sram-budget:
+	@mkdir -p $(GRADE_BUDGET); \
+	for set in $(BUDGET_LIBS); do \
+	  for pair in $(BUDGET_CORNERS); do \
+	    corner=$${pair%%:*}; name=$${pair#*:}; \
+	    BUDGET_ODB=$(GRADE_FINAL_ODB) BUDGET_SPEF=$(GRADE_SIGNOFF)/parasitics/$$name.spef BUDGET_CORNER=$$corner \
+	    BUDGET_CELL_LIB=$${set#*:}/sg13g2_stdcell_$$name.lib PDM_CONSTRAINTS=$(GRADE_CONSTRAINTS) \
+	      timeout 900 openroad -no_splash -exit -threads 2 pdm150/scripts/sram_budget.tcl \
+	      > $(GRADE_BUDGET)/$${set%%:*}_$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait; \
+	status=0; \
+	for set in $(BUDGET_LIBS); do \
+	  for pair in $(BUDGET_CORNERS); do \
+	    log=$(GRADE_BUDGET)/$${set%%:*}_$${pair%%:*}.log; \
+	    echo "$${set%%:*}:"; grep "^BUDGET" $$log || echo "BUDGET FAIL: no figures in $$log"; \
+	    grep -q "^BUDGET PASS" $$log || status=1; \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then echo "SRAM BUDGET PASS"; else echo "SRAM BUDGET FAIL"; fi; \
+	exit $$status
 
 # The final abstract compared with release 1.4's, beside the final database
 pdm150-dropin:
@@ -135,6 +165,7 @@ pdm150-signoff: pdm150-eco pdm150-source
 	$(MAKE) --no-print-directory pdm150-scan-shift || status=1; \
 	$(MAKE) --no-print-directory pdm150-xcheck || status=1; \
 	$(MAKE) --no-print-directory pdm150-timing-rev || status=1; \
+	$(MAKE) --no-print-directory pdm150-sram-budget || status=1; \
 	$(MAKE) --no-print-directory pdm150-dropin || status=1; \
 	exit $$status
 
