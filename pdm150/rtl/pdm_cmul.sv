@@ -48,7 +48,7 @@ module pdm_cmul
   // adds the +1 of each complemented term.
   function automatic logic [PRODUCT_ROWS-1:0][PRODUCT_WIDTH-1:0] product_rows(
     input logic [SAMPLE_WIDTH-1:0] x,
-    input logic [DIGITS-1:0][2:0]  digits
+    input logic [3*DIGITS-1:0]     digits
   );
     logic [TERM_WIDTH-1:0]                      single;
     logic [TERM_WIDTH-1:0]                      double;
@@ -62,9 +62,9 @@ module pdm_cmul
     double     = {x, 1'b0};
     correction = SIGN_OFFSET;
     for (int k = 0; k < DIGITS; k++) begin
-      one             = digits[k][0];
-      two             = digits[k][1];
-      flip            = digits[k][2];
+      one             = digits[3*k];
+      two             = digits[3*k + 1];
+      flip            = digits[3*k + 2];
       term            = ({TERM_WIDTH{one}} & single) | ({TERM_WIDTH{two}} & double);
       term            = term ^ {TERM_WIDTH{flip}};
       rows[k]         = PRODUCT_WIDTH'({~term[TERM_WIDTH-1], term[TERM_WIDTH-2:0]}) << (2 * k);

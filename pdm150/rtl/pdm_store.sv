@@ -37,13 +37,13 @@ module pdm_store
   );
     logic [SAMPLE_WIDTH:0]   recode_bits;
     logic [2:0]              triple;
-    logic [DIGITS-1:0][2:0]  digits;
+    logic [3*DIGITS-1:0]     digits;
     recode_bits = {value, 1'b0};
     for (int k = 0; k < DIGITS; k++) begin
-      triple       = recode_bits[2*k +: 3];
-      digits[k][0] = triple[1] ^ triple[0];
-      digits[k][1] = (triple == 3'b100) || (triple == 3'b011);
-      digits[k][2] = triple[2] ^ negate;
+      triple          = recode_bits[2*k +: 3];
+      digits[3*k]     = triple[1] ^ triple[0];
+      digits[3*k + 1] = (triple == 3'b100) || (triple == 3'b011);
+      digits[3*k + 2] = triple[2] ^ negate;
     end
     return digits;
   endfunction
