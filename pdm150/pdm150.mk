@@ -224,3 +224,13 @@ pdm150-formal:
 	  done; \
 	done; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Lint
+# -----------------------------------------------------------------------------
+
+.PHONY: pdm150-lint
+
+pdm150-lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module pdm scripts/lint.vlt \
+	  $(addprefix -v ,$(BENCH_MODELS)) $(GRADE_RTL)

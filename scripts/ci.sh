@@ -57,6 +57,7 @@ step metal-parser make --no-print-directory metal-parser-check
 step eco-parser make --no-print-directory eco-parser-check
 
 # Release 2.0, the 150 MHz grade, patches the locked bench with its ID value
+step pdm150-lint make --no-print-directory pdm150-lint
 step pdm150-source make --no-print-directory pdm150-source
 step pdm150-function signoff run signoff/pdm150.toml --only lock,design,bench,coverage,mutants \
   --out build/pdm150/signoff_function
