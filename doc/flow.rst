@@ -41,7 +41,9 @@ covers the frozen outline ``flow/outline.mk``. When a stamp differs,
 the stage's results and those of every later stage are removed and ORFS makes
 them again. When it matches, the results are touched in stage order, so that
 ORFS's own date rules find nothing to rebuild in a checkout with fresh file
-dates.
+dates. Synthesis's results include ``clock_period.txt``, which ORFS remakes
+from the constraints' date and which the stamps of release 1.3 left out, so
+a restored build folder under a fresh checkout synthesized again.
 
 ``config.mk`` is read section by section under its ruled titles. A setting
 under "Clock tree" reruns the flow from the clock tree, one under "Placement"
@@ -764,3 +766,73 @@ sign-off verdict                    PASS
 
 The run records in ``runs/`` hold the figures of every run that decided
 something, and what failed in it.
+
+150 MHz grade
+=============
+
+The grade runs ``flow/flow.mk``'s stages in a build folder of its own
+(``build/pdm150``), from the targets of ``pdm150/pdm150.mk`` (``make
+pdm150-synth`` to ``make pdm150-eco``, and ``make pdm150-signoff``). They pass
+``flow.mk`` the grade's design file (``PDM_DESIGN``), its constraint set
+(``PDM_CONSTRAINTS``), its configuration ``pdm150/config.mk`` and its stage
+inputs, and pin the grade at six threads, so that it runs beside release
+1.3's build at eight. ``pdm150/config.mk`` includes ``flow/config.mk`` and sets
+again only what differs, in the following table.
+
+========================== ========== ============================================
+Setting                    Section    Value and reason
+========================== ========== ============================================
+``SDC_FILE``               sources    ``pdm150/constraints/pdm_flow.sdc``
+``ABC_CLOCK_PERIOD_IN_PS`` synthesis  6666
+``LOAD_ADDITIONAL_FILES``  synthesis  0, so that the platform adds no pad library,
+                                      from which ABC took input pads as buffers
+                                      and placement stopped with RSZ-2001
+``FOOTPRINT_TCL``          floorplan  ``pdm150/scripts/pins.tcl``, pins from
+                                      release 1.4's positions
+``PRE_IO_PLACEMENT_TCL``   placement  empty, because with every pin placed the pin
+                                      placer has nothing to do, and release 1.3's
+                                      pin regions would stop it
+``SRAM_CLOCK_ADVANCE``     clock tree 0.6 ns
+========================== ========== ============================================
+
+Pins. ``pdm150/scripts/pins.tcl`` runs after the tracks are made, reads
+every signal pin of ``pdm150/dropin.txt`` and places it with ``place_pin``
+on its layer and shape, and fails on a pin that is missing on either side or
+comes out with another shape. ORFS skips the pin placer when
+``FOOTPRINT_TCL`` is set, and its global placement without pins finds every
+pin placed. The ``VDD`` and ``VSS`` pins are the power grid's TopMetal1
+straps, made by release 1.3's ``pdn.tcl`` around release 1.3's macro
+placement.
+
+Drop-in check. ``make check-dropin ODB=...`` writes the abstract LEF of a
+database as ``views.tcl`` writes the hand-off view (obstructions over the
+die less the keep-out on Metal1 to Metal5) with
+``pdm150/scripts/dropin_lef.tcl``, and ``scripts/dropin.py`` compares its
+size, every pin shape (signal pins and supply straps) and the keep-out with
+the table. It fails on a difference, on an unreadable line and on a LEF
+without the keep-out's opening. ``make pdm150-floorplan`` runs it on the
+floorplan, so a moved pin or strap stops the build there, and ``make
+pdm150-signoff`` on the final database. On the grade's floorplan the LEF
+came out byte-identical to release 1.4's view. It was seen failing on a pin
+moved by one track, on a short ``VDD`` strap moved by 2.28 um and on a
+database without the keep-out's obstructions.
+
+SRAM clock advance. With ``SRAM_CLOCK_ADVANCE`` set, ``clock_tree.tcl``
+hangs the SRAM leaf buffers on a trunk of their own, driven by a buffer
+beside the root, and ``clock_balance.tcl`` balances that trunk the given time
+ahead of the latest register branch at the slow corner. Unset, both scripts
+build release 1.3's tree, and release 1.3's clock tree stage gave a database
+byte-identical to run 51's with them. A first form hung the SRAM trunk on the
+mux's output net, whose long wire to the SRAM column delayed every branch by
+up to 0.9 ns (run 54, record 031).
+
+Constraint sets. ``scripts/timing_rev.tcl``, ``scripts/check_clocks.tcl``,
+``scripts/mode_sdc.tcl``, ``flow/scripts/views_sdc.tcl``,
+``flow/scripts/eco_clock.tcl`` and ``flow/scripts/eco_routed.tcl`` read a
+mode's constraints from ``PDM_CONSTRAINTS`` (default ``flow/constraints``),
+and the timing and clock checks fail when a clock of the constraints has
+another period than the limits file ``PDM_LIMITS`` gives
+(``scripts/clock_limits.tcl``). The ECO stage's ``net_of_message`` now takes
+a router message's net name whole (``make eco-parser-check`` on the recorded
+router stops), and release 1.3's ECO stage gave a byte-identical database
+with the changed scripts.

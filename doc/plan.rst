@@ -437,8 +437,8 @@ rst_core_n  20 ``clk_core`` cycles (148.1 ns at 135 MHz,   answers of the ``clk_
             133.3 ns at 150 MHz)                           side cross back before
                                                            the core acts
 rst_cfg_n   4 ``clk_cfg`` cycles (80 ns, over 10           ``clk_core`` side of
-            ``clk_core`` cycles at 135 MHz, 12 at 150 MHz)  both handshakes
-                                                           returns to idle
+            ``clk_core`` cycles at 135 MHz and 12 at       both handshakes
+            150 MHz)                                       returns to idle
 =========== ============================================== =========================
 
 The core reset need not outlast the ``clk_cfg`` side's handshakes, only its
