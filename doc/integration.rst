@@ -42,7 +42,9 @@ not measured again. Figures labelled run 32 belong to release 1.1, and those
 labelled run 27 were read on a build of release 1.0, which has the same
 outline, macro placement and power grid but the old clock trees and a
 seven-entry output FIFO. Where a figure was measured for these notes rather
-than taken from sign-off, the table that holds it says so.
+than taken from sign-off, the table that holds it says so. Release 2.0, the
+150 MHz grade, has the same outline, keep-out, pins and straps on new base
+layers, and section 11 gives what differs for the chip.
 
 Hand-off views
 ==============
@@ -498,6 +500,46 @@ its own database, and its Liberty models differ from release 1.3's only in
 the setup arcs of ``cfg_addr`` and ``cfg_req``, which grow by up to 0.70 ns
 through the ID decode (0.1.4, slow corner, run 51), well inside the
 port's 8 ns input budget.
+
+Release 2.0, the 150 MHz grade
+==============================
+
+Release 2.0 is the same block for ``clk_core`` at 150 MHz (6.666 ns), on new
+base layers, for a chip that takes a 150 MS/s beat ADC. It drops into
+release 1.4's place: its outline, keep-out, pins (names, layers, shapes and
+positions) and TopMetal1 straps are release 1.4's, as the comparison with
+release 1.4's LEF view shows at the floorplan and on the final database
+(``make check-dropin``), so the chip's floorplan and TopMetal2 feed grid stay
+as they are. The following table gives what the chip changes to use the
+grade.
+
+==================== =============================== ================================
+Item                 Release 1.4                     Release 2.0
+==================== =============================== ================================
+``clk_core``         135 MHz (7.407 ns)              150 MHz (6.666 ns)
+core reset           20 ``clk_core`` cycles, 148.1   20 ``clk_core`` cycles,
+                     ns                              133.3 ns
+register-port reset  4 ``clk_cfg`` cycles, 80 ns     4 ``clk_cfg`` cycles, 80 ns
+ID at 0x6            0x000A1301                      0x000A2000
+hand-off views       ``build/metal/views``           ``build/pdm150/views``
+==================== =============================== ================================
+
+The following stay as they are: the pins and straps, the register map and
+its timing, ``clk_cfg`` at 50 MHz and scan shift at 25 MHz, the port budgets
+in ns (3.3 ns on the input stream, 3.7 ns on the output stream, 8.0 ns on
+the register port and scan against ``clk_cfg``), and the latency in cycles
+(21 cycles from a segment's last bin to its word), the credits (8) and one
+bin pair a cycle. A word therefore leaves 140 ns after its segment's last
+bin, against 156 ns at 135 MHz. Software tells the grade from release 1.4
+by the base-layer release field of ID (0x20 against 0x13). The 133.3 ns of
+the core reset is enough, because the core reset must outlast only the
+``clk_cfg`` side's answers to it, 11 ``clk_core`` cycles at 6.666 ns
+(section "150 MHz grade" of the interface specification).
+
+Inside the block each SRAM is clocked about 0.6 ns ahead of the registers at
+the slow corner, which shows in no port arc, and the grade's Liberty models
+are written for the grade's clock. The grade takes more power at its higher
+clock (the sign-off figures are in the release notes).
 
 Limitations and open items
 ==========================

@@ -56,5 +56,11 @@ Each run of the flow that decided something is listed here; the records beside t
 | 50 | 2026-12-26 | make metal-release on run 49's database (1e0eae5): sign-off of release 1.4's configuration, 30 passed, record not yet written; every project check passed, timing on 0.1.4 passed | +0.35 | 0.00 | +0.066 | - | 0 deck markers | 1,033,561 | 029 |
 | 51 | 2026-12-26 | clean build of 87b7d73, release 1.4 and release 1.3 in one make signoff; release 1.3 byte-identical to run 45, SIGNOFF PASS 28; release 1.4 (ID register in metal) SIGNOFF PASS 29 with the frozen comparison; every project check passed on both, timing on 0.1.4 passed on both | +0.35 | 0.00 | +0.066 | 0 | 0 deck markers | 1,033,561 | 030 |
 | 52 | 2026-12-26 | clean build of the release commit 7cea398 with the release bars, both releases: SIGNOFF PASS 29 (release 1.3) and 30 (release 1.4), every project check passed, final databases equal to run 51's | +0.35 | 0.00 | +0.066 | 0 | 0 deck markers | 1,033,561 | 030 |
+| 53 | 2026-12-26 | trial of release 1.4's RTL at 6.666 ns with the grade's constraints and release 1.3's flow, detailed placement; path classes on both revisions | +0.06 | 0.00 | not read | - | not run | 998,641 | 031 |
+| 54 | 2026-12-26 | trial clock tree with the SRAMs 0.6 ns ahead, SRAM trunk on the mux's output net: every branch up to 0.9 ns later; not kept | +0.123 | 0.00 | +0.060 | - | not run | not kept | 031 |
+| 55 | 2026-12-26 | trial clock tree with the SRAM trunk behind a buffer of its own; SRAM reads +0.47 to +0.49 ns | +0.138 | 0.00 | +0.060 | - | not run | not read | 031 |
+| 56 | 2026-12-26 | trial global route of run 55, no overflow; not routed further | +0.012 | 0.00 | +0.053 | 0 | not run | not read | 031 |
+| 57 | 2026-12-26 | grade with the ID in the RTL (7a9d021) through the ECO stage and a full sign-off: 28 passed, rtl and record failed (RTL changed under the build, no record yet), four-state check failed to compile the next RTL | +0.33 | 0.00 | +0.059 | 0 | 0 deck markers | 1,035,310 | 032 |
+| 58 | 2026-12-26 | grade with the RTL changes (c909776) through the ECO stage, no routed repair round needed | +0.141 (ECO, 0.1.4) | 0.00 | +0.030 (ECO, 0.1.4) | 0 | 0 router markers | 1,039,603 | 032 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 45 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1, the SRAMs and the 72 spare groups as orange boxes; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 45 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them.
