@@ -580,6 +580,45 @@ The following is not checked by the testbench:
 - Other values of ``CORDIC_ITERATIONS``. The bench follows the default of 12
   through ``CORDIC_ITERATIONS`` in ``pdm_tb_pkg`` and must be changed with it.
 
+150 MHz grade
+=============
+
+The grade is verified with the locked testbench and model, with only
+``pdm150/id_bench.patch`` applied to a copy (``make pdm150-source``). The
+patch is release 1.4's test patch with the grade's ID value, 0x000A2000, in
+the bench's register model, and nothing else changed. Sign-off runs the
+twelve runs at the grade's period of 6.666 ns on the RTL and on the
+synthesized and final netlists, and its coverage and mutants on the grade's
+RTL. CI runs the function groups of ``signoff/pdm150.toml``, the grade's lint,
+its proofs and its four-state check beside those of releases 1.3 and 1.4.
+
+The proofs of section "Formal proofs" run on the grade's files with ``make
+pdm150-formal``: each proof is copied with the grade's own files in place of
+release 1.3's, and the register proof reads ID at 0x6 through the harness
+parameter ``ID_VALUE``, which is zero for release 1.3. All five proofs and
+their covers pass on the grade. With ``ID_VALUE`` left at zero the register
+proof fails on the grade's RTL at ``f_read_id`` in two steps, and the ID
+checks of the patched bench fail on release 1.4's RTL (a read of 6 gives
+0x000A1301 where 0x000A2000 is expected). The four-state check runs on the
+grade's design file (``make pdm150-xcheck``).
+
+The following checks of the grade were seen to fail once on a bad input.
+
+======================== =========================================== ==================================
+Check                    Bad input                                   Result
+======================== =========================================== ==================================
+``make check-dropin``    a pin moved by one Metal3 track, a short    DROPIN FAIL, the row named
+                         ``VDD`` strap moved by 2.28 um, a database
+                         without the keep-out's obstructions
+0.1.4 timing check       the 7.407 ns constraint set against the     REV FAIL in every functional
+                         grade's limits                              session, period mismatch
+clock check              the same                                    CLOCK CHECK FAIL, 2 problems
+SRAM budget              release 1.3's layout timed at 6.666 ns      BUDGET FAIL, SRAM y1 read
+                                                                     -0.162 ns at the slow corner
+ECO parser check         release 1.3's ``net_of_message``            ECO PARSER FAIL, names cut to one
+                                                                     character
+======================== =========================================== ==================================
+
 Scan shift simulation
 =====================
 
