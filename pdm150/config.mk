@@ -54,3 +54,9 @@ export PRE_IO_PLACEMENT_TCL =
 # Each SRAM is clocked this much (ns) ahead of the registers, so that its read
 # data reaches the capture registers at its pins within the shorter period.
 export SRAM_CLOCK_ADVANCE = 0.6
+
+# The branches are balanced to the 80th percentile of their arrivals instead
+# of the latest, which the grade's far E3 and E4 gates in channel Y set 0.16 ns
+# later. Balanced to the latest, the mean register insertion came out at
+# 1.903 ns at sign-off against a limit of 1.8 ns (run 58).
+export BALANCE_QUANTILE = 0.8

@@ -313,8 +313,22 @@ if {$advance > 0.0} {
   lassign [spread $register_means] low high
 }
 
-set ::balance_tally [dict create]
+# With BALANCE_QUANTILE set (0 to 1), the target is that quantile of the
+# register branch means instead of the latest one, so that a few far
+# branches do not delay every register.
 set target $high
+if {[info exists ::env(BALANCE_QUANTILE)] && $::env(BALANCE_QUANTILE) < 1.0} {
+  set ranked_means $means
+  if {$advance > 0.0} {
+    set ranked_means $register_means
+  }
+  set ranked [lsort -real [dict values $ranked_means]]
+  set target [lindex $ranked [expr {int($::env(BALANCE_QUANTILE) * ([llength $ranked] - 1))}]]
+  utl::info FLW 966 [format "Clock balance: target %.3f ns at quantile %s of the branch means, latest %.3f ns." \
+    $target $::env(BALANCE_QUANTILE) $high]
+}
+
+set ::balance_tally [dict create]
 set mux_net [[$mux_cell findITerm X] getNet]
 for {set round 0} {$round < $::balance_rounds} {incr round} {
   set ::needs [dict create]
