@@ -705,3 +705,13 @@ Findings that the builds raised follow them.
      - The SRAM trunk is driven by a buffer of its own beside the root.
      - The clock balance of run 55 and the insertion of the closing run.
      - open
+   * - G7
+     - Balancing every branch to the latest one let the grade's far E3 and
+       E4 gates of channel Y, 0.16 ns later than the 80th percentile, set
+       the whole tree's insertion: 1.903 ns at sign-off against the limit of
+       1.8 ns (run 58).
+     - serious
+     - The grade balances to the 80th percentile of the branch means
+       (``BALANCE_QUANTILE``), release 1.3 to the latest as before.
+     - The mean insertion and the slack of the closing run.
+     - open

@@ -83,3 +83,44 @@ untouched classes fell in the same placement (input stream +0.246 to +0.013
 ns, CORDIC +0.100 to +0.034 ns), so the block's worst placed slack fell
 from +0.081 to +0.013 ns. No second placement was made to measure that
 spread, run 58 closed without it, and the change was not taken.
+
+4. Sign-off of run 58 and the clock balance target (runs 59 to 61)
+===================================================================
+
+Run 58's final database was signed off with ``signoff/pdm150.toml`` in the
+working checkout. Every check of layout, decks, timing, power and function
+passed, and the goals failed on the mean register insertion.
+
+.. code-block:: text
+
+   FAIL  goals        9 of 10 items passed, 0 s
+           fail clock_latency_ns: 1.9034 (at most 1.8)
+   SIGNOFF FAIL pdm150 (not signed off): 28 passed; failed: goals, record; not applicable: frozen, rebuilt, levels, faults
+
+Its other figures were setup +0.296 ns and hold +0.054 ns (0.1.3), power
+53.77 mW, clock network power 11.81 mW, clock-pin slew 103.8 ps, port skew
+0.211 ns and 34,495 logic cells. The first closing run, run 59, had been
+started at commit 6f4af0b on the same inputs and was stopped.
+
+The tree balances every branch to the latest one. A listing of the branch
+means before balancing on run 58's placement showed the latest branches at
+the far E3 and E4 gates of channel Y (``u_cmul_y.u_gate_e4``,
+``u_store.u_gate_e3``), 2.021 ns, against a median of 1.791 ns and an 80th
+percentile of 1.861 ns. ``BALANCE_QUANTILE`` balances to a quantile of the
+register branch means instead, and leaves the branches above it as they are.
+The clock tree stage was run again on run 58's placement with each value.
+
+========================= ========== ========== ========== =============
+Target                    Core mean  Setup,     Hold,      Balance cells
+                          (flow)     slow       fast
+========================= ========== ========== ========== =============
+latest branch (run 58)    1.979 ns   +0.106 ns  +0.064 ns  624
+90th percentile (run 60)  1.859 ns   +0.110 ns  +0.057 ns  714
+80th percentile (run 61)  1.823 ns   +0.126 ns  +0.062 ns  543
+========================= ========== ========== ========== =============
+
+Run 58 read 0.962 of the flow's core mean at sign-off, which gives about
+1.75 ns at the 80th percentile and 1.79 ns at the 90th. The grade balances to
+the 80th percentile, which also takes fewer balance cells. The branches
+above it keep up to 0.16 ns of their lateness, and the slack after the tree
+did not fall.

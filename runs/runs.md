@@ -61,6 +61,9 @@ Each run of the flow that decided something is listed here; the records beside t
 | 55 | 2026-12-26 | trial clock tree with the SRAM trunk behind a buffer of its own; SRAM reads +0.47 to +0.49 ns | +0.138 | 0.00 | +0.060 | - | not run | not read | 031 |
 | 56 | 2026-12-26 | trial global route of run 55, no overflow; not routed further | +0.012 | 0.00 | +0.053 | 0 | not run | not read | 031 |
 | 57 | 2026-12-26 | grade with the ID in the RTL (7a9d021) through the ECO stage and a full sign-off: 28 passed, rtl and record failed (RTL changed under the build, no record yet), four-state check failed to compile the next RTL | +0.33 | 0.00 | +0.059 | 0 | 0 deck markers | 1,035,310 | 032 |
-| 58 | 2026-12-26 | grade with the RTL changes (c909776) through the ECO stage, no routed repair round needed | +0.141 (ECO, 0.1.4) | 0.00 | +0.030 (ECO, 0.1.4) | 0 | 0 router markers | 1,039,603 | 032 |
+| 58 | 2026-12-26 | grade with the RTL changes (c909776) through the ECO stage, no routed repair round needed; sign-off 28 passed, goals failed on the mean insertion (1.903 ns), record not yet written | +0.141 (ECO, 0.1.4) | 0.00 | +0.030 (ECO, 0.1.4) | 0 | 0 router markers | 1,039,603 | 032 |
+| 59 | 2026-12-26 | first closing run of 6f4af0b, stopped when run 58's sign-off showed the mean insertion over its limit | - | - | - | - | not run | - | 032 |
+| 60 | 2026-12-26 | clock tree on run 58's placement balanced to the 90th percentile of the branch means: core mean 1.859 ns | +0.110 | 0.00 | +0.057 | - | not run | not read | 032 |
+| 61 | 2026-12-26 | clock tree on run 58's placement balanced to the 80th percentile: core mean 1.823 ns | +0.126 | 0.00 | +0.062 | - | not run | not read | 032 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 45 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1, the SRAMs and the 72 spare groups as orange boxes; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 45 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them.
