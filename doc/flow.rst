@@ -793,6 +793,9 @@ Setting                    Section    Value and reason
                                       placer has nothing to do, and release 1.3's
                                       pin regions would stop it
 ``SRAM_CLOCK_ADVANCE``     clock tree 0.6 ns
+``BALANCE_QUANTILE``       clock tree 0.8, the balance target as a quantile of the
+                                      register branch means (release 1.3: the
+                                      latest branch)
 ========================== ========== ============================================
 
 Pins. ``pdm150/scripts/pins.tcl`` runs after the tracks are made, reads
@@ -820,7 +823,10 @@ database without the keep-out's obstructions.
 SRAM clock advance. With ``SRAM_CLOCK_ADVANCE`` set, ``clock_tree.tcl``
 hangs the SRAM leaf buffers on a trunk of their own, driven by a buffer
 beside the root, and ``clock_balance.tcl`` balances that trunk the given time
-ahead of the latest register branch at the slow corner. Unset, both scripts
+ahead of the register branches' target at the slow corner. With
+``BALANCE_QUANTILE`` set, ``clock_balance.tcl`` takes that quantile of the
+register branch means as its target and leaves later branches as they are.
+Unset, both scripts
 build release 1.3's tree, and release 1.3's clock tree stage gave a database
 byte-identical to run 51's with them. A first form hung the SRAM trunk on the
 mux's output net, whose long wire to the SRAM column delayed every branch by
