@@ -653,7 +653,7 @@ Findings that the builds raised follow them.
        duplicated registers, restructured logic, clock skew and placement.
      - The locked bench with only the ID patch on the grade's RTL and
        final netlist at 6.666 ns.
-     - open
+     - met in run 62 (record 033): the locked bench with only the ID patch passed its twelve runs at 6.666 ns on the grade's RTL and, in sign-off's gatesim, on the synthesized and final netlists, with a latency of 21 cycles and 512 cycles a sweep
    * - G2
      - The common sign-off file's modes and the project's timing, clock and
        mode scripts name the 135 MHz constraints, so the grade's 0.1.4
@@ -674,7 +674,7 @@ Findings that the builds raised follow them.
        against the SRAM input setup and hold at every corner.
      - Each SRAM's clock offset and its input setup and hold at every
        corner in the closing run.
-     - open
+     - met in run 62 (record 033, section 2): ``make pdm150-sram-budget`` gave the store SRAMs 0.43 to 0.62 ns and the phase store 0.74 ns ahead of the mean register arrival at the slow corner, reads at +0.46 to +0.59 ns, and input setup and hold met at every corner on both revisions, the worst input hold +0.063 ns at the fast corner
    * - G4
      - At 6.666 ns the locked bench's core reset of 20 cycles is 133 ns,
        under the 140 ns that the specification gave as its reason.
@@ -695,7 +695,7 @@ Findings that the builds raised follow them.
        and keep-out at the floorplan and on the final LEF.
      - The comparison at the floorplan and on the final LEF, seen failing
        once on a moved pin.
-     - open
+     - met in run 62 (record 033): the drop-in comparison passed at the floorplan and on the final database, the grade's LEF equal to release 1.4's view; it failed on a pin moved by one track, a short ``VDD`` strap moved by 2.28 um and a database without the keep-out's obstructions
    * - G6
      - The SRAM clock trunk hung on the test clock mux's output net, whose
        long wire to the SRAM column slowed every branch of the core tree:
@@ -704,7 +704,7 @@ Findings that the builds raised follow them.
      - serious
      - The SRAM trunk is driven by a buffer of its own beside the root.
      - The clock balance of run 55 and the insertion of the closing run.
-     - open
+     - met in runs 55 and 62: the branch means before balancing were 1.094 to 1.923 ns in run 55, and the mean register insertion of run 62 was 1.717 ns at sign-off
    * - G7
      - Balancing every branch to the latest one let the grade's far E3 and
        E4 gates of channel Y, 0.16 ns later than the 80th percentile, set
@@ -714,4 +714,4 @@ Findings that the builds raised follow them.
      - The grade balances to the 80th percentile of the branch means
        (``BALANCE_QUANTILE``), release 1.3 to the latest as before.
      - The mean insertion and the slack of the closing run.
-     - open
+     - met in run 62 (record 033): mean register insertion 1.717 ns, setup +0.337 ns and hold +0.063 ns at sign-off

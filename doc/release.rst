@@ -1,5 +1,5 @@
 =====================================
-Avocet-PDM release 1.4
+Avocet-PDM release 2.0
 =====================================
 
 .. sectnum::
@@ -7,69 +7,61 @@ Avocet-PDM release 1.4
 Release
 =======
 
-Release 1.4, commit 7cea398, hands over ``pdm``, the
+Release 2.0, the commit that first carries these notes, hands over ``pdm``, the
 polarization-diversity phase demodulator, as an IHP SG13G2 hard macro for
-135 MHz with five SRAMs. It is release 1.3's layout with one change made in
-the metal and via layers alone: a read-only identification register, ID, at
-address 0x6 of the register port, built from twelve spare gates of release
-1.3. Its base layers, every cell and fill cell, its pins and its outline
-are those of release 1.3, and the layers from TopVia1 up are unchanged too.
-Release 1.3 reads zero at 0x6, so a read tells the two apart.
+150 MHz with five SRAMs: a grade of release 1.4 for a 150 MS/s beat ADC, on
+new base layers. It drops into release 1.4's place on the chip, with the
+same outline, keep-out, pins and TopMetal1 straps, the same register map
+and the same latency in cycles, and it reads 0x000A2000 at the ID register
+(base-layer release 0x20, metal revision 0).
 
-Release 1.3's RTL, constraints, flow and scripts under ``flow/``, and its
-locked testbench and model, are unchanged. ``make signoff`` builds release
-1.3's final database from them, signs it off with ``signoff/pdm.toml``,
-applies the change and signs off release 1.4 with its own configuration,
-``eco/pdm_metal.toml``. Both are signed off in run 51 (section 3).
+Releases 1.3 and 1.4 are unchanged and are still built and signed off by
+``make signoff``, beside release 2.0, with final databases byte-identical to
+those of run 51. Release 1.4 is commit 7cea398 (closing run 51), release 1.3
+is commit 6295478 (closing run 45), release 1.2 is commit e999f51, release
+1.1 is commit 254f7cf and release 1.0 is commit c20d8bb. All stay buildable
+from their commits, and release 1.4's notes are those of its commit.
 
-Release 1.3 is commit 6295478 (design of f5a5de3, closing run 45), release
-1.2 is commit e999f51 (closing run 38), release 1.1 is commit 254f7cf
-(closing run 32), and release 1.0 is commit c20d8bb (closing run 28). All
-stay buildable from their commits.
-
-Every figure in this document is that of run 51 unless it names another
-run.
+Every figure in this document is that of run 62 unless it names
+another run.
 
 Contents
 ========
 
 The release holds the items of the following table. The views and the
-patched copy are not committed. They are built from a checkout with the
-installed tools.
+patched copy of the bench are not committed. They are built from a checkout
+with the installed tools.
 
 ===================== ================================================ ================================
 Item                  Content                                          Built or run by
 ===================== ================================================ ================================
-RTL of release 1.3    ``rtl/``, the files listed in ``design.json``    (source)
-RTL change            ``eco/id_rtl.patch``, one more case of the read  ``make metal-source``
-                      mux, applied to a copy in ``build/metal/source``
-reference model       ``model/``                                       (source)
-testbench             ``tb/``, locked, of release 1.3                  ``make bench``
-test change           ``eco/id_bench.patch``, applied to the copy      ``make metal-source``
-formal proofs         ``formal/``                                      ``make formal``
-constraints           ``flow/constraints/``, one file for each mode    (source)
-implementation        ``flow/``, ORFS configuration and hook scripts   ``make -f flow/flow.mk eco``
-metal change          ``eco/id.change``, run by ``eco/metal.tcl``      ``make metal-build``
-reference netlist     synthesis of the patched copy with the released  ``make metal-synth``
-                      settings, read only by sign-off's equivalence
-sign-off              ``signoff/pdm.toml`` (release 1.3),              ``make signoff``
-                      ``eco/pdm_metal.toml`` (release 1.4), both
-                      including ``signoff/pdm.common.toml``;
-                      ``runs/signoff.csv``, ``runs/``
-timing on 0.1.4       ``scripts/timing_rev.tcl``                       ``make check-timing-rev``,
-                                                                       ``make metal-timing-rev``
+RTL of the grade      ``pdm150/design.json``: release 1.3's ``rtl/``   (source)
+                      with the grade's ``pdm_store``, ``pdm_cmul``,
+                      ``pdm_cordic``, ``pdm_regs`` and ``pdm`` from
+                      ``pdm150/rtl/``
+reference model       ``model/``, locked                               (source)
+testbench             ``tb/``, locked                                  ``make pdm150-source``
+test change           ``pdm150/id_bench.patch``, the grade's ID value  ``make pdm150-source``
+formal proofs         ``formal/`` on the grade's files                 ``make pdm150-formal``
+constraints           ``pdm150/constraints/``, one file for each mode  (source)
+implementation        ``pdm150/config.mk`` over ``flow/``, pins from   ``make pdm150-eco``
+                      ``pdm150/dropin.txt``
+sign-off              ``signoff/pdm150.toml``, including               ``make pdm150-signoff``,
+                      ``signoff/pdm150.limits.toml`` and               ``make signoff``
+                      ``signoff/pdm.common.toml``; ``runs/``
+timing on 0.1.4       ``scripts/timing_rev.tcl`` with the grade's set  ``make pdm150-timing-rev``
+SRAM budget           ``pdm150/scripts/sram_budget.tcl``               ``make pdm150-sram-budget``
+drop-in comparison    ``scripts/dropin.py``, ``pdm150/dropin.txt``     ``make check-dropin``
 documents             ``doc/``                                         (source)
-hand-off views        ``build/metal/views``                            ``make views``
+hand-off views        ``build/pdm150/views``                           ``make views``
 ===================== ================================================ ================================
 
-The views are built from a clean checkout as follows. ``make signoff`` runs
-release 1.3's flow through the ECO stage with its sign-off and checks, then
-``make metal-release``: the patched copy and its synthesis, the metal change
-on release 1.3's final database, sign-off of release 1.4 and the project's
-checks on it. A failure of either release fails the goal. ``make views``
-writes the views of release 1.4 from its final database and GDS, and ``make
-views-check`` loads them back. Release 1.3's views are made with ``make -f
-flow/flow.mk -f flow/views.mk views``.
+``make signoff`` builds release 1.3 through its ECO stage and release 1.4
+from it, as before, and at the same time builds release 2.0 through its ECO
+stage in ``build/pdm150``, each followed by its sign-off and the project's
+checks. Each side writes its log to ``build/make_signoff``, and a failure of
+any release fails the goal. ``make views`` writes the views of release 1.4
+and of release 2.0, and ``make views-check`` loads both back.
 
 .. code-block:: sh
 
@@ -83,219 +75,163 @@ Sign-off
 Verdict
 -------
 
-**Verdict: SIGNOFF PASS for release 1.4 and for release 1.3 (run 51,
-commit 87b7d73)**
+**Verdict: SIGNOFF PASS for release 2.0, and for releases 1.4 and 1.3 (run
+62, commit c5de200)**
 
-Run 51 was judged by ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a fresh
-clone of commit 87b7d73 with an empty build folder, and took
-85 minutes. Release 1.3's final database is byte-identical to that
-of run 45. The checks of sign-off are grouped by result in the following
-table.
+Run 62 was judged by ``make signoff SIGNOFF_ARGS="--record -j
+6"`` in a fresh clone of commit c5de200 with an empty build folder, and
+took 99 minutes (23:13 to 00:52), the grade's part 86 of them. Its summary shows every sign-off verdict and project check of the three releases passing. Releases 1.3 and 1.4 gave final databases
+byte-identical to run 51's. The checks of sign-off are grouped by result in
+the following table.
 
-============== ======================================== ========================================
-Result         Release 1.3 (``signoff/pdm.toml``)       Release 1.4 (``eco/pdm_metal.toml``)
-============== ======================================== ========================================
-passed         28: design, bench, coverage, mutants,    29: the same 28 and frozen (against
-               gatesim, size, equiv, rtl, structure,    release 1.3's final database), with the
-               crossings, placement, macros, grid,      function groups on the patched copy and
-               routing, antenna, power, ir, drc, lvs,   equiv and rtl against the patched RTL
-               corners, parasitics, slack, clocks,
-               electrical, sdc, constrained,
-               exceptions, goals
-nothing to     lock (no locked copy beside the clean    lock, rebuilt, levels, faults, record
-judge          clone), frozen, rebuilt, levels,         (the configuration's first figures
-               faults, record (figures written to       written to ``runs/signoff.csv``)
-               ``runs/signoff.csv``, not compared)
-============== ======================================== ========================================
+============== ========================================================================
+Result         Release 2.0 (``signoff/pdm150.toml``)
+============== ========================================================================
+passed         28: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals (setup, hold, power, clock network power, mean insertion and clock-pin slew among them)
+nothing to     lock (no locked copy beside the clean clone), frozen, rebuilt, levels, faults, record (figures written to ``runs/signoff.csv``)
+judge
+============== ========================================================================
 
-The project's own checks passed on both: floorplan, clocks, GDS layers and
-keep-out, spares (on release 1.3 against the record, on release 1.4 against
-the record and the change), spare reach (checked on release 1.3, reported
-on release 1.4), scan shift on each final netlist, four-state reset on each
-RTL, and the timing on revision 0.1.4 on each release's own extraction.
+The project's own checks passed on release 2.0: floorplan, clocks, GDS
+layers and keep-out, spares and their reach, scan shift on the final
+netlist, four-state reset on the grade's RTL, the timing on revision 0.1.4
+on sign-off's extraction with the grade's constraint set, the SRAM budget at
+three corners on both revisions, and the drop-in comparison on the final
+database. Releases 1.3 and 1.4 passed every check of their configurations
+and every project check in the same run.
 
 The release bars were then judged by ``signoff run --release`` with each
-configuration on run 51's build at the release commit 7cea398, without
-rebuilding. Both gave SIGNOFF PASS with nothing open, release 1.3 with 30
-checks and release 1.4 with 31, the lock and the record comparison among
-them (run record 030, section 5). Run 52, a clean build of the release
-commit with the release bars, gave the same final databases and SIGNOFF
-PASS for both, and every project check passed (section 6 of that record).
+configuration on run 62's build at the release commit, without rebuilding
+(run record 033, section 4).
 
 Figures
 -------
 
-The main figures of both releases are given in the following table.
-Sign-off's figures are on revision 0.1.3. Those on revision 0.1.4 are the
-project's own timing on sign-off's extraction of each release, with the
-same constraints, OCV derates and uncertainties.
+The main figures of release 1.4 and release 2.0 are given side by side in
+the following table. Sign-off's figures are on revision 0.1.3. Those on
+revision 0.1.4 are the project's own timing on sign-off's extraction of each
+release, with the same constraints, OCV derates and uncertainties.
 
 =================================== ================= ================= =======================
-Figure                              Release 1.3       Release 1.4       Target of release 1.4
+Figure                              Release 1.4       Release 2.0       Target of release 2.0
 =================================== ================= ================= =======================
-setup, functional, slow, 0.1.3      +0.354 ns         +0.354 ns         at least +0.10 ns
-setup, scan shift, slow, 0.1.3      +3.813 ns         +3.808 ns         0
-hold, both modes, slow, 0.1.3       +0.221 ns         +0.221 ns         0
-hold, both modes, typical, 0.1.3    +0.137 ns         +0.138 ns         0
-hold, both modes, fast, 0.1.3       +0.066 ns         +0.066 ns         0
-setup, functional, slow, 0.1.4      +0.141 ns         +0.141 ns         0
-hold, functional, fast, 0.1.4       +0.048 ns         +0.048 ns         0
-hold, scan shift, fast, 0.1.4       +0.045 ns         +0.045 ns         0
-port skew, 0.1.3                    0.173 ns          0.173 ns          3% or 500 ps
-clock-pin slew, typical, 0.1.3      98.1 ps           98.1 ps           150 ps
-power, workload                     47.65 mW          47.65 mW          at most 54 mW
-clock network power, workload       9.99 mW           9.99 mW           at most 15.0 mW
-``clk_core`` mean insertion, slow   1.635 ns          1.635 ns          1.8 ns
-cells added, removed, resized,      (start)           0, 0, 0, 0        0
-moved
-nets rerouted (sign-off's count)    (start)           36
-wire length                         1,791,552 um      1,793,392 um
-spares used                         none              12 gates of g01,
-                                                      g02
-spares left                         1,296 (1,008      1,284 (996
-                                    gates and flops   gates and flops
-                                    free)             free)
-logic cells beyond 150 um of a      0 (worst          457 (worst
-complete group                      137.7 um)         249.2 um)
-ID read at 0x6                      0                 0x000A1301        RTL and final netlist
+``clk_core``                        7.407 ns          6.666 ns          6.666 ns (150 MHz)
+setup, functional, slow, 0.1.3      +0.354 ns         +0.337 ns         at least 0
+setup, scan shift, slow, 0.1.3      +3.808 ns         +3.470 ns         at least 0
+hold, both modes, slow, 0.1.3       +0.221 ns         +0.243 ns         at least 0
+hold, both modes, typical, 0.1.3    +0.138 ns         +0.136 ns         at least 0
+hold, both modes, fast, 0.1.3       +0.066 ns         +0.063 ns         at least 0
+setup, functional, slow, 0.1.4      +0.141 ns         +0.165 ns         at least 0
+hold, functional, fast, 0.1.4       +0.048 ns         +0.042 ns         at least 0
+hold, scan shift, fast, 0.1.4       +0.045 ns         +0.042 ns         at least 0
+port skew, 0.1.3                    0.173 ns          0.154 ns          3% or 500 ps
+clock-pin slew, typical, 0.1.3      98.1 ps           98.0 ps           at most 150 ps
+``clk_core`` mean insertion, slow   1.635 ns          1.717 ns          at most 1.8 ns
+power, workload                     47.65 mW          53.36 mW          at most 58 mW
+clock network power, workload       9.99 mW           11.42 mW          at most 15.0 mW
+latency                             21 cycles         21 cycles         21 cycles
+sweep                               512 cycles        512 cycles        512 cycles
+logic cells in the layout           34,347            34,495            at most 62,000
+synthesized cells                   43,382            42,955
+placed utilization, whole core      61.4%             61.7%
+static drop                         0.08%             0.09% (1.14 mV)   at most 3%
+spare cells                         1,284 left        1,332, 2.82%      2 to 3% of the area
+cells beyond 150 um of a group      457 (reported)    0 (129.2 um)      0
+ID read at 0x6                      0x000A1301        0x000A2000        RTL, final netlist
 =================================== ================= ================= =======================
 
-Changes from release 1.3
+Changes from release 1.4
 ========================
 
-The ID register
----------------
+The grade
+---------
 
-ID is specified in the interface specification (section Identification):
-block code 0x000A, base-layer release 0x13 and metal revision 1, so release
-1.4 reads 0x000A1301. In the patched RTL it is one more case of the read
-mux. The read data register loads the mux on ``access && !cfg_we`` and zero
-otherwise, with ``access = cfg_req && !cfg_ack_q``, and the mux gives zero at
-0x6 in release 1.3. The metal change is therefore written by function: for
-each ID bit that is 1, the register's D input becomes D OR ``read_id``, with
-``read_id = access && !cfg_we && cfg_addr == 6``. The ``!cfg_ack_q`` term
-clears the register on the acknowledge cycle, so ``cfg_rdata`` stays zero
-while ``cfg_ack`` is low.
+The plan's section "150 MHz grade" gives the paths that called for each
+change, the pipeline and the SRAM budget, and run records 031 and 032 the
+runs. In short:
 
-The six bits that are 1 have their registers along the south edge under
-spare groups g01 and g02. The decode takes five existing nets of release
-1.3's netlist and uses an ``and2``, a ``nand2`` and a ``nor2`` of g02 and an
-``and2`` of g01. The ORs are an ``or2`` and a ``mux2`` of each group, a
-``nor2`` with an inverter and an ``aoi21`` with an inverter of g01. Run
-record 029 gives each spare with its group and distance. ``read_id`` drives
-six inputs, and no tie net has more than eight loads.
+- The Booth recoding of the prior values moves from E4 into E3, the
+  bank-mux stage, and the E3 registers are duplicated for each product (192
+  flops). The multiplicand broadcast was the least stable class, from
+  +0.097 to -0.361 ns after placement on release 1.4's RTL, and placed at
+  +0.319 ns afterwards.
+- The CORDIC's second-iteration zero test is taken from the first
+  iteration's adder operands instead of its result.
+- The SRAMs are clocked 0.6 ns ahead of the registers at the slow corner,
+  because their reads are already registered at their pins.
+- The ID register is in the RTL with the grade's value.
+- No stage is added, the latency, credits and FIFO depth are release 1.4's,
+  and the function is bit-exact with the locked model.
 
-A first change file decoded ``read_id`` with an ``oai21`` whose function was
-the wrong one, so ``read_id`` was also high at address 0x5 (run 48). Sign-off's
-equivalence and RTL checks and the workload on the final netlist failed on
-it, and the decode was rewritten.
-
-Patches and their copy
+Constraints and checks
 ----------------------
 
-``make metal-source`` copies the RTL and bench files of ``design.json`` into
-``build/metal/source``, applies ``eco/id_rtl.patch`` and
-``eco/id_bench.patch`` exactly (no fuzz, no offset), and writes a design file
-for the copy. ``make metal-synth`` synthesizes the copy with the released
-settings. That netlist is the reference of sign-off's equivalence check and
-is used for nothing else. The test patch changes the bench's register model
-at 0x6 and adds the ID checks inside four existing runs, since the bench
-holds its limit of twelve (section "ID register runs" of the verification
-document, and run record 029 for the reason of each changed line).
-
-Metal change and its sign-off
------------------------------
-
-``make metal-build`` runs ``eco/metal.tcl`` with ``eco/id.change`` on a copy
-of release 1.3's final database in ``build/metal``, so the released build
-is untouched. It rerouted 31 nets with no routing marker and no new antenna
-violation, and found every instance, fill included, and every unused spare
-equal to the start. ``eco/pdm_metal.toml`` runs every group that
-``signoff/pdm.toml`` runs: the function groups on the patched copy (the
-bench also on the final netlist), equivalence with the resynthesized copy,
-the RTL check with the patched RTL, the frozen comparison with release 1.3's
-final database (base layers, pins, outline, and TopVia1 to TopMetal2), and
-timing, layout, decks, power and static drop. Its goals hold the targets of
-the release (no cell added, removed, resized or moved, setup of at least
-+0.10 ns, hold of at least 0, power and clock network power). Modes, macros,
-scan, structure, crossings and power sources are in
-``signoff/pdm.common.toml``, which both configurations include, and their
-merged settings for release 1.3 were compared equal to the former file.
-
-Project checks on the metal variant
------------------------------------
-
-The 0.1.4 timing check now fails on any message of the SPEF reader, on a
-net with a driver and a load but no parasitics, and on a net with loads
-outside its parasitics. ``make metal-timing-rev`` reads the metal sign-off's
-own extraction and writes under ``build/metal``. On release 1.4's database
-with release 1.3's extraction it failed in every session (run record 029).
-The spare checks read the change file: every spare of the record is in the
-netlist and the GDS, the used ones are connected as the change says, every
-unused one is still tied, and no tie net has more than eight loads. The
-reach of the groups that the change leaves complete is reported. ``make
-spare-find`` takes a count, ``make metal-mask-diff`` compares the GDS with
-release 1.3's layer by layer, and the layout picture marks the spares that
-the change uses.
-
-Inside ``eco/`` the opening lines of ``metal.tcl`` and ``candidates.tcl`` and
-the router-stop parser are kept once, in ``metal_common.tcl``. The parser was
-shown on ten real DRT-1010 lines and a DRT-1231 line of earlier runs (``make
-metal-parser-check``).
+The grade has its own constraint set in ``pdm150/constraints``, with the
+clock, the crossing and reset bounds at 6.666 ns. The modes moved from
+``signoff/pdm.common.toml`` into each configuration, and the merged settings
+of ``signoff/pdm.toml``, ``eco/pdm_metal.toml`` and ``eco/rehearsal.toml``
+were compared equal to before (``scripts/merged_settings.py``). The
+project's timing, clock, mode, view and ECO scripts take the constraint set
+and its limits file as arguments and fail when a clock's period differs
+from the limits: the 0.1.4 check on the 7.407 ns set against the grade's
+limits failed in every functional session. The register proof reads ID as a
+harness parameter, zero for release 1.3.
 
 Faults of release 1.3's flow
 ----------------------------
 
-Release 1.3's scripts are frozen, so the following faults stay in them. They
-are to be fixed at the next release that rebuilds all layers.
+The two faults that release 1.3's notes left for the next release that
+rebuilds all layers are fixed in the shared files, and release 1.3's
+databases stay byte-identical with the fixes.
 
-- ``flow/scripts/eco_routed.tcl``: ``net_of_message`` reads a DRT-1010 line
-  with ``non-orthogonal wire.*? on net (\S+)``. Tcl makes the whole
-  expression non-greedy, so each net name is cut to its first character,
-  and the restart of the routed rounds on DRT-1010 has never run. The
-  metal stage has its own parser, which reads whole names.
-- ``flow/flow.mk``: the stage stamps touch the results of a stage when its
-  inputs are unchanged, but not ``clock_period.txt``. A restored build
-  folder under a fresh checkout therefore makes ORFS synthesize again by
-  file dates. The result was byte-identical on run 45's folder. Clean builds
-  are not affected.
-- The first ECO session reports the port paths on the SDC that ORFS wrote
-  at the clock tree. On release 1.3 its stream inputs read 0.038 ns more
-  setup and 0.035 ns less hold than sign-off's constraints (flow document,
-  section on the flow constraints). The routed rounds read the project's
-  constraints.
+- ``flow/scripts/eco_routed.tcl``: ``net_of_message`` now takes a router
+  message's net name whole (``make eco-parser-check`` on the recorded router
+  lines, which fails with the old expression).
+- ``flow/flow.mk``: synthesis's results include ``clock_period.txt``, so a
+  restored build folder under a fresh checkout no longer synthesizes again.
+
+Faults met on the way
+---------------------
+
+- With ``FOOTPRINT_TCL`` set, the platform adds its pad libraries, ABC used
+  input pads as buffers and placement stopped with RSZ-2001. The grade sets
+  ``LOAD_ADDITIONAL_FILES = 0``.
+- The first SRAM trunk hung on the test clock mux's output net and slowed
+  every branch by up to 0.9 ns before balancing (run 54, review finding G6).
+- Icarus did not elaborate the first form of the Booth digit functions, so
+  the four-state check failed to compile (run 57). The functions now index
+  flat vectors, with an unchanged netlist.
 
 Review findings
 ---------------
 
-Findings I1 to I5 of the design review findings (section "Release 1.4
+Findings G1 to G5 of the design review findings (section "Release 2.0
 review") give each finding of the plan review with the run that shows it,
-and I6 the fault of run 48.
+and G6 the fault of run 54.
 
 Unchanged
 ---------
 
-The block's ports, pin positions, outline, keep-out, SRAM placement, power
-grid, clock trees, scan chains and port budgets are those of release 1.3,
-as are the function and timing of every path outside the register port's
-read data. The locked testbench and model pass unchanged on release 1.3, in
-all 12 runs on the RTL and on the final netlist.
+The outline, keep-out, pins, TopMetal1 straps, SRAM placement, power grid,
+register map, port budgets, latency and credits are release 1.4's. The
+locked testbench and model pass unchanged on release 1.3, and on the grade
+with only the ID patch, in all 12 runs on the RTL and on the final netlist
+at 6.666 ns.
 
 Open items
 ==========
 
-Sign-off of both releases in run 51 has no open item, the project's timing
-on revision 0.1.4 passed on both, and the project holds no pending list.
-Capture mode is not a signed-off mode, and only scan shift is timed.
+Sign-off of release 2.0 in run 62 has no open item, the project's timing on revision 0.1.4 passed, and the project holds no pending list. Capture mode is not a signed-off mode, and only scan shift is timed.
 
 Hand-off views
 ==============
 
-The hand-off views are given in the following table, with their corner or
-mode. Section 2 of the integration notes gives the source of each.
+The hand-off views of release 2.0 are given in the following table, with
+their corner or mode. Section 2 of the integration notes gives the source of
+each, which is the same for both grades.
 
 ========== ==================================================== ============================
-View       Files in ``build/metal/views``                       Corner or mode
+View       Files in ``build/pdm150/views``                      Corner or mode
 ========== ==================================================== ============================
 GDS        ``pdm.gds``                                          (none)
 LEF        ``pdm.lef``                                          (none)
@@ -309,84 +245,44 @@ SPEF       ``pdm_slow.spef``, ``pdm_typ.spef``,                 slow (C x1.12), 
 SDC        ``pdm_func.sdc``, ``pdm_shift.sdc``                  functional, scan shift
 ========== ==================================================== ============================
 
-The views of release 1.4 were built by ``make views`` in the clone of run 51
-and loaded back by ``make views-check``. The check reads the LEF and every
-Liberty model in OpenROAD, then, for each revision, the netlist, the SPEF
-and the SDC of each mode at the slow and fast corners, and compares every
-arc of each model with the flat timing of its revision at the slow, typical
-and fast corners, with a tolerance of 10 ps. The check passed and printed
-the following, among other lines.
+The views of release 2.0 were built by ``make pdm150-views`` in the clone of
+run 62, whose LEF view compared equal to release 1.4's (``make
+check-dropin-lef``), and loaded back by ``make pdm150-views-check``, which
+compares every arc of each Liberty model with the flat timing of its
+revision at the slow, typical and fast corners within 10 ps. It passed and
+printed the following, among other lines.
 
 .. code-block:: text
 
-   LEF: 226 signal pins, supply pins VSS VDD
    VIEWS LEF CHECK PASS
    VIEWS TIMING CHECK PASS: rev014 func slow
    VIEWS TIMING CHECK PASS: rev014 shift fast
    VIEWS MODEL CHECK PASS: pdm_rev013_slow, 640 arcs within 0.010 ns
    VIEWS MODEL CHECK PASS: pdm_rev014_slow, 640 arcs within 0.010 ns
-   Earliest clock-to-output of pdm_rev014_slow: up to 0.066 ns before the model's arc (scan_out[1] output rise clk_core)
+   Earliest clock-to-output of pdm_rev014_slow: up to 0.058 ns before the model's arc (out_data[28] output rise clk_core)
    set    mode  corner  in setup   in hold out setup  out hold
-   rev013 func  slow       0.576     0.261     2.483     0.320
-   rev014 func  slow       0.453     0.220     2.479     0.313
-   rev014 func  fast       2.302     0.049     3.141     0.086
-   rev014 shift fast       6.043     0.111    31.108     0.086
-   set    corner  arcs    setup     hold clk-q max clk-q min   largest  at
-   rev013 slow     640    1.661    1.008     3.014     1.883   0.00485  scan_out[4] output fall clk_core
-   rev014 slow     640    1.732    1.026     3.031     1.905   0.00484  scan_out[4] output fall clk_core
-   rev014 typ      640    1.000    0.655     1.904     1.194   0.00557  scan_out[4] output fall clk_core
+   rev013 func  slow       0.333     0.314     1.385     0.373
+   rev014 func  slow       0.248     0.267     1.384     0.368
+   rev014 func  fast       1.718     0.078     2.455     0.114
+   rev014 shift fast       5.439     0.093    31.222     0.126
    views-check: PASS
 
-The largest difference between a model's arc and the flat timing is 6.0 ps,
-on the clock-to-output of ``scan_out[4]`` at the fast corner, as for release
-1.3. The largest setup arc is that of ``cfg_addr`` through the ID decode,
-1.732 ns on 0.1.4 at the slow corner (1.628 ns was release 1.3's largest).
-The wrong-revision set of run record 025 and the four spoilt views of run
-record 017 were not built again for this release.
+The largest difference between a model's arc and the flat timing is 2.2 ps.
+On revision 0.1.4 the earliest change at an output comes up to 0.058 ns
+before the model's clock-to-output at the slow corner, 0.045 ns at the
+typical and 0.035 ns at the fast corner, and on 0.1.3 at most 3 ps, which
+the chip allows for at hold as for release 1.4. Release 1.4's views were not
+built again in this run.
 
 Integration assumptions
 =======================
 
-The block's figures hold only when the chip meets the assumptions of the
-following table. Each is derived in the section of the integration notes
-that the table gives.
-
-===================== ======================================================== ========
-Assumption            What the chip must meet                                  Section
-===================== ======================================================== ========
-TopMetal2 feed grid   ``VDD`` and ``VSS`` straps run east to west at 100 um    4.2, 4.3
-                      for each net and land on the TopMetal1 straps, with a
-                      ``VDD`` strap across each of the three short ``VDD``
-                      straps at x = 26.54 um. The chip's own drop stays within
-                      3% less the block's (0.06% (0.72 mV) at 100 um).
-keep-out              The monitor is placed inside the square from (1,400.49,  5
-                      861.84) to (1,615.95, 1,077.30) um. The chip may route
-                      Metal1 to Metal5 there, and TopMetal1 between the
-                      block's straps, which the LEF view leaves open.
-pins                  Pin positions are taken from the LEF view of this        3.1
-                      release, because the pin placer's bit order can change
-                      between runs.
-clock insertion       The chip's stream and register-port registers are        6.2
-                      balanced to the block's mean register arrival of the
-                      revision that the chip uses, from which the port budgets
-                      count.
-resets                ``rst_core_n`` stays low for at least 20 ``clk_core``    6.3
-                      cycles and ``rst_cfg_n`` for at least 4 ``clk_cfg``
-                      cycles, with the clocks running.
-scan                  ``scan_mode`` changes only while both resets are low,    7
-                      and both resets stay high while the chains shift at 25
-                      MHz on ``clk_cfg``.
-ports                 Inputs are driven as by ``sg13g2_buf_2``                 3.2
-                      (``sg13g2_buf_4`` on the clocks), and outputs are loaded
-                      by at most 10 fF.
-cell Liberty          The block is closed on revisions 0.1.3 and 0.1.4. A      2, 9
-                      chip that times the block flat uses the netlist with the
-                      revision of its own logic, and a chip that uses both
-                      times the block through each revision's Liberty model.
-                      The models state no derate and only the latest
-                      clock-to-output, so the chip applies its own OCV to
-                      them and allows for earlier output changes at hold.
-===================== ======================================================== ========
+The grade's figures hold only when the chip meets release 1.4's assumptions
+(release 1.4's notes, section "Integration assumptions"), with ``clk_core``
+at 6.666 ns and the core reset of 20 ``clk_core`` cycles (133.3 ns) that the
+integration notes derive. The pins, the TopMetal2 feed grid, the keep-out,
+the clock insertion reference, scan and the port drive and load are as for
+release 1.4.
 
 Not run
 =======
@@ -394,40 +290,15 @@ Not run
 The following was not run or not checked for this release.
 
 - Timing of capture mode, ATPG and fault coverage.
-- Sign-off's comparison of the locked limits, which found no locked copy
-  beside the clean clone and had nothing to judge.
-- Sign-off's own checks on revision 0.1.4. Sign-off reads the platform's
-  0.1.3, and 0.1.4 is judged by the project's timing, which covers slack,
-  failing endpoints, insertion, clock-pin slew, slew, capacitance, fanout,
-  port paths and port skew, but not minimum pulse width.
-- In ``make views-check``, the full ``check_setup``, of which only
-  unclocked registers, unconstrained endpoints, loops and generated clocks
-  are checked. The Liberty models are of functional mode only, and their
-  earliest clock-to-output is not checked, since the models state none.
-- The static drop at the 200 um and 400 um feed pitches of the integration
-  notes, which was measured on run 27 with sign-off's IR check alone and is
-  not a sign-off figure. The drop with the chip's real grid is left to the
-  chip.
-- Skew targets for each branch from path slack. Every branch is delayed to
-  the latest one.
-- A slew limit on the clock trees beyond the register clock pins and the
-  Liberty limits that sign-off's electrical check holds. The constraints set
-  no clock-path slew limit.
+- Sign-off's own checks on revision 0.1.4, which the project's timing
+  covers (slack, failing endpoints, insertion, clock-pin slew, slew,
+  capacitance, fanout, port paths and port skew), but not minimum pulse
+  width.
+- The planted faults of the formal proofs on the grade's RTL. They are
+  release 1.3's, and ``make formal-faults`` runs them on release 1.3.
+- The magnitude-estimate change of run record 032, section 3, which was
+  proved and tested but not built into the release.
+- A second placement of any RTL variant to measure the placement spread of
+  the classes, which moved by up to 0.3 ns between placements of the same
+  RTL.
 - Chip-level checks, among them TopMetal2 spacing of the chip's grid.
-- A metal-only change that uses a spare flop, which must also rewire the
-  flop's scan link. The ID register uses gates only.
-- The router's retry on router-named nets and the rerouting of a net with a
-  new antenna violation with lifted guides, in a real metal-only run. The
-  router did not stop and no antenna violation appeared in runs 49 and 51.
-  The parser was shown on recorded router lines only.
-- Sign-off's frozen comparison with the metal and via layers Metal1 to
-  Metal5 held. The router rewires neighbours of the changed nets on those
-  layers, so release 1.4's ``[frozen]`` table holds only the layers above
-  Metal5 besides the base layers, pins and outline. Connections are not
-  held either, since the change is functional. Equivalence with the
-  resynthesized patched copy and the RTL check judge them instead.
-- A spare reach of 150 um on release 1.4. The reach of the groups that the
-  change leaves complete is reported, not checked (457 logic cells beyond
-  150 um near the register port).
-- The patched RTL through the full flow. Its synthesis serves only as the
-  reference of the equivalence check.

@@ -29,3 +29,18 @@ pdm-metal,setup_slack_ns,0.353851
 pdm-metal,synth_cells,43382
 pdm-metal,timed_endpoints,15118
 pdm-metal,wire_length_um,1.79339e+06
+pdm150,bench_latency_cycles,21
+pdm150,bench_sweep_cycles,512
+pdm150,cell_area_um2,603150
+pdm150,core_area_um2,1.68267e+06
+pdm150,die_area_um2,1.74086e+06
+pdm150,excepted_endpoints,1506
+pdm150,exceptions,18
+pdm150,hold_slack_ns,0.062519
+pdm150,max_delays_ns,61.332
+pdm150,period_ns,6.666
+pdm150,power_mw,53.3554
+pdm150,setup_slack_ns,0.336551
+pdm150,synth_cells,42955
+pdm150,timed_endpoints,15832
+pdm150,wire_length_um,1.74541e+06
