@@ -7,7 +7,7 @@ Avocet-PDM release 2.0
 Release
 =======
 
-Release 2.0, the commit that first carries these notes, hands over ``pdm``, the
+Release 2.0, commit 8c1b8da, hands over ``pdm``, the
 polarization-diversity phase demodulator, as an IHP SG13G2 hard macro for
 150 MHz with five SRAMs: a grade of release 1.4 for a 150 MS/s beat ADC, on
 new base layers. It drops into release 1.4's place on the chip, with the
@@ -101,8 +101,10 @@ database. Releases 1.3 and 1.4 passed every check of their configurations
 and every project check in the same run.
 
 The release bars were then judged by ``signoff run --release`` with each
-configuration on run 62's build at the release commit, without rebuilding
-(run record 033, section 4).
+configuration on run 62's build at the release commit 8c1b8da, without
+rebuilding. All three gave SIGNOFF PASS with nothing open, release 2.0 and
+release 1.3 with 30 checks and release 1.4 with 31, the lock and the record
+comparison among them (run record 033, section 4).
 
 Figures
 -------

@@ -137,3 +137,20 @@ build/pdm150/views/pdm.lef``). ``make pdm150-views-check`` passed, with 640
 arcs a model within 10 ps of the flat views (largest 2.2 ps). ``.ci/run`` in
 a fresh clone of ec3e53d with an empty HOME gave ``ci: 20 passed, 0 failed``
 in 588 s, the grade's function groups taking 112 s.
+
+The release bars were judged by ``signoff run --release -j 4`` with each
+configuration on run 62's build at the release commit 8c1b8da, without
+rebuilding, in the working checkout beside the locked copy. Each kept its
+own output folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS pdm150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pdm-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The lock (3 of 3 for ``pdm150`` and ``pdm``, 2 of 2 for ``pdm-metal``) and
+the record comparison (17 of 17 each) passed, and the goals 10 of 10 for
+release 2.0. With ``--release`` sign-off left out the kit's extra DRC rules,
+as it says for a release of over 10,000 cells; run 62's DRC ran them and
+passed.

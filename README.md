@@ -24,8 +24,8 @@ cells. Release 1.4's picture, with the spares that its ID register uses, is
 
 ## Status
 
-The design is **signed off** as release 2.0, the 150 MHz grade, and as
-release 1.4, commit 7cea398, the 135 MHz grade.
+The design is **signed off** as release 2.0, commit 8c1b8da, the 150 MHz
+grade, and as release 1.4, commit 7cea398, the 135 MHz grade.
 Release 2.0 has `clk_core` at 6.666 ns and every other figure of the
 specification unchanged, the port budgets included. Its outline, keep-out,
 pins and TopMetal1 straps equal release 1.4's LEF view, and its function,
@@ -55,7 +55,7 @@ Each release is named by its commit. The following table lists them.
 | 1.2 | e999f51 | e29ffb2 | run 38 (`runs/025-release-1.2-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at e999f51 (`runs/025-release-1.2-build.rst`, section 6) |
 | 1.3 | 6295478 | f5a5de3 | run 45 (`runs/027-release-1.3-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at 6295478 (sections 5 and 6 of that record, run 47 a clean build of 6295478) |
 | 1.4 | 7cea398 | 87b7d73 | run 51 (`runs/030-release-1.4-build.rst`) | SIGNOFF PASS for release 1.4 (`eco/pdm_metal.toml`) and release 1.3 (`signoff/pdm.toml`), timing on 0.1.4 passed on both, release bars passed at 7cea398 with each configuration (sections 5 and 6 of that record, run 52 a clean build of 7cea398) |
-| 2.0 | the commit that first carries this row | c5de200 | run 62 (`runs/033-release-2.0-build.rst`) | SIGNOFF PASS (`signoff/pdm150.toml`), timing on 0.1.4 passed, releases 1.3 and 1.4 signed off in the same run |
+| 2.0 | 8c1b8da | c5de200 | run 62 (`runs/033-release-2.0-build.rst`) | SIGNOFF PASS (`signoff/pdm150.toml`), timing on 0.1.4 passed, releases 1.3 and 1.4 signed off in the same run, release bars passed at 8c1b8da with all three configurations (section 4 of that record) |
 
 ## Release 2.0 beside release 1.4
 
@@ -145,7 +145,7 @@ figures on revision 0.1.4 are the project's own (`make pdm150-timing-rev`).
 | Power | at most 58 mW, clock network at most 15.0 mW, workload at 150 MHz | 53.36 mW, clock network 11.42 mW | sign-off, run 62 |
 | Mean register insertion | at most 1.8 ns | 1.717 ns | sign-off, run 62 |
 | Static IR drop | 3% per rail | 0.09% (1.14 mV), with the assumed TopMetal2 feed grid | sign-off, run 62 |
-| Clock-pin slew | 150 ps at the typical corner | 98.0 ps on 0.1.3 | sign-off, run 62 |
+| Clock-pin slew | 150 ps at the typical corner | 98.0 ps on 0.1.3, 100.6 ps on 0.1.4 | sign-off, run 62 |
 | Slew, capacitance, fanout | Liberty and SDC limits | met on both revisions | sign-off, `make pdm150-timing-rev`, run 62 |
 | DRC, routing | clean | no marker | sign-off, run 62 |
 | LVS, antennas | clean | pass, pass | sign-off, run 62 |
