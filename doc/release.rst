@@ -104,7 +104,13 @@ The release bars were then judged by ``signoff run --release`` with each
 configuration on run 62's build at the release commit 8c1b8da, without
 rebuilding. All three gave SIGNOFF PASS with nothing open, release 2.0 and
 release 1.3 with 30 checks and release 1.4 with 31, the lock and the record
-comparison among them (run record 033, section 4).
+comparison among them (run record 033, section 4). Run 64 then built the
+release commit itself, ``make signoff SIGNOFF_ARGS="--release -j 6"`` in a
+fresh clone of 8c1b8da with an empty build folder, and gave SIGNOFF PASS for
+all three configurations with the record comparison, every project check
+passed, exit status 0, and releases 1.3 and 1.4 byte-identical to run 51
+(run record 033, section 5). ``make views`` and ``make views-check`` passed
+on its build for releases 1.4 and 2.0.
 
 Figures
 -------
@@ -274,7 +280,9 @@ On revision 0.1.4 the earliest change at an output comes up to 0.058 ns
 before the model's clock-to-output at the slow corner, 0.045 ns at the
 typical and 0.035 ns at the fast corner, and on 0.1.3 at most 3 ps, which
 the chip allows for at hold as for release 1.4. Release 1.4's views were not
-built again in this run.
+built again in run 62. On run 64's build ``make views`` and ``make
+views-check`` wrote and passed the views of both releases, with the same
+figures for release 2.0 and a largest difference of 6.0 ps for release 1.4.
 
 Integration assumptions
 =======================

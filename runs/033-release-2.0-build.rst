@@ -154,3 +154,48 @@ the record comparison (17 of 17 each) passed, and the goals 10 of 10 for
 release 2.0. With ``--release`` sign-off left out the kit's extra DRC rules,
 as it says for a release of over 10,000 cells; run 62's DRC ran them and
 passed.
+
+5. Run 64: clean build of the release commit
+============================================
+
+Run 64 is ``make signoff SIGNOFF_ARGS="--release -j 6"`` in a fresh clone
+of the release commit 8c1b8da with an empty build folder, on a machine set
+up anew since run 62. It rebuilt releases 1.3, 1.4 and 2.0 and judged each
+with the release bars. It took 110 minutes (01:45 to 03:35) and ended with exit
+status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS pdm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS pdm-metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+   MASK DIFF: 9 of 34 layers differ
+   DROPIN PASS build/pdm150/results/ihp-sg13g2/pdm/base/2_floorplan_dropin/pdm.lef: 271 pin shapes and the keep-out equal to pdm150/dropin.txt
+   SIGNOFF PASS pdm150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   Reach: 44183 of 44183 cells within 150.0 um of a complete group, 0 beyond, worst 129.18 um
+   TIMING REV PASS
+   SRAM BUDGET PASS
+   DROPIN PASS build/pdm150/results/ihp-sg13g2/pdm/eco/6_final_dropin/pdm.lef: 271 pin shapes and the keep-out equal to pdm150/dropin.txt
+
+The record comparison with the rows of ``runs/signoff.csv`` passed 17 of
+17 items for each configuration, and release 2.0's figures line reads as in
+run 62 (``setup_slack_ns=0.33655 hold_slack_ns=0.062519 power_mw=53.355``). Every project check
+passed on all three releases, as in run 62, and the grade's global routing
+again had no overflow. The final databases of release
+1.3 (base ``64643bd7...``, ECO ``22af10a8...``) and release 1.4
+(``75b464ee...``) are byte-identical to run 51's. The lock check had no
+locked copy beside the clean clone; ``signoff lock`` passes in the working
+checkout.
+
+``make views`` and ``make views-check`` then ran on run 64's build and
+passed for both release 1.4 and release 2.0. Each Liberty model is written
+in a session with only its own revision and corner: the fast models' latest
+clock-to-output is 1.271 ns (release 2.0, 0.1.3) against 3.210 ns at the
+slow corner. Every model's 640 arcs are within 10 ps of the flat views, the
+largest 2.2 ps for release 2.0 and 6.0 ps for release 1.4, and the grade's
+view LEF compared equal to release 1.4's (``DROPIN PASS
+build/pdm150/views/pdm.lef``).
+
+``.ci/run`` with an empty HOME in a fresh clone of 23b0088, beside a
+build, gave ``ci: 20 passed, 0 failed`` in 792 s. That build, a clean build
+of 23b0088 with ``--record``, was stopped after 15 minutes and replaced by
+run 64, so that the release commit itself was built.

@@ -55,7 +55,7 @@ Each release is named by its commit. The following table lists them.
 | 1.2 | e999f51 | e29ffb2 | run 38 (`runs/025-release-1.2-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at e999f51 (`runs/025-release-1.2-build.rst`, section 6) |
 | 1.3 | 6295478 | f5a5de3 | run 45 (`runs/027-release-1.3-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at 6295478 (sections 5 and 6 of that record, run 47 a clean build of 6295478) |
 | 1.4 | 7cea398 | 87b7d73 | run 51 (`runs/030-release-1.4-build.rst`) | SIGNOFF PASS for release 1.4 (`eco/pdm_metal.toml`) and release 1.3 (`signoff/pdm.toml`), timing on 0.1.4 passed on both, release bars passed at 7cea398 with each configuration (sections 5 and 6 of that record, run 52 a clean build of 7cea398) |
-| 2.0 | 8c1b8da | c5de200 | run 62 (`runs/033-release-2.0-build.rst`) | SIGNOFF PASS (`signoff/pdm150.toml`), timing on 0.1.4 passed, releases 1.3 and 1.4 signed off in the same run, release bars passed at 8c1b8da with all three configurations (section 4 of that record) |
+| 2.0 | 8c1b8da | c5de200 | run 62 (`runs/033-release-2.0-build.rst`) | SIGNOFF PASS (`signoff/pdm150.toml`), timing on 0.1.4 passed, releases 1.3 and 1.4 signed off in the same run, release bars passed at 8c1b8da with all three configurations (sections 4 and 5 of that record, run 64 a clean build of 8c1b8da) |
 
 ## Release 2.0 beside release 1.4
 

@@ -67,5 +67,6 @@ Each run of the flow that decided something is listed here; the records beside t
 | 61 | 2026-12-26 | clock tree on run 58's placement balanced to the 80th percentile: core mean 1.823 ns | +0.126 | 0.00 | +0.062 | - | not run | not read | 032 |
 | 62 | 2026-12-27 | clean build of c5de200, releases 1.3, 1.4 and 2.0 in one make signoff; release 2.0 SIGNOFF PASS 28 with every project check, mean insertion 1.717 ns; release 1.3 byte-identical to run 51, SIGNOFF PASS 28 | +0.337 | 0.00 | +0.063 | 0 | 0 deck markers | 1,037,705 (grade) | 033 |
 | 63 | 2026-12-27 | release bars at the release commit 8c1b8da on run 62's build: SIGNOFF PASS pdm150 30, pdm 30, pdm-metal 31, lock and record passed | +0.337 | 0.00 | +0.063 | - | 0 deck markers | 1,037,705 (grade) | 033 |
+| 64 | 2026-12-27 | clean build of the release commit 8c1b8da with the release bars, on a machine set up anew: SIGNOFF PASS pdm150 29, pdm 29, pdm-metal 30, record 17 of 17 each, every project check passed, releases 1.3 and 1.4 byte-identical to run 51; make views and views-check passed | +0.337 | 0.00 | +0.063 | 0 | 0 deck markers | 1,037,705 (grade) | 033 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 45 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1, the SRAMs and the 72 spare groups as orange boxes; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 45 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them. The routed block of release 2.0, from run 62, is shown in `routed150.png` (made by `make pdm150-picture`), with its 74 spare groups.
