@@ -3,7 +3,7 @@
 # Sign-off of release 1.4, the ID register in metal
 # =============================================================================
 
-include  = ["signoff/pdm.limits.toml", "signoff/pdm.common.toml"]
+include  = ["signoff/pdm.limits.toml", "signoff/pdm.common.toml", "signoff/pdm.floorplan.toml"]
 design   = "build/metal/source/design.json"
 name     = "pdm-metal"
 patience = 4

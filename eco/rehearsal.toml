@@ -3,7 +3,7 @@
 # Sign-off of the metal-only ECO rehearsal
 # =============================================================================
 
-include  = ["signoff/pdm.limits.toml", "signoff/pdm.common.toml"]
+include  = ["signoff/pdm.limits.toml", "signoff/pdm.common.toml", "signoff/pdm.floorplan.toml"]
 design   = "design.json"
 name     = "pdm-rehearsal"
 patience = 4

@@ -22,11 +22,12 @@ scan-shift:
 eco-parser-check:
 	cd $(CHECKS_ROOT) && tclsh scripts/eco_parser_check.tcl
 
-# Feed points of the assumed chip grid, written into signoff/pdm.toml
-POWER_ODB ?= build/pdm/results/ihp-sg13g2/pdm/eco/6_final.odb
+# Feed points of the assumed chip grid, written into a configuration file
+POWER_ODB  ?= build/pdm/results/ihp-sg13g2/pdm/eco/6_final.odb
+POWER_TOML ?= signoff/pdm.floorplan.toml
 
 .PHONY: power-sources
 
 power-sources:
-	cd $(CHECKS_ROOT) && POWER_ODB=$(POWER_ODB) POWER_TOML=signoff/pdm.toml \
+	cd $(CHECKS_ROOT) && POWER_ODB=$(POWER_ODB) POWER_TOML=$(POWER_TOML) \
 	  openroad -no_splash -exit scripts/power_sources.tcl

@@ -3,7 +3,7 @@
 # Sign-off configuration of the pdm block
 # =============================================================================
 
-include  = ["signoff/pdm.limits.toml", "signoff/pdm.common.toml"]
+include  = ["signoff/pdm.limits.toml", "signoff/pdm.common.toml", "signoff/pdm.floorplan.toml"]
 design   = "design.json"
 
 # Detailed routing checks, DRC and LVS of 48,000 cells and five SRAMs run

@@ -3,7 +3,7 @@
 # Sign-off configuration of the 150 MHz grade
 # =============================================================================
 
-include  = ["signoff/pdm150.limits.toml", "signoff/pdm.common.toml"]
+include  = ["signoff/pdm150.limits.toml", "signoff/pdm.common.toml", "signoff/pdm.floorplan.toml"]
 design   = "build/pdm150/source/design.json"
 name     = "pdm150"
 patience = 4
