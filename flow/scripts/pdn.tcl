@@ -39,8 +39,13 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 # -----------------------------------------------------------------------------
 
 # The SRAM supply pins run upright on Metal4. Metal5 straps cross them and rise
-# to the TopMetal1 straps.
-define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
+# to the TopMetal1 straps. A layout with other SRAMs names them in SRAM_MASTERS.
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(SRAM_MASTERS)]} {
+  set sram_masters $::env(SRAM_MASTERS)
+}
+
+define_pdn_grid -name sram_grid -macro -cells $sram_masters \
   -grid_over_boundary -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 20.16 -offset 5.0 -spacing 2.0
