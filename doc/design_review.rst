@@ -715,3 +715,78 @@ Findings that the builds raised follow them.
        (``BALANCE_QUANTILE``), release 1.3 to the latest as before.
      - The mean insertion and the slack of the closing run.
      - met in run 62 (record 033): mean register insertion 1.717 ns, setup +0.337 ns and hold +0.063 ns at sign-off
+
+Release 3.0 review
+==================
+
+Release 3.0 is a smaller derivative of the 150 MHz grade, whose prior-sweep
+store holds a pair of bins in each word of one single-port SRAM per channel.
+The review of its plan raised the findings D1 to D5 below.
+
+.. list-table:: Release 3.0 review findings
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - D1
+     - The common sign-off file held the ``[power]`` sources generated for
+       the 1,615.95 x 1,077.30 um outline and the macro list of the
+       two-port SRAMs. 118 of its 447 sources lie outside the derivative's
+       core, and included files add up without overriding one another, so
+       the derivative's grid and static drop checks could not pass.
+     - serious
+     - The macro list and sources belong to each outline. Releases 1.3, 1.4
+       and 2.0 include ``signoff/pdm.floorplan.toml`` and release 3.0
+       ``signoff/pdm150sp.floorplan.toml``, whose sources are generated from
+       its own routed database (plan, section "Single-port derivative").
+     - The merged settings of the released configurations compared with
+       those before the move, and the derivative's layout group on its first
+       routed database.
+     - merged settings of ``signoff/pdm.toml``, ``eco/pdm_metal.toml``, ``signoff/pdm150.toml`` and ``eco/rehearsal.toml`` equal to before (``scripts/merged_settings.py``); layout group not yet run
+   * - D2
+     - A start of routing with placed timing within about 5% of the period
+       admits -0.33 ns, and release 1.3 lost about 0.3 ns between placement
+       and sign-off on 0.1.4, so the derivative could reach sign-off near
+       -0.6 ns.
+     - serious
+     - Routing starts only with every logic class at least +0.3 ns placed
+       on 0.1.4, and the SRAM read classes are judged after the clock tree
+       with the advance in.
+     - The class report of the trial placement and the global-route figure.
+     - not yet run
+   * - D3
+     - Runs 62 and 64 recorded the md5 sums of releases 1.3 and 1.4 only,
+       so a byte-identical comparison of release 2.0 has nothing to compare
+       with.
+     - moderate
+     - The md5 sums of the final databases of releases 1.3, 1.4 and 2.0 are
+       read from a clean build of 8c1b8da before any shared file changes.
+     - That record, and the comparison in the closing run.
+     - record 034 written, with the sums from run 64's build of 8c1b8da; the comparison in the closing run not yet run
+   * - D4
+     - CI places only release 1.3, so the derivative's macro placement, pin
+       table, grid and macro masters would first be tried in a clean build
+       hours later.
+     - moderate
+     - The derivative's flow through global placement, sign-off's early
+       check and the floorplan check in CI, with threads pinned, within
+       20 minutes.
+     - A CI run with its time.
+     - not yet run; CI does not yet run the derivative
+   * - D5
+     - The statement of work describes four two-port SRAMs and five macros,
+       and its text holds over the plan, so documents that changed the store
+       silently would contradict it. The draft also quoted the die limit as
+       1,450,000 um2, where the locked limits give 1,480,000 um2.
+     - moderate
+     - The specification and the plan say that the derivative's store
+       departs from the statement of work at the chip's request and that
+       releases 1.x and 2.0 keep it, and the plan quotes the locked limit.
+     - The specification's and the plan's sections on the derivative, and
+       the goals report.
+     - sections written (plan and interface specification, section "Single-port derivative"); goals report not yet run

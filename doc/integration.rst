@@ -44,7 +44,9 @@ outline, macro placement and power grid but the old clock trees and a
 seven-entry output FIFO. Where a figure was measured for these notes rather
 than taken from sign-off, the table that holds it says so. Release 2.0, the
 150 MHz grade, has the same outline, keep-out, pins and straps on new base
-layers, and section 11 gives what differs for the chip.
+layers, and section 11 gives what differs for the chip. Release 3.0, a
+smaller derivative of release 2.0, has an outline, pins and straps of its own
+(section 12).
 
 Hand-off views
 ==============
@@ -208,8 +210,9 @@ TopMetal2 straps run east to west at a pitch of 100 um for each net,
 crossing of such a strap with a TopMetal1 strap of the same net is a feed
 point. That gives 237 ``VDD`` and 210 ``VSS`` feed points, which
 ``make power-sources`` generates from the routed database into the
-sign-off configuration. Generated from the final database of run 27, they
-equal the points that the configuration holds, and sign-off of run 32 fed
+sign-off settings of the outline (``signoff/pdm.floorplan.toml``). Generated
+from the final database of run 27, they equal the points that the
+configuration holds, and sign-off of run 32 fed
 its grid at the same 237 and 210 points. Every short ``VDD`` strap is
 crossed at this pitch.
 
@@ -540,6 +543,69 @@ Inside the block each SRAM is clocked about 0.6 ns ahead of the registers at
 the slow corner, which shows in no port arc, and the grade's Liberty models
 are written for the grade's clock. The grade takes more power at its higher
 clock (the sign-off figures are in the release notes).
+
+Release 3.0, the single-port derivative
+=======================================
+
+Release 3.0 is release 2.0's function in a smaller block, for a chip with less
+room. Its prior-sweep store holds a pair of bins in each word of one
+single-port SRAM per channel, so the block carries three SRAMs instead of
+five, and its outline, pins and TopMetal1 straps are its own. It is not a
+drop-in for release 2.0. The following table gives what the chip changes to
+use it.
+
+==================== ====================================== ======================================
+Item                 Release 2.0                            Release 3.0
+==================== ====================================== ======================================
+die                  1,615.95 x 1,077.30 um                 1,417.50 x 945.00 um
+core                 1,595.52 x 1,054.62 um, from           1,397.28 x 922.32 um, from
+                     (10.08, 11.34)                         (10.08, 11.34)
+keep-out             215.46 um square, from                 189.00 um square, from
+                     (1,400.49, 861.84)                     (1,228.50, 756.00)
+SRAMs                four RM_IHPSG13_2P_256x32_c2_bm_bist,  two RM_IHPSG13_1P_256x64_c2_bm_bist,
+                     one RM_IHPSG13_1P_256x32_c2_bm_bist    one RM_IHPSG13_1P_256x32_c2_bm_bist
+signal pins          release 1.4's positions                positions of ``pdm150sp/pins.txt``
+TopMetal1 straps     release 1.4's                          drawn over the new outline
+ID at 0x6            0x000A2000                             0x000A3000
+hand-off views       ``build/pdm150/views``                 ``build/pdm150sp/views``
+==================== ====================================== ======================================
+
+Every signal pin sits at the position that ``pdm150sp/pins.txt`` gives, since
+the flow places the pins from that table and leaves none to the pin placer.
+The ``in_*`` pins lie on the west edge from y = 167.58 to 777.42 um, the
+``out_*`` pins on the east edge from y = 161.70 to 298.20 um, and the register
+port, scan, clock and reset pins on the south edge from x = 872.64 to
+960.96 um. The groups and pitches are given in the plan, section
+"Single-port derivative". Each pin keeps the layer and shape of release 2.0
+(Metal3 on the west and east edges, Metal2 on the south edge, 0.20 um wide
+and 0.72 um deep). The LEF view of the release is the reference for the chip.
+
+The TopMetal1 straps are drawn by the same grid script as before, in ``VSS``
+and ``VDD`` pairs 4 um wide at a pitch of 75.6 um from 37.8 um inside the
+core's west edge, over the whole of the new outline. Their number and
+positions come with the release's LEF view. The static drop of release 3.0 is
+checked with feed points where the assumed TopMetal2 grid of section 4.2
+crosses those straps. The keep-out runs from x = 1,228.50 to 1,417.50 um and
+y = 756.00 to 945.00 um, and is reserved as in section 5, with only TopMetal1
+crossing it.
+
+The following stay as they are: the function and its reference model, the
+register map and its timing, ``clk_core`` at 150 MHz, ``clk_cfg`` at 50 MHz
+and scan shift at 25 MHz, the reset lengths (133.3 ns and 80 ns), the port
+budgets (3.3 ns on the input stream, 3.7 ns on the output stream, 8.0 ns on
+the register port and scan against ``clk_cfg``), the latency of 21 cycles,
+the 8 credits and one bin pair a cycle, the edge of every pin (``in_*`` west,
+``out_*`` east, the rest south, none north), the signal layers Metal1 to
+Metal5, the supply layers Metal1, Metal5 and TopMetal1 with nothing on
+TopMetal2, and the single supply ``VDD`` and ``VSS``. Software tells release
+3.0 from release 2.0 by the base-layer release field of ID (0x30 against
+0x20).
+
+The store departs from the statement of work, which specifies four two-port
+SRAMs, at the chip's request for a smaller block. Releases 1.x and 2.0 keep
+that store. Release 3.0 has not yet been routed or signed off, so none of its
+hand-off views, timing models, insertion delays, power or static-drop figures
+exists yet. The figures of the other sections belong to releases 1.3 to 2.0.
 
 Limitations and open items
 ==========================

@@ -167,7 +167,7 @@ Bits    Field          Release 1.4  Meaning
 
 Release 1.4 therefore reads 0x000A1301 at 0x6. Addresses 0x7 to 0xF still read
 zero and ignore writes. Release 2.0 has the ID in its RTL, with the value of
-section 6.1.
+section 6.1, and release 3.0 with that of section 7.1.
 
 Settings take effect
 --------------------
@@ -440,3 +440,44 @@ once, so the same count asks for five rising ``clk_cfg`` edges inside the core
 reset. A reset of 133.3 ns holds at least six. test=core_reset and
 test=cfg_reset run the resets of section 4.3 at the minimum lengths with
 ``clk_core`` at 6.666 ns.
+
+Single-port derivative
+======================
+
+Release 3.0 is a smaller block with the ports, streams and register port of
+release 2.0. ``clk_core`` runs at 150 MHz (6.666 ns), ``clk_cfg`` at 50 MHz
+and scan shift at 25 MHz. Every rule of this document holds for it unchanged:
+the ports and stream rules, the latency of 21 cycles from a segment's last bin
+to its word, the 8 credits and the output FIFO, the register map and its
+timing, the window in which settings take effect, the reset lengths of section
+6.2, and every case of the tables of section 4. It differs from release 2.0 at
+its ports only in its ID value. Its outline, pins and straps are its own
+(Avocet-PDM integration notes, section "Release 3.0, the single-port
+derivative"), so it is not a drop-in for release 2.0.
+
+Its prior-sweep store departs from the statement of work, which specifies
+four two-port 256x32 SRAMs and five macros in the block. At the chip's request
+for a smaller block, each channel's store is one single-port 256x64 SRAM that
+holds a pair of bins in a word (section "Single-port derivative" of the
+plan). Releases 1.x and 2.0 keep the store of the statement of work.
+The store shows at no port. In the case "two start flags in a row" of section
+4.2 the one-bin sweep writes nothing, so the read of the next sweep's bin 0
+meets no write. That read still belongs to a reference sweep and is not used,
+and the outcome at the ports is the one that the table gives.
+
+ID value
+--------
+
+The ID register of section 3.3 is part of the derivative's RTL. Its fields
+are the following.
+
+======= ============== ============ ===================================================
+Bits    Field          Release 3.0  Meaning
+======= ============== ============ ===================================================
+[31:16] block code     0x000A       this demodulator block
+[15:8]  base release   0x30         release of the base layers (3.0)
+[7:0]   metal revision 0x00         no metal-only revision on those base layers yet
+======= ============== ============ ===================================================
+
+A read of 0x6 therefore returns 0x000A3000. Software tells the derivative
+from release 2.0 by the base release field.

@@ -911,3 +911,381 @@ of a database as the hand-off view is written and compares its outline,
 pins, straps and keep-out with the table. It runs on the floorplan, where a
 difference stops the build, and again on the final database and the final
 LEF view.
+
+Single-port derivative
+======================
+
+Release 3.0 is a smaller derivative of the 150 MHz grade, for a chip with
+less room for the block. Its prior-sweep store keeps both bins of a pair in
+one word of a single-port SRAM, so each channel needs one
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um,
+93,180.5 um\ :sup:`2`) in place of two two-port macros, and the block has an
+outline of its own. The function is release 2.0's, bit-exact against the same
+reference model, and so are the register map, the latency (21 cycles), the
+credits (8) and the output FIFO, with ``in_ready`` and ``out_valid`` on the
+same edges. No pipeline stage is added. ``clk_core`` stays at 6.666 ns, and
+the port budgets and every other figure of the statement of work hold
+unchanged. The ID register reads 0x000A3000. The derivative's own files are
+in ``pdm150sp/``, among them its design file, the store and register units,
+the wrapper of the new SRAM, its flow configuration, outline, macro placement
+and pin table. Its sign-off configuration is ``pdm150sp``.
+
+Departure from the statement of work
+------------------------------------
+
+The statement of work asks for a prior-sweep store of four two-port 256x32
+SRAMs, two per channel, and five macros in the block. Release 3.0 departs
+from it at the chip's request for a smaller block. Its store is two
+single-port 256x64 SRAMs, so the block carries three macros of
+235,849.6 um\ :sup:`2` in place of five of 434,555.0 um\ :sup:`2`. Releases
+1.x and 2.0 keep the store of the statement of work. Its rule that each bin is
+read before its slot is rewritten still holds, because a word is read by its
+even bin and rewritten by the odd bin that follows.
+
+Store words
+-----------
+
+Each channel's store is one SRAM behind the wrapper ``sram_1p_256x64``,
+``u_store.u_store_x`` for channel X and ``u_store.u_store_y`` for channel Y.
+Word *m*, at address ``bin[8:1]``, holds two bins of the last processed
+sweep, as the following table shows.
+
+=========== ==============================================
+Bits        Content
+=========== ==============================================
+[63:32]     bin *2m+1* (odd), ``{i, q}``
+[31:0]      bin *2m* (even), ``{i, q}``
+=========== ==============================================
+
+The wrapper holds the bit mask at all ones, so that every write replaces both
+halves of a word, and ties the BIST port inactive. ``A_MEN`` is the E0 valid
+flag, ``A_WEN`` is ``bin[0]`` of the E0 register and ``A_REN`` its inverse,
+so an even bin reads and an odd bin writes.
+
+The following table gives the store's stages where they differ from the
+grade's (section "150 MHz grade", subsection "Pipeline").
+
+====== ============= ===========================================================
+Edge   Unit          Work in the derivative
+====== ============= ===========================================================
+E1     pdm_store     read of word ``bin[8:1]`` for an even bin, write of that
+                     word with both bins of the pair for an odd bin (SRAM
+                     captures address, data and enables)
+E2     pdm_store     both halves of an even bin's word registered at the SRAM
+                     pins
+E3     pdm_store     half select, Booth digits of ``c`` and ``d``, one operand
+                     copy for each product
+====== ============= ===========================================================
+
+Store schedule
+--------------
+
+Every store access is issued from E0 and made on the bin's E1 edge. An even
+bin (``bin[0]`` = 0) reads word ``bin[8:1]``. The odd bin after it writes
+that word with its own value in the high half and the even bin's value in the
+low half. The even value comes from ``e1_data_q``, the E1 register, whose
+clock gate opens only for processed bins. The processed bins of a sweep are
+consecutive from bin 0, because the input unit drops every beat that arrives
+out of sync or past bin 511. The processed bin before an odd bin is therefore
+always its even bin, and ``e1_data_q`` still holds that bin while the odd bin
+is at E0, however long the gap between them.
+
+Both halves of a read are registered at the SRAM pins on the even bin's E2
+edge, in ``prior_pair_x_q`` and ``prior_pair_y_q`` (64 flops each). Each
+register has a clock gate of its own, enabled by
+``capture_pair = e1_valid && !e1_bin[0]``, so it loads only the output of the
+read made on the edge before. On the even bin's E3 edge the low half goes to
+the Booth recoding. The high half
+waits in the register until the odd bin's E3 edge, where the half select
+``e2_odd_q`` (``bin[0]`` at E2) takes it instead.
+
+The following table gives the schedule in streaming, with a bin accepted on
+every edge from bin 0 on. Each entry is loaded or sampled on the edge of its
+row.
+
+====== ========= ============================ ============= ===========================
+Edge   Accepted  SRAM access                  Pair captured Prior value taken at E3
+====== ========= ============================ ============= ===========================
+0      bin 0
+1      bin 1     read word 0
+2      bin 2     write word 0 (bins 1 and 0)  word 0
+3      bin 3     read word 1                                bin 0, low half of word 0
+4      bin 4     write word 1 (bins 3 and 2)  word 1        bin 1, high half of word 0
+5      bin 5     read word 2                                bin 2, low half of word 1
+6                write word 2 (bins 5 and 4)  word 2        bin 3, high half of word 1
+====== ========= ============================ ============= ===========================
+
+On edge 4 the E3 registers sample the held high half of word 0 just as the
+pair register loads word 1, which is the closest that the two come. The next
+table gives the same bins with input stalls, a gap of two cycles between bins
+0 and 1 and one of a cycle between bins 1 and 2. Nothing after E0 stalls, so
+gaps between accepted bins are the only stalls that the store sees.
+
+====== ========= ============================ ============= ===========================
+Edge   Accepted  SRAM access                  Pair captured Prior value taken at E3
+====== ========= ============================ ============= ===========================
+0      bin 0
+1                read word 0
+2                                             word 0
+3      bin 1                                                bin 0, low half of word 0
+4                write word 0 (bins 1 and 0)
+5      bin 2
+6      bin 3     read word 1                                bin 1, high half of word 0
+7                write word 1 (bins 3 and 2)  word 1
+8                                                           bin 2, low half of word 1
+9                                                           bin 3, high half of word 1
+====== ========= ============================ ============= ===========================
+
+In general, let an even bin *2m* be accepted on edge *a*, its odd bin on edge
+*b* and the next even bin of any sweep on edge *c*, with *a* < *b* < *c*. The
+following table gives the edges of the pair's events.
+
+=============================================== ==========
+Event                                           Edge
+=============================================== ==========
+read of word *m*                                *a* + 1
+both halves captured                            *a* + 2
+low half taken at E3 by bin *2m*                *a* + 3
+write of word *m*                               *b* + 1
+high half taken at E3 by bin *2m+1*             *b* + 3
+next capture of a pair                          *c* + 2
+=============================================== ==========
+
+Since *b* > *a*, a word is always rewritten on a later edge than it was
+read. Since *c* > *b*, the next capture comes on the odd bin's E3 edge at the
+earliest, so the held half is never overwritten before its use, whatever the
+stall pattern. At most one bin is accepted on an edge and each bin makes one
+access, so the port makes at most one access on an edge.
+
+Compared with the grade, the four 32-bit capture registers, one for each
+SRAM, become two of 64 bits, one for each channel, with the same 128 flops.
+The bank bit ``e2_bank_q`` becomes the half bit ``e2_odd_q``, and the half
+select takes the place of the bank mux ahead of the same Booth recoding. The
+write address and data come from E0 and E1 registers instead of E1 registers
+alone. E3 and everything after it are release 2.0's, the phase store
+included.
+
+Sweep kinds and malformed sweeps
+--------------------------------
+
+The rules of the sections "Sweep kinds" and "Malformed sweeps" hold
+unchanged. The following table gives what each case does to the store.
+
+=========================== ============================================== =====================
+Case                        Store                                          Next sweep
+=========================== ============================================== =====================
+cut at an even bin *2m*     Word *m* is read and never written by the      reference
+                            cut sweep. Words *m* to 255 keep older
+                            contents.
+cut at an odd bin *2m+1*    Word *m* is written in full. Words *m* + 1 to  reference
+                            255 keep older contents.
+two start flags in a row    The one-bin sweep reads word 0 and writes      reference
+                            nothing. The next sweep's bin 0 reads word 0
+                            on a later edge.
+beat past bin 511           Dropped, with no access. The core goes out     reference
+                            of sync.
+clear                       No access. A clear acts on the running         restart, unless a
+                            phases only.                                   reference sweep is
+                                                                           due
+core reset                  The valid flops are cleared, so no access or   reference
+                            capture follows. The words keep whatever
+                            they hold.
+=========================== ============================================== =====================
+
+A reference sweep reads its words like any other sweep but emits nothing, so
+what it reads is never used. With two start flags in a row, the one-bin
+sweep's read feeds a segment that the second flag cuts, which emits no word,
+and the second sweep is a reference sweep. Unlike the two-port store, no read
+meets a write on one edge in this case.
+
+A restart or normal sweep starts only at the end of a sweep, with bin 511
+taken, so the sweep before it was complete, 512 processed bins in a row from
+bin 0. Its odd bins wrote words 0 to 255, each with both halves of that
+sweep. Every word that a restart or normal sweep reads was therefore written
+in full by the sweep just before it. After a cut, an overlong sweep or a core
+reset, the reference sweep that follows rewrites every word in full before
+any restart or normal sweep can read one, or is cut itself and followed by
+another reference sweep.
+
+Outline
+-------
+
+The outline follows the rule of section 8, applied to the
+synthesized netlist of the derivative's frozen RTL. The standard-cell area
+without the synthesis buffers and the macro area are taken at 54% of the core
+less the keep-out, the height is solved for a 1.5:1 die and rounded to whole
+rows, and the flow's outline script writes the result into
+``pdm150sp/outline.mk``. The following table gives the derivation.
+
+=============================================== ====================================
+Figure                                          Value
+=============================================== ====================================
+standard cells, synthesis buffers left out      444,590.3 um\ :sup:`2`
+synthesis buffers, left out                     108,813.2 um\ :sup:`2`
+three SRAMs (2 x 93,180.5 + 49,488.6)           235,849.6 um\ :sup:`2`
+needed core less keep-out, at 54%               1,260,074 um\ :sup:`2`
+height solved from it                           946.13 um (244.30 rows in the core)
+die, 244 whole rows                             1,417.50 x 945.00 um
+die area                                        1,339,537.5 um\ :sup:`2`
+core (margins 10.08 um and 11.34 um)            1,397.28 x 922.32 um
+keep-out side, *H*/5                            189.00 um, from (1,228.50, 756.00)
+keep-out inside the core                        31,776.3 um\ :sup:`2`
+utilization at the outline                      54.13%
+=============================================== ====================================
+
+The die is 23% smaller than release 2.0's 1,740,862.9 um\ :sup:`2` and
+within the limit of 1,480,000 um\ :sup:`2` that is set for release 3.0.
+
+Floorplan
+---------
+
+The following table gives the macros as ``pdm150sp/scripts/macro_place.tcl``
+places them, with lower-left corners in um from the die's south-west corner.
+
+============ ==================================== ====== ================= =========
+SRAM         Instance                             Orient Lower left (um)   Pins face
+============ ==================================== ====== ================= =========
+store X      ``u_store.u_store_x.u_macro``        R0     (60.00, 812.70)   south
+store Y      ``u_store.u_store_y.u_macro``        MX     (60.00, 11.34)    north
+phase store  ``u_unwrap.u_phase_store.u_macro``   MX     (989.28, 11.34)   north
+============ ==================================== ====== ================= =========
+
+The two store SRAMs lie along the north and south edges of the west part of
+the block, 60 um from the west edge like the grade's column, with their pins
+facing each other across the area between them (y = 130.12 to 812.70 um). Y
+sits on the core's south edge, and X as near the north edge as the row grid
+allows, 2.18 um short of it, so that no sliver of row is left outside either
+SRAM. The macro positions are chosen for the following order of the logic,
+which the trial placement is to confirm. The input registers sit at the west end of the area between the SRAMs,
+near the ``in_*`` pins. Each channel's store logic and multipliers sit under
+its own SRAM's pins, channel X in the north half and channel Y in the south
+half, and the accumulator between the two channels. Normalization, the CORDIC
+and the unwrapper run east from there. The phase store lies in the south-east
+corner with its pins facing north, 1.44 um inside the core's east edge,
+because ``place_macro`` may move a macro by up to a track pitch to put its
+pins on the tracks. The unwrapper and the output buffer sit above it, next to
+the ``out_*`` pins on the east edge, which lie above the phase store and well
+below the keep-out. The register port, scan, clock and reset pins are on the
+south edge between the Y SRAM and the phase store. The X SRAM ends at
+x = 844.48 um, far west of the keep-out.
+
+The power grid is release 2.0's. Metal1 rails rise to vertical TopMetal1
+straps 4 um wide at a pitch of 75.6 um, and Metal5 straps over the SRAMs join
+their Metal4 supply pins to TopMetal1 in a macro grid. The grid script takes
+the macro masters from ``SRAM_MASTERS``, which the derivative sets to its two
+masters.
+
+Pins
+----
+
+The signal pins are not placed by the pin placer. The grade's pin script
+places each pin at its position in ``pdm150sp/pins.txt``, a table that
+``pdm150sp/scripts/pin_table.py`` writes from the outline and the grade's pin
+set. Each edge has a span, and the pins of an edge are spread evenly over it
+on the routing tracks, in a fixed order. The west span runs between the halos
+of the two store SRAMs with about 20 um of clearance, and the east span for
+140 um from 30 um above the phase store. The south span lies between the
+halos of the Y SRAM and the phase store and holds 93 pins, and its clearance
+is cut to 5 um to leave it about 115 um long. The following table gives the
+pins by group, with positions of pin centres along the edge.
+
+====== ==================================== ====== ========== ========== ========
+Edge   Pins                                 Layer  From (um)  To (um)    Pitch
+====== ==================================== ====== ========== ========== ========
+west   ``in_data[31:0]`` (channel Y)        Metal3 167.58     454.02     9.24 um
+west   ``in_ready``, ``in_sweep_start``,    Metal3 463.26     481.74     9.24 um
+       ``in_valid``
+west   ``in_data[63:32]`` (channel X)       Metal3 490.98     777.42     9.24 um
+east   ``out_data[31:0]``                   Metal3 161.70     226.80     2.10 um
+east   ``out_ready``, ``out_valid``         Metal3 228.90     231.00     2.10 um
+east   ``out_data[63:32]``                  Metal3 233.10     298.20     2.10 um
+south  ``scan_in[7:0]``, ``scan_out[7:0]``, Metal2 872.64     888.96     0.96 um
+       ``scan_mode``, ``scan_en``
+south  ``rst_core_n``, ``clk_core``,        Metal2 889.92     892.80     0.96 um
+       ``clk_cfg``, ``rst_cfg_n``
+south  ``cfg_req``, ``cfg_we``,             Metal2 893.76     960.96     0.96 um
+       ``cfg_ack``, ``cfg_addr[3:0]``,
+       ``cfg_wdata[31:0]``,
+       ``cfg_rdata[31:0]``
+====== ==================================== ====== ========== ========== ========
+
+Buses are in bit order, and the pins of a row are in the order listed. The
+low half of ``in_data`` carries channel Y and faces the Y SRAM in the south,
+and the high half carries channel X in the north. Each pin is 0.20 um wide
+along the edge and 0.72 um deep. The north edge has no pin.
+
+SRAM clock offsets and budget
+-----------------------------
+
+The derivative keeps the grade's SRAM clock advance of 0.6 ns
+(``SRAM_CLOCK_ADVANCE``) and its balance to the 80th percentile of the
+branches (``BALANCE_QUANTILE``), because its flow configuration includes the
+grade's. The single-port master's input setup and hold are close to the
+two-port master's. The following table gives its Liberty ranges at the slow
+corner, over the slews and loads of the tables, and the register that drives
+each pin.
+
+=========== ==================== ==================== ======================================
+SRAM pin    Setup (slow)         Hold (slow)          Driven from
+=========== ==================== ==================== ======================================
+A_ADDR      -1.27 to -0.07 ns    0.17 to 1.38 ns      E0 bin register, ``bin[8:1]``
+A_DIN       -1.10 to -0.31 ns    0.41 to 1.22 ns      E0 data register (odd half) and
+                                                      ``e1_data_q`` (even half)
+A_MEN       -0.21 to +0.97 ns    -0.16 to +0.91 ns    E0 valid flag
+A_WEN       -0.22 to +0.97 ns    -0.17 to +0.91 ns    E0 ``bin[0]``
+A_REN       -0.61 to +0.65 ns    -0.12 to +0.94 ns    E0 ``bin[0]``, inverted
+A_DOUT      5.04 to 5.46 ns      1.85 ns (fast,       into ``prior_pair_x_q`` and
+            (clock to output)    earliest)            ``prior_pair_y_q``
+=========== ==================== ==================== ======================================
+
+The clock-to-output is 5.15 to 5.46 ns rising and 5.04 to 5.32 ns falling,
+0.10 to 0.11 ns less than the two-port master's at every slew and load, so the
+read into the pair registers gains a little over the grade's read into its
+capture registers.
+
+Every SRAM input is launched by a register clocked 0.6 ns after the SRAM, so
+its setup has the period less the advance. With the 0.22 ns of uncertainty
+and the worst setup of the table, and before derates, that leaves 4.88 ns
+from the launching clock to ``A_MEN`` and ``A_WEN``, 5.20 ns to ``A_REN``,
+5.92 ns to the address and 6.16 ns to the write data. What is new is that the
+write data and the enables come from the E0 registers of the input unit, near
+the west edge, and from ``e1_data_q``, where the grade drove its write port
+from E1 registers alone. These paths lose the 0.6 ns on
+setup like every SRAM input and gain it on hold. The read data's earliest
+output at the fast corner (1.85 ns) is far above the offset, so the pair
+registers need no hold delay. The phase store is clocked and budgeted as in
+the grade. No clock tree of the derivative has been built yet, so its measured
+offsets and the setup and hold at its SRAM pins are left to the run records of
+its builds.
+
+Timing at placement
+-------------------
+
+Routing starts only when every logic class is at least +0.3 ns at placement
+on revision 0.1.4, the loss between placement and sign-off that section
+"150 MHz grade" takes from release 1.3. The SRAM read classes are judged
+after the clock tree, with the advance in. Besides the grade's classes, three
+paths are new: the SRAM read into the pair registers, the half select into the
+E3 Booth recoding, and the E0 and E1 registers into the SRAM's address,
+enables and write data. A long path is fixed at its cause within the existing
+stages.
+
+Constraints and sign-off settings
+---------------------------------
+
+The derivative uses the grade's constraint set in ``pdm150/constraints``
+unchanged, because it names no macro. The project's checks take the
+derivative's SRAM masters and instance names from its make file.
+
+The sign-off settings that depend on the outline or the macros, the
+``[[macro]]`` list and the ``[power]`` sources, are kept apart from the
+common file ``signoff/pdm.common.toml``, since included files add up and
+cannot override one another. Releases 1.3, 1.4 and 2.0 include
+``signoff/pdm.floorplan.toml``, which holds the two-port macro list and the
+sources of their 1,615.95 x 1,077.30 um outline. Release 3.0 includes
+``signoff/pdm150sp.floorplan.toml``, with its own macro list and sources
+generated from its own routed database by the project's power-source script.
+The common file keeps the scan, structure and crossing settings that every
+layout shares. With the move, the merged settings of ``signoff/pdm.toml``,
+``eco/pdm_metal.toml``, ``signoff/pdm150.toml`` and ``eco/rehearsal.toml``
+(``scripts/merged_settings.py``) compared equal to those before it.
