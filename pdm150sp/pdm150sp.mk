@@ -47,7 +47,8 @@ SP_OUTLINE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-SP_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk \
+SP_FLOW = PDM_SRAM_MASTERS="$(SP_SRAM_MASTERS)" PDM_SRAM_INSTANCES="$(SP_SRAM_INSTANCES)" PDM_STORE_LAYOUT=edges \
+          $(MAKE) --no-print-directory -f flow/flow.mk \
           WORK_HOME=$(SP_HOME) DESIGN_CONFIG=pdm150sp/config.mk NUM_CORES=$(SP_THREADS) \
           PDM_DESIGN=$(SP_DESIGN_FILE) PDM_CONSTRAINTS=$(SP_CONSTRAINTS) PDM_OUTLINE=$(SP_OUTLINE) \
           OUTLINE_LIBS="$(SP_OUTLINE_LIBS)" PDM_LIMITS=$(SP_LIMITS) \
@@ -91,3 +92,13 @@ pdm150sp-final: pdm150sp-route
 
 pdm150sp-eco: pdm150sp-final
 	$(SP_FLOW) eco
+
+# -----------------------------------------------------------------------------
+# Supply feeds
+# -----------------------------------------------------------------------------
+
+# Feed points of the assumed chip grid on the derivative's TopMetal1 straps,
+# written into its own sign-off settings
+pdm150sp-power-sources:
+	$(MAKE) --no-print-directory power-sources POWER_ODB=$(or $(ODB),$(SP_FINAL_ODB)) \
+	  POWER_TOML=signoff/pdm150sp.floorplan.toml

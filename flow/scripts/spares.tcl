@@ -298,6 +298,15 @@ for {set round 0} {$round < 50} {incr round} {
       if {$site ne ""} break
     }
   }
+
+  # In a corner between the core's edge and the keep-out no move along one
+  # axis finds rows, so the diagonals are searched next, nearest first.
+  for {set radius [expr {4 * $::dbu}]} {$radius <= $::plan_reach && $site eq ""} {incr radius [expr {4 * $::dbu}]} {
+    foreach {dx dy} [list -$radius -$radius $radius -$radius -$radius $radius $radius $radius] {
+      set site [group_site [expr {$tx + $dx / 2}] [expr {$ty + $dy / 2}]]
+      if {$site ne ""} break
+    }
+  }
   if {$site eq ""} {
     utl::error FLW 990 [format "No legal spare group site reaches the row point at (%.1f, %.1f) um." \
       [expr {double($px) / $::dbu}] [expr {double($py) / $::dbu}]]
