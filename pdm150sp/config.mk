@@ -43,3 +43,14 @@ export ADDITIONAL_TYP_LIBS   = $(SRAM_DIR)/lib/$(SRAM_STORE)_typ_1p20V_25C.lib \
 export MACRO_PLACEMENT_TCL = $(SP_DIR)/scripts/macro_place.tcl
 export DROPIN_TABLE        = $(SP_DIR)/pins.txt
 export SRAM_MASTERS        = $(SRAM_STORE) $(SRAM_1P)
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# Routing starts only when every logic class keeps +0.3 ns at placement on
+# cell revision 0.1.4, so the placed repair aims 0.05 ns beyond that. Without
+# a margin it stopped at +0.07 ns (CORDIC stage) and +0.26 ns (u_norm E8 to
+# E9), with single-drive XOR gates and flop outputs driving five to seven
+# loads at 0.5 to 0.8 ns of slew.
+export PLACE_SETUP_MARGIN = 0.35

@@ -102,3 +102,24 @@ pdm150sp-eco: pdm150sp-final
 pdm150sp-power-sources:
 	$(MAKE) --no-print-directory power-sources POWER_ODB=$(or $(ODB),$(SP_FINAL_ODB)) \
 	  POWER_TOML=signoff/pdm150sp.floorplan.toml
+
+# -----------------------------------------------------------------------------
+# Path classes
+# -----------------------------------------------------------------------------
+
+# Worst setup path of each launch and capture unit on the placed design, on
+# both cell Liberty revisions; SP_CLASS_PROPAGATED=1 on a database with its
+# clock tree
+SP_CLASS_ODB ?= $(SP_RESULTS)/3_place.odb
+SP_CLASS_DIR ?= $(SP_REPORTS)/classes
+SP_CLASS_ENV  = PDM_SRAM_MASTERS="$(SP_SRAM_MASTERS)" CLASS_ODB=$(SP_CLASS_ODB) \
+                CLASS_SDC=$(SP_CONSTRAINTS)/pdm_func.sdc CLASS_PROPAGATED=$(or $(SP_CLASS_PROPAGATED),0)
+
+pdm150sp-classes:
+	mkdir -p $(SP_CLASS_DIR)
+	$(SP_CLASS_ENV) CLASS_LIBS=$(FLOW_HOME)/platforms/ihp-sg13g2/lib CLASS_OUT=$(SP_CLASS_DIR)/rev013.txt \
+	  openroad -no_splash -exit -threads 4 pdm150/scripts/path_classes.tcl > $(SP_CLASS_DIR)/rev013.log 2>&1 & first=$$!; \
+	$(SP_CLASS_ENV) CLASS_LIBS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib CLASS_OUT=$(SP_CLASS_DIR)/rev014.txt \
+	  openroad -no_splash -exit -threads 4 pdm150/scripts/path_classes.tcl > $(SP_CLASS_DIR)/rev014.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	grep -h "CLASS FAIL" $(SP_CLASS_DIR)/rev01[34].log; exit $$status

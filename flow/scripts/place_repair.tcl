@@ -12,7 +12,15 @@ global_connect
 # corner, so the corner-scaled ones are set again.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-repair_timing_helper -setup
+
+# A level that routes only with a placed margin names it in PLACE_SETUP_MARGIN
+# (ns). Without it, repair stops at zero slack, since the flow's setup margin
+# does not reach this stage.
+if {[info exists ::env(PLACE_SETUP_MARGIN)]} {
+  repair_timing_helper -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+} else {
+  repair_timing_helper -setup
+}
 
 detailed_placement
 optimize_mirroring
