@@ -8,6 +8,7 @@
 # replaces the SDC's clock-path transition limit where it is tighter.
 # PDM_CONSTRAINTS names the constraint set (default: flow/constraints) and
 # PDM_LIMITS the limits file whose clock periods it must match.
+# PDM_SRAM_MASTERS names the SRAM masters (see sram_macros.tcl).
 
 set project   [pwd]
 set modes     {func shift}
@@ -19,6 +20,7 @@ set spef_dir  [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR
 set constraint_set [expr {[info exists ::env(PDM_CONSTRAINTS)] && $::env(PDM_CONSTRAINTS) ne "" ?
                           $::env(PDM_CONSTRAINTS) : "flow/constraints"}]
 source [file join [file dirname [file normalize [info script]]] clock_limits.tcl]
+source [file join [file dirname [file normalize [info script]]] sram_macros.tcl]
 
 set corner_names [dict create \
   slow {stdcell slow_1p08V_125C sram slow_1p08V_125C} \
@@ -76,8 +78,12 @@ if {[info exists ::env(CLOCK_CHECK_MODE)]} {
   set block [ord::get_db_block]
 
   read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${stdcell_corner}.lib
-  foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_${sram_corner}.lib
+  foreach macro [sram_masters] {
+    read_liberty [sram_liberty $macro $sram_corner]
+  }
+  foreach master [unlisted_macros] {
+    puts "FAIL: $mode $corner: macro master $master has no Liberty model, it is not in PDM_SRAM_MASTERS"
+    incr failures
   }
 
   set ::clock_tree_built 1

@@ -4,6 +4,10 @@
 # =============================================================================
 # openroad -exit scripts/check_floorplan.tcl, from the project root, with
 # CHECK_ODB naming the placed database and OUTLINE_FILE the flow's outline.
+# CHECK_CONFIG names the configuration files read for the flow settings
+# (default: flow/config.mk), PDM_STORE_LAYOUT the arrangement of the store
+# macros and PDM_SRAM_ORIENTATIONS each macro's name pattern and orientation,
+# the store's from north to south and then the phase store's.
 
 set failures 0
 proc fail {message} {
@@ -12,12 +16,24 @@ proc fail {message} {
   incr failures
 }
 
+source scripts/sram_macros.tcl
+
 # Flow settings: the environment first, else the configuration files.
+set config_files [expr {[info exists ::env(CHECK_CONFIG)] && $::env(CHECK_CONFIG) ne "" ?
+                         $::env(CHECK_CONFIG) : "flow/config.mk"}]
+if {[info exists ::env(CHECK_CONFIG)]} {
+  foreach file $config_files {
+    if {![file exists $file]} {
+      fail "configuration file $file does not exist"
+    }
+  }
+}
+
 proc flow_setting {name} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
-  foreach file [list flow/config.mk $::env(OUTLINE_FILE)] {
+  foreach file [concat $::config_files [list $::env(OUTLINE_FILE)]] {
     if {![file exists $file]} continue
     set handle [open $file]
     set text [read $handle]
@@ -210,22 +226,37 @@ proc macro {pattern} {
   return ""
 }
 
-set column {}
-foreach {pattern orientation} {*u_store_x0* R0 *u_store_x1* MX *u_store_y1* R0 *u_store_y0* MX *u_phase_store* MX} {
+# Every macro has its pins on its south edge, so R0 faces them south and MX
+# north.
+set layout       [store_layout]
+set orientations [sram_setting PDM_SRAM_ORIENTATIONS \
+  {*u_store_x0* R0 *u_store_x1* MX *u_store_y1* R0 *u_store_y0* MX *u_phase_store* MX}]
+set store_count  [dict get {column 4 edges 2} $layout]
+if {[llength $orientations] != 2 * ($store_count + 1)} {
+  fail "PDM_SRAM_ORIENTATIONS lists [expr {[llength $orientations] / 2}] macros, the $layout layout has\
+    $store_count store macros and the phase store"
+}
+
+set stores {}
+set index 0
+foreach {pattern orientation} $orientations {
   set inst [macro $pattern]
-  if {$inst eq ""} continue
-  if {[$inst getOrient] ne $orientation} {
-    fail "[$inst getName] is [$inst getOrient], expected $orientation"
+  if {$inst ne ""} {
+    if {[$inst getOrient] ne $orientation} {
+      fail "[$inst getName] is [$inst getOrient], expected $orientation"
+    }
+    if {$index < [llength $orientations] - 2} {
+      lappend stores $inst
+    } else {
+      set phase $inst
+    }
   }
-  if {$pattern ne "*u_phase_store*"} {
-    lappend column $inst
-  } else {
-    set phase $inst
-  }
+  incr index 2
 }
 
 # North to south: X0, channel X, X1, back-to-back gap, Y1, channel Y, Y0.
-if {[llength $column] == 4} {
+if {$layout eq "column" && [llength $stores] == 4} {
+  set column $stores
   lassign $column x0 x1 y1 y0
   set left [[$x0 getBBox] xMin]
   foreach inst $column {
@@ -250,6 +281,31 @@ if {[llength $column] == 4} {
   }
 }
 
+# X along the north edge and Y along the south edge, both at the west end
+if {$layout eq "edges" && [llength $stores] == 2} {
+  lassign $stores store_x store_y
+  foreach inst $stores {
+    set left [um [expr {[[$inst getBBox] xMin] - [$die xMin]}]]
+    if {abs($left - 60.0) > 5.0} {
+      fail [format "%s is %.2f um from the west edge, expected about 60" [$inst getName] $left]
+    }
+  }
+  set north_gap [um [expr {[$core yMax] - [[$store_x getBBox] yMax]}]]
+  set south_gap [um [expr {[[$store_y getBBox] yMin] - [$core yMin]}]]
+  set between   [um [expr {[[$store_x getBBox] yMin] - [[$store_y getBBox] yMax]}]]
+  puts [format "Store macros: %.2f um below the core's north edge, %.2f um above its south edge, %.2f um apart" \
+    $north_gap $south_gap $between]
+  if {$between <= 0} {
+    fail "[$store_x getName] is not north of [$store_y getName]"
+  }
+  if {$north_gap > 5.0} {
+    fail [format "%s is %.2f um from the core's north edge, expected at most 5" [$store_x getName] $north_gap]
+  }
+  if {$south_gap > 5.0} {
+    fail [format "%s is %.2f um from the core's south edge, expected at most 5" [$store_y getName] $south_gap]
+  }
+}
+
 if {[info exists phase]} {
   set box [$phase getBBox]
   if {[$box xMax] < [$core xMax] - 20 * $dbu || [$box yMin] > [$core yMin] + 20 * $dbu} {
@@ -262,8 +318,17 @@ if {[info exists phase]} {
 # -----------------------------------------------------------------------------
 
 set edges {in_* left out_* right cfg_* bottom scan_* bottom clk_* bottom rst_* bottom}
-set phase_box [$phase getBBox]
-set column_east [[$y0 getBBox] xMax]
+
+# The east and south pins are placed against the phase store and the
+# southern store macro, so without them only the edges are judged.
+set placed [expr {[info exists phase] && [llength $stores] == $store_count}]
+if {$placed} {
+  set phase_box   [$phase getBBox]
+  set south_label [dict get {column Y0 edges Y} $layout]
+  set store_east  [[[lindex $stores end] getBBox] xMax]
+} else {
+  fail "pin positions along the east and south edges are not judged without every macro"
+}
 
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -286,10 +351,10 @@ foreach bterm [$block getBTerms] {
                     [$box yMax] >= [$die yMax] ? "top" : "inside"}]
   if {$actual ne $expected} {
     fail "pin $name is on the $actual edge, expected $expected"
-  } elseif {$expected eq "right" && ([$box yMin] < [$phase_box yMax] || [$box yMax] > $keep_y1)} {
+  } elseif {$placed && $expected eq "right" && ([$box yMin] < [$phase_box yMax] || [$box yMax] > $keep_y1)} {
     fail "pin $name is not between the phase store and the keep-out"
-  } elseif {$expected eq "bottom" && ([$box xMin] < $column_east || [$box xMax] > [$phase_box xMin])} {
-    fail "pin $name is not between Y0 and the phase store"
+  } elseif {$placed && $expected eq "bottom" && ([$box xMin] < $store_east || [$box xMax] > [$phase_box xMin])} {
+    fail "pin $name is not between $south_label and the phase store"
   }
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {

@@ -14,6 +14,7 @@ from pathlib import Path
 import klayout.db as db
 
 RESULTS = "build/pdm/results/ihp-sg13g2/pdm"
+SRAM_MASTERS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 RECORD_DBU = 1000
 MAX_LOADS = 8
 SHOWN = 20
@@ -316,14 +317,14 @@ def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
     sram_lef = f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+    sram_masters = os.environ.get("PDM_SRAM_MASTERS", "").split() or SRAM_MASTERS
     parser = argparse.ArgumentParser()
     parser.add_argument("--record", default=f"{RESULTS}/base/spares.txt")
     parser.add_argument("--netlist", default=f"{RESULTS}/eco/6_final.v")
     parser.add_argument("--gds", default=f"{RESULTS}/eco/6_final.gds")
     parser.add_argument("--lef", nargs="+", default=[
-        f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-        f"{sram_lef}/RM_IHPSG13_2P_256x32_c2_bm_bist.lef",
-        f"{sram_lef}/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"])
+        f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"] +
+        [f"{sram_lef}/{master}.lef" for master in sram_masters])
     parser.add_argument("--allow-in-use", action="store_true",
                         help="spares taken by a metal-only ECO pass if they kept master and place")
     parser.add_argument("--change", help="change file of the metal-only stage that made the netlist")
@@ -350,6 +351,12 @@ def main():
     print(f"GDS {options.gds}: top cell {top.name}, {references} references")
     if top.name != module:
         fail(f"the GDS top cell {top.name} is not the netlist's module {module}")
+
+    # A master in no LEF gives its pins no direction, so a tie net on one of
+    # them would be judged wrongly.
+    unread = sorted({instance["master"] for instance in instances.values()} - set(masters))
+    for master in unread:
+        fail(f"{master} of the netlist is in no LEF read (PDM_SRAM_MASTERS names the SRAMs)")
 
     # Pins on every net, with their direction from the LEF
     on_net = defaultdict(list)

@@ -24,8 +24,9 @@ proc setting {name} {
 # Run as openroad -no_splash -threads 4 -exit scripts/clock_report.tcl with
 # CLOCK_ODB, CLOCK_CORNER and CLOCK_OUT set, and CLOCK_MODE for the timing
 # tables or CLOCK_ACTIVITY for the power tables. CLOCK_SPEF and
-# CLOCK_CELL_LIBS are optional, and PDM_CONSTRAINTS names the constraint set
-# of the timing tables (default: flow/constraints).
+# CLOCK_CELL_LIBS are optional, PDM_CONSTRAINTS names the constraint set of
+# the timing tables (default: flow/constraints) and PDM_SRAM_MASTERS the SRAM
+# masters (see sram_macros.tcl).
 set odb_file      [setting CLOCK_ODB]
 set mode          [setting CLOCK_MODE]
 set corner        [setting CLOCK_CORNER]
@@ -71,7 +72,6 @@ file mkdir $out_dir
 
 set stdcell_corner [dict get $corner_names $corner stdcell]
 set sram_corner    [dict get $corner_names $corner sram]
-set sram_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # CLOCK_CELL_LIBS names a folder of standard-cell Liberty files by corner, by
 # default the flow's own.
@@ -79,10 +79,11 @@ set cell_dir [setting CLOCK_CELL_LIBS]
 if {$cell_dir eq ""} {
   set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 }
-set liberty_files [list \
-  $cell_dir/sg13g2_stdcell_${stdcell_corner}.lib \
-  $sram_dir/RM_IHPSG13_2P_256x32_c2_bm_bist_${sram_corner}.lib \
-  $sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist_${sram_corner}.lib]
+source $project/scripts/sram_macros.tcl
+set liberty_files [list $cell_dir/sg13g2_stdcell_${stdcell_corner}.lib]
+foreach macro [sram_masters] {
+  lappend liberty_files [sram_liberty $macro $sram_corner]
+}
 
 foreach file $liberty_files {
   if {![file exists $file]} {
@@ -91,6 +92,9 @@ foreach file $liberty_files {
   read_liberty $file
 }
 read_db $odb_file
+foreach master [unlisted_macros] {
+  fail "macro master $master has no Liberty model, it is not in PDM_SRAM_MASTERS"
+}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

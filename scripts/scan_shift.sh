@@ -59,9 +59,13 @@ mkdir -p "$run"
 
 # The clock gate has no Liberty function and comes from tb/scan_clock_gate.sv.
 # The SRAMs are empty shells, because no chain passes through them.
+# PDM_SRAM_MASTERS names another level's SRAM masters.
 cells_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-sram_libs="$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-           $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+sram_masters=${PDM_SRAM_MASTERS:-RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+sram_libs=""
+for master in $sram_masters; do
+  sram_libs="$sram_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib"
+done
 for file in $cells_lib $sram_libs; do
   [ -f "$file" ] || verdict FAIL "$file missing"
 done

@@ -7,8 +7,9 @@
 # REV_CELL_LIB (standard-cell Liberty of that corner) and REV_OUT set, and
 # optionally REV_REVISION, the revision that the Liberty must carry,
 # PDM_CONSTRAINTS, the constraint set, and PDM_LIMITS, the limits file that
-# the constraints' clock periods must match. Prints FIGURE lines, one FAIL
-# line for each missed target, and REV PASS or REV FAIL.
+# the constraints' clock periods must match. PDM_SRAM_MASTERS names the SRAM
+# masters (see sram_macros.tcl). Prints FIGURE lines, one FAIL line for each
+# missed target, and REV PASS or REV FAIL.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 
@@ -42,10 +43,10 @@ if {$mode ni {func shift}} {
 if {![dict exists $sram_corners $corner]} {
   fail "REV_CORNER must be slow, typ or fast, not '$corner'"
 }
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+source $project/scripts/sram_macros.tcl
 set libraries [list $cell_lib]
-foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  lappend libraries $sram_dir/${macro}_[dict get $sram_corners $corner].lib
+foreach macro [sram_masters] {
+  lappend libraries [sram_liberty $macro [dict get $sram_corners $corner]]
 }
 foreach file [concat $libraries [list $odb_file $spef_file]] {
   if {![file exists $file]} {
@@ -77,6 +78,9 @@ foreach file $libraries {
   read_liberty $file
 }
 read_db $odb_file
+foreach master [unlisted_macros] {
+  fail "macro master $master has no Liberty model, it is not in PDM_SRAM_MASTERS"
+}
 
 # The reader's messages are kept for the annotation check below, which
 # fails on any of them.

@@ -2,8 +2,9 @@
 # check_gpl.tcl
 # Constraint, macro and supply checks after global placement
 # =============================================================================
-# Environment: CHECK_ODB, CHECK_MODE, CHECK_SDC. Prints PASS or FAIL lines and
-# exits non-zero on any failure.
+# Environment: CHECK_ODB, CHECK_MODE, CHECK_SDC, and PDM_SRAM_MASTERS and
+# PDM_SRAM_INSTANCES for another level's macros (see scripts/sram_macros.tcl).
+# Prints PASS or FAIL lines and exits non-zero on any failure.
 
 set failures 0
 proc fail {message} {
@@ -20,16 +21,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # Libraries, both corners
 # -----------------------------------------------------------------------------
 
+source scripts/sram_macros.tcl
 set cell_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set macros    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
 define_corners slow fast
 read_liberty -corner slow $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-  read_liberty -corner slow $sram_libs/${macro}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_libs/${macro}_fast_1p32V_m55C.lib
+foreach macro [sram_masters] {
+  read_liberty -corner slow [sram_liberty $macro slow_1p08V_125C]
+  read_liberty -corner fast [sram_liberty $macro fast_1p32V_m55C]
+}
+foreach master [unlisted_macros] {
+  fail "macro master $master has no Liberty model, it is not in PDM_SRAM_MASTERS"
 }
 
 # Names that match nothing appear as STA warnings in this session's log.
@@ -93,8 +96,19 @@ foreach inst [$block getInsts] {
   }
   lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[llength $boxes] != 10} {
-  fail "expected 5 macros, found [expr {[llength $boxes] / 2}]"
+set expected [sram_instances]
+if {[llength $boxes] != 2 * [llength $expected]} {
+  fail "expected [llength $expected] macros, found [expr {[llength $boxes] / 2}]"
+}
+foreach name $expected {
+  if {![dict exists $boxes $name]} {
+    fail "no macro $name"
+  }
+}
+foreach name [dict keys $boxes] {
+  if {$name ni $expected} {
+    fail "macro $name is not one of PDM_SRAM_INSTANCES"
+  }
 }
 
 # -----------------------------------------------------------------------------

@@ -3,6 +3,8 @@
 # Abstract LEF and Liberty of the block, as the chip reads them
 # =============================================================================
 
+source scripts/sram_macros.tcl
+
 set failures 0
 proc fail {message} {
   global failures
@@ -65,13 +67,23 @@ if {![info exists gds_box]} {
 }
 puts [format "Outline: %.2f x %.2f um" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
 
-# North to south: X0, X1, Y1, Y0, and the phase store
-set column [lsort -integer -decreasing -index 2 [lsearch -all -inline -glob $macros RM_IHPSG13_2P_*]]
-set phase  [lsearch -all -inline -glob $macros RM_IHPSG13_1P_*]
-if {[llength $column] != 4 || [llength $phase] != 1} {
-  error "pdm.gds holds [llength $column] two-port and [llength $phase] single-port SRAMs, expected 4 and 1"
+# Store macros north to south, X0, X1, Y1 and Y0 in a column or X and Y
+# along the edges, and the phase store
+set layout       [store_layout]
+set store_master [lindex [sram_masters] 0]
+set phase_master [lindex [sram_masters] end]
+set store_count  [dict get {column 4 edges 2} $layout]
+set stores [lsort -integer -decreasing -index 2 [lsearch -all -inline -exact -index 0 $macros $store_master]]
+set phase  [lsearch -all -inline -exact -index 0 $macros $phase_master]
+if {[llength $stores] != $store_count || [llength $phase] != 1 || [llength $macros] != $store_count + 1} {
+  error "pdm.gds holds [llength $stores] $store_master and [llength $phase] $phase_master of\
+    [llength $macros] SRAMs, expected $store_count and 1"
 }
-lassign $column x0 x1 y1 y0
+if {$layout eq "column"} {
+  lassign $stores x0 x1 y1 y0
+} else {
+  lassign $stores store_x store_y
+}
 set phase [lindex $phase 0]
 
 # -----------------------------------------------------------------------------
@@ -146,14 +158,26 @@ proc between {value low high} {
   return [expr {$value >= $low - $tolerance && $value <= $high + $tolerance}]
 }
 
-set groups {
-  {in_data\[(3[2-9]|[4-5][0-9]|6[0-3])\]}   west_x
-  {in_(valid|ready|sweep_start)}             west_handshake
-  {in_data\[([0-9]|[1-2][0-9]|3[0-1])\]}     west_y
-  {out_.*}                                   east
-  {clk_core}                                 south_clock
-  {(clk_cfg|rst_cfg_n|cfg_.*)}               south_registers
-  {(rst_core_n|scan_.*)}                     south_scan
+if {$layout eq "column"} {
+  set groups {
+    {in_data\[(3[2-9]|[4-5][0-9]|6[0-3])\]}   west_x
+    {in_(valid|ready|sweep_start)}             west_handshake
+    {in_data\[([0-9]|[1-2][0-9]|3[0-1])\]}     west_y
+    {out_.*}                                   east
+    {clk_core}                                 south_clock
+    {(clk_cfg|rst_cfg_n|cfg_.*)}               south_registers
+    {(rst_core_n|scan_.*)}                     south_scan
+  }
+} else {
+  set groups {
+    {in_data\[([0-9]|[1-2][0-9]|3[0-1])\]}     west_y
+    {in_(valid|ready|sweep_start)}             west_handshake
+    {in_data\[(3[2-9]|[4-5][0-9]|6[0-3])\]}   west_x
+    {out_.*}                                   east
+    {scan_.*}                                  south_scan
+    {(rst_core_n|clk_core|clk_cfg|rst_cfg_n)}  south_clocks
+    {cfg_.*}                                   south_registers
+  }
 }
 
 array set layer_of {west Metal3 east Metal3 south Metal2}
@@ -213,30 +237,47 @@ foreach mterm [$master getMTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   lappend position($group) [list $name $x $y]
 
-  switch $group {
-    west_x {
-      set inside [between $y [lindex $x1 4] [lindex $x0 2]]
-      set where "level with channel X, between X1 and X0"
+  if {$layout eq "column"} {
+    switch $group {
+      west_x {
+        set inside [between $y [lindex $x1 4] [lindex $x0 2]]
+        set where "level with channel X, between X1 and X0"
+      }
+      west_handshake {
+        set inside [between $y [middle $y1] [middle $x1]]
+        set where "level with the backs of X1 and Y1"
+      }
+      west_y {
+        set inside [between $y [lindex $y0 4] [lindex $y1 2]]
+        set where "level with channel Y, between Y0 and Y1"
+      }
+      east {
+        set inside [between $y [lindex $phase 4] $keepout_y1]
+        set where "between the phase store and the keep-out"
+      }
+      south_clock {
+        set inside [between $x [expr {$width / 2 - 5 * $dbu}] [expr {$width / 2 + 5 * $dbu}]]
+        set where "within 5 um of the middle of the edge"
+      }
+      default {
+        set inside [between $x 0 [lindex $phase 1]]
+        set where "west of the phase store"
+      }
     }
-    west_handshake {
-      set inside [between $y [middle $y1] [middle $x1]]
-      set where "level with the backs of X1 and Y1"
-    }
-    west_y {
-      set inside [between $y [lindex $y0 4] [lindex $y1 2]]
-      set where "level with channel Y, between Y0 and Y1"
-    }
-    east {
-      set inside [between $y [lindex $phase 4] $keepout_y1]
-      set where "between the phase store and the keep-out"
-    }
-    south_clock {
-      set inside [between $x [expr {$width / 2 - 5 * $dbu}] [expr {$width / 2 + 5 * $dbu}]]
-      set where "within 5 um of the middle of the edge"
-    }
-    default {
-      set inside [between $x 0 [lindex $phase 1]]
-      set where "west of the phase store"
+  } else {
+    switch -glob $group {
+      west_* {
+        set inside [between $y [lindex $store_y 4] [lindex $store_x 2]]
+        set where "between the store macros Y and X"
+      }
+      east {
+        set inside [between $y [lindex $phase 4] $keepout_y1]
+        set where "between the phase store and the keep-out"
+      }
+      default {
+        set inside [between $x [lindex $store_y 3] [lindex $phase 1]]
+        set where "between the store macro Y and the phase store"
+      }
     }
   }
   if {!$inside} {
@@ -251,18 +292,41 @@ proc east_end {group} {
 proc west_end {group} {
   return [tcl::mathfunc::min {*}[lmap pin $::position($group) {lindex $pin 1}]]
 }
-foreach {group} {west_x west_handshake west_y east south_clock south_registers south_scan} {
+foreach {pattern group} $groups {
   if {![info exists position($group)]} {
     fail "no pin of the group $group"
   }
 }
-if {[info exists position(south_registers)] && [info exists position(south_clock)] &&
-    [west_end south_registers] <= [east_end south_clock]} {
-  fail "register port pins reach west of clk_core"
+if {$layout eq "column"} {
+  if {[info exists position(south_registers)] && [info exists position(south_clock)] &&
+      [west_end south_registers] <= [east_end south_clock]} {
+    fail "register port pins reach west of clk_core"
+  }
+  if {[info exists position(south_scan)] && [info exists position(south_registers)] &&
+      [west_end south_scan] <= [east_end south_registers]} {
+    fail "reset and scan pins reach west of the register port"
+  }
 }
-if {[info exists position(south_scan)] && [info exists position(south_registers)] &&
-    [west_end south_scan] <= [east_end south_registers]} {
-  fail "reset and scan pins reach west of the register port"
+
+# Edges layout: scan, then clocks and resets, then the register port from
+# west to east, and channel Y, the handshake, then channel X from south to
+# north.
+proc extent {group index} {
+  set values [lmap pin $::position($group) {lindex $pin $index}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+if {$layout eq "edges"} {
+  foreach {index first second} {
+    1 south_scan     south_clocks
+    1 south_clocks   south_registers
+    2 west_y         west_handshake
+    2 west_handshake west_x
+  } {
+    if {![info exists position($first)] || ![info exists position($second)]} continue
+    if {[lindex [extent $second $index] 0] <= [lindex [extent $first $index] 1]} {
+      fail "pins of $second reach [expr {$index == 1 ? "west" : "south"}] of those of $first"
+    }
+  }
 }
 
 foreach name {VDD VSS} {

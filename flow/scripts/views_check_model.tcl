@@ -32,8 +32,7 @@ foreach view [list pdm.v pdm_$corner.spef pdm_func.sdc $model.lib] {
 
 read_view_libraries $corner
 
-read_verilog $view_dir/pdm.v
-link_design pdm
+link_view_netlist $view_dir/pdm.v
 
 sta::redirect_string_begin
 read_spef $view_dir/pdm_$corner.spef

@@ -47,8 +47,7 @@ foreach view [list pdm.v pdm_$corner.spef pdm_$mode.sdc] {
 
 read_view_libraries $corner
 
-read_verilog $view_dir/pdm.v
-link_design pdm
+link_view_netlist $view_dir/pdm.v
 
 without_warnings "read_spef" read_spef $view_dir/pdm_$corner.spef
 

@@ -3,8 +3,7 @@
 # Libraries and model constraints shared by the views
 # =============================================================================
 
-set ::sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set ::macros   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+source scripts/sram_macros.tcl
 
 array set ::cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set ::sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -23,8 +22,28 @@ proc read_view_libraries {corner} {
   }
 
   read_liberty $cell_file
-  foreach macro $::macros {
-    read_liberty $::sram_lib/${macro}_$::sram_corner($corner).lib
+  foreach macro [sram_masters] {
+    read_liberty [sram_liberty $macro $::sram_corner($corner)]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Netlist
+# -----------------------------------------------------------------------------
+
+# OpenSTA links a cell without a Liberty model as a black box, with a warning
+# only, and its paths then go untimed. That ends the session here.
+proc link_view_netlist {netlist} {
+  read_verilog $netlist
+  sta::redirect_string_begin
+  set status [catch {link_design pdm} result]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$status} {
+    error $result
+  }
+  if {[regexp -line {^.*black box.*$} $messages line]} {
+    error "a cell of $netlist has no Liberty model (PDM_SRAM_MASTERS names the SRAMs): $line"
   }
 }
 

@@ -20,6 +20,9 @@ source [file join [file dirname [file normalize [info script]]] views_common.tcl
 read_view_libraries $corner
 
 read_db $::env(VIEW_ODB)
+foreach master [unlisted_macros] {
+  error "macro master $master has no Liberty model, it is not in PDM_SRAM_MASTERS"
+}
 read_spef $out_dir/pdm_$corner.spef
 
 # -----------------------------------------------------------------------------

@@ -6,8 +6,7 @@
 set out_dir  $::env(VIEW_DIR)
 set mode     $::env(VIEW_MODE)
 set cell_lib $::env(VIEW_CELL_LIBS)
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set macros   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+source scripts/sram_macros.tcl
 
 # -----------------------------------------------------------------------------
 # Libraries and parasitics, every corner
@@ -23,12 +22,15 @@ foreach {corner cell_corner sram_corner} {
   fast fast_1p32V_m40C fast_1p32V_m55C
 } {
   read_liberty -corner $corner $cell_lib/sg13g2_stdcell_$cell_corner.lib
-  foreach macro $macros {
-    read_liberty -corner $corner $sram_lib/${macro}_$sram_corner.lib
+  foreach macro [sram_masters] {
+    read_liberty -corner $corner [sram_liberty $macro $sram_corner]
   }
 }
 
 read_db $::env(VIEW_ODB)
+foreach master [unlisted_macros] {
+  error "macro master $master has no Liberty model, it is not in PDM_SRAM_MASTERS"
+}
 
 foreach corner {slow typ fast} {
   read_spef -corner $corner $out_dir/pdm_$corner.spef

@@ -4,8 +4,9 @@
 # =============================================================================
 # openroad -exit pdm150/scripts/path_classes.tcl with CLASS_ODB (a placed
 # database), CLASS_SDC (a mode's constraints), CLASS_LIBS (folder of the
-# standard-cell Liberty by corner) and CLASS_OUT (report) set, and
-# CLASS_PROPAGATED=1 on a database with its clock tree.
+# standard-cell Liberty by corner) and CLASS_OUT (report) set,
+# CLASS_PROPAGATED=1 on a database with its clock tree, and PDM_SRAM_MASTERS
+# for another level's SRAM masters (see scripts/sram_macros.tcl).
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -25,15 +26,14 @@ set path_count [expr {[info exists ::env(CLASS_PATHS)] ? $::env(CLASS_PATHS) : 4
 # Libraries, database, estimates and constraints
 # -----------------------------------------------------------------------------
 
-set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set macros    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+source scripts/sram_macros.tcl
 
 define_corners slow fast
 read_liberty -corner slow $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-  read_liberty -corner slow $sram_libs/${macro}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_libs/${macro}_fast_1p32V_m55C.lib
+foreach macro [sram_masters] {
+  read_liberty -corner slow [sram_liberty $macro slow_1p08V_125C]
+  read_liberty -corner fast [sram_liberty $macro fast_1p32V_m55C]
 }
 
 set revision ""
@@ -44,6 +44,10 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 read_db $odb_file
+foreach master [unlisted_macros] {
+  puts "CLASS FAIL: macro master $master has no Liberty model, it is not in PDM_SRAM_MASTERS"
+  exit 1
+}
 source flow/scripts/layer_rc.tcl
 
 # From the clock tree on, the port delays follow the mean register arrival

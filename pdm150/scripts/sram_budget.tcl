@@ -3,9 +3,11 @@
 # SRAM clock offsets and their setup and hold
 # =============================================================================
 # openroad -exit pdm150/scripts/sram_budget.tcl with BUDGET_ODB, BUDGET_SPEF,
-# BUDGET_CORNER (slow, typ or fast), BUDGET_CELL_LIB and PDM_CONSTRAINTS set.
-# Prints one BUDGET line for each SRAM, and BUDGET FAIL when a figure cannot
-# be read or a slack is negative.
+# BUDGET_CORNER (slow, typ or fast), BUDGET_CELL_LIB and PDM_CONSTRAINTS set,
+# and PDM_SRAM_MASTERS and PDM_SRAM_INSTANCES for another level's macros (see
+# scripts/sram_macros.tcl). Prints one BUDGET line for each SRAM, and BUDGET
+# FAIL when a figure cannot be read, a slack is negative or the SRAMs are not
+# those expected.
 
 set ::project [pwd]
 set ::mode    func
@@ -30,11 +32,15 @@ if {![dict exists $sram_corners $corner]} {
 # Libraries, database, parasitics and constraints
 # -----------------------------------------------------------------------------
 
+source $::project/scripts/sram_macros.tcl
 read_liberty $::env(BUDGET_CELL_LIB)
-foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
+foreach macro [sram_masters] {
+  read_liberty [sram_liberty $macro [dict get $sram_corners $corner]]
 }
 read_db $::env(BUDGET_ODB)
+foreach master [unlisted_macros] {
+  fail "macro master $master has no Liberty model, it is not in PDM_SRAM_MASTERS"
+}
 
 set spef_file $::env(BUDGET_SPEF)
 proc load_parasitics {} {
@@ -75,6 +81,11 @@ if {[llength $arrivals] == 0} {
   fail "no register clock arrival on clk_core"
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+
+set found [lsort [lmap inst [get_cells -hierarchical *u_macro] {get_full_name $inst}]]
+if {$found ne [lsort [sram_instances]]} {
+  fail "the SRAMs are $found, expected [lsort [sram_instances]]"
+}
 
 set failures 0
 puts [format "BUDGET %-5s %-30s %8s %8s %8s %8s %8s %8s" corner macro clock offset in_setup in_hold rd_setup rd_hold]
