@@ -30,12 +30,25 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['file
   || verdict FAIL "$design not read"
 files=$(echo "$files" | sed "s#rtl/#$rtl/#g")
 
+# Kit models of the design file's macros, each with the core model of its
+# port kind. The list is sorted, which keeps the order in which the two-port
+# releases have always been compiled.
+macros=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['macros']))") \
+  || verdict FAIL "no macros in $design"
+sram_models=
+for macro in $macros; do
+  case $macro in
+    *_1P_*) core=RM_IHPSG13_1P_core_behavioral_bm_bist.v ;;
+    *_2P_*) core=RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v ;;
+    *)      verdict FAIL "$macro has no core model" ;;
+  esac
+  sram_models="$sram_models $kit/sg13g2_sram/verilog/$macro.v $kit/sg13g2_sram/verilog/$core"
+done
+sram_models=$(printf '%s\n' $sram_models | LC_ALL=C sort -u)
+
 models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
         $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+        $sram_models"
 
 for file in $models $files tb/xcheck_tb.sv; do
   [ -f "$file" ] || verdict FAIL "$file missing"
