@@ -64,6 +64,14 @@ step pdm150-function signoff run signoff/pdm150.toml --only lock,design,bench,co
 step pdm150-formal make --no-print-directory pdm150-formal
 step pdm150-xcheck make --no-print-directory pdm150-xcheck
 
+# Release 3.0, the single-port derivative, patches the locked bench with its ID value
+step pdm150sp-lint make --no-print-directory pdm150sp-lint
+step pdm150sp-source make --no-print-directory pdm150sp-source
+step pdm150sp-function signoff run signoff/pdm150sp.toml --only lock,design,bench,coverage,mutants \
+  --out build/pdm150sp/signoff_function
+step pdm150sp-formal make --no-print-directory pdm150sp-formal
+step pdm150sp-xcheck make --no-print-directory pdm150sp-xcheck
+
 # ----------------------------------------------------------------------------
 # Placed design
 # ----------------------------------------------------------------------------
