@@ -696,3 +696,213 @@ values nor shift timing, which sign-off's ``shift`` mode covers. Verilator
 resolves a net with two drivers to one of them, which is why the trace
 checks the drivers. Capture with ``scan_en`` low and fault coverage are not
 simulated.
+
+Single-port derivative
+======================
+
+Release 3.0 is the 150 MHz grade with the prior-sweep store on one
+single-port 256x64 SRAM per channel. Its RTL runs the locked testbench and
+model, with only ``pdm150sp/id_bench.patch`` applied to a copy
+(``make pdm150sp-source``). The patch is the grade's test patch with the ID
+value 0x000A3000 and nothing else changed. CI runs the derivative's lint,
+function groups, proofs and four-state check beside those of the other
+releases.
+
+Function groups
+---------------
+
+The following table gives the results of sign-off's lock, design, bench,
+coverage and mutants groups on the derivative's RTL with ``clk_core`` at
+6.666 ns. They took 334 s with four cores.
+
+===================== ===========================================================
+Item                  Result
+===================== ===========================================================
+runs                  12 of 12 pass, 512 cycles a sweep, latency 21 cycles
+line coverage         100 % (481 of 481)
+branch coverage       100 % (125 of 125)
+mutants, all          30 of 30 caught; 7 more set aside by rule and redrawn
+mutants, control      19 of 20 caught, one more proved equivalent and replaced
+===================== ===========================================================
+
+The equivalent mutant is the reset term of the SEGMENT clock-gate enable
+stuck at 0, as in the grade. The survivor is again ``u_input.e0_valid_q``
+without reset. In the derivative that flop also enables the store's writes,
+so a stale value at the first edge inside a core reset repeats the access of
+the bin accepted just before the reset. For an odd bin that is the write of
+its own word with its own values, which the reset would otherwise have
+dropped. The sweep after a core reset is a reference sweep, whose products
+are never used, and the next processed bin is a bin 0, which reloads
+``e1_data_q`` before any odd bin reads it. The survivor therefore changes no
+port either.
+
+Lint
+----
+
+``make pdm150sp-lint`` runs the lint of the RTL on the derivative's files,
+with the kit models of its own SRAM masters. It fails, because bits 8 to 1
+of ``e1_bin_q`` in the derivative's ``pdm_store`` are loaded and never read:
+E1 needs only the parity of the bin. Synthesis removes the eight flops.
+
+Proofs
+------
+
+``make pdm150sp-formal`` runs the five proofs of section "Formal proofs" and
+the store proof below, each with its prove and reach tasks. Each proof is
+copied with the derivative's files in place of release 1.3's. The top and
+occupancy proofs read the single-port 256x64 wrapper as an empty cell where
+release 1.3 has the two-port wrapper, and the register proof reads ID at 0x6
+as 0x000A3000. A copy that still reads a file outside the derivative's
+design file fails the target, which was seen with ``pdm_store`` left out of
+the file list. With the grade's ID value the register proof fails at
+``f_read_id`` in two steps.
+
+``make pdm150sp-formal-faults`` applies each planted fault to a copy of the
+derivative's files, release 1.3's faults to the derivative's copy of the file
+that they patch, and requires the named property to fail in the base case.
+A fault that passes fails the target. The results are given below, with the
+time of each task.
+
+=========== ============= ============= ======================================
+Proof       Prove         Reach         Planted fault
+=========== ============= ============= ======================================
+outbuf      pass, 8 s     pass, 1 s     ``f_word_order`` at step 4
+input       pass, 4 s     pass, 1 s     ``f_credit_held`` at step 4
+regs        pass, 8 s     pass, 1 s     ``f_snap_frozen`` at step 6
+top         pass, 3 s     pass, 1 s     ``f_in_ready_reset``
+occupancy   pass, 6 s     pass, 2 s     ``f_fifo_occupancy`` at step 57, 86 s
+store       pass, 12 s    pass, 2 s     five faults, each fired (below)
+=========== ============= ============= ======================================
+
+All proofs and covers took 51 s, and the ten faults 104 s.
+
+Store proof
+-----------
+
+The store proof covers the derivative's ``pdm_store`` with both
+``sram_1p_256x64`` wrappers and the clock-gate model. The macro is replaced
+by a formal model of ``RM_IHPSG13_1P_256x64_c2_bm_bist`` that keeps one word,
+at an address that the solver picks once, and returns a free value for a read
+of any other word, so that what is shown for the tracked word holds for every
+word. Its access rules are those of the kit's behavioural model: a write with
+``A_MEN`` and ``A_WEN`` under the bit mask, a read with ``A_MEN`` and
+``A_REN``, and ``A_DOUT`` held otherwise.
+
+The harness drives ``e0_valid``, ``e0_bin`` and ``e0_data`` as the input
+unit can. Processed bins of a sweep are consecutive from bin 0, with any
+number of idle cycles between them, and a bin 0 can come at any time, which
+gives cuts at even and at odd bins and two start bins in a row. After bin 511
+and after a core reset only a bin 0 is processed. The core reset is free
+after the first cycle, and no bin is processed while it is low. The harness
+keeps a shadow of the tracked word, built from the stream: the odd bin of
+the word writes its own value and that of the bin before it. A pipeline of
+its own carries each bin's expected prior half, taken from the shadow at
+E0, to E3. The properties are the following.
+
+=============================== ==================================================================
+Property                        Statement
+=============================== ==================================================================
+``f_enable``, ``f_one_access``  Each processed bin makes exactly one access on its E1 edge, an idle
+``f_bin_address``               cycle none, and no cycle reads and writes. Both macros take the
+``f_bin_read``, ``f_bin_write`` same command: a read of word ``bin[8:1]`` for an even bin, a write of
+                                it for an odd bin.
+``f_full_mask``, ``f_bist_off`` Every write has the full bit mask, and the BIST port is off.
+``f_read_before_write``         A write of the tracked word follows a read of it in the same sweep,
+                                with no write between.
+``f_complete_sweep_wrote``      A read of the tracked word after a sweep that reached bin 511 finds
+                                the word written by that sweep.
+``f_stored_word``               The tracked word of each macro equals the shadow once written.
+``f_even_value_held``           ``e1_data_q`` holds the last processed bin through any stall.
+``f_read_data_pair``,           ``A_DOUT`` keeps the word read for the even bin until the next
+``f_read_data_half``            read, through any stall.
+``f_held_pair``                 From the even bin's capture until the odd bin arrives, through any
+                                stall, ``prior_pair_x_q`` and ``prior_pair_y_q`` hold the word as
+                                read.
+``f_held_half_e1``,             The high halves still hold it while the odd bin is at E1 and E2,
+``f_held_half_e2``              up to its E3 edge.
+``f_e3_valid``, ``f_current``   ``e3_valid`` follows E0 by three edges, with the current operands
+                                of the bin.
+``f_prior_x_re`` and three      The Booth digits at E3 of each channel and product equal those of
+more                            the expected half, recomputed in the harness, for every bin of the
+                                tracked word that was written before the even bin's read.
+=============================== ==================================================================
+
+The last row is the rule of the derivative's sweeps: every word read is the
+one that its last writer left, and ``f_complete_sweep_wrote`` makes that
+writer the sweep before whenever that sweep was complete. Six more
+assertions hold the harness's own sweep record to the stream. Induction
+closes at k = 3, and the proof runs on smtbmc with z3, because the
+comparisons are 64 bits wide. The reach task covers an odd bin whose prior
+is checked after stalls of one and five cycles (steps 8 and 12), an even bin
+directly after an odd bin in a sweep after one that wrote its word (step 10),
+a cut at an even bin and at an odd bin, two start bins in a row and a core
+reset with a bin in flight. A complete sweep takes 512 steps, so
+``f_complete_sweep_wrote`` is shown only by induction.
+
+Each planted fault was also run through the twelve runs of the patched
+bench, on a copy of the derivative's RTL. The following table gives the
+results.
+
+========================================= ================================ ========================
+Planted fault                             Fires                            Bench runs that fail
+========================================= ================================ ========================
+write halves of channel X swapped         ``f_stored_word`` at step 3      11 of 12 (not segments)
+odd half of channel Y from ``e1_data_q``  ``f_stored_word`` at step 3      12 of 12
+write issued from E1, one edge late       ``f_bin_read``, ``f_bin_write``  12 of 12
+                                          at step 2
+capture on the E3 edge                    ``f_held_pair`` at step 5        12 of 12
+half select inverted                      ``f_prior_x_re`` at step 6       11 of 12 (not segments)
+========================================= ================================ ========================
+
+Some changes of ``pdm_store`` alter no operand, and the store proof passes
+on each of the three below. Between an even bin's read and its odd bin's E3
+edge the only access is the odd bin's own write, with ``A_REN`` low, so
+``A_DOUT`` still holds the word, and a capture on any of those edges loads
+it again. The capture enable is therefore a power saving only.
+
+- The capture enabled on every bin (``!e1_bin_q[0]`` stuck at 1). All twelve
+  bench runs pass on it as well.
+- The test enable of the channel X capture gate inverted, so that the pair
+  loads on every edge.
+- ``e2_valid_q`` without reset, which holds for any core reset that spans a
+  clock edge.
+
+Sign-off's mutant proof cuts the SRAMs out, so it cannot show the first two
+equivalent. They are not in the release draw, and they survive in the draw
+of ``--seed 2`` (mutants 99 and 11, with the third as mutant 101), which
+still catches 29 of 30 mutants with two proved equivalent and 18 of 20 in
+control logic. Each was proved with the store proof on a copy of
+``pdm_store`` with that one change.
+
+The harness takes the order of processed bins from the input unit's rules,
+and no proof of ``pdm_input`` states that order. The proof has one clock,
+so a core reset acts for whole cycles.
+
+Four-state reset check
+----------------------
+
+``scripts/xcheck.sh`` takes the SRAM models from the macros of the design
+file, each with the core model of its port kind, in sorted order. For
+releases 1.3 and 2.0 the list and its order are those compiled before, and
+the compiled simulation is the same apart from its pointer values. On the
+derivative (``make pdm150sp-xcheck``) the check passes with 1,179
+``clk_core`` and 437 ``clk_cfg`` edges, 1,088 beats and 144 words. It fails
+with the capture of the store held off (``out_data`` unknown at
+``clk_core`` edge 562), with the 1P_256x64 macro missing from the design
+file (compile error) and with a macro of no known port kind.
+
+CI steps
+--------
+
+The following table gives the time of each of the derivative's CI steps,
+run alone.
+
+===================== ========= =====================================
+Step                  Time      Result
+===================== ========= =====================================
+``pdm150sp-lint``     2 s       fails on ``e1_bin_q`` (section above)
+``pdm150sp-source``   1 s       pass
+``pdm150sp-function`` 334 s     pass, four cores
+``pdm150sp-formal``   51 s      pass
+``pdm150sp-xcheck``   3 s       pass
+===================== ========= =====================================
