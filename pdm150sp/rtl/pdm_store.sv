@@ -50,7 +50,7 @@ module pdm_store
 
   logic                 e1_valid_q;
   logic [63:0]          e1_data_q;
-  logic [BIN_WIDTH-1:0] e1_bin_q;
+  logic                 e1_odd_q;
   bin_tag_t             e1_tag_q;
 
   logic                 e2_valid_q;
@@ -81,7 +81,7 @@ module pdm_store
   logic capture_pair;
 
   assign store_write  = e0_bin[0];
-  assign capture_pair = e1_valid_q && !e1_bin_q[0];
+  assign capture_pair = e1_valid_q && !e1_odd_q;
 
   // SRAMs
   logic [63:0] read_pair_x;
@@ -117,7 +117,7 @@ module pdm_store
 
   always_ff @(posedge clk_e1) begin
     e1_data_q <= e0_data;
-    e1_bin_q  <= e0_bin;
+    e1_odd_q  <= e0_bin[0];
     e1_tag_q  <= e0_tag;
   end
 
@@ -162,7 +162,7 @@ module pdm_store
 
   always_ff @(posedge clk_e2) begin
     e2_data_q <= e1_data_q;
-    e2_odd_q  <= e1_bin_q[0];
+    e2_odd_q  <= e1_odd_q;
     e2_tag_q  <= e1_tag_q;
   end
 
