@@ -26,7 +26,7 @@ help:
 	@echo "make gpl        flow through global placement, with its checks"
 	@echo "make place      flow through detailed placement"
 	@echo "make function   sign-off: lock, design, bench, coverage, mutants"
-	@echo "make signoff    releases 1.3, 1.4 and 2.0 built, signed off and checked"
+	@echo "make signoff    releases 1.3, 1.4, 2.0 and 3.0 built, signed off and checked"
 	@echo "make early      sign-off of constraints on the placed design"
 	@echo "make views      hand-off views of release 1.4 in build/metal/views"
 	@echo "make picture    runs/routed.png from the final GDS"
@@ -41,6 +41,9 @@ help:
 	@echo "make pdm150-synth ... pdm150-eco  stages of the 150 MHz grade (build/pdm150)"
 	@echo "make pdm150-signoff      release 2.0: the grade built, signed off and checked"
 	@echo "make pdm150-classes      worst setup path of each unit pair on the grade's placement"
+	@echo "make pdm150sp-synth ... pdm150sp-eco  stages of the single-port derivative (build/pdm150sp)"
+	@echo "make pdm150sp-signoff    release 3.0: the derivative built, signed off and checked"
+	@echo "make pdm150sp-classes    worst setup path of each unit pair on the derivative's placement"
 	@echo "make ci         what continuous integration runs"
 
 # ----------------------------------------------------------------------------
@@ -75,9 +78,10 @@ else
 # Release 1.3 through its ECO stage with its sign-off and checks, then the
 # metal change, release 1.4's sign-off and the same checks on it. Either
 # failing fails the goal, and the second runs when the first failed. The
-# 150 MHz grade shares no build folder with them, so it is built and signed
-# off at the same time, at its own thread count. Each side writes its own
-# log, and the verdict lines of both are shown at the end.
+# 150 MHz grade and its single-port derivative share no build folder with
+# them, so each is built and signed off at the same time, at its own thread
+# count. Each side writes its own log, and the verdict lines of all three are
+# shown at the end.
 SIGNOFF_LOGS = build/make_signoff
 
 signoff:
@@ -87,24 +91,29 @@ signoff:
 	  $(MAKE) --no-print-directory metal-release || status=1; \
 	  exit $$status; } > $(SIGNOFF_LOGS)/release-1.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory pdm150-signoff > $(SIGNOFF_LOGS)/release-2.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory pdm150sp-signoff > $(SIGNOFF_LOGS)/release-3.log 2>&1 & third=$$!; \
 	status=0; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	for log in release-1 release-2; do \
+	wait $$third || status=1; \
+	for log in release-1 release-2 release-3; do \
 	  echo "== $(SIGNOFF_LOGS)/$$log.log"; \
 	  grep -E "^(SIGNOFF |[A-Z0-9 ]+ (PASS|FAIL)|DROPIN |FAIL|make.*Error)" $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	exit $$status
 
-# Hand-off views of release 1.4 and of the 150 MHz grade. Release 1.3's are
-# made with make -f flow/flow.mk -f flow/views.mk views.
+# Hand-off views of release 1.4, of the 150 MHz grade and of its single-port
+# derivative. Release 1.3's are made with make -f flow/flow.mk -f
+# flow/views.mk views.
 views:
 	$(MAKE) --no-print-directory metal-views
 	$(MAKE) --no-print-directory pdm150-views
+	$(MAKE) --no-print-directory pdm150sp-views
 
 views-check:
 	$(MAKE) --no-print-directory metal-views-check
 	$(MAKE) --no-print-directory pdm150-views-check
+	$(MAKE) --no-print-directory pdm150sp-views-check
 endif
 
 # ----------------------------------------------------------------------------

@@ -38,6 +38,12 @@ flow_start=$SECONDS
 make --no-print-directory place NUM_CORES=8 > "$LOGS/flow.log" 2>&1 &
 flow_pid=$!
 
+# The single-port derivative, through global placement with its own outline,
+# macros, pins and grid, at the four threads left beside release 1.3's.
+sp_flow_start=$SECONDS
+make --no-print-directory pdm150sp-gpl SP_THREADS=4 > "$LOGS/pdm150sp-flow.log" 2>&1 &
+sp_flow_pid=$!
+
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
@@ -91,6 +97,21 @@ else
   failed=$((failed + 4))
   failures+=("early (no placed design)" "floorplan (no placed design)" "scan-shift (no placed design)"
              "spare-reach (no placed design)")
+fi
+
+SP_PLACED=build/pdm150sp/results/ihp-sg13g2/pdm/base/3_3_place_gp.odb
+if wait "$sp_flow_pid"; then
+  passed=$((passed + 1))
+  echo "ci: pdm150sp-flow passed ($((SECONDS - sp_flow_start)) s)"
+  step pdm150sp-early signoff run signoff/pdm150sp.toml --early $SP_PLACED
+  step pdm150sp-floorplan make --no-print-directory pdm150sp-check-floorplan ODB=$SP_PLACED
+else
+  failed=$((failed + 1))
+  failures+=("pdm150sp-flow")
+  echo "ci: pdm150sp-flow FAILED ($((SECONDS - sp_flow_start)) s), last lines of $LOGS/pdm150sp-flow.log:"
+  tail -25 "$LOGS/pdm150sp-flow.log" | sed 's/^/    /'
+  failed=$((failed + 2))
+  failures+=("pdm150sp-early (no placed design)" "pdm150sp-floorplan (no placed design)")
 fi
 
 # ----------------------------------------------------------------------------
