@@ -462,7 +462,8 @@ outbuf      ``pdm_outbuf``           word order, no loss or duplicate,     outpu
                                      with at most seven words inside
                                      assumed
 input       ``pdm_input``            credit balance, ``in_ready`` rule,    a reference bin keeps a credit     ``f_credit_held``
-                                     credit of a cut segment               held
+                                     credit of a cut segment, bin order    held
+                                     at E0
 regs        ``pdm_regs``             handshake, read data, reset values,   snapshot register also loaded by   ``f_snap_frozen``
                                      write timing, snapshot hold           an apply
 top         ``pdm``, datapath units  ports quiet in reset, ``in_ready``    reset synchronizers without        ``f_in_ready_reset``
@@ -470,6 +471,9 @@ top         ``pdm``, datapath units  ports quiet in reset, ``in_ready``    reset
 occupancy   ``pdm``, SRAMs and       output FIFO never holds more than     phase-store stage passes segments  ``f_fifo_occupancy``
             register file cut        six words                             of reference sweeps
 =========== ======================== ===================================== ================================== ======================
+
+The bin order of the input proof and its own planted fault are described in
+section "Bin order of the input unit".
 
 Output FIFO occupancy
 ---------------------
@@ -713,7 +717,8 @@ Function groups
 
 The following table gives the results of sign-off's lock, design, bench,
 coverage and mutants groups on the derivative's RTL with ``clk_core`` at
-6.666 ns. They took 334 s with four cores.
+6.666 ns, after the E1 register was cut to the bin's parity. They took 356 s
+with four cores, and every figure is the same as before that change.
 
 ===================== ===========================================================
 Item                  Result
@@ -721,28 +726,72 @@ Item                  Result
 runs                  12 of 12 pass, 512 cycles a sweep, latency 21 cycles
 line coverage         100 % (481 of 481)
 branch coverage       100 % (125 of 125)
-mutants, all          30 of 30 caught; 7 more set aside by rule and redrawn
+mutants, all          30 of 30 caught, 7 more set aside by rule and redrawn
 mutants, control      19 of 20 caught, one more proved equivalent and replaced
 ===================== ===========================================================
 
 The equivalent mutant is the reset term of the SEGMENT clock-gate enable
-stuck at 0, as in the grade. The survivor is again ``u_input.e0_valid_q``
-without reset. In the derivative that flop also enables the store's writes,
-so a stale value at the first edge inside a core reset repeats the access of
-the bin accepted just before the reset. For an odd bin that is the write of
-its own word with its own values, which the reset would otherwise have
-dropped. The sweep after a core reset is a reference sweep, whose products
-are never used, and the next processed bin is a bin 0, which reloads
-``e1_data_q`` before any odd bin reads it. The survivor therefore changes no
-port either.
+stuck at 0, as in the grade. The one survivor, ``u_input.e0_valid_q``
+without reset, is listed with those of the review draw below.
+
+Mutant survivors
+----------------
+
+The review draw of ``--seed 2`` was run on the RTL before and after the E1
+register was cut to the bin's parity. Before the change it caught 29 of 30
+mutants, with two more proved equivalent, and 18 of 20 in control logic.
+After the change it catches 29 of 30 and 19 of 20, in 192 s with four
+cores, because the draw follows each expression's text and no longer picks
+the capture enable. The following table lists every survivor of the two
+draws. No test of the bench catches any of them, so each stands as a
+weakness of the bench, with the reason that it survives.
+
+=================== ========================================= ==================================================
+Draw and mutant     Change                                    Reason
+=================== ========================================= ==================================================
+release, 99         ``u_input.e0_valid_q`` without reset      The flop also enables the store's access. At the
+(98 before)                                                   first edge inside a core reset it holds its old
+                                                              value, or an unknown one at power-up, so the
+                                                              store can make one more access in the reset. The
+                                                              sweep after a core reset is a reference sweep,
+                                                              whose products are never used, and its bin 0
+                                                              reloads ``e1_data_q`` before any odd bin writes.
+                                                              This is argued, not proved. The input proof's
+                                                              ``f_bin_idle_in_reset`` fails on this change at
+                                                              step 0, so the store proof does not hold under it.
+``--seed 2``, 11    test enable of the channel X capture      The pair loads on every edge. Between an even
+(both draws)        gate inverted                             bin's read and its odd bin's E3 edge the only
+                                                              access is the odd bin's write, with ``A_REN``
+                                                              low, so ``A_DOUT`` still holds the word and
+                                                              every extra load takes the same word.
+``--seed 2``, 99    ``!e1_bin_q[0]`` stuck at 1 in            The same, with the capture on every processed
+(before only)       ``capture_pair``                          bin. All twelve runs passed on it. The same
+                                                              change of ``!e1_odd_q`` is not drawn now.
+``--seed 2``, 100   ``u_store.e2_valid_q`` without reset      A core reset that spans a clock edge loads it
+(101 before)                                                  from ``e1_valid_q``, which the reset holds low,
+                                                              and ``e3_valid_q`` keeps its reset. The change
+                                                              shows only in E3 data registers while
+                                                              ``e3_valid`` is low.
+=================== ========================================= ==================================================
+
+Sign-off's mutant proof cuts the SRAMs out, so an extra capture loads a
+free value there and the two capture changes cannot be shown equivalent. It
+left the ``e2_valid_q`` change undecided after eight frames. The store
+proof passes on a copy of the current ``pdm_store`` with each of these
+changes alone, in 14 s, 16 s and 13 s, which shows that none of them alters
+an operand at E3. It has one clock, so for
+``e2_valid_q`` it covers only resets that span a clock edge.
 
 Lint
 ----
 
 ``make pdm150sp-lint`` runs the lint of the RTL on the derivative's files,
-with the kit models of its own SRAM masters. It fails, because bits 8 to 1
-of ``e1_bin_q`` in the derivative's ``pdm_store`` are loaded and never read:
-E1 needs only the parity of the bin. Synthesis removes the eight flops.
+with the kit models of its own SRAM masters, and passes in 2 s. The E1
+register of ``pdm_store`` keeps only the bin's parity (``e1_odd_q``), which
+is all that the capture enable and the half select read. Lint failed while
+that register held the whole bin number (``e1_bin_q``), because bits 8 to 1
+were loaded and never read. Synthesis had already removed those eight flops,
+so the logic is unchanged.
 
 Proofs
 ------
@@ -760,21 +809,68 @@ the file list. With the grade's ID value the register proof fails at
 ``make pdm150sp-formal-faults`` applies each planted fault to a copy of the
 derivative's files, release 1.3's faults to the derivative's copy of the file
 that they patch, and requires the named property to fail in the base case.
-A fault that passes fails the target. The results are given below, with the
+A fault that passes fails the target. The two store faults that named
+``e1_bin_q`` were written again for ``e1_odd_q``, and the late write adds the
+eight-bit E1 word register (``e1_word_q``) that it needs. Each still fires
+the same property at the same step. The results are given below, with the
 time of each task.
 
 =========== ============= ============= ======================================
 Proof       Prove         Reach         Planted fault
 =========== ============= ============= ======================================
 outbuf      pass, 8 s     pass, 1 s     ``f_word_order`` at step 4
-input       pass, 4 s     pass, 1 s     ``f_credit_held`` at step 4
-regs        pass, 8 s     pass, 1 s     ``f_snap_frozen`` at step 6
-top         pass, 3 s     pass, 1 s     ``f_in_ready_reset``
-occupancy   pass, 6 s     pass, 2 s     ``f_fifo_occupancy`` at step 57, 86 s
-store       pass, 12 s    pass, 2 s     five faults, each fired (below)
+input       pass, 6 s     pass, 1 s     ``f_credit_held`` at step 4, and
+                                        ``f_bin_order`` at step 3 (below)
+regs        pass, 9 s     pass, 1 s     ``f_snap_frozen`` at step 6
+top         pass, 4 s     pass, 1 s     ``f_in_ready_reset``
+occupancy   pass, 5 s     pass, 3 s     ``f_fifo_occupancy`` at step 57, 89 s
+store       pass, 13 s    pass, 2 s     five faults, each fired (below)
 =========== ============= ============= ======================================
 
-All proofs and covers took 51 s, and the ten faults 104 s.
+All proofs and covers took 55 s, and the ten faults of the target 111 s.
+
+Bin order of the input unit
+---------------------------
+
+The store proof assumes the order in which the input unit hands bins to the
+store. The input proof states that order on the outputs of ``pdm_input``
+with ``f_bin_order``, under every stall, cut, clear and core reset that its
+free inputs give. Its record of the last processed bin and of the open
+sweep is written in the same form as the store harness's rule, so that the
+one proof discharges the other's assumption. The following table lists the
+new assertions.
+
+========================== ==============================================================
+Property                   Statement
+========================== ==============================================================
+``f_bin_order``            Every processed bin is bin 0, or the bin after the last
+                           processed bin of a sweep that has not reached bin 511 and has
+                           had no core reset since.
+``f_bin_idle_in_reset``    No bin is processed while the core reset is low.
+``f_bin_sweep_state``      The harness's open sweep matches the unit's sweep state.
+``f_bin_count``            Inside a sweep the last processed bin equals the unit's bin
+                           counter.
+========================== ==============================================================
+
+By ``f_bin_order`` an odd bin is always the next processed bin after its
+even bin, whatever idle cycles lie between them, and ``f_even_value_held``
+of the store proof then keeps the even value in ``e1_data_q``. The last two
+assertions are needed for induction, which still closes at k = 2 and fails
+on ``f_bin_order`` without them. Five more covers are reached by step 6: a bin after an idle
+cycle, a cut at an even bin and at an odd bin, two start bins in a row and
+a core reset inside a sweep. The proof passes on the files of releases
+1.3 and 1.4 (``make formal``), 2.0 (``make pdm150-formal``) and 3.0
+(``make pdm150sp-formal``), which share ``pdm_input``.
+
+Release 1.3's planted fault of the input proof keeps a credit held and
+touches neither the bin counter nor the sweep state, so it cannot break the
+order. The order has a planted fault of its own, ``input_order``, in which
+a start beat loads the E0 bin register with the next bin of the sweep in
+place of 0. ``f_bin_order`` and ``f_bin_count`` fail on it at step 3 of the
+base case, in under 1 s. Neither fault target runs it by default, because
+``make formal-faults`` takes one fault for each proof and the derivative's
+list holds release 1.3's faults and the store faults. It was run with
+``make pdm150sp-formal-faults SP_FAULTS=input_order:f_bin_order``.
 
 Store proof
 -----------
@@ -840,8 +936,9 @@ reset with a bin in flight. A complete sweep takes 512 steps, so
 ``f_complete_sweep_wrote`` is shown only by induction.
 
 Each planted fault was also run through the twelve runs of the patched
-bench, on a copy of the derivative's RTL. The following table gives the
-results.
+bench, on a copy of the derivative's RTL. The two faults written again for
+``e1_odd_q`` were run again on the current RTL with the same result. The
+following table gives the results.
 
 ========================================= ================================ ========================
 Planted fault                             Fires                            Bench runs that fail
@@ -854,29 +951,38 @@ capture on the E3 edge                    ``f_held_pair`` at step 5        12 of
 half select inverted                      ``f_prior_x_re`` at step 6       11 of 12 (not segments)
 ========================================= ================================ ========================
 
-Some changes of ``pdm_store`` alter no operand, and the store proof passes
-on each of the three below. Between an even bin's read and its odd bin's E3
-edge the only access is the odd bin's own write, with ``A_REN`` low, so
-``A_DOUT`` still holds the word, and a capture on any of those edges loads
-it again. The capture enable is therefore a power saving only.
+Three changes of ``pdm_store`` that alter no operand survive sign-off's
+mutants and are listed in section "Mutant survivors". The harness takes the
+order of processed bins from the input unit's rules, which the input proof
+states (section "Bin order of the input unit"). The proof has one clock, so
+a core reset acts for whole cycles.
 
-- The capture enabled on every bin (``!e1_bin_q[0]`` stuck at 1). All twelve
-  bench runs pass on it as well.
-- The test enable of the channel X capture gate inverted, so that the pair
-  loads on every edge.
-- ``e2_valid_q`` without reset, which holds for any core reset that spans a
-  clock edge.
+Resets and back-to-back reads
+-----------------------------
 
-Sign-off's mutant proof cuts the SRAMs out, so it cannot show the first two
-equivalent. They are not in the release draw, and they survive in the draw
-of ``--seed 2`` (mutants 99 and 11, with the third as mutant 101), which
-still catches 29 of 30 mutants with two proved equivalent and 18 of 20 in
-control logic. Each was proved with the store proof on a copy of
-``pdm_store`` with that one change.
+A core reset that falls between an odd bin's E0 and E1 edges clears
+``e0_valid`` before the E1 edge, so that bin's write is dropped. Its word
+keeps the value of an older sweep in both halves. No product uses that
+value, because the sweep after any core reset is a reference sweep. The
+input unit leaves reset out of sync and starts an emitting sweep only after
+a sweep that reached bin 511, which ``f_complete_sweep_wrote`` shows to have
+rewritten every word. The store proof includes this case, since its core
+reset is free and no bin is processed while it is low.
 
-The harness takes the order of processed bins from the input unit's rules,
-and no proof of ``pdm_input`` states that order. The proof has one clock,
-so a core reset acts for whole cycles.
+Two reads on consecutive edges occur only where an even bin is followed at
+once by bin 0. That is a sweep cut at an even bin with its start beat in the
+next cycle, or two start flags in a row. The first bin's pair is then
+captured on the edge that issues the second read, so ``prior_pair_x_q`` and
+``prior_pair_y_q`` rely on ``A_DOUT`` holding after that edge. Every other
+read is followed by an idle cycle or by the odd bin's write, in which
+``A_DOUT`` holds. The hold from the macro's clock through ``A_DOUT`` to the
+pair registers is a path of the static timing analysis, which checks it at
+every corner with the SRAM clock 0.6 ns ahead of the registers (plan,
+section "SRAM clock offsets and budget"). The kit gives a single
+clock-to-output arc for the earliest and the latest change, 1.85 ns at the
+fast corner, so the analysis takes the macro's output hold to be its access
+time. The proofs and the bench have no delays and show only the order of
+the two events.
 
 Four-state reset check
 ----------------------
@@ -900,9 +1006,9 @@ run alone.
 ===================== ========= =====================================
 Step                  Time      Result
 ===================== ========= =====================================
-``pdm150sp-lint``     2 s       fails on ``e1_bin_q`` (section above)
+``pdm150sp-lint``     2 s       pass
 ``pdm150sp-source``   1 s       pass
-``pdm150sp-function`` 334 s     pass, four cores
-``pdm150sp-formal``   51 s      pass
+``pdm150sp-function`` 356 s     pass, four cores
+``pdm150sp-formal``   55 s      pass
 ``pdm150sp-xcheck``   3 s       pass
 ===================== ========= =====================================

@@ -1,6 +1,6 @@
 // ============================================================================
 // input_harness.sv
-// Credit balance and in_ready properties of the input unit
+// Credit, in_ready and bin order properties of the input unit
 // ============================================================================
 
 module input_harness
@@ -143,12 +143,58 @@ module input_harness
     end
   end
 
+  // Bin order at E0
+  // A processed bin is bin 0 or the bin after the last processed one, and
+  // after bin 511 or a core reset only bin 0 is processed. The record is
+  // written in the same form as the input rule of the derivative's store
+  // proof, so that this proof discharges that rule.
+  localparam logic [BIN_WIDTH-1:0] LAST_BIN = BIN_WIDTH'(BINS_PER_SWEEP - 1);
+
+  logic                 in_sweep_q = 1'b0;
+  logic [BIN_WIDTH-1:0] last_bin_q;
+  logic                 idle_q = 1'b0;
+  logic                 in_sweep_now;
+  logic [BIN_WIDTH-1:0] last_bin_now;
+
+  assign in_sweep_now = e0_valid ? e0_bin != LAST_BIN : in_sweep_q;
+  assign last_bin_now = e0_valid ? e0_bin : last_bin_q;
+
+  always_ff @(posedge clk) begin
+    last_bin_q <= last_bin_now;
+    idle_q     <= !e0_valid;
+    if (!rst_n) begin
+      in_sweep_q <= 1'b0;
+    end else begin
+      in_sweep_q <= in_sweep_now;
+    end
+  end
+
+  always_comb begin
+    if (!rst_n) begin
+      f_bin_idle_in_reset: assert (!e0_valid);
+    end
+    if (e0_valid) begin
+      f_bin_order: assert (e0_bin == '0 || (in_sweep_q && e0_bin == last_bin_q + 1'b1));
+    end
+    if (rst_n) begin
+      f_bin_sweep_state: assert (in_sweep_now == dut.in_sweep);
+    end
+    if (rst_n && dut.in_sweep) begin
+      f_bin_count: assert (last_bin_now == dut.bin_q);
+    end
+  end
+
   // Reachable states
   always_comb begin
     if (rst_n) begin
       f_cover_start: cover (in_valid && in_ready && in_sweep_start);
       f_cover_segment: cover (e0_valid && e0_tag.last && !e0_tag.emit && e0_bin == 9'd7);
+      f_cover_stall: cover (e0_valid && e0_bin != '0 && idle_q);
+      f_cover_cut_even: cover (e0_valid && e0_bin == '0 && in_sweep_q && !last_bin_q[0] && last_bin_q != '0);
+      f_cover_cut_odd: cover (e0_valid && e0_bin == '0 && in_sweep_q && last_bin_q[0]);
+      f_cover_two_starts: cover (e0_valid && e0_bin == '0 && in_sweep_q && last_bin_q == '0 && !idle_q);
     end
+    f_cover_reset_in_sweep: cover (!rst_n && in_sweep_q && !first_q);
   end
 
 endmodule
