@@ -39,10 +39,11 @@ read_signoff_parasitics $::env(RESULTS_DIR)/6_0_eco
 report_corners "Extracted $mode"
 set setup_before [worst_slack slow max]
 set hold_before  [expr {min([worst_slack slow min], [worst_slack fast min])}]
+set slew_before  [sta::max_slew_violation_count]
 
-# The round runs only where the extraction finds a setup miss or less hold
-# than the sign-off margin that the flow keeps.
-if {$setup_before >= 0.0 && $hold_before >= 0.02} {
+# The round runs only where the extraction finds a setup miss, less hold
+# than the sign-off margin that the flow keeps, or a pin over its slew limit.
+if {$setup_before >= 0.0 && $hold_before >= 0.02 && $slew_before == 0} {
   utl::info FLW 970 "Routed block meets setup and hold on its extraction in mode $mode, no repair round."
   exit
 }
@@ -57,6 +58,50 @@ remove_fillers
 global_route -start_incremental
 lassign [snapshot] places_before pins_before
 
+# Detailed routing can leave a long net to an SRAM input just over the pin's
+# slew limit (run 68: two write data pins of the X store SRAM at 0.606 ns
+# against 0.595 ns, 470 um from their buffer). repair_design reads the
+# global route there and found nothing, so the driver of each pin that the
+# extraction puts over its limit takes the next drive strength of its kind.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach {-> name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $report] {
+    lappend pins $name
+  }
+  return $pins
+}
+
+proc stronger_master {name} {
+  if {![regexp {^(.*_)([0-9]+)$} $name -> stem strength]} {
+    return ""
+  }
+  foreach step {2 4 8 16} {
+    set master [[ord::get_db] findMaster $stem[expr {$strength * $step}]]
+    if {$master ne "NULL"} {
+      return [$master getName]
+    }
+  }
+  return ""
+}
+
+if {$slew_before > 0} {
+  set resized 0
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set master [stronger_master [[$inst getMaster] getName]]
+      if {$master ne ""} {
+        replace_cell [$inst getName] $master
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 977 "Routed repair: $resized drivers of pins over their slew limit resized."
+}
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -repair_tns 100 -verbose
@@ -184,20 +229,23 @@ extract_as_signoff $::env(RESULTS_DIR)/6_0_eco_routed
 report_corners "Rerouted $mode"
 set setup_after [worst_slack slow max]
 set hold_after  [expr {min([worst_slack slow min], [worst_slack fast min])}]
+set slew_after  [sta::max_slew_violation_count]
 
 # The round is kept only where the sum of its setup miss and its hold miss
-# below 0.02 ns shrank.
+# below 0.02 ns shrank, or stayed and fewer pins are over their slew limit.
 proc miss {setup hold} {
   return [expr {min($setup, 0.0) + min($hold - 0.02, 0.0)}]
 }
-if {[miss $setup_after $hold_after] > [miss $setup_before $hold_before]} {
+set miss_before [miss $setup_before $hold_before]
+set miss_after  [miss $setup_after $hold_after]
+if {$miss_after > $miss_before || ($miss_after == $miss_before && $slew_after < $slew_before)} {
   file rename -force $::env(RESULTS_DIR)/6_1_fill.routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
   foreach suffix {.spef _slow.spef _fast.spef} {
     file rename -force $::env(RESULTS_DIR)/6_0_eco_routed$suffix $::env(RESULTS_DIR)/6_0_eco$suffix
   }
-  utl::info FLW 975 [format "Routed repair kept in mode $mode: setup %.3f to %.3f ns, hold %.3f to %.3f ns." \
-    $setup_before $setup_after $hold_before $hold_after]
+  utl::info FLW 975 [format "Routed repair kept in mode $mode: setup %.3f to %.3f ns, hold %.3f to %.3f ns, %d to %d pins over their slew limit." \
+    $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after]
 } else {
-  utl::warn FLW 976 [format "Routed repair dropped in mode $mode: setup %.3f to %.3f ns, hold %.3f to %.3f ns." \
-    $setup_before $setup_after $hold_before $hold_after]
+  utl::warn FLW 976 [format "Routed repair dropped in mode $mode: setup %.3f to %.3f ns, hold %.3f to %.3f ns, %d to %d pins over their slew limit." \
+    $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after]
 }
