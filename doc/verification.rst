@@ -1012,3 +1012,111 @@ Step                  Time      Result
 ``pdm150sp-formal``   55 s      pass
 ``pdm150sp-xcheck``   3 s       pass
 ===================== ========= =====================================
+
+SRAM enable states in the power figure
+======================================
+
+Sign-off's power group takes each pin's duty and transition density from the
+workload run (``test=workload``) over the whole run of 35,473 ns, since no
+configuration sets a window, and computes the power of the final netlist
+with OpenSTA at the typical corner. The kit's SRAM Liberty gives the energy
+of an access as internal power of the port's clock pin on the rising edge,
+with one value for each combination of ``MEN``, ``WEN`` and ``REN`` under a
+``when`` condition. OpenSTA weights each condition by the product of the
+pins' duties, as if the three pins were independent. The wrappers tie them
+together. In ``sram_2p_256x32`` one net drives ``A_MEN`` and ``A_WEN`` and
+another drives ``B_MEN`` and ``B_REN``, so a write or a read that occurs in
+a fraction *p* of the cycles is weighted by *p* squared. The single-port
+wrappers drive ``A_REN`` as the inverse of ``A_WEN``, so a read and a write
+each get about half their weight, and the state with both asserted, which
+never occurs, gets about a quarter of the enabled cycles.
+
+The estimate counts the states instead. ``tb/sram_states.sv`` is bound to
+the three SRAM wrappers and counts, at every rising edge of each port's
+clock, the edges in each of the eight states of the macro's pins, which it
+prints in one ``SRAM STATES`` line per port at the end of the run. The bench
+is the locked testbench of the level's patched copy with this file added,
+built in Verilator with the bench's flags and run with ``+test=workload
++period_ns=6.666`` over the same window as sign-off. ``scripts/sram_power.py``
+reads the counts, the kit's SRAM Liberty at the corner of sign-off's power
+run (typical, 1.20 V, 25 C) and sign-off's activity. For each macro it
+computes the clock-pin power from the counted states at 150.015 MHz, and
+again from the independent duties as sign-off does. The enable duties of the
+counts agree with those that sign-off measured on the final netlist within
+0.0001. With independent duties, the clock-pin term and the other input
+pins' terms add up to sign-off's internal power of every macro within
+0.001 %, so the second figure is sign-off's own. The corrected block power
+is sign-off's ``power_mw`` plus the difference of the two clock-pin terms,
+summed over every macro.
+
+``make pdm150sp-sram-power`` and ``make pdm150-sram-power`` build the bench
+in ``build/sram_power``, run it and print the tables and the verdict line
+(``SRAM POWER PASS`` or ``SRAM POWER FAIL``). ``SIGNOFF_DIR`` points either
+target at another sign-off folder. The script fails when the corrected power
+is above the configuration's power goal of 58 mW, and when an input is
+missing or does not match sign-off's run. It was seen to fail with the phase
+store's ``SRAM STATES`` line removed, with counts named as coming from the
+``test=stalls,seed=1`` run, and with a sign-off folder that has no report.
+
+The following table gives the counted share of the 5,322 rising edges of the
+workload run in each access state, beside the weight that the independent
+duties give it. Both releases have the same phase store.
+
+========================= ===================== =========== ======= ===========
+Macro                     State                 Energy (pJ) Counted Independent
+========================= ===================== =========== ======= ===========
+2P_256x32 store, port A   write                 33.45       0.481   0.231
+2P_256x32 store, port B   read                  26.01       0.481   0.231
+1P_256x64 store           read                  49.63       0.481   0.251
+1P_256x64 store           write                 63.44       0.481   0.230
+1P_256x64 store           read and write        72.56       0       0.240
+1P_256x32 phase store     read                  26.01       0.192   0.251
+1P_256x32 phase store     write                 33.45       0.216   0.019
+1P_256x32 phase store     read and write        37.73       0       0.069
+========================= ===================== =========== ======= ===========
+
+The following table gives each macro's power in mW. Internal is the macro's
+internal power in sign-off's report. Independent and Counted are the
+clock-pin term with independent duties and with the counted states, and
+Pins is the term of the other input pins. Release 2.0's figures come from
+run 64's sign-off report, the clean build of the release commit 8c1b8da, and
+release 3.0's from run 68's, the derivative's preview layout.
+
+======= ============================ ============== =========== =========== ======= ======
+Release Macro                        Internal       Independent Pins        Counted Change
+======= ============================ ============== =========== =========== ======= ======
+2.0     each of four 2P_256x32       2.290 to 2.293 2.094       0.196 to    4.290   +2.196
+        stores                                                  0.198
+2.0     1P_256x32 phase store        1.553          1.504       0.049       1.864   +0.360
+3.0     each of two 1P_256x64 stores 7.459 to 7.468 6.681       0.778 to    8.161   +1.480
+                                                                0.787
+3.0     1P_256x32 phase store        1.553          1.504       0.049       1.864   +0.360
+======= ============================ ============== =========== =========== ======= ======
+
+The following table gives the block's estimate in mW.
+
+======= ============ ============= ============= ============= ==============
+Release Report       Macros,       Macros,       Block,        Block,
+                     sign-off      counted       sign-off      counted
+======= ============ ============= ============= ============= ==============
+2.0     run 64       10.76         19.91         53.36         62.50
+3.0     run 68       16.53         19.85         57.18         60.50
+======= ============ ============= ============= ============= ==============
+
+Both estimates are over the power target of 58 mW, release 2.0 by 4.5 mW
+and release 3.0's preview layout by 2.5 mW, while sign-off passes its power
+goal on both. The comparison between the releases changes too. Sign-off
+gives release 3.0's memories 5.76 mW more than release 2.0's, while with the
+counted states the memories of the two releases take nearly the same power,
+and release 3.0 is 2.0 mW below release 2.0.
+
+The estimate rests on the kit's typical-corner SRAM Liberty alone. Its
+clock-pin energies are scalars on the rising edge with no fall energy, so
+they are taken as the energy of one access per cycle, as sign-off takes
+them. The data, address and enable pins add 0.05 to 0.79 mW per macro,
+nearly all on ``A_DIN``, and are kept as sign-off computes them. Their
+``when`` conditions on ``A_MEN`` move them by less than 0.01 mW per macro
+between an enable held low and held high. The macros' switching and leakage
+power are unchanged. The counts come from the RTL, while sign-off's activity
+comes from the final netlist, and the two agree through the enable duties
+above.
