@@ -1079,8 +1079,9 @@ The following table gives each macro's power in mW. Internal is the macro's
 internal power in sign-off's report. Independent and Counted are the
 clock-pin term with independent duties and with the counted states, and
 Pins is the term of the other input pins. Release 2.0's figures come from
-run 64's sign-off report, the clean build of the release commit 8c1b8da, and
-release 3.0's from run 68's, the derivative's preview layout.
+run 64's sign-off report, the clean build of the release commit 8c1b8da.
+Release 3.0's come from run 68's, the derivative's preview layout, and are
+equal to three decimals in run 69's, the sign-off of its next layout.
 
 ======= ============================ ============== =========== =========== ======= ======
 Release Macro                        Internal       Independent Pins        Counted Change
@@ -1101,14 +1102,15 @@ Release Report       Macros,       Macros,       Block,        Block,
 ======= ============ ============= ============= ============= ==============
 2.0     run 64       10.76         19.91         53.36         62.50
 3.0     run 68       16.53         19.85         57.18         60.50
+3.0     run 69       16.53         19.85         56.79         60.11
 ======= ============ ============= ============= ============= ==============
 
-Both estimates are over the power target of 58 mW, release 2.0 by 4.5 mW
-and release 3.0's preview layout by 2.5 mW, while sign-off passes its power
-goal on both. The comparison between the releases changes too. Sign-off
-gives release 3.0's memories 5.76 mW more than release 2.0's, while with the
-counted states the memories of the two releases take nearly the same power,
-and release 3.0 is 2.0 mW below release 2.0.
+Every estimate is over the power target of 58 mW, release 2.0's by 4.5 mW
+and release 3.0's by 2.5 mW on run 68 and 2.1 mW on run 69, while sign-off
+passes its power goal on all three. The comparison between the releases
+changes too. Sign-off gives release 3.0's memories 5.76 mW more than release
+2.0's, while with the counted states the memories of the two releases take
+nearly the same power, and release 3.0 on run 69 is 2.4 mW below release 2.0.
 
 The estimate rests on the kit's typical-corner SRAM Liberty alone. Its
 clock-pin energies are scalars on the rising edge with no fall energy, so
