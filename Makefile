@@ -61,6 +61,7 @@ include formal/formal.mk
 include scripts/checks.mk
 include pdm150/pdm150.mk
 include pdm150sp/pdm150sp.mk
+include scripts/sram_power.mk
 
 # Release 1.4 is release 1.3's layout with the ID register made in metal.
 # Its goals below run release 1.3's recipes, which stay in the frozen flow

@@ -790,3 +790,61 @@ The review of its plan raised the findings D1 to D5 below.
      - The specification's and the plan's sections on the derivative, and
        the goals report.
      - sections written (plan and interface specification, section "Single-port derivative"); goals report not yet run
+   * - D6
+     - The spare planner searched for a group site along the two axes from
+       the middle of the unreached rows. In the derivative's corner between
+       the core's north edge and the keep-out every such site crossed the
+       keep-out or the edge margin, and global placement stopped with
+       FLW-0990 at (1225.8, 912.9) um (run 65).
+     - moderate
+     - A second search along the diagonals runs when the first finds
+       nothing, so the released layouts, whose first search always found a
+       site, are unchanged.
+     - The derivative's placement, and release 1.3's placement rebuilt with
+       the change.
+     - passed: 62 groups in run 66, every logic cell within 150 um of a
+       complete group in run 68 (worst 131.46 um); release 1.3's
+       ``3_place.odb`` byte-identical to run 64's
+   * - D7
+     - The flow's setup margin does not reach the placement stage, so the
+       placed repair stopped at +0.07 ns and left the CORDIC and ``u_norm``
+       classes under the +0.3 ns that routing waits for (run 66).
+     - moderate
+     - The placed repair aims at ``PLACE_SETUP_MARGIN`` where a level sets
+       it, 0.35 ns for the derivative.
+     - The class report of the placement on both revisions.
+     - passed: every logic class at least +0.357 ns on 0.1.4 in run 67
+       (run record 035); release 1.3's placement byte-identical with the
+       change
+   * - D8
+     - Two write data pins of the X store SRAM, 470 um from their buffer
+       along the macro's pin row, read 0.606 and 0.602 ns of slew against
+       0.595 ns at sign-off, and the routed repair round ran only for
+       setup and hold misses (run 68, sign-off's electrical check).
+     - moderate
+     - The routed round also runs for pins over their slew limit and
+       resizes their drivers to the next drive strength.
+     - Sign-off's electrical check on the derivative's final database.
+     - the round took both pins to none on a copy of run 68; releases 1.3
+       and 2.0 unchanged on copies of run 64's ECO results
+   * - D9
+     - The derivative's E1 register kept the whole bin number, of which
+       only the parity is read, and the derivative's lint failed on the
+       eight unread bits.
+     - minor
+     - E1 keeps the parity alone (``e1_odd_q``).
+     - ``make pdm150sp-lint``, and the store proof and planted faults on
+       the changed RTL.
+     - passed
+   * - D10
+     - The project's checks named the grade's five SRAMs, so on the
+       derivative the floorplan check after global placement failed, and
+       the timing and view checks would have timed its macros without a
+       Liberty model, with no more than a warning (run 66).
+     - moderate
+     - Masters, instances, orientations and store layout are settings of
+       each level, and every check fails on a macro without its model.
+     - The checks on run 64's release 1.3 and 2.0 builds before and after
+       the change, and on the derivative's databases.
+     - passed: outputs equal on releases 1.3 and 2.0 (254 files), the
+       derivative's checks pass on run 68

@@ -993,8 +993,9 @@ is at E0, however long the gap between them.
 Both halves of a read are registered at the SRAM pins on the even bin's E2
 edge, in ``prior_pair_x_q`` and ``prior_pair_y_q`` (64 flops each). Each
 register has a clock gate of its own, enabled by
-``capture_pair = e1_valid && !e1_bin[0]``, so it loads only the output of the
-read made on the edge before. On the even bin's E3 edge the low half goes to
+``capture_pair = e1_valid && !e1_odd``, so it loads only the output of the
+read made on the edge before. E1 keeps only the parity of the bin
+(``e1_odd_q``), which is all that the capture and the half select read. On the even bin's E3 edge the low half goes to
 the Booth recoding. The high half
 waits in the register until the odd bin's E3 edge, where the half select
 ``e2_odd_q`` (``bin[0]`` at E2) takes it instead.

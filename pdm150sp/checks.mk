@@ -93,7 +93,9 @@ pdm150sp-sram-budget:
 
 # Every stage, sign-off and the project's checks on the final database. Each
 # check runs even when an earlier one fails. There is no drop-in comparison,
-# because the derivative has an outline of its own.
+# because the derivative has an outline of its own. The SRAM power estimate
+# stands in for sign-off's power figure, which weighs the SRAMs' correlated
+# enables as independent pins.
 pdm150sp-signoff: pdm150sp-eco pdm150sp-source
 	@status=0; \
 	signoff run $(SP_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -106,6 +108,7 @@ pdm150sp-signoff: pdm150sp-eco pdm150sp-source
 	$(MAKE) --no-print-directory pdm150sp-xcheck || status=1; \
 	$(MAKE) --no-print-directory pdm150sp-timing-rev || status=1; \
 	$(MAKE) --no-print-directory pdm150sp-sram-budget || status=1; \
+	$(MAKE) --no-print-directory pdm150sp-sram-power || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -44,3 +44,18 @@ pdm150,setup_slack_ns,0.336551
 pdm150,synth_cells,42955
 pdm150,timed_endpoints,15832
 pdm150,wire_length_um,1.74541e+06
+pdm150sp,bench_latency_cycles,21
+pdm150sp,bench_sweep_cycles,512
+pdm150sp,cell_area_um2,588504
+pdm150sp,core_area_um2,1.28874e+06
+pdm150sp,die_area_um2,1.33954e+06
+pdm150sp,excepted_endpoints,1491
+pdm150sp,exceptions,18
+pdm150sp,hold_slack_ns,0.053311
+pdm150sp,max_delays_ns,61.332
+pdm150sp,period_ns,6.666
+pdm150sp,power_mw,56.7912
+pdm150sp,setup_slack_ns,0.392262
+pdm150sp,synth_cells,42903
+pdm150sp,timed_endpoints,15544
+pdm150sp,wire_length_um,1.56191e+06

@@ -71,6 +71,7 @@ Each run of the flow that decided something is listed here; the records beside t
 | 65 | 2026-12-27 | single-port derivative (0022766) synthesized and floorplanned, 1,417.50 x 945.00 um from its own 54% outline; global placement stopped by the spare planner in the corner beside the keep-out (FLW-0990) | - | - | - | - | not run | 753,941 | 035 |
 | 66 | 2026-12-27 | derivative through detailed placement with the diagonal spare search; floorplan check failed on the grade's macro list, then passed with the derivative's; worst class CORDIC +0.069 ns on 0.1.4 | +0.07 | 0.00 | not read | - | not run | 787,320 | 035 |
 | 67 | 2026-12-27 | derivative placement with the placed repair margin of 0.35 ns: every logic class at least +0.357 ns on 0.1.4 | +0.36 | 0.00 | not read | - | not run | 787,320 | 035 |
-| 68 | 2026-12-27 | derivative (RTL of 0022766, flow of 563eac5) from the tree through the ECO stage: SRAM reads +0.90 ns after the tree, global routing +0.096 ns without overflow, ECO +0.294 ns and hold +0.040 ns on the ECO's extraction (0.1.4) | +0.294 (ECO, 0.1.4) | 0.00 | +0.040 (ECO, 0.1.4) | 0 | not read | not read | 035 |
+| 68 | 2026-12-27 | derivative (RTL of 0022766, flow of 563eac5) from the tree through the ECO stage: SRAM reads +0.90 ns after the tree, global routing +0.096 ns without overflow, ECO +0.294 ns and hold +0.040 ns on the ECO's extraction (0.1.4); sign-off 28 passed, failed electrical (two X store SRAM data pins over their slew limit) and record | +0.392 | 0.00 | +0.056 | 0 | 0 deck markers | 824,869 | 035, 036 |
+| 69 | 2026-12-27 | derivative rebuilt from synthesis with E1 keeping the bin's parity (0bb1e1b) and the routed round repairing slew (3cfcf2f): SIGNOFF PASS pdm150sp 29 with every project check passed; sign-off's power 56.79 mW, 60.11 mW with the SRAMs' counted enable states (over 58 mW, pending); views and views-check passed | +0.392 | 0.00 | +0.053 | 0 | 0 deck markers | 824,354 | 036 |
 
-The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 45 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1, the SRAMs and the 72 spare groups as orange boxes; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 45 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them. The routed block of release 2.0, from run 62, is shown in `routed150.png` (made by `make pdm150-picture`), with its 74 spare groups.
+The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of run 45 is shown in `routed.png` (made by `make picture`), with Metal1 to Metal5, TopMetal1, the SRAMs and the 72 spare groups as orange boxes; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 45 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them. The routed block of release 2.0, from run 62, is shown in `routed150.png` (made by `make pdm150-picture`), with its 74 spare groups. The derivative of release 3.0 is shown placed in `placed150sp.png` (run 67, cells coloured by unit) and routed in `routed150sp.png` (run 69, made by `make pdm150sp-picture`), with its 62 spare groups.
