@@ -747,7 +747,7 @@ The review of its plan raised the findings D1 to D5 below.
      - The merged settings of the released configurations compared with
        those before the move, and the derivative's layout group on its first
        routed database.
-     - merged settings of ``signoff/pdm.toml``, ``eco/pdm_metal.toml``, ``signoff/pdm150.toml`` and ``eco/rehearsal.toml`` equal to before (``scripts/merged_settings.py``); layout group not yet run
+     - passed: merged settings of ``signoff/pdm.toml``, ``eco/pdm_metal.toml``, ``signoff/pdm150.toml`` and ``eco/rehearsal.toml`` equal to before (``scripts/merged_settings.py``); the derivative's grid and ir checks passed on its first routed database (run 68) and on run 69, with 164 VDD and 162 VSS sources generated from its floorplan database and generated again, equal, from run 69's final database by ``make pdm150sp-power-sources`` (0.08% of drop)
    * - D2
      - A start of routing with placed timing within about 5% of the period
        admits -0.33 ns, and release 1.3 lost about 0.3 ns between placement
@@ -758,7 +758,7 @@ The review of its plan raised the findings D1 to D5 below.
        on 0.1.4, and the SRAM read classes are judged after the clock tree
        with the advance in.
      - The class report of the trial placement and the global-route figure.
-     - not yet run
+     - passed: every logic class at least +0.357 ns placed on 0.1.4 (run 67) and +0.344 ns (run 69), SRAM reads +0.90 ns after the tree, global routing +0.096 and +0.121 ns without overflow (run records 035 and 036)
    * - D3
      - Runs 62 and 64 recorded the md5 sums of releases 1.3 and 1.4 only,
        so a byte-identical comparison of release 2.0 has nothing to compare
@@ -767,7 +767,7 @@ The review of its plan raised the findings D1 to D5 below.
      - The md5 sums of the final databases of releases 1.3, 1.4 and 2.0 are
        read from a clean build of 8c1b8da before any shared file changes.
      - That record, and the comparison in the closing run.
-     - record 034 written, with the sums from run 64's build of 8c1b8da; the comparison in the closing run not yet run
+     - record 034 written, with the sums from run 64's build of 8c1b8da; the comparison in the closing run not yet run, though each shared script that the derivative changed was run on copies of run 64's releases 1.3 and 2.0 and gave byte-identical databases (run records 035 and 036)
    * - D4
      - CI places only release 1.3, so the derivative's macro placement, pin
        table, grid and macro masters would first be tried in a clean build
@@ -777,7 +777,7 @@ The review of its plan raised the findings D1 to D5 below.
        check and the floorplan check in CI, with threads pinned, within
        20 minutes.
      - A CI run with its time.
-     - not yet run; CI does not yet run the derivative
+     - passed: CI ran the derivative's flow through global placement (920 s at four threads), its early check and its floorplan check, 28 steps in 960 s (run record 036)
    * - D5
      - The statement of work describes four two-port SRAMs and five macros,
        and its text holds over the plan, so documents that changed the store
@@ -789,7 +789,7 @@ The review of its plan raised the findings D1 to D5 below.
        releases 1.x and 2.0 keep it, and the plan quotes the locked limit.
      - The specification's and the plan's sections on the derivative, and
        the goals report.
-     - sections written (plan and interface specification, section "Single-port derivative"); goals report not yet run
+     - passed: sections written (plan and interface specification, section "Single-port derivative"); sign-off's goals passed in run 69 with the die at 1,339,537.5 um2 against 1,480,000 um2
    * - D6
      - The spare planner searched for a group site along the two axes from
        the middle of the unreached rows. In the derivative's corner between
@@ -825,7 +825,8 @@ The review of its plan raised the findings D1 to D5 below.
      - The routed round also runs for pins over their slew limit and
        resizes their drivers to the next drive strength.
      - Sign-off's electrical check on the derivative's final database.
-     - the round took both pins to none on a copy of run 68; releases 1.3
+     - passed: the round took both pins to none on a copy of run 68 and
+       four to none in run 69, whose electrical check passed; releases 1.3
        and 2.0 unchanged on copies of run 64's ECO results
    * - D9
      - The derivative's E1 register kept the whole bin number, of which
@@ -848,3 +849,17 @@ The review of its plan raised the findings D1 to D5 below.
        the change, and on the derivative's databases.
      - passed: outputs equal on releases 1.3 and 2.0 (254 files), the
        derivative's checks pass on run 68
+   * - D11
+     - Sign-off's power analysis weighs each SRAM clock-pin condition on
+       MEN, WEN and REN by independent pin probabilities. The two-port
+       wrappers tie MEN to WEN and MEN to REN, and the single-port wrappers
+       drive REN as the inverse of WEN, so the store SRAMs' accesses are
+       counted at about half their weight (release 2.0, run 64: 2.29 mW for
+       each two-port SRAM in sign-off against 4.49 mW with the counted
+       states).
+     - serious
+     - An own estimate counts the enable states in the workload and stands
+       in for sign-off's SRAM clock-pin term; the miss is listed.
+     - ``make pdm150sp-sram-power`` and ``make pdm150-sram-power``.
+     - open: release 3.0 60.11 mW (run 69) and release 2.0 62.50 mW (run
+       64) against 58 mW, ``sram-power`` in the pending list

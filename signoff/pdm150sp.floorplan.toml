@@ -21,7 +21,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # 100 um for each net, VDD at y = 50 + 100k um and VSS midway between, as for
 # releases 1.3 to 2.0. Each source is where such a strap crosses a TopMetal1
 # strap of its net, the block's supply pins (pitch 75.6 um). The lists below
-# are generated from the derivative's database by scripts/power_sources.tcl
+# are generated from the derivative's final database by scripts/power_sources.tcl
 # (make pdm150sp-power-sources).
 [power]
 sources.VDD = [

@@ -3,7 +3,9 @@
 Avocet-PDM is the polarization-diversity phase demodulator of a fiber
 acoustic sensing interrogator, hardened as an IHP SG13G2 macro in two grades:
 135 MHz (release 1.4) and 150 MHz (release 2.0), which drops into the same
-place on the chip. It takes the range spectra of two polarization-diverse
+place on the chip. Release 3.0, a smaller derivative of the 150 MHz grade
+whose prior-sweep store uses single-port memories, is implemented and not
+yet released. It takes the range spectra of two polarization-diverse
 detector channels, one bin pair per cycle, multiplies each bin by the
 conjugate of the same bin of the previous sweep, sums both channels over
 segments of 4, 8 or 16 bins, takes the angle of each segment sum by CORDIC
@@ -25,7 +27,9 @@ cells. Release 1.4's picture, with the spares that its ID register uses, is
 ## Status
 
 The design is **signed off** as release 2.0, commit 8c1b8da, the 150 MHz
-grade, and as release 1.4, commit 7cea398, the 135 MHz grade.
+grade, and as release 1.4, commit 7cea398, the 135 MHz grade, with the
+sign-off command's figures. The project's SRAM power estimate, added for
+release 3.0, puts release 2.0's power over its target (below).
 Release 2.0 has `clk_core` at 6.666 ns and every other figure of the
 specification unchanged, the port budgets included. Its outline, keep-out,
 pins and TopMetal1 straps equal release 1.4's LEF view, and its function,
@@ -44,6 +48,20 @@ revision 0.1.4 on each release's own extraction, and for release 2.0 the
 SRAM clock budget and the comparison with release 1.4's LEF view. Capture
 mode is not a signed-off mode.
 
+Release 3.0 is not signed off. Its layout of run 69
+(`runs/036-derivative-signoff.rst`), built in the working checkout, gave
+**SIGNOFF PASS** with `signoff/pdm150sp.toml` and passed every project check
+but one, and its closing clean build beside releases 1.3, 1.4 and 2.0 and its
+release bars have not been run. The check that fails is the project's own
+SRAM power estimate. Sign-off's power analysis weighs the SRAMs' enable
+conditions by independent pin probabilities and so counts the store SRAMs'
+accesses at about half their weight. With the enable states counted in the
+workload, release 3.0 draws 60.11 mW and release 2.0 62.50 mW, both over the
+58 mW target that sign-off passes at 56.79 and 53.36 mW. This miss stands in
+`signoff/pending` as `sram-power` (a `tool:` row), and it applies to the
+released release 2.0 as well. Releases 1.3 and 1.4 have the same two-port
+store, and their power was not estimated this way.
+
 ## Releases
 
 Each release is named by its commit. The following table lists them.
@@ -56,6 +74,40 @@ Each release is named by its commit. The following table lists them.
 | 1.3 | 6295478 | f5a5de3 | run 45 (`runs/027-release-1.3-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at 6295478 (sections 5 and 6 of that record, run 47 a clean build of 6295478) |
 | 1.4 | 7cea398 | 87b7d73 | run 51 (`runs/030-release-1.4-build.rst`) | SIGNOFF PASS for release 1.4 (`eco/pdm_metal.toml`) and release 1.3 (`signoff/pdm.toml`), timing on 0.1.4 passed on both, release bars passed at 7cea398 with each configuration (sections 5 and 6 of that record, run 52 a clean build of 7cea398) |
 | 2.0 | 8c1b8da | c5de200 | run 62 (`runs/033-release-2.0-build.rst`) | SIGNOFF PASS (`signoff/pdm150.toml`), timing on 0.1.4 passed, releases 1.3 and 1.4 signed off in the same run, release bars passed at 8c1b8da with all three configurations (sections 4 and 5 of that record, run 64 a clean build of 8c1b8da) |
+
+## Release 3.0 beside release 2.0
+
+Release 3.0 keeps release 2.0's function, register map, latency, clocks and
+port budgets, with ID reading 0x000A3000. Its store holds bins 2m and 2m+1 in
+one word of a single-port 256x64 SRAM per channel: an even bin reads the
+word, the odd bin after it writes both halves back, and the odd half waits
+at the SRAM pins for its bin. The store departs from the statement of work's
+four two-port SRAMs at the chip's request for a smaller block, and releases
+1.x and 2.0 keep the statement of work's store. The outline, 1,417.50 x
+945.00 um, comes from the derivative's own synthesis at 54% utilization,
+with the X SRAM along the north edge, the Y SRAM along the south edge and
+the phase store in the south-east corner (`runs/placed150sp.png`,
+`runs/routed150sp.png`). The plan's section "Single-port derivative" gives
+the schedule, cases and floorplan. The following table gives release 3.0's
+figures of run 69 beside release 2.0's of run 62.
+
+| Figure | Release 2.0 | Release 3.0 (run 69) | Release 3.0 target |
+|---|---|---|---|
+| Setup, slow corner, 0.1.3 / 0.1.4 | +0.337 / +0.165 ns | +0.392 / +0.304 ns | at least 0 |
+| Hold, slow/typical/fast, both modes, 0.1.3 | +0.243/+0.136/+0.063 ns | +0.128/+0.083/+0.053 ns | at least 0 |
+| Hold, slow/typical/fast, both modes, 0.1.4 | +0.208/+0.110/+0.042 ns | +0.097/+0.063/+0.034 ns | at least 0 |
+| Die area | 1,740,863 um2 | 1,339,537.5 um2 | at most 1,480,000 um2 |
+| Macro area | 434,555 um2, five SRAMs | 235,849.6 um2, three SRAMs | 235,800 to 236,000 um2 |
+| Power, workload, sign-off | 53.36 mW | 56.79 mW | at most 58 mW |
+| Power, workload, counted SRAM enable states | 62.50 mW | 60.11 mW | at most 58 mW (not met) |
+| Clock network power | 11.42 mW | 9.82 mW | at most 15.0 mW |
+| Mean register insertion, slow | 1.717 ns | 1.568 ns | at most 1.8 ns |
+| Clock-pin slew, typical | 98.0 ps | 99.5 ps | at most 150 ps |
+| Logic cells in the layout | 34,495 | 34,510 | at most 62,000 |
+| Static drop | 0.09% | 0.08% | at most 3% |
+| Spares | 2.82% of the logic area, worst 129.2 um | 2.41%, worst 127.9 um | 2 to 3%, within 150 um |
+| Latency, sweep | 21, 512 cycles | 21, 512 cycles | locked bench |
+| ID at 0x6 | 0x000A2000 | 0x000A3000 | RTL and final netlist |
 
 ## Release 2.0 beside release 1.4
 
@@ -159,6 +211,7 @@ figures on revision 0.1.4 are the project's own (`make pdm150-timing-rev`).
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `pdm` (releases 1.3 and 1.4) |
 | pdm150/ | the 150 MHz grade: design file, its own RTL units, constraints, flow configuration, pin table, scripts and makefile |
+| pdm150sp/ | the single-port derivative: design file, its own RTL units, flow configuration, outline, pin table and its generator, macro placement, makefiles |
 | model/ | bit-exact reference model |
 | tb/ | self-checking top-level testbench |
 | formal/ | SBY proofs and their planted faults |
@@ -190,11 +243,15 @@ project's own analysis and not one of sign-off's checks.
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make synth`, `make gpl`, `make place` | the flow to synthesis, global and detailed placement in build/pdm |
 | `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock tree, global and detailed routing, GDS, ECO stage |
-| `make signoff` | release 1.3: every stage from a clean checkout through the ECO stage, `signoff run signoff/pdm.toml` and the project's own checks, then `make metal-release` for release 1.4; beside them `make pdm150-signoff` for release 2.0; logs in build/make_signoff |
+| `make signoff` | release 1.3: every stage from a clean checkout through the ECO stage, `signoff run signoff/pdm.toml` and the project's own checks, then `make metal-release` for release 1.4; beside them `make pdm150-signoff` for release 2.0 and `make pdm150sp-signoff` for release 3.0; logs in build/make_signoff |
 | `make pdm150-synth` ... `make pdm150-eco` | the 150 MHz grade's stages in build/pdm150; `make pdm150-floorplan` ends with the drop-in comparison |
 | `make pdm150-signoff` | release 2.0: every stage, `signoff run signoff/pdm150.toml` and the project's own checks, the SRAM budget and the drop-in comparison on the final database |
 | `make pdm150-lint`, `make pdm150-source`, `make pdm150-formal`, `make pdm150-xcheck` | the grade's lint, its RTL with the ID bench patch, the proofs on its files, its four-state check |
 | `make pdm150-classes`, `make pdm150-sram-budget`, `make pdm150-timing-rev` | worst path of each unit pair on the placed grade; SRAM clock offsets with their setup and hold; 0.1.4 timing with the grade's constraint set |
+| `make pdm150sp-synth` ... `make pdm150sp-eco`, `make pdm150sp-signoff` | the single-port derivative's stages in build/pdm150sp; release 3.0's sign-off with `signoff/pdm150sp.toml` and the project's checks, the SRAM budget and the SRAM power estimate |
+| `make pdm150sp-lint`, `make pdm150sp-source`, `make pdm150sp-formal`, `make pdm150sp-formal-faults`, `make pdm150sp-xcheck` | the derivative's lint, its RTL with the ID bench patch, the proofs (the store proof among them) and their planted faults, its four-state check |
+| `make pdm150sp-classes`, `make pdm150sp-sram-budget`, `make pdm150sp-timing-rev`, `make pdm150sp-views`, `make pdm150sp-power-sources` | the derivative's path classes, SRAM clock offsets, 0.1.4 timing, hand-off views in build/pdm150sp/views, and its supply feeds written into `signoff/pdm150sp.floorplan.toml` |
+| `make pdm150sp-sram-power`, `make pdm150-sram-power SIGNOFF_DIR=..` | block power with the SRAMs' clock-pin term from the enable states counted in the workload, against 58 mW |
 | `make check-dropin ODB=..`, `make check-dropin-lef LEF=..` | outline, keep-out, pins and straps of a database or LEF against release 1.4's LEF view |
 | `make eco-parser-check` | the ECO stage's router-stop parser on the recorded router lines |
 | `make metal-release` | release 1.4: patched copy, its synthesis, the metal change, `signoff run eco/pdm_metal.toml` and the project's own checks on the metal variant |
@@ -204,7 +261,7 @@ project's own analysis and not one of sign-off's checks.
 | `make metal-eco CHANGE=eco/NAME.change` | a metal-only change on spares, applied to a copy of the final database in build/metal |
 | `make spare-find X=.. Y=.. N=..`, `make metal-signoff` | the N nearest free spares of each kind; sign-off of the rehearsal against the released database |
 | `make metal-timing-rev`, `make metal-check-spares`, `make metal-spare-reach`, `make metal-mask-diff`, `make metal-parser-check` | checks of the metal variant: 0.1.4 timing on its own extraction, spares against record and change, reach of the remaining groups, layers changed against release 1.3, the stage's parser on recorded router stops |
-| `make views` | hand-off views of release 1.4 in build/metal/views and of release 2.0 in build/pdm150/views (GDS, LEF, Liberty by cell revision and corner, netlist, SPEF by corner, SDC by mode); release 1.3's by `make -f flow/flow.mk -f flow/views.mk views` |
+| `make views` | hand-off views of release 1.4 in build/metal/views, of release 2.0 in build/pdm150/views and of release 3.0 in build/pdm150sp/views (GDS, LEF, Liberty by cell revision and corner, netlist, SPEF by corner, SDC by mode); release 1.3's by `make -f flow/flow.mk -f flow/views.mk views` |
 | `make views-check` | reads the views back as the chip would and fails on a bad one |
 | `make picture`, `make metal-picture`, `make pdm150-picture` | the routed block with its spare groups; release 1.4's with the spares that its change uses (`runs/routed.png`); release 2.0's (`runs/routed150.png`, `GRADE_PICTURE_WIDTH=900`) |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, writing the figures to `runs/signoff.csv` |
@@ -213,11 +270,12 @@ project's own analysis and not one of sign-off's checks.
 
 The test command is `make ci`. It runs the lint, the functional sign-off
 checks (lock, design, bench, coverage, mutants) of release 1.3, of release
-1.4 on its patched copy and of release 2.0 on its RTL with the ID bench
-patch, the proofs and their faults, the grade's lint and proofs, the
-four-state check of the three RTLs, both router-stop parser checks, the flow
-through detailed placement with its checks, sign-off's early check on the
-placed design, the floorplan check, the scan shift simulation and the spare
-reach check, and ends with a line `ci: N passed, N failed`. It took
-588 s on this machine with an empty HOME, 20 passed, in a fresh clone of
-commit ec3e53d beside other runs.
+1.4 on its patched copy and of releases 2.0 and 3.0 on their RTL with the ID
+bench patch, the proofs and their faults, the grades' lint and proofs, the
+four-state check of the four RTLs, both router-stop parser checks, release
+1.3's flow through detailed placement with its checks, sign-off's early check
+on the placed design, the floorplan check, the scan shift simulation and the
+spare reach check, and release 3.0's flow through global placement with
+sign-off's early check and the floorplan check on it. It ends with a line
+`ci: N passed, N failed`. It took 960 s on this machine with an empty HOME,
+28 passed, in a fresh clone of commit 3cfcf2f beside a flow run.
