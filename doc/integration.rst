@@ -665,5 +665,13 @@ following.
   ``scan_en`` low is not.
 - The static drop rests on the assumed TopMetal2 grid of section 4.2 and on
   the power of the sustained workload at the typical corner.
+- Sign-off's power figures count the store SRAMs' accesses at about half
+  their weight, because its analysis treats the SRAMs' enable pins as
+  independent. With the enable states counted in the sustained workload the
+  block draws 62.50 mW in release 2.0 (sign-off 53.36 mW, run 64) and
+  60.11 mW in release 3.0 (sign-off 56.79 mW, run 69), over the
+  specification's 58 mW, so a chip's power budget should use these figures.
+  Releases 1.3 and 1.4 have the same two-port store and were not estimated
+  this way.
 - The SRAMs are not cleared at reset and need not be. Their contents are not
   defined at power-up.
