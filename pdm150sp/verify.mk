@@ -54,7 +54,7 @@ SP_PROOFS = $(FORMAL_PROOFS) store
 # Property that each planted fault must fire. The release 1.3 faults are
 # applied to the derivative's copy of the file that they patch.
 SP_FAULTS = $(FORMAL_FAULTS) store_swap:f_stored_word store_data_e1:f_stored_word store_write_e1:f_bin_write \
-            store_capture_late:f_held_pair store_select:f_prior_x_re
+            store_capture_late:f_held_pair store_select:f_prior_x_re input_order:f_bin_order
 
 define SP_FORMAL_COPY
 sp_copy() { \
