@@ -603,9 +603,13 @@ TopMetal2, and the single supply ``VDD`` and ``VSS``. Software tells release
 
 The store departs from the statement of work, which specifies four two-port
 SRAMs, at the chip's request for a smaller block. Releases 1.x and 2.0 keep
-that store. Release 3.0 has not yet been routed or signed off, so none of its
-hand-off views, timing models, insertion delays, power or static-drop figures
-exists yet. The figures of the other sections belong to releases 1.3 to 2.0.
+that store. Release 3.0's layout of run 69 passes sign-off, and its views are
+built by ``make pdm150sp-views`` into ``build/pdm150sp/views`` and read back
+by ``make pdm150sp-views-check``. It is not released, because its closing
+clean build has not been run and its power with the SRAMs' counted enable
+states (60.11 mW) is over the specification's 58 mW, so its figures can still
+change. Run record 036 gives run 69's figures. The figures of the other
+sections belong to releases 1.3 to 2.0.
 
 Limitations and open items
 ==========================

@@ -1157,7 +1157,7 @@ facing each other across the area between them (y = 130.12 to 812.70 um). Y
 sits on the core's south edge, and X as near the north edge as the row grid
 allows, 2.18 um short of it, so that no sliver of row is left outside either
 SRAM. The macro positions are chosen for the following order of the logic,
-which the trial placement is to confirm. The input registers sit at the west end of the area between the SRAMs,
+which the trial placement confirmed (run record 035). The input registers sit at the west end of the area between the SRAMs,
 near the ``in_*`` pins. Each channel's store logic and multipliers sit under
 its own SRAM's pins, channel X in the north half and channel Y in the south
 half, and the accumulator between the two channels. Normalization, the CORDIC
@@ -1255,9 +1255,11 @@ from E1 registers alone. These paths lose the 0.6 ns on
 setup like every SRAM input and gain it on hold. The read data's earliest
 output at the fast corner (1.85 ns) is far above the offset, so the pair
 registers need no hold delay. The phase store is clocked and budgeted as in
-the grade. No clock tree of the derivative has been built yet, so its measured
-offsets and the setup and hold at its SRAM pins are left to the run records of
-its builds.
+the grade. In run 69 the store SRAMs were clocked 0.566 and 0.569 ns and the
+phase store 0.577 ns ahead of the mean register arrival at the slow corner,
+the reads kept +0.796 ns of setup and the inputs +3.705 ns, and the input
+hold was +0.053 ns at the fast corner on the X store SRAM's write data
+(+0.034 ns on revision 0.1.4), as run record 036 gives.
 
 Timing at placement
 -------------------
