@@ -13,18 +13,18 @@ was read again for this record, with no stage rerun.
 
 The following table gives the sums, by build folder.
 
-================================================= ==================================
-File                                              md5
-================================================= ==================================
+==================================================== ====================================
+File                                                 md5
+==================================================== ====================================
 ``pdm/results/ihp-sg13g2/pdm/base/6_final.odb``     ``64643bd746a6590253fda5b6454fc75f``
 ``pdm/results/ihp-sg13g2/pdm/eco/6_final.odb``      ``22af10a8baefefdb6e745b35ff09021d``
 ``pdm/results/ihp-sg13g2/pdm/eco/6_final.v``        ``718ddd96f486e315ff9b6802f0ed7653``
-``metal/results/ihp-sg13g2/pdm/metal/6_final.odb``  ``75b464ee4c153afcfffbc7e9186248b8``
+``metal/results/ihp-sg13g2/pdm/metal/6_final.odb``   ``75b464ee4c153afcfffbc7e9186248b8``
 ``metal/results/ihp-sg13g2/pdm/metal/6_final.v``    ``abac9a8f9f08b5b823d1b7fbcd01f7b0``
-``pdm150/results/ihp-sg13g2/pdm/base/6_final.odb``  ``e8446bf490ae8e30f447c7f01fa10ede``
+``pdm150/results/ihp-sg13g2/pdm/base/6_final.odb``   ``e8446bf490ae8e30f447c7f01fa10ede``
 ``pdm150/results/ihp-sg13g2/pdm/eco/6_final.odb``   ``2b20142f0b3a1530b08754186f75e61e``
 ``pdm150/results/ihp-sg13g2/pdm/eco/6_final.v``     ``bb0f6340bb0c70f048e938c22d6822e4``
-================================================= ==================================
+==================================================== ====================================
 
 The first three sums of releases 1.3 and 1.4 equal those that record 033
 gives for runs 51, 62 and 64. The GDS files are not compared by md5, because
