@@ -767,7 +767,7 @@ The review of its plan raised the findings D1 to D5 below.
      - The md5 sums of the final databases of releases 1.3, 1.4 and 2.0 are
        read from a clean build of 8c1b8da before any shared file changes.
      - That record, and the comparison in the closing run.
-     - record 034 written, with the sums from run 64's build of 8c1b8da; the comparison in the closing run not yet run, though each shared script that the derivative changed was run on copies of run 64's releases 1.3 and 2.0 and gave byte-identical databases (run records 035 and 036)
+     - record 034 written, with the sums from run 64's build of 8c1b8da; run 70 rebuilt releases 1.3, 1.4 and 2.0 in a fresh clone of e5af60e and every final database and netlist was byte-identical to them (record 034); the comparison in the closing run of all four releases not yet run
    * - D4
      - CI places only release 1.3, so the derivative's macro placement, pin
        table, grid and macro masters would first be tried in a clean build

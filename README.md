@@ -48,7 +48,10 @@ revision 0.1.4 on each release's own extraction, and for release 2.0 the
 SRAM clock budget and the comparison with release 1.4's LEF view. Capture
 mode is not a signed-off mode.
 
-Release 3.0 is not signed off. Its layout of run 69
+Releases 1.3, 1.4 and 2.0 rebuilt after the derivative's changes to shared
+scripts gave final databases byte-identical to run 64's (run 70,
+`runs/034-reference-databases.rst`). Release 3.0 is not signed off. Its
+layout of run 69
 (`runs/036-derivative-signoff.rst`), built in the working checkout, gave
 **SIGNOFF PASS** with `signoff/pdm150sp.toml` and passed every project check
 but one, and its closing clean build beside releases 1.3, 1.4 and 2.0 and its
