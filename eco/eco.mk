@@ -113,7 +113,7 @@ metal-signoff:
 # =============================================================================
 
 METAL_CHANGE_FILE ?= eco/id.change
-METAL_RTL_PATCH    = eco/id_rtl.patch
+METAL_RTL_PATCH    = eco/id_rtl.patch eco/sweeps_rtl.patch
 METAL_PATCHES      = $(METAL_RTL_PATCH) eco/id_bench.patch
 METAL_SOURCE       = $(METAL_HOME)/source
 METAL_SYNTH_HOME   = $(METAL_HOME)/synth

@@ -9,7 +9,7 @@
    // Register port
    // ==========================================================================
  
-+  localparam logic [31:0] ID_VALUE = 32'h000A_1301;
++  localparam logic [31:0] ID_VALUE = 32'h000A_1302;
 +
    logic [1:0]    register_segment;
    logic [6:0]    register_shift;

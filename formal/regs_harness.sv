@@ -6,7 +6,7 @@
 module regs_harness
   import pdm_pkg::*;
 #(
-  // Read value of ID at 0x6: zero up to release 1.3, 0x000A2000 in the 150 MHz grade
+  // Read value of ID at 0x6: zero in release 1.3, the release's ID in later ones
   parameter logic [31:0] ID_VALUE = '0
 ) (
   input  logic        clk,

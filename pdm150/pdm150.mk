@@ -196,7 +196,7 @@ pdm150-picture:
 # the grade's ID value at 0x6. Planted faults are release 1.3's and stay with
 # make formal-faults.
 GRADE_FORMAL = $(GRADE_HOME)/formal
-GRADE_ID     = 32'h000A2000
+GRADE_ID     = 32'h000A2100
 
 .PHONY: pdm150-formal
 

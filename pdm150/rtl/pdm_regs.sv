@@ -35,8 +35,8 @@ module pdm_regs
   localparam logic [3:0] ADDR_SWEEPS    = 4'h5;
   localparam logic [3:0] ADDR_ID        = 4'h6;
 
-  // Block code, base-layer release 2.0, metal revision 0
-  localparam logic [31:0] ID_VALUE = {16'h000A, 8'h20, 8'h00};
+  // Block code, base-layer release 2.1, metal revision 0
+  localparam logic [31:0] ID_VALUE = {16'h000A, 8'h21, 8'h00};
 
   logic                   cfg_ack_q;
   logic [31:0]            cfg_rdata_q;
@@ -277,10 +277,22 @@ module pdm_regs
   end
 
   // Core status
+  // A request that waited through a port reset carries counts from before
+  // it. It is acknowledged without a load, and the loads start once the
+  // synchronized request has been seen low after the reset.
+  logic status_open_q;
   logic status_load;
   logic clk_status;
 
-  assign status_load = status_req_sync && !status_ack_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_open_q <= 1'b0;
+    end else if (!status_req_sync) begin
+      status_open_q <= 1'b1;
+    end
+  end
+
+  assign status_load = status_req_sync && !status_ack_q && status_open_q;
 
   ck_gate u_gate_status (
     .clk         (clk),

@@ -277,10 +277,22 @@ module pdm_regs
   end
 
   // Core status
+  // A request that waited through a port reset carries counts from before
+  // it. It is acknowledged without a load, and the loads start once the
+  // synchronized request has been seen low after the reset.
+  logic status_open_q;
   logic status_load;
   logic clk_status;
 
-  assign status_load = status_req_sync && !status_ack_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_open_q <= 1'b0;
+    end else if (!status_req_sync) begin
+      status_open_q <= 1'b1;
+    end
+  end
+
+  assign status_load = status_req_sync && !status_ack_q && status_open_q;
 
   ck_gate u_gate_status (
     .clk         (clk),
