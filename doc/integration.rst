@@ -376,6 +376,8 @@ rst_core_n  clk_core   20 ``clk_core`` cycles (148 ns)
 rst_cfg_n   clk_cfg    4 ``clk_cfg`` cycles (80 ns)
 =========== ========== ==============================================
 
+In scan mode ``rst_core_n`` also holds at least five rising ``clk_cfg`` edges.
+
 Either domain may be reset alone, with the effects given in section 7.2 of
 the specification. While ``scan_mode`` is high the synchronizers are
 bypassed and each port drives its domain reset directly, so both resets must
@@ -416,7 +418,7 @@ specified in section 3 of the interface specification. The requester holds
 ``cfg_ack`` is high. An access takes two cycles, and ``cfg_ack`` is high for
 one. ``cfg_ack`` and ``cfg_rdata`` are register outputs. Settings written to
 SEGMENT, SHIFT and THRESHOLD take effect at the first sweep start after an
-apply has reached the core (section 3.3 of the interface specification).
+apply has reached the core (section 3.4 of the interface specification).
 ``cfg_wdata[31:23]`` are not read, because no register has a field there.
 Release 1.4 answers a read of address 0x6 with the ID register (section 10),
 where release 1.3 reads zero.

@@ -50,7 +50,7 @@ while ``in_valid`` is low, and the block never waits for ``in_valid`` before
 raising ``in_ready``. ``out_valid`` does not wait for ``out_ready``.
 
 ``out_data`` holds the last word taken while ``out_valid`` is low, and is zero
-after a core reset.
+from the assertion of ``rst_core_n``.
 
 Input stream
 ------------
@@ -58,8 +58,9 @@ Input stream
 ``in_ready`` is low while the core is in reset, until the core has received
 its settings after the reset, and whenever no credit is free (section 4.1 of
 the plan). A beat offered in the first cycle after ``rst_core_n`` rises waits
-until ``in_ready`` rises. Beats before the first start flag after a reset are
-accepted and dropped.
+until ``in_ready`` rises. ``in_ready`` rises within 5 ``clk_cfg`` cycles and 5
+``clk_core`` cycles after the later of the two resets ends. Beats before the
+first start flag after a reset are accepted and dropped.
 
 Output stream
 -------------
@@ -91,8 +92,8 @@ and ``cfg_rdata`` are register outputs. ``cfg_rdata`` is zero while
 
 While the ``clk_cfg`` domain is in reset ``cfg_ack`` stays low, and a request
 waits. A request that is high in the first cycle after ``rst_cfg_n`` rises is
-acknowledged once the reset synchronizer has released the domain, two edges
-later.
+acknowledged on the third rising ``clk_cfg`` edge after ``rst_cfg_n`` rises,
+because the synchronizer releases the domain on the second.
 
 Register map
 ------------
@@ -176,9 +177,10 @@ Applied settings reach the core by a transfer (section 7.3 of the plan) and
 are used from the first start flag that the core accepts after the transfer
 has completed on its side. A transfer takes about 3 ``clk_cfg`` cycles and 3
 ``clk_core`` cycles. A start flag accepted at least 16 ``clk_cfg`` cycles after
-the acknowledge of the apply write uses the new settings. A start flag
-accepted before that edge uses the old ones. In between either set may apply,
-but every bin and segment of one sweep uses one set.
+the edge on which the apply write's ``cfg_ack`` rises uses the new settings. A
+start flag accepted before the edge on which that write completes uses the old
+ones. In between either set may apply, but every bin and segment of one sweep
+uses one set.
 
 The settings in effect after a core reset are the applied set at the time of
 the core's request. Settings written but not applied are never used by the
@@ -214,7 +216,7 @@ apply during a transfer         Sent by the next transfer, which starts once the
                                 apply that completes on the edge that starts a
                                 transfer. Applies that complete before the next
                                 transfer starts send only the last applied set.
-                                Section 3.3 holds for each apply.
+                                Section 3.4 holds for each apply.
 apply and clear in one write    One transfer carries both. The first sweep that    ``test=landing``   
                                 uses the new set restarts its phases, whatever
                                 the offset of its start flag from the transfer.
@@ -224,7 +226,7 @@ two clears, one start flag      One restart, and the order is free.             
 clear arriving inside a sweep   The running sweep is unchanged. The next sweep     ``test=registers``
                                 to start is a restart sweep.
 transfer at a start flag        The sweep uses the old set or the new one, whole,  ``test=landing``
-                                within the window of section 3.3.
+                                within the window of section 3.4.
 STATUS read during an apply     Bit 1 is set from the acknowledge of the apply     ``test=concurrency``,
                                 until its transfer starts, and bit 0 from then     ``test=registers``
                                 until the acknowledge of the transfer has fallen,
@@ -235,10 +237,14 @@ STATUS read after an apply      STATUS reads zero within 18 ``clk_cfg`` cycles o
                                 the acknowledge of the last apply or clear. Once
                                 it has read zero, every set and clear written
                                 before has reached the core, and the next start
-                                flag uses them.
+                                flag uses them. For an apply or clear acknowledged
+                                before ``in_ready`` rises after a core reset, the
+                                18 cycles count from that rise.
 SWEEPS read as sweeps start     While the core runs, both counts are as the core   ``test=concurrency``
                                 held them on one edge, never a mix of two, and at
-                                most 13 ``clk_cfg`` cycles old.
+                                most 13 ``clk_cfg`` cycles old, counted from the
+                                ``clk_core`` edge that accepts the beat that
+                                changes them.
 =============================== ================================================== ======================
 
 Streams
@@ -286,9 +292,11 @@ access during a core reset      Completes as usual. STATUS reads 0x1 from the   
                                 sixth ``clk_cfg`` edge of the reset, because the   ``test=core_reset``
                                 core's request for its settings stays in transfer
                                 until the core has left reset (0x3 with an apply
-                                and 0x7 with an apply and a clear waiting).
-                                SWEEPS returns the last value received before the
-                                reset.
+                                and 0x7 with an apply and a clear waiting). SWEEPS
+                                returns a pair that the core held before the
+                                reset, until the first status transfer after the
+                                reset, at most 5 ``clk_cfg`` cycles after
+                                ``rst_core_n`` rises.
 apply or clear in a core reset  Sent after the core has received the applied set   ``test=concurrency``
                                 of its request. The new set is in use from the
                                 first emitting sweep, which restarts in any case.
@@ -312,7 +320,9 @@ both resets together            Both domains start again, and the core receives 
 access in scan mode             With ``scan_en`` low, as in functional mode, with  ``test=core_reset``
                                 the core also on ``clk_cfg``. The reset ports act
                                 at once, so a request is acknowledged from the
-                                first edge after the release.
+                                first edge after the release. The bounds in
+                                ``clk_cfg`` cycles of sections 3.4 and 4.1 hold
+                                only in functional mode.
 read of ID                      Returns the release's ID in every state in which   ``test=registers``,
                                 the port answers: in traffic, during a             ``test=core_reset``,
                                 core reset, in scan mode with ``scan_en`` low,     ``test=cfg_reset``,
@@ -378,6 +388,8 @@ Reset       Minimum length           Time       Cycles of the other clock
 rst_core_n  20 ``clk_core`` cycles   133.3 ns   over 6 ``clk_cfg`` cycles
 rst_cfg_n   4 ``clk_cfg`` cycles     80.0 ns    over 12 ``clk_core`` cycles
 =========== ======================== ========== ==============================
+
+In scan mode ``rst_core_n`` also holds at least five rising ``clk_cfg`` edges.
 
 At 135 MHz the core reset lasted 148.1 ns and covered over seven ``clk_cfg``
 cycles. The grade's covers only six, which is enough, as the next section

@@ -441,6 +441,8 @@ rst_cfg_n   4 ``clk_cfg`` cycles (80 ns, over 10           ``clk_core`` side of
             150 MHz)                                       returns to idle
 =========== ============================================== =========================
 
+In scan mode ``rst_core_n`` also holds at least five rising ``clk_cfg`` edges.
+
 The core reset need not outlast the ``clk_cfg`` side's handshakes, only its
 answers to the reset, which come within three ``clk_cfg`` edges (60 ns) and
 then take three ``clk_core`` edges to cross back. The core acts first on the
@@ -491,8 +493,10 @@ Status crossing
 
 The core sends its status counters to the ``clk_cfg`` side with the same kind
 of handshake, one transfer after another, from its own status holding
-register. The ``clk_cfg`` side keeps the last value received. While the core
-is in reset, reads return that last value.
+register. The ``clk_cfg`` side keeps the last value received. In a core
+reset, SWEEPS returns a pair that the core held before the reset, until the
+first status transfer after the reset, at most 5 ``clk_cfg`` cycles after
+``rst_core_n`` rises.
 
 Floorplan
 =========
