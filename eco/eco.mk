@@ -109,10 +109,10 @@ metal-signoff:
 	signoff run eco/rehearsal.toml --only frozen,timing,layout,decks --out $(METAL_SIGNOFF) $(SIGNOFF_ARGS)
 
 # =============================================================================
-# Release 1.4: the ID register in metal
+# Release 1.5: the ID register and the SWEEPS load after a port reset in metal
 # =============================================================================
 
-METAL_CHANGE_FILE ?= eco/id.change
+METAL_CHANGE_FILE ?= eco/sweeps.change
 METAL_RTL_PATCH    = eco/id_rtl.patch eco/sweeps_rtl.patch
 METAL_PATCHES      = $(METAL_RTL_PATCH) eco/id_bench.patch
 METAL_SOURCE       = $(METAL_HOME)/source
@@ -186,7 +186,7 @@ metal-mask-diff:
 	$(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(ECO_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds \
 	  | tee $(METAL_REPORTS)/mask_diff.txt
 
-# Sign-off of release 1.4 with its own configuration, then the project's
+# Sign-off of release 1.5 with its own configuration, then the project's
 # checks on its final database. Each runs even when an earlier one fails.
 metal-release: metal-synth metal-build
 	@status=0; \

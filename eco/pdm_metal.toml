@@ -1,6 +1,6 @@
 # =============================================================================
 # pdm_metal.toml
-# Sign-off of release 1.4, the ID register in metal
+# Sign-off of release 1.5, ID register and SWEEPS mend in metal
 # =============================================================================
 
 include  = ["signoff/pdm.limits.toml", "signoff/pdm.common.toml", "signoff/pdm.floorplan.toml"]
@@ -48,7 +48,7 @@ gds   = "$metal/6_final.gds"
 start  = "$start"
 keep   = ["base_layers", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.4 reconnects spare cells of release 1.3 and reroutes their nets on the signal layers, with every cell and fill in place"
+reason = "release 1.5 reconnects spare cells of release 1.3 and reroutes their nets on the signal layers, with every cell and fill in place"
 
 # -----------------------------------------------------------------------------
 # Targets
