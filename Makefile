@@ -17,7 +17,7 @@ STDCELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
-	@echo "make bench      testbench runs on the RTL"
+	@echo "make bench      testbench runs on release 1.3's base RTL"
 	@echo "make formal     SBY proofs"
 	@echo "make formal-faults  each proof against its planted fault"
 	@echo "make xcheck     four-state reset check in Icarus"
@@ -25,7 +25,7 @@ help:
 	@echo "make synth      synthesis (build/pdm)"
 	@echo "make gpl        flow through global placement, with its checks"
 	@echo "make place      flow through detailed placement"
-	@echo "make function   sign-off: lock, design, bench, coverage, mutants"
+	@echo "make function   sign-off: lock, design, bench, coverage, mutants of release 1.5"
 	@echo "make signoff    releases 1.5, 2.1 and 3.0 built, signed off and checked"
 	@echo "make early      sign-off of constraints on the placed design"
 	@echo "make views      hand-off views of releases 1.5, 2.1 and 3.0"
@@ -123,8 +123,10 @@ endif
 # Sign-off
 # ----------------------------------------------------------------------------
 
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+# Release 1.5's patched copy, since release 1.3's base RTL lacks the SWEEPS
+# mend that the locked bench tests
+function: metal-source
+	signoff run eco/pdm_metal.toml --only lock,design,bench,coverage,mutants --out build/metal/signoff_function
 
 early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(PDM_RESULTS)/3_3_place_gp.odb

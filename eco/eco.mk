@@ -200,6 +200,7 @@ metal-release: metal-synth metal-build
 	$(MAKE) --no-print-directory metal-xcheck || status=1; \
 	$(MAKE) --no-print-directory metal-timing-rev || status=1; \
 	$(MAKE) --no-print-directory metal-mask-diff || status=1; \
+	$(MAKE) --no-print-directory metal-sram-power || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

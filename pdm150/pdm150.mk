@@ -167,6 +167,7 @@ pdm150-signoff: pdm150-eco pdm150-source
 	$(MAKE) --no-print-directory pdm150-timing-rev || status=1; \
 	$(MAKE) --no-print-directory pdm150-sram-budget || status=1; \
 	$(MAKE) --no-print-directory pdm150-dropin || status=1; \
+	$(MAKE) --no-print-directory pdm150-sram-power || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

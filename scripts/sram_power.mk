@@ -52,7 +52,13 @@ pdm150sp-sram-power:
 	@$(MAKE) --no-print-directory pdm150sp-source SP_SOURCE=$(SRAM_POWER_HOME)/pdm150sp/source
 	$(call SRAM_POWER_STEPS,pdm150sp,$(or $(SIGNOFF_DIR),build/signoff/pdm150sp),signoff/pdm150sp.toml,release 3.0)
 
-# Release 2.0, whose sign-off folder may be that of another build
+# Release 2.1, whose sign-off folder may be that of another build
 pdm150-sram-power:
 	@$(MAKE) --no-print-directory pdm150-source GRADE_SOURCE=$(SRAM_POWER_HOME)/pdm150/source
-	$(call SRAM_POWER_STEPS,pdm150,$(or $(SIGNOFF_DIR),build/signoff/pdm150),signoff/pdm150.toml,release 2.0)
+	$(call SRAM_POWER_STEPS,pdm150,$(or $(SIGNOFF_DIR),build/signoff/pdm150),signoff/pdm150.toml,release 2.1)
+
+# Release 1.5, on the metal variant's sign-off folder
+.PHONY: metal-sram-power
+metal-sram-power:
+	@$(MAKE) --no-print-directory metal-source METAL_SOURCE=$(SRAM_POWER_HOME)/metal/source
+	$(call SRAM_POWER_STEPS,metal,$(or $(SIGNOFF_DIR),build/metal/signoff),eco/pdm_metal.toml,release 1.5)
