@@ -621,20 +621,19 @@ layers above Metal5. The router also rewires neighbours of the changed nets
 on Metal1 to Metal5, so those layers are not held.
 
 A functional change keeps the frozen design's RTL, constraints and flow as
-they are. Its RTL and test changes are patches in ``eco/`` (for release 1.4,
-``id_rtl.patch`` and ``id_bench.patch``), which ``make metal-source`` applies
-exactly, with no fuzz or offset, to a copy of the RTL and bench in
-``build/metal/source`` with a design file of its own. ``make metal-synth``
-synthesizes the copy with the released settings in ``build/metal/synth``.
-That netlist is only the reference of sign-off's equivalence check. The
-change file is written by function from the spare kinds, since a
-resynthesized cone uses masters that no group carries. ``make
+they are. Its RTL and test changes are patches in ``eco/`` (for release 1.5,
+``id_rtl.patch``, ``sweeps_rtl.patch`` and ``id_bench.patch``), which ``make
+metal-source`` applies exactly, with no fuzz or offset, to a copy of the RTL
+and bench in ``build/metal/source`` with a design file of its own. ``make
+metal-synth`` synthesizes the copy with the released settings in
+``build/metal/synth``. That netlist is only the reference of sign-off's
+equivalence check. The change file is written by function from the spare
+kinds, since a resynthesized cone uses masters that no group carries. ``make
 metal-release`` runs the copy, its synthesis, the change (``make
-metal-build``, redone when the change file, the stage's scripts, the
-released database or the spare record change), sign-off with
-``eco/pdm_metal.toml`` into ``build/metal/signoff``, and the project's
-checks on the metal variant. ``make signoff`` runs it after release 1.3's
-own sign-off and checks.
+metal-build``, redone when the change file, the stage's scripts, the released
+database or the spare record change), sign-off with ``eco/pdm_metal.toml``
+into ``build/metal/signoff``, and the project's checks on the metal variant.
+``make signoff`` runs it after release 1.3's ECO stage.
 
 Checks
 ======

@@ -29,24 +29,25 @@ signal layers                   Metal1 to Metal5
 supply layers                   Metal1, Metal5, TopMetal1
 =============================== ==========================================
 
-Release 1.4 is release 1.3's layout with the ID register made in the metal
-and via layers (section 10). Its final database comes from run 51, which
-built release 1.3 from a clean checkout, applied the change and signed off
-both. The timing, insertion, scan and spare figures in these notes belong to
-run 45, commit f5a5de3, the signed-off closing run of release 1.3, a clean
-build of that commit through the ECO stage and sign-off, and hold for
-release 1.4 too, where section 10 gives no other figure. Release 1.3 kept the
-outline, pins, macro placement and power grid of release 1.2, and the
-figures labelled run 38 were read on release 1.2's closing build and were
-not measured again. Figures labelled run 32 belong to release 1.1, and those
-labelled run 27 were read on a build of release 1.0, which has the same
-outline, macro placement and power grid but the old clock trees and a
-seven-entry output FIFO. Where a figure was measured for these notes rather
-than taken from sign-off, the table that holds it says so. Release 2.0, the
-150 MHz grade, has the same outline, keep-out, pins and straps on new base
-layers, and section 11 gives what differs for the chip. Release 3.0, a
-smaller derivative of release 2.0, has an outline, pins and straps of its own
-(section 12).
+Release 1.5 is release 1.3's layout with the ID register and the status flag
+of the SWEEPS crossing made in the metal and via layers (section 10), and
+release 1.4 the same layout with the ID register alone. Release 1.5's final
+database comes from run 72, which built release 1.3's base from a clean
+checkout, applied the change and signed it off. The timing, insertion, scan
+and spare figures in these notes belong to run 45, commit f5a5de3, the
+signed-off closing run of release 1.3, a clean build of that commit through
+the ECO stage and sign-off, and hold for releases 1.4 and 1.5 too, where
+section 10 gives no other figure. Release 1.3 kept the outline, pins, macro
+placement and power grid of release 1.2, and the figures labelled run 38 were
+read on release 1.2's closing build and were not measured again. Figures
+labelled run 32 belong to release 1.1, and those labelled run 27 were read on
+a build of release 1.0, which has the same outline, macro placement and power
+grid but the old clock trees and a seven-entry output FIFO. Where a figure was
+measured for these notes rather than taken from sign-off, the table that holds
+it says so. Releases 2.0 and 2.1, the 150 MHz grade, have the same outline,
+keep-out, pins and straps on new base layers, and section 11 gives what
+differs for the chip. Release 3.0, a smaller derivative of the grade, has an
+outline, pins and straps of its own (section 12).
 
 Hand-off views
 ==============
@@ -420,8 +421,12 @@ one. ``cfg_ack`` and ``cfg_rdata`` are register outputs. Settings written to
 SEGMENT, SHIFT and THRESHOLD take effect at the first sweep start after an
 apply has reached the core (section 3.4 of the interface specification).
 ``cfg_wdata[31:23]`` are not read, because no register has a field there.
-Release 1.4 answers a read of address 0x6 with the ID register (section 10),
-where release 1.3 reads zero.
+Releases 1.4 and 1.5 answer a read of address 0x6 with the ID register
+(section 10), where release 1.3 reads zero. After a register-port reset
+SWEEPS reads zero until the first status transfer that starts after the
+release, at most 11 ``clk_cfg`` cycles after ``rst_cfg_n`` rises (releases
+1.5, 2.1 and 3.0). Release 1.3's, 1.4's and 2.0's can return the count
+pair that the core held when the reset was asserted.
 
 Spare cells
 ===========
@@ -462,15 +467,16 @@ takes its clock and scan connection as they are. Every spare is named
 build writes their masters, locations, orientations and tie connections to
 ``spares.txt`` beside the placement results, and ``make spare-find X=.. Y=..``
 names the N nearest free spares of each kind to a location on the final
-database. The metal-only ECO stage (``eco/``) uses them. Release 1.4 uses
-twelve gates of groups g01 and g02 for the ID register (section 10), so
-1,284 spares remain, among them 924 gates. Those two groups were the only
-complete ones near the register port, and with them out of the count
-457 of 43,764 logic cells lie more than 150 um from a complete group, the
-worst at 249.2 um (run 51, ``make metal-spare-reach``).
+database. The metal-only ECO stage (``eco/``) uses them. Release 1.5 uses
+17 gates and one flip-flop of groups g01 and g02 (section 10), so 1,278
+spares remain, among them 919 gates and 71 flip-flops. Those two groups
+were the only complete ones near the register port, and with them out of
+the count 457 of 43,764 logic cells lie more than 150 um from a complete
+group, the worst at 249.2 um (run 72, ``make metal-spare-reach``). Release
+1.4 used twelve gates of the same groups.
 
-Releases 1.3 and 1.4
-====================
+Releases 1.3, 1.4 and 1.5
+=========================
 
 Release 1.4 adds the read-only ID register at address 0x6 of the register
 port, made from spare gates of release 1.3 in the metal and via layers
@@ -490,9 +496,10 @@ wells, implants and the rest)
 =========================================== ================================
 
 Software tells the releases apart by a read of address 0x6. Release 1.3
-returns zero there, as at every address without a register, and release 1.4
+returns zero there, as at every address without a register, release 1.4
 returns 0x000A1301: block code 0x000A in bits 31 to 16, base-layer release
-0x13 (1.3) in bits 15 to 8, and metal revision 1 in bits 7 to 0. A later
+0x13 (1.3) in bits 15 to 8, and metal revision 1 in bits 7 to 0, and release
+1.5 returns 0x000A1302, metal revision 2. A later
 metal-only revision on the same base layers raises the metal revision, and a
 release that rebuilds all layers writes its own release into bits 15 to 8
 (section "Identification" of the interface specification). The read answers
@@ -506,26 +513,35 @@ the setup arcs of ``cfg_addr`` and ``cfg_req``, which grow by up to 0.70 ns
 through the ID decode (0.1.4, slow corner, run 51), well inside the
 port's 8 ns input budget.
 
-Release 2.0, the 150 MHz grade
-==============================
+Release 1.5, metal revision 2, reads 0x000A1302 at 0x6 and mends SWEEPS
+after a register-port reset (section 8). It is made on release 1.3's base
+layers like release 1.4, with release 1.4's connections and the revision's
+own, and it changes the same masks as release 1.4, Metal1 to Metal5 and
+Via1 to Via4 (run 72, ``make metal-mask-diff``). One spare flip-flop moves
+from the ``clk_core`` tree and scan chain 6 to the ``clk_cfg`` tree and
+chain 7, which then hold 429 and 173 flops. Its pins, straps, port timing
+and power are release 1.4's within the figures of the release notes.
 
-Release 2.0 is the same block for ``clk_core`` at 150 MHz (6.666 ns), on new
-base layers, for a chip that takes a 150 MS/s beat ADC. It drops into
-release 1.4's place: its outline, keep-out, pins (names, layers, shapes and
-positions) and TopMetal1 straps are release 1.4's, as the comparison with
+Releases 2.0 and 2.1, the 150 MHz grade
+=======================================
+
+Release 2.1 is the same block for ``clk_core`` at 150 MHz (6.666 ns), on new
+base layers, for a chip that takes a 150 MS/s beat ADC. It is release 2.0 with
+the SWEEPS mend of section 8 in its RTL, built anew. It drops into the place
+of releases 1.4 and 1.5: its outline, keep-out, pins (names, layers, shapes
+and positions) and TopMetal1 straps are release 1.4's, as the comparison with
 release 1.4's LEF view shows at the floorplan and on the final database
 (``make check-dropin``), so the chip's floorplan and TopMetal2 feed grid stay
-as they are. The following table gives what the chip changes to use the
-grade.
+as they are. The following table gives what the chip changes to use the grade.
 
 ==================== =============================== ================================
-Item                 Release 1.4                     Release 2.0
+Item                 Release 1.5                     Release 2.1
 ==================== =============================== ================================
 ``clk_core``         135 MHz (7.407 ns)              150 MHz (6.666 ns)
 core reset           20 ``clk_core`` cycles, 148.1   20 ``clk_core`` cycles,
                      ns                              133.3 ns
 register-port reset  4 ``clk_cfg`` cycles, 80 ns     4 ``clk_cfg`` cycles, 80 ns
-ID at 0x6            0x000A1301                      0x000A2000
+ID at 0x6            0x000A1302                      0x000A2100
 hand-off views       ``build/metal/views``           ``build/pdm150/views``
 ==================== =============================== ================================
 
@@ -535,8 +551,8 @@ in ns (3.3 ns on the input stream, 3.7 ns on the output stream, 8.0 ns on
 the register port and scan against ``clk_cfg``), and the latency in cycles
 (21 cycles from a segment's last bin to its word), the credits (8) and one
 bin pair a cycle. A word therefore leaves 140 ns after its segment's last
-bin, against 156 ns at 135 MHz. Software tells the grade from release 1.4
-by the base-layer release field of ID (0x20 against 0x13). The 133.3 ns of
+bin, against 156 ns at 135 MHz. Software tells the grade from release 1.5
+by the base-layer release field of ID (0x21 against 0x13). The 133.3 ns of
 the core reset is enough, because the core reset must outlast only the
 ``clk_cfg`` side's answers to it, 11 ``clk_core`` cycles at 6.666 ns
 (section "150 MHz grade" of the interface specification).
@@ -549,15 +565,15 @@ clock (the sign-off figures are in the release notes).
 Release 3.0, the single-port derivative
 =======================================
 
-Release 3.0 is release 2.0's function in a smaller block, for a chip with less
+Release 3.0 is release 2.1's function in a smaller block, for a chip with less
 room. Its prior-sweep store holds a pair of bins in each word of one
 single-port SRAM per channel, so the block carries three SRAMs instead of
 five, and its outline, pins and TopMetal1 straps are its own. It is not a
-drop-in for release 2.0. The following table gives what the chip changes to
+drop-in for release 2.1. The following table gives what the chip changes to
 use it.
 
 ==================== ====================================== ======================================
-Item                 Release 2.0                            Release 3.0
+Item                 Release 2.1                            Release 3.0
 ==================== ====================================== ======================================
 die                  1,615.95 x 1,077.30 um                 1,417.50 x 945.00 um
 core                 1,595.52 x 1,054.62 um, from           1,397.28 x 922.32 um, from
@@ -566,9 +582,9 @@ keep-out             215.46 um square, from                 189.00 um square, fr
                      (1,400.49, 861.84)                     (1,228.50, 756.00)
 SRAMs                four RM_IHPSG13_2P_256x32_c2_bm_bist,  two RM_IHPSG13_1P_256x64_c2_bm_bist,
                      one RM_IHPSG13_1P_256x32_c2_bm_bist    one RM_IHPSG13_1P_256x32_c2_bm_bist
-signal pins          release 1.4's positions                positions of ``pdm150sp/pins.txt``
-TopMetal1 straps     release 1.4's                          drawn over the new outline
-ID at 0x6            0x000A2000                             0x000A3000
+signal pins          release 1.5's positions                positions of ``pdm150sp/pins.txt``
+TopMetal1 straps     release 1.5's                          drawn over the new outline
+ID at 0x6            0x000A2100                             0x000A3000
 hand-off views       ``build/pdm150/views``                 ``build/pdm150sp/views``
 ==================== ====================================== ======================================
 
@@ -578,7 +594,7 @@ The ``in_*`` pins lie on the west edge from y = 167.58 to 777.42 um, the
 ``out_*`` pins on the east edge from y = 161.70 to 298.20 um, and the register
 port, scan, clock and reset pins on the south edge from x = 872.64 to
 960.96 um. The groups and pitches are given in the plan, section
-"Single-port derivative". Each pin keeps the layer and shape of release 2.0
+"Single-port derivative". Each pin keeps the layer and shape of release 2.1
 (Metal3 on the west and east edges, Metal2 on the south edge, 0.20 um wide
 and 0.72 um deep). The LEF view of the release is the reference for the chip.
 
@@ -600,26 +616,27 @@ the 8 credits and one bin pair a cycle, the edge of every pin (``in_*`` west,
 ``out_*`` east, the rest south, none north), the signal layers Metal1 to
 Metal5, the supply layers Metal1, Metal5 and TopMetal1 with nothing on
 TopMetal2, and the single supply ``VDD`` and ``VSS``. Software tells release
-3.0 from release 2.0 by the base-layer release field of ID (0x30 against
-0x20).
+3.0 from release 2.1 by the base-layer release field of ID (0x30 against
+0x21).
 
 The store departs from the statement of work, which specifies four two-port
-SRAMs, at the chip's request for a smaller block. Releases 1.x and 2.0 keep
-that store. Release 3.0's layout of run 69 passes sign-off, and its views are
-built by ``make pdm150sp-views`` into ``build/pdm150sp/views`` and read back
-by ``make pdm150sp-views-check``. It is not released, because its closing
-clean build has not been run and its power with the SRAMs' counted enable
-states (60.11 mW) is over the specification's 58 mW, so its figures can still
-change. Run record 036 gives run 69's figures. The figures of the other
-sections belong to releases 1.3 to 2.0.
+SRAMs, at the chip's request for a smaller block. Releases 1.x and 2.x keep
+that store. Release 3.0's layout of run 72, with the SWEEPS mend, passes
+sign-off, and its views are built by ``make pdm150sp-views`` into
+``build/pdm150sp/views`` and read back by ``make pdm150sp-views-check``. It
+is not released, because its release has not been made and its power with
+the SRAMs' counted enable states (60.80 mW) is over the 58 mW target, so its
+figures can still change. Run record 037 gives run 72's figures. The figures
+of the other sections belong to releases 1.3 to 2.1.
 
 Limitations and open items
 ==========================
 
-The block is signed off: sign-off of release 1.4 and of release 1.3 in run
-51 passed every check, with no open item, and the project's timing on
-revision 0.1.4 passed on both (the figures below are those of run 45, which
-both releases keep within 5 ps). Setup is met
+Sign-off passed every check of release 1.5 in run 72, and the project's
+timing on revision 0.1.4 passed (the figures below are those of run 45,
+which releases 1.4 and 1.5 keep within 5 ps). The project's SRAM power
+estimate puts the block over its power target (last item below), so the
+block is not signed off in full. Setup is met
 in both modes at every corner (+0.354 ns on 0.1.3 and +0.141 ns on 0.1.4 in
 functional mode at the slow corner), and hold at every corner in both modes
 (+0.066 ns on 0.1.3 and +0.045 ns on 0.1.4 at the fast corner). The ECO
@@ -644,8 +661,8 @@ following.
   views-check``), and on 0.1.3 at most 3 ps. Hold at the chip's registers
   behind the block's outputs is to be judged with that allowance or on the
   flat views.
-- The spare cells take part in no function, except the twelve that release
-  1.4's ID register uses (section 10). A metal-only change that uses them
+- The spare cells take part in no function, except the 18 that release
+  1.5's change uses (section 10). A metal-only change that uses them
   is made with the stage in ``eco/`` and signed off on its own (section 9).
   After release 1.4 the register port's corner of the south edge has no
   complete group within 150 um (457 logic cells), so a later change there
@@ -674,10 +691,10 @@ following.
 - Sign-off's power figures count the store SRAMs' accesses at about half
   their weight, because its analysis treats the SRAMs' enable pins as
   independent. With the enable states counted in the sustained workload the
-  block draws 62.50 mW in release 2.0 (sign-off 53.36 mW, run 64) and
-  60.11 mW in release 3.0 (sign-off 56.79 mW, run 69), over the
-  specification's 58 mW, so a chip's power budget should use these figures.
-  Releases 1.3 and 1.4 have the same two-port store and were not estimated
-  this way.
+  block draws 55.88 mW in release 1.5 (sign-off 47.65 mW) against its
+  54 mW target, 62.62 mW in release 2.1 (sign-off 53.48 mW) and 60.80 mW
+  in release 3.0 (sign-off 57.48 mW) against 58 mW, all in run 72, so a
+  chip's power budget should use these figures. Release 1.4 has release
+  1.5's store and activity, and release 2.0 release 2.1's.
 - The SRAMs are not cleared at reset and need not be. Their contents are not
   defined at power-up.

@@ -158,16 +158,16 @@ release 1.3 and a non-zero read a later revision.
 The fields of ID are the following.
 
 ======= ============== ============ ===================================================
-Bits    Field          Release 1.4  Meaning
+Bits    Field          Release 1.5  Meaning
 ======= ============== ============ ===================================================
 [31:16] block code     0x000A       this demodulator block
 [15:8]  base release   0x13         release of the base layers, major in [15:12] and
                                     minor in [11:8] (1.3)
-[7:0]   metal revision 0x01         count of metal-only revisions on those base layers
+[7:0]   metal revision 0x02         count of metal-only revisions on those base layers
 ======= ============== ============ ===================================================
 
-Release 1.4 therefore reads 0x000A1301 at 0x6. Addresses 0x7 to 0xF still read
-zero and ignore writes. Release 2.0 has the ID in its RTL, with the value of
+Release 1.5 therefore reads 0x000A1302 at 0x6. Addresses 0x7 to 0xF still read
+zero and ignore writes. Release 2.1 has the ID in its RTL, with the value of
 section 6.1, and release 3.0 with that of section 7.1.
 
 Settings take effect
@@ -311,7 +311,11 @@ access during a port reset      Waits without an acknowledge, also in the first 
                                 domain has left reset, against the reset values.
 ``rst_cfg_n`` in a transfer     The core loads the whole snapshot or none of it.   ``test=cfg_reset``
                                 The registers return to their reset values. The
-                                core keeps its settings.
+                                core keeps its settings. SWEEPS reads zero after
+                                the release until the first status transfer that
+                                starts after it, which loads a pair taken after
+                                the release at most 11 ``clk_cfg`` cycles after
+                                ``rst_cfg_n`` rises.
 ``rst_cfg_n`` as settings wait  When the core is waiting for its settings, it      ``test=cfg_reset``
                                 receives the snapshot then in flight, or else the
                                 reset set once the register port has left reset.
@@ -349,14 +353,14 @@ defined.
 150 MHz grade
 =============
 
-Release 2.0 runs ``clk_core`` at 150 MHz (6.666 ns) and drops into the place
-of release 1.4, with the same outline, keep-out, pins, TopMetal1 straps and
+Release 2.1 runs ``clk_core`` at 150 MHz (6.666 ns) and drops into the place
+of release 1.5, with the same outline, keep-out, pins, TopMetal1 straps and
 register port. ``clk_cfg`` stays at 50 MHz and scan shift at 25 MHz. Every
 rule of this document that is stated in cycles holds for the grade unchanged:
 the ports and stream rules, the latency of 21 cycles from a segment's last bin
 to its word, the 8 credits and the output FIFO, the register map, the window
 in which settings take effect, and every case of the tables of section 4. The
-grade differs from release 1.4 only in its clock period, its ID value and the
+grade differs from release 1.5 only in its clock period, its ID value and the
 reset lengths in time that follow from the period.
 
 ID value
@@ -366,15 +370,15 @@ The ID register of section 3.3 is part of the grade's RTL rather than made in
 metal. Its fields are the following.
 
 ======= ============== ============ ===================================================
-Bits    Field          Release 2.0  Meaning
+Bits    Field          Release 2.1  Meaning
 ======= ============== ============ ===================================================
 [31:16] block code     0x000A       this demodulator block
-[15:8]  base release   0x20         release of the base layers (2.0)
+[15:8]  base release   0x21         release of the base layers (2.1)
 [7:0]   metal revision 0x00         no metal-only revision on those base layers yet
 ======= ============== ============ ===================================================
 
-A read of 0x6 therefore returns 0x000A2000. Software tells the grade from
-release 1.4 by the base release field.
+A read of 0x6 therefore returns 0x000A2100. Software tells the grade from
+release 1.5 by the base release field.
 
 Minimum reset lengths
 ---------------------
@@ -457,21 +461,21 @@ Single-port derivative
 ======================
 
 Release 3.0 is a smaller block with the ports, streams and register port of
-release 2.0. ``clk_core`` runs at 150 MHz (6.666 ns), ``clk_cfg`` at 50 MHz
+release 2.1. ``clk_core`` runs at 150 MHz (6.666 ns), ``clk_cfg`` at 50 MHz
 and scan shift at 25 MHz. Every rule of this document holds for it unchanged:
 the ports and stream rules, the latency of 21 cycles from a segment's last bin
 to its word, the 8 credits and the output FIFO, the register map and its
 timing, the window in which settings take effect, the reset lengths of section
-6.2, and every case of the tables of section 4. It differs from release 2.0 at
+6.2, and every case of the tables of section 4. It differs from release 2.1 at
 its ports only in its ID value. Its outline, pins and straps are its own
 (Avocet-PDM integration notes, section "Release 3.0, the single-port
-derivative"), so it is not a drop-in for release 2.0.
+derivative"), so it is not a drop-in for release 2.1.
 
 Its prior-sweep store departs from the statement of work, which specifies
 four two-port 256x32 SRAMs and five macros in the block. At the chip's request
 for a smaller block, each channel's store is one single-port 256x64 SRAM that
 holds a pair of bins in a word (section "Single-port derivative" of the
-plan). Releases 1.x and 2.0 keep the store of the statement of work.
+plan). Releases 1.x and 2.x keep the store of the statement of work.
 The store shows at no port. In the case "two start flags in a row" of section
 4.2 the one-bin sweep writes nothing, so the read of the next sweep's bin 0
 meets no write. That read still belongs to a reference sweep and is not used,
@@ -492,4 +496,4 @@ Bits    Field          Release 3.0  Meaning
 ======= ============== ============ ===================================================
 
 A read of 0x6 therefore returns 0x000A3000. Software tells the derivative
-from release 2.0 by the base release field.
+from release 2.1 by the base release field.

@@ -498,6 +498,18 @@ reset, SWEEPS returns a pair that the core held before the reset, until the
 first status transfer after the reset, at most 5 ``clk_cfg`` cycles after
 ``rst_core_n`` rises.
 
+A register-port reset clears SWEEPS and drops ``status_ack``, and the core's
+request stays high through the reset with the counts of its start, or rises
+with the counts of the moment the acknowledge falls. That request is
+acknowledged without a load. The flag ``status_open_q``, cleared by the port
+reset, is set on the first edge on which the synchronized request is low,
+and a load needs it. The next transfer then starts from the core's own
+handshake and carries counts taken after the release. Counted from the
+release, the stale request is acknowledged on the third ``clk_cfg`` edge,
+and each of the three later crossings takes at most three edges of the
+receiving clock, so the first load comes on the 11th ``clk_cfg`` edge at the
+latest at 135 MHz and on the 9th at 150 MHz. SWEEPS reads zero until then.
+
 Floorplan
 =========
 
@@ -703,15 +715,17 @@ metal-only ECO stage.
 Identification register in metal
 ================================
 
-Release 1.4 adds the read-only register ID at address 0x6 of the register
-port (value and fields in the interface specification, section
-Identification). It is made in the metal and via layers alone, from spare
-gates on release 1.3's final database, so its base layers are those of
-release 1.3. Release 1.3's RTL, constraints and flow stay as they are, and
-``make`` still builds release 1.3's database from them. The RTL and bench
-changes are patches that ``make`` applies to a copy in the build folder. The
-patched RTL is synthesized with the released settings only as the reference
-for the equivalence check of the metal netlist.
+Release 1.4 adds the read-only register ID at address 0x6 of the register port
+(value and fields in the interface specification, section Identification), and
+release 1.5, metal revision 2, adds the status flag of section 7.4 and raises
+the ID's metal revision. Both are made in the metal and via layers alone, from
+spare cells on release 1.3's final database, so their base layers are those of
+release 1.3. The change of release 1.5 holds release 1.4's connections with
+the revision's own on top. Release 1.3's RTL, constraints and flow stay as
+they are, and ``make`` still builds release 1.3's database from them. The RTL
+and bench changes are patches that ``make`` applies to a copy in the build
+folder. The patched RTL is synthesized with the released settings only as the
+reference for the equivalence check of the metal netlist.
 
 Function
 --------
@@ -726,14 +740,15 @@ becomes D OR ``read_id``, where ``read_id`` is ``access && !cfg_we &&
 cfg_addr == 6``. The ``!cfg_ack_q`` term in ``access`` clears the register on
 the acknowledge cycle, as for every other address.
 
-The value 0x000A1301 has six bits set (0, 8, 9, 12, 17 and 19), whose
-registers lie between x = 793 and 911 um along the south edge, under spare
-groups g01 and g02. The decode takes ``access``, the inverted ``cfg_we``,
-``!cfg_addr[3] && cfg_addr[2]``, ``cfg_addr[1]`` and ``cfg_addr[0]`` from
-existing nets of release 1.3's netlist. Its first three gates come from
-group g02, and the AND that drives ``read_id`` comes from g01, beside four of
-the six ORs. The ORs are built from the kinds that a group carries, with at most one
-spare of a kind taken from a group.
+The value 0x000A1301 of revision 1 has six bits set (0, 8, 9, 12, 17 and 19),
+whose registers lie between x = 793 and 911 um along the south edge, under
+spare groups g01 and g02. Revision 2 (0x000A1302) clears bit 0 and sets bit 1,
+as the section "Later metal revisions" gives. The decode takes ``access``, the
+inverted ``cfg_we``, ``!cfg_addr[3] && cfg_addr[2]``, ``cfg_addr[1]`` and
+``cfg_addr[0]`` from existing nets of release 1.3's netlist. Its first three
+gates come from group g02, and the AND that drives ``read_id`` comes from g01,
+beside four of the six ORs. The ORs are built from the kinds that a group
+carries, with at most one spare of a kind taken from a group.
 
 The following table gives the spares of the change. Distances are taken in
 the change's run record.
@@ -744,7 +759,8 @@ Group Spares                   Function
 g02   and2                     read access, ``access && !cfg_we``
 g02   nand2 and nor2           address 0x6
 g01   and2                     ``read_id``
-g01   or2                      bit 0
+g01   or2                      bit 0, B on the group's low tie in revision 2
+g02   aoi21 and inv            bit 1 (revision 2), with A2 held high
 g01   nor2 and inv             bit 8
 g01   aoi21 and inv            bit 9, with A2 held on the group's high tie
 g01   mux2                     bit 12, selecting the group's high tie
@@ -754,6 +770,29 @@ g02   mux2                     bit 19, selecting the group's high tie
 
 ``read_id`` drives six inputs, within the fanout limit of 8, so it needs no
 buffer. Each tie net keeps at most eight loads.
+
+Status flag in metal
+--------------------
+
+Release 1.5 makes the flag ``status_open_q`` of section 7.4 from group g01.
+The group's spare flop leaves its ``clk_core`` leaf and its place at the end
+of a ``clk_core`` chain, which closes over it, and joins the free-running
+``clk_cfg`` leaf of ``apply_pending_q`` and ``cfg_ack_q`` (four sinks with it),
+the reset net of ``status_ack_q``, and the ``clk_cfg`` chain between the
+``snap_ack`` synchronizer and ``status_ack_q``. The chain of every domain
+stays on its own clock.
+
+In release 1.3's netlist the status clock gates take their enable from one
+OAI gate, ``!((status_ack | !status_req_sync) & rst_n)``, whose second input
+comes from an inverter with no other load. The inverter's input moves from
+``status_req_sync`` to ``status_req_sync && status_open_q``, built from the
+group's NAND and its XNOR with one input on the low tie, so the OAI gives
+the patched RTL's enable. The flag's D input is
+``!status_req_sync || status_open_q``, taken from the inverter's output and
+``status_req_sync`` by the group's OAI gate, as the mux-fed flop of section
+12.1 would give it. The change takes four spares and the two gates of
+revision 2's bit 1, and leaves groups g01 and g02 incomplete, as revision 1
+did.
 
 Later metal revisions
 ---------------------
@@ -769,15 +808,16 @@ of zero.
 150 MHz grade
 =============
 
-Release 2.0 is a grade of the block for a 150 MS/s beat ADC, with
-``clk_core`` at 150 MHz (6.666 ns) and every other figure of the
-specification unchanged, the port budgets included. It is a drop-in for
-release 1.4: the outline, keep-out, pins and TopMetal1 straps are those of
-release 1.4's LEF view, and the register map, latency (21 cycles), credits (8)
-and output FIFO depth are release 1.4's, with ``in_ready`` and ``out_valid``
-on the same edges. No pipeline stage is added. The grade's own files are in
-``pdm150/``: its design file, the units that differ from release 1.4, its
-constraint set, its flow configuration and its pin table.
+Release 2.0 is a grade of the block for a 150 MS/s beat ADC, with ``clk_core``
+at 150 MHz (6.666 ns) and every other figure of the specification unchanged,
+the port budgets included. Release 2.1 is the grade with the status flag of
+section 7.4 in its RTL, on new base layers. The grade is a drop-in for
+releases 1.4 and 1.5: the outline, keep-out, pins and TopMetal1 straps are
+those of their LEF view, and the register map, latency (21 cycles), credits
+(8) and output FIFO depth are release 1.4's, with ``in_ready`` and
+``out_valid`` on the same edges. No pipeline stage is added. The grade's own
+files are in ``pdm150/``: its design file, the units that differ from release
+1.4, its constraint set, its flow configuration and its pin table.
 
 Constraints
 -----------
@@ -924,7 +964,7 @@ less room for the block. Its prior-sweep store keeps both bins of a pair in
 one word of a single-port SRAM, so each channel needs one
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um,
 93,180.5 um\ :sup:`2`) in place of two two-port macros, and the block has an
-outline of its own. The function is release 2.0's, bit-exact against the same
+outline of its own. The function is release 2.1's, bit-exact against the same
 reference model, and so are the register map, the latency (21 cycles), the
 credits (8) and the output FIFO, with ``in_ready`` and ``out_valid`` on the
 same edges. No pipeline stage is added. ``clk_core`` stays at 6.666 ns, and

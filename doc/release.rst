@@ -1,5 +1,5 @@
 =====================================
-Avocet-PDM release 2.0
+Avocet-PDM releases 1.5 and 2.1
 =====================================
 
 .. sectnum::
@@ -7,61 +7,73 @@ Avocet-PDM release 2.0
 Release
 =======
 
-Release 2.0, commit 8c1b8da, hands over ``pdm``, the
-polarization-diversity phase demodulator, as an IHP SG13G2 hard macro for
-150 MHz with five SRAMs: a grade of release 1.4 for a 150 MS/s beat ADC, on
-new base layers. It drops into release 1.4's place on the chip, with the
-same outline, keep-out, pins and TopMetal1 straps, the same register map
-and the same latency in cycles, and it reads 0x000A2000 at the ID register
-(base-layer release 0x20, metal revision 0).
+Releases 1.5 and 2.1 hand over ``pdm``, the polarization-diversity phase
+demodulator, as IHP SG13G2 hard macros with five SRAMs for 135 MHz and
+150 MHz. Both mend SWEEPS after a register-port reset, which in releases 1.4
+and 2.0 could return the count pair that the core held when the reset was
+asserted, however long the reset lasted. After the mend, SWEEPS reads zero
+from the reset until the first status transfer that starts after the
+release, and that transfer carries counts taken after it.
 
-Releases 1.3 and 1.4 are unchanged and are still built and signed off by
-``make signoff``, beside release 2.0, with final databases byte-identical to
-those of run 51. Release 1.4 is commit 7cea398 (closing run 51), release 1.3
-is commit 6295478 (closing run 45), release 1.2 is commit e999f51, release
-1.1 is commit 254f7cf and release 1.0 is commit c20d8bb. All stay buildable
-from their commits, and release 1.4's notes are those of its commit.
+- Release 1.5 is release 1.3's layout with the ID register of release 1.4 at
+  metal revision 2 and the mend, both made in the metal and via layers from
+  spare cells. Its base layers are release 1.3's, and it reads 0x000A1302 at
+  the ID register.
+- Release 2.1 is the 150 MHz grade with the mend in its RTL, on new base
+  layers. It drops into the place of releases 1.4 and 1.5 with the same
+  outline, keep-out, pins and TopMetal1 straps, and reads 0x000A2100.
 
-Every figure in this document is that of run 62 unless it names
-another run.
+Release 2.0 is commit 8c1b8da, release 1.4 commit 7cea398, release 1.3
+commit 6295478, release 1.2 commit e999f51, release 1.1 commit 254f7cf and
+release 1.0 commit c20d8bb. All stay buildable from their commits, with the
+notes of their commits. Release 3.0, the single-port derivative, carries
+the mend in its RTL and is not released.
+
+Every figure in this document is that of run 72 unless it names another
+run.
 
 Contents
 ========
 
 The release holds the items of the following table. The views and the
-patched copy of the bench are not committed. They are built from a checkout
-with the installed tools.
+patched copies of the RTL and bench are not committed. They are built from a
+checkout with the installed tools.
 
 ===================== ================================================ ================================
 Item                  Content                                          Built or run by
 ===================== ================================================ ================================
-RTL of the grade      ``pdm150/design.json``: release 1.3's ``rtl/``   (source)
-                      with the grade's ``pdm_store``, ``pdm_cmul``,
-                      ``pdm_cordic``, ``pdm_regs`` and ``pdm`` from
-                      ``pdm150/rtl/``
+RTL of release 1.5    ``design.json`` (release 1.3's ``rtl/``) with    ``make metal-source``
+                      ``eco/id_rtl.patch`` and
+                      ``eco/sweeps_rtl.patch``
+RTL of release 2.1    ``pdm150/design.json``: release 1.3's ``rtl/``   (source)
+                      with the grade's units from ``pdm150/rtl/``
 reference model       ``model/``, locked                               (source)
-testbench             ``tb/``, locked                                  ``make pdm150-source``
-test change           ``pdm150/id_bench.patch``, the grade's ID value  ``make pdm150-source``
-formal proofs         ``formal/`` on the grade's files                 ``make pdm150-formal``
-constraints           ``pdm150/constraints/``, one file for each mode  (source)
-implementation        ``pdm150/config.mk`` over ``flow/``, pins from   ``make pdm150-eco``
-                      ``pdm150/dropin.txt``
-sign-off              ``signoff/pdm150.toml``, including               ``make pdm150-signoff``,
-                      ``signoff/pdm150.limits.toml`` and               ``make signoff``
-                      ``signoff/pdm.common.toml``; ``runs/``
-timing on 0.1.4       ``scripts/timing_rev.tcl`` with the grade's set  ``make pdm150-timing-rev``
-SRAM budget           ``pdm150/scripts/sram_budget.tcl``               ``make pdm150-sram-budget``
-drop-in comparison    ``scripts/dropin.py``, ``pdm150/dropin.txt``     ``make check-dropin``
+testbench             ``tb/``, locked, with ``eco/id_bench.patch`` or  ``make metal-source``,
+                      ``pdm150/id_bench.patch``                        ``make pdm150-source``
+metal change          ``eco/sweeps.change`` on release 1.3's final     ``make metal-release``
+                      database
+formal proofs         ``formal/``, on the grade's files too            ``make formal``,
+                                                                       ``make pdm150-formal``
+constraints           ``flow/constraints/``, ``pdm150/constraints/``,  (source)
+                      one file for each mode
+implementation        ``flow/config.mk``, ``pdm150/config.mk``         ``make -f flow/flow.mk eco``,
+                                                                       ``make pdm150-eco``
+sign-off              ``eco/pdm_metal.toml``, ``signoff/pdm150.toml``  ``make signoff``
+                      with their limits and ``signoff/pending``;
+                      ``runs/``
+SWEEPS measure        ``tb/sweeps_release.sv``                         ``make sweeps-release``
+SRAM power estimate   ``tb/sram_states.sv``,                           ``make metal-sram-power``,
+                      ``scripts/sram_power.py``                        ``make pdm150-sram-power``
 documents             ``doc/``                                         (source)
-hand-off views        ``build/pdm150/views``                           ``make views``
+hand-off views        ``build/metal/views``, ``build/pdm150/views``    ``make views``
 ===================== ================================================ ================================
 
-``make signoff`` builds release 1.3 through its ECO stage and release 1.4
-from it, as before, and at the same time builds release 2.0 through its ECO
-stage in ``build/pdm150``, each followed by its sign-off and the project's
-checks. Each side writes its log to ``build/make_signoff``, and a failure of
-any release fails the goal. ``make views`` writes the views of release 1.4
-and of release 2.0, and ``make views-check`` loads both back.
+``make signoff`` builds release 1.3's base layers through their ECO stage
+and release 1.5 from them, and at the same time releases 2.1 and 3.0 in
+their own build folders, each followed by its sign-off and the project's
+checks. Release 1.3 itself is no longer signed off, because its RTL lacks
+the mend that the locked bench tests. ``make views`` writes the views of
+releases 1.5, 2.1 and 3.0, and ``make views-check`` loads them back.
 
 .. code-block:: sh
 
@@ -75,171 +87,163 @@ Sign-off
 Verdict
 -------
 
-**Verdict: SIGNOFF PASS for release 2.0, and for releases 1.4 and 1.3 (run
-62, commit c5de200)**
+**Verdict: SIGNOFF PASS for releases 1.5 and 2.1 (run 72). The project's
+SRAM power estimate is over the power target of each, so neither is signed
+off in full.**
 
-Run 62 was judged by ``make signoff SIGNOFF_ARGS="--record -j
-6"`` in a fresh clone of commit c5de200 with an empty build folder, and
-took 99 minutes (23:13 to 00:52), the grade's part 86 of them. Its summary shows every sign-off verdict and project check of the three releases passing. Releases 1.3 and 1.4 gave final databases
-byte-identical to run 51's. The checks of sign-off are grouped by result in
-the following table.
+Run 72 built release 1.3's base, release 2.1 and release 3.0 in a fresh
+clone of 6996b26 with an empty build folder, and release 1.5's metal change
+in the same clone at 8f763b7. Each configuration was signed off there with
+``--record -j 4``. The checks of sign-off are grouped by result in the
+following table.
 
 ============== ========================================================================
-Result         Release 2.0 (``signoff/pdm150.toml``)
+Result         Releases 1.5 (``eco/pdm_metal.toml``) and 2.1 (``signoff/pdm150.toml``)
 ============== ========================================================================
-passed         28: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals (setup, hold, power, clock network power, mean insertion and clock-pin slew among them)
-nothing to     lock (no locked copy beside the clean clone), frozen, rebuilt, levels, faults, record (figures written to ``runs/signoff.csv``)
-judge
+passed         28 for release 2.1: design, bench, coverage, mutants, gatesim, size,
+               equiv, rtl, structure, crossings, placement, macros, grid, routing,
+               antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+               electrical, sdc, constrained, exceptions, goals; release 1.5 the same
+               and frozen
+nothing to     lock (no locked copy beside the clean clone), rebuilt, levels, faults,
+judge          record (figures written to ``runs/signoff.csv``); frozen for 2.1
 ============== ========================================================================
 
-The project's own checks passed on release 2.0: floorplan, clocks, GDS
-layers and keep-out, spares and their reach, scan shift on the final
-netlist, four-state reset on the grade's RTL, the timing on revision 0.1.4
-on sign-off's extraction with the grade's constraint set, the SRAM budget at
-three corners on both revisions, and the drop-in comparison on the final
-database. Releases 1.3 and 1.4 passed every check of their configurations
-and every project check in the same run.
-
-The release bars were then judged by ``signoff run --release`` with each
-configuration on run 62's build at the release commit 8c1b8da, without
-rebuilding. All three gave SIGNOFF PASS with nothing open, release 2.0 and
-release 1.3 with 30 checks and release 1.4 with 31, the lock and the record
-comparison among them (run record 033, section 4). Run 64 then built the
-release commit itself, ``make signoff SIGNOFF_ARGS="--release -j 6"`` in a
-fresh clone of 8c1b8da with an empty build folder, and gave SIGNOFF PASS for
-all three configurations with the record comparison, every project check
-passed, exit status 0, and releases 1.3 and 1.4 byte-identical to run 51
-(run record 033, section 5). ``make views`` and ``make views-check`` passed
-on its build for releases 1.4 and 2.0.
+The project's own checks passed on both: floorplan, clocks, GDS layers and
+keep-out, spares and their reach (reported only for release 1.5, whose
+change leaves groups g01 and g02 incomplete), scan shift on the final
+netlist, four-state reset on the RTL, the timing on revision 0.1.4 on
+sign-off's extraction, and for release 2.1 the SRAM budget at three corners
+on both revisions and the drop-in comparison on the final database. The SRAM
+power estimate failed on both (section 5).
 
 Figures
 -------
 
-The main figures of release 1.4 and release 2.0 are given side by side in
-the following table. Sign-off's figures are on revision 0.1.3. Those on
-revision 0.1.4 are the project's own timing on sign-off's extraction of each
-release, with the same constraints, OCV derates and uncertainties.
+The main figures of both releases are given side by side in the following
+table. Sign-off's figures are on revision 0.1.3. Those on revision 0.1.4 are
+the project's own timing on sign-off's extraction of each release, with the
+same constraints, OCV derates and uncertainties.
 
 =================================== ================= ================= =======================
-Figure                              Release 1.4       Release 2.0       Target of release 2.0
+Figure                              Release 1.5       Release 2.1       Target of release 2.1
 =================================== ================= ================= =======================
 ``clk_core``                        7.407 ns          6.666 ns          6.666 ns (150 MHz)
-setup, functional, slow, 0.1.3      +0.354 ns         +0.337 ns         at least 0
-setup, scan shift, slow, 0.1.3      +3.808 ns         +3.470 ns         at least 0
-hold, both modes, slow, 0.1.3       +0.221 ns         +0.243 ns         at least 0
-hold, both modes, typical, 0.1.3    +0.138 ns         +0.136 ns         at least 0
-hold, both modes, fast, 0.1.3       +0.066 ns         +0.063 ns         at least 0
-setup, functional, slow, 0.1.4      +0.141 ns         +0.165 ns         at least 0
-hold, functional, fast, 0.1.4       +0.048 ns         +0.042 ns         at least 0
-hold, scan shift, fast, 0.1.4       +0.045 ns         +0.042 ns         at least 0
-port skew, 0.1.3                    0.173 ns          0.154 ns          3% or 500 ps
-clock-pin slew, typical, 0.1.3      98.1 ps           98.0 ps           at most 150 ps
-``clk_core`` mean insertion, slow   1.635 ns          1.717 ns          at most 1.8 ns
-power, workload                     47.65 mW          53.36 mW          at most 58 mW
-clock network power, workload       9.99 mW           11.42 mW          at most 15.0 mW
+setup, functional, slow, 0.1.3      +0.354 ns         +0.300 ns         at least 0
+setup, scan shift, slow, 0.1.3      +3.711 ns         +3.473 ns         at least 0
+hold, functional, slow, 0.1.3       +0.221 ns         +0.246 ns         at least 0
+hold, functional, typical, 0.1.3    +0.137 ns         +0.147 ns         at least 0
+hold, both modes, fast, 0.1.3       +0.066 ns         +0.056 ns         at least 0
+setup, functional, slow, 0.1.4      +0.142 ns         +0.200 ns         at least 0
+hold, functional, fast, 0.1.4       +0.048 ns         +0.033 ns         at least 0
+hold, scan shift, fast, 0.1.4       +0.044 ns         +0.033 ns         at least 0
+port skew, 0.1.3                    0.173 ns          0.167 ns          3% or 500 ps
+clock-pin slew, typical, 0.1.3      98.1 ps           100.5 ps          at most 150 ps
+``clk_core`` mean insertion, slow   1.635 ns          1.694 ns          at most 1.8 ns
+power, workload, sign-off           47.65 mW          53.48 mW          at most 58 mW
+power, counted SRAM enable states   55.88 mW          62.62 mW          at most 58 mW
+clock network power, workload       9.99 mW           11.68 mW          at most 15.0 mW
 latency                             21 cycles         21 cycles         21 cycles
 sweep                               512 cycles        512 cycles        512 cycles
-logic cells in the layout           34,347            34,495            at most 62,000
-synthesized cells                   43,382            42,955
-placed utilization, whole core      61.4%             61.7%
-static drop                         0.08%             0.09% (1.14 mV)   at most 3%
-spare cells                         1,284 left        1,332, 2.82%      2 to 3% of the area
+logic cells (sign-off's count)      33,875            34,616            at most 62,000
+synthesized cells                   42,915            43,128
+placed utilization, whole core      61.4%             61.8%
+static drop                         0.08%             0.10% (1.24 mV)   at most 3%
+spare cells                         1,278 left        1,332             2 to 3% of the area
 cells beyond 150 um of a group      457 (reported)    0 (129.2 um)      0
-ID read at 0x6                      0x000A1301        0x000A2000        RTL, final netlist
+ID read at 0x6                      0x000A1302        0x000A2100        RTL, final netlist
 =================================== ================= ================= =======================
 
-Changes from release 1.4
-========================
+Release 1.5's power target is 54 mW. Its setup, hold and power in sign-off
+equal release 1.4's recorded figures within 1 ps and 0.01 mW. Release 2.1's setup on 0.1.4 is
+35 ps better and its fast hold on 0.1.4 9 ps worse than release 2.0's.
 
-The grade
----------
+Changes
+=======
 
-The plan's section "150 MHz grade" gives the paths that called for each
-change, the pipeline and the SRAM budget, and run records 031 and 032 the
-runs. In short:
+SWEEPS after a port reset
+-------------------------
 
-- The Booth recoding of the prior values moves from E4 into E3, the
-  bank-mux stage, and the E3 registers are duplicated for each product (192
-  flops). The multiplicand broadcast was the least stable class, from
-  +0.097 to -0.361 ns after placement on release 1.4's RTL, and placed at
-  +0.319 ns afterwards.
-- The CORDIC's second-iteration zero test is taken from the first
-  iteration's adder operands instead of its result.
-- The SRAMs are clocked 0.6 ns ahead of the registers at the slow corner,
-  because their reads are already registered at their pins.
-- The ID register is in the RTL with the grade's value.
-- No stage is added, the latency, credits and FIFO depth are release 1.4's,
-  and the function is bit-exact with the locked model.
+The port reset clears ``status_ack_q``. The core's status request then
+stays high through the reset with the counts of its start, or rises with the
+counts of the moment the acknowledge falls, and on the first edges after the
+release that word was loaded into ``core_status_q``. The flag
+``status_open_q`` in ``pdm_regs`` is cleared by the port reset and set on the
+first edge on which the synchronized request is low, and a load needs it. The
+request that waited is acknowledged without a load, and the next transfer
+carries counts taken after the release (plan, section "Status crossing").
+The first load comes at most on the 11th ``clk_cfg`` edge after ``rst_cfg_n``
+rises at 135 MHz and the 9th at 150 MHz. The testbench shows the 10th and
+the 9th (``make sweeps-release``, verification document, section "SWEEPS
+after a port reset"). The locked bench's ``test=cfg_reset`` checks every
+read after resets of 4 to 52 cycles.
 
-Constraints and checks
-----------------------
+Release 1.5 in metal
+--------------------
 
-The grade has its own constraint set in ``pdm150/constraints``, with the
-clock, the crossing and reset bounds at 6.666 ns. The modes moved from
-``signoff/pdm.common.toml`` into each configuration, and the merged settings
-of ``signoff/pdm.toml``, ``eco/pdm_metal.toml`` and ``eco/rehearsal.toml``
-were compared equal to before (``scripts/merged_settings.py``). The
-project's timing, clock, mode, view and ECO scripts take the constraint set
-and its limits file as arguments and fail when a clock's period differs
-from the limits: the 0.1.4 check on the 7.407 ns set against the grade's
-limits failed in every functional session. The register proof reads ID as a
-harness parameter, zero for release 1.3.
+``eco/sweeps.change`` holds release 1.4's connections, with the ID's metal
+revision raised to 2: bit 0's OR keeps its place with one input on the low
+tie, and bit 1 takes an AOI and an inverter from group g02. The flag is
+group g01's spare flop, moved from the ``clk_core`` tree and the end of a
+``clk_core`` scan chain to a free-running ``clk_cfg`` leaf, ``status_ack_q``'s
+reset net and the ``clk_cfg`` chain, with a NAND, an XNOR and an OAI gate of
+the same group (plan, section "Status flag in metal"). The change takes 18
+spares and reroutes 45 nets. Sign-off's frozen comparison shows every cell,
+fill cell, pin and the outline of release 1.3, and TopVia1 to TopMetal2
+unchanged. Metal1 to Metal5 and Via1 to Via4 differ from release 1.3's, as
+in release 1.4. ``eco/id.change`` stays in the tree as release 1.4's change
+and runs at commit 7cea398.
 
-Faults of release 1.3's flow
-----------------------------
+Release 2.1
+-----------
 
-The two faults that release 1.3's notes left for the next release that
-rebuilds all layers are fixed in the shared files, and release 1.3's
-databases stay byte-identical with the fixes.
+Release 2.1 is release 2.0's RTL, constraints and flow with the flag in
+``pdm150/rtl/pdm_regs.sv`` and the ID's base release 0x21. It was built
+anew and closed without a change to the flow.
 
-- ``flow/scripts/eco_routed.tcl``: ``net_of_message`` now takes a router
-  message's net name whole (``make eco-parser-check`` on the recorded router
-  lines, which fails with the old expression).
-- ``flow/flow.mk``: synthesis's results include ``clock_period.txt``, so a
-  restored build folder under a fresh checkout no longer synthesizes again.
-
-Faults met on the way
----------------------
-
-- With ``FOOTPRINT_TCL`` set, the platform adds its pad libraries, ABC used
-  input pads as buffers and placement stopped with RSZ-2001. The grade sets
-  ``LOAD_ADDITIONAL_FILES = 0``.
-- The first SRAM trunk hung on the test clock mux's output net and slowed
-  every branch by up to 0.9 ns before balancing (run 54, review finding G6).
-- Icarus did not elaborate the first form of the Booth digit functions, so
-  the four-state check failed to compile (run 57). The functions now index
-  flat vectors, with an unchanged netlist.
-
-Review findings
+Flow and checks
 ---------------
 
-Findings G1 to G5 of the design review findings (section "Release 2.0
-review") give each finding of the plan review with the run that shows it,
-and G6 the fault of run 54.
+- ``make signoff`` builds release 1.3's base without signing it off, and
+  ``make function`` and CI run the locked bench on release 1.5's patched
+  copy, since release 1.3's RTL fails the new case.
+- ``make metal-release`` and ``make pdm150-signoff`` run the SRAM power
+  estimate, as ``make pdm150sp-signoff`` does.
+- ``make sweeps-release`` measures the first SWEEPS load after each port
+  reset, and fails on release 1.3's RTL (``make sweeps-release-1.3``).
 
 Unchanged
 ---------
 
 The outline, keep-out, pins, TopMetal1 straps, SRAM placement, power grid,
-register map, port budgets, latency and credits are release 1.4's. The
-locked testbench and model pass unchanged on release 1.3, and on the grade
-with only the ID patch, in all 12 runs on the RTL and on the final netlist
-at 6.666 ns.
+register map, port budgets, latency and credits are those of releases 1.4
+and 2.0. The locked testbench and model pass unchanged, with the ID patch of
+each release, in all 12 runs on the RTL and on the final netlist.
 
 Open items
 ==========
 
-Sign-off of release 2.0 in run 62 has no open item, the project's timing on revision 0.1.4 passed, and the project holds no pending list. Capture mode is not a signed-off mode, and only scan shift is timed.
+``signoff/pending`` holds one row, ``sram-power``, a fault of the sign-off
+command. Its power analysis weighs each SRAM clock-pin ``when`` condition on
+``MEN``, ``WEN`` and ``REN`` by independent pin probabilities, while the
+wrappers tie the pins together, so the store SRAMs' accesses count at about
+half their weight. Sign-off 1.6d gives the same figures as before, every
+macro's internal power within 0.001% of that computation. The project's
+estimate with the states counted in the workload stands in, and it puts
+release 1.5 at 55.88 mW against 54 mW and release 2.1 at 62.62 mW against
+58 mW. Releases 1.4 and 2.0 have the same SRAM activity. Capture mode is not
+a signed-off mode, and only scan shift is timed.
 
 Hand-off views
 ==============
 
-The hand-off views of release 2.0 are given in the following table, with
+The hand-off views of each release are given in the following table, with
 their corner or mode. Section 2 of the integration notes gives the source of
 each, which is the same for both grades.
 
 ========== ==================================================== ============================
-View       Files in ``build/pdm150/views``                      Corner or mode
+View       Files in ``build/metal/views`` and                   Corner or mode
+           ``build/pdm150/views``
 ========== ==================================================== ============================
 GDS        ``pdm.gds``                                          (none)
 LEF        ``pdm.lef``                                          (none)
@@ -253,12 +257,14 @@ SPEF       ``pdm_slow.spef``, ``pdm_typ.spef``,                 slow (C x1.12), 
 SDC        ``pdm_func.sdc``, ``pdm_shift.sdc``                  functional, scan shift
 ========== ==================================================== ============================
 
-The views of release 2.0 were built by ``make pdm150-views`` in the clone of
-run 62, whose LEF view compared equal to release 1.4's (``make
-check-dropin-lef``), and loaded back by ``make pdm150-views-check``, which
-compares every arc of each Liberty model with the flat timing of its
-revision at the slow, typical and fast corners within 10 ps. It passed and
-printed the following, among other lines.
+The views of both releases, and of release 3.0, were built in the clone of
+run 72 by ``make metal-views``, ``make pdm150-views`` and ``make
+pdm150sp-views`` and loaded back by the matching ``views-check`` goals,
+which compare every arc of each Liberty model with the flat timing of its
+revision at the slow, typical and fast corners within 10 ps. All passed.
+Release 2.1's LEF view compared equal to release 1.4's (``make
+check-dropin-lef``). Release 2.1's check printed the following, among other
+lines.
 
 .. code-block:: text
 
@@ -267,37 +273,34 @@ printed the following, among other lines.
    VIEWS TIMING CHECK PASS: rev014 shift fast
    VIEWS MODEL CHECK PASS: pdm_rev013_slow, 640 arcs within 0.010 ns
    VIEWS MODEL CHECK PASS: pdm_rev014_slow, 640 arcs within 0.010 ns
-   Earliest clock-to-output of pdm_rev014_slow: up to 0.058 ns before the model's arc (out_data[28] output rise clk_core)
+   Earliest clock-to-output of pdm_rev014_slow: up to 0.055 ns before the model's arc (out_data[47] output rise clk_core)
    set    mode  corner  in setup   in hold out setup  out hold
-   rev013 func  slow       0.333     0.314     1.385     0.373
-   rev014 func  slow       0.248     0.267     1.384     0.368
-   rev014 func  fast       1.718     0.078     2.455     0.114
-   rev014 shift fast       5.439     0.093    31.222     0.126
+   rev013 func  slow       0.298     0.246     1.848     0.385
+   rev014 func  slow       0.217     0.220     1.843     0.375
+   rev014 func  fast       1.737     0.068     2.482     0.105
+   rev014 shift fast       5.448     0.082    31.287     0.117
    views-check: PASS
 
-The largest difference between a model's arc and the flat timing is 2.2 ps.
-On revision 0.1.4 the earliest change at an output comes up to 0.058 ns
-before the model's clock-to-output at the slow corner, 0.045 ns at the
-typical and 0.035 ns at the fast corner, and on 0.1.3 at most 3 ps, which
-the chip allows for at hold as for release 1.4. Release 1.4's views were not
-built again in run 62. On run 64's build ``make views`` and ``make
-views-check`` wrote and passed the views of both releases, with the same
-figures for release 2.0 and a largest difference of 6.0 ps for release 1.4.
+The largest difference between a model's arc and the flat timing is 2.35 ps
+for release 2.1 and 6.0 ps for release 1.5. On revision 0.1.4 the earliest
+change at an output comes up to 0.055, 0.043 and 0.033 ns before the model's
+clock-to-output at the slow, typical and fast corners in release 2.1, and
+0.066, 0.051 and 0.040 ns in release 1.5, as in release 1.4. On 0.1.3 it is
+at most 3 ps. The chip allows for it at hold as for release 1.4.
 
 Integration assumptions
 =======================
 
-The grade's figures hold only when the chip meets release 1.4's assumptions
-(release 1.4's notes, section "Integration assumptions"), with ``clk_core``
-at 6.666 ns and the core reset of 20 ``clk_core`` cycles (133.3 ns) that the
-integration notes derive. The pins, the TopMetal2 feed grid, the keep-out,
-the clock insertion reference, scan and the port drive and load are as for
-release 1.4.
+Both releases hold only when the chip meets release 1.4's assumptions
+(release 1.4's notes, section "Integration assumptions"): the pins, the
+TopMetal2 feed grid, the keep-out, the clock insertion reference, scan and
+the port drive and load. Release 2.1 also needs ``clk_core`` at 6.666 ns
+and the core reset of 20 ``clk_core`` cycles (133.3 ns), as release 2.0.
 
 Not run
 =======
 
-The following was not run or not checked for this release.
+The following was not run or not checked for these releases.
 
 - Timing of capture mode, ATPG and fault coverage.
 - Sign-off's own checks on revision 0.1.4, which the project's timing
@@ -306,9 +309,8 @@ The following was not run or not checked for this release.
   width.
 - The planted faults of the formal proofs on the grade's RTL. They are
   release 1.3's, and ``make formal-faults`` runs them on release 1.3.
-- The magnitude-estimate change of run record 032, section 3, which was
-  proved and tested but not built into the release.
-- A second placement of any RTL variant to measure the placement spread of
-  the classes, which moved by up to 0.3 ns between placements of the same
-  RTL.
+- A formal proof of the status crossing with the flag. The locked bench and
+  the SWEEPS measure cover it.
+- Releases 1.4 and 2.0 were not built again, and their power was not
+  estimated on their own databases.
 - Chip-level checks, among them TopMetal2 spacing of the chip's grid.

@@ -204,8 +204,9 @@ sweeps in functional mode end the run.
 ID register runs
 ================
 
-Release 1.4 runs the bench with a patch that adds the ID register at 0x6
-(interface specification, section Identification). The patch changes the
+Releases 1.4 and 1.5 run the bench with a patch that adds the ID register at
+0x6 (interface specification, section Identification), and the patch of
+release 1.5 expects 0x000A1302. The patch changes the
 bench's register model to return the ID at 0x6 and adds the ID checks inside
 four existing runs, so the twelve runs and their stimulus are otherwise
 those above. The following table lists the additions.
@@ -589,12 +590,12 @@ The following is not checked by the testbench:
 
 The grade is verified with the locked testbench and model, with only
 ``pdm150/id_bench.patch`` applied to a copy (``make pdm150-source``). The
-patch is release 1.4's test patch with the grade's ID value, 0x000A2000, in
-the bench's register model, and nothing else changed. Sign-off runs the
+patch is release 1.4's test patch with the grade's ID value, 0x000A2100 in
+release 2.1, in the bench's register model, and nothing else changed. Sign-off runs the
 twelve runs at the grade's period of 6.666 ns on the RTL and on the
 synthesized and final netlists, and its coverage and mutants on the grade's
 RTL. CI runs the function groups of ``signoff/pdm150.toml``, the grade's lint,
-its proofs and its four-state check beside those of releases 1.3 and 1.4.
+its proofs and its four-state check beside those of release 1.5.
 
 The proofs of section "Formal proofs" run on the grade's files with ``make
 pdm150-formal``: each proof is copied with the grade's own files in place of
@@ -602,8 +603,8 @@ release 1.3's, and the register proof reads ID at 0x6 through the harness
 parameter ``ID_VALUE``, which is zero for release 1.3. All five proofs and
 their covers pass on the grade. With ``ID_VALUE`` left at zero the register
 proof fails on the grade's RTL at ``f_read_id`` in two steps, and the ID
-checks of the patched bench fail on release 1.4's RTL (a read of 6 gives
-0x000A1301 where 0x000A2000 is expected). The four-state check runs on the
+checks of the patched bench failed on release 1.4's RTL (a read of 6 gave
+0x000A1301 where release 2.0's 0x000A2000 was expected). The four-state check runs on the
 grade's design file (``make pdm150-xcheck``).
 
 The following checks of the grade were seen to fail once on a bad input.
@@ -1122,3 +1123,38 @@ between an enable held low and held high. The macros' switching and leakage
 power are unchanged. The counts come from the RTL, while sign-off's activity
 comes from the final netlist, and the two agree through the enable duties
 above.
+
+SWEEPS after a port reset
+=========================
+
+The last part of ``test=cfg_reset`` reads SWEEPS back to back from the first
+cycle after register-port resets of 4, 20, 36 and 52 ``clk_cfg`` cycles,
+while start flags arrive every 2 to 8 ``clk_core`` cycles. Each read must
+return zero or a count pair that the core held within the last 13
+``clk_cfg`` cycles. Release 1.3's RTL fails it, and the RTL of releases 1.5,
+2.1 and 3.0, with the status flag of the plan's section 7.4, passes.
+
+``make sweeps-release`` measures when SWEEPS first carries counts taken
+after the release. It builds each release's patched copy of the bench with
+``tb/sweeps_release.sv`` bound to the top, which counts the rising
+``clk_cfg`` edges from the rise of ``rst_cfg_n`` to the first status load
+and compares the time of the core's snapshot with the release. It runs
+``test=cfg_reset``, ``test=core_reset`` and ``test=concurrency`` at the
+release's period and takes only resets of the register port alone in
+functional mode. A load of counts taken before the release, a run that does
+not pass and a run with no such reset fail it. The following table gives
+the figures of the run recorded in run record 037.
+
+======= ========= ============ ======================== ===================
+Release Period    Port resets  Latest first load        Counts from before
+                               (``clk_cfg`` edge)       the release
+======= ========= ============ ======================== ===================
+1.5     7.407 ns  25           10                       0
+2.1     6.666 ns  25           9                        0
+3.0     6.666 ns  25           9                        0
+======= ========= ============ ======================== ===================
+
+The plan's bound is the 11th edge at 135 MHz and the 9th at 150 MHz. ``make
+sweeps-release-1.3`` runs the same measure on release 1.3's RTL and fails:
+19 of the 20 first loads in ``test=cfg_reset`` before the bench stops
+carried counts from before the release.

@@ -5,7 +5,6 @@
 
 SRAM_POWER_HOME    ?= build/sram_power
 SRAM_POWER_THREADS ?= 4
-SRAM_POWER_KIT      = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 SRAM_POWER_RUN      = +test=workload
 
 SRAM_POWER_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -25,18 +24,8 @@ SRAM_POWER_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 define SRAM_POWER_STEPS
 	@home=$(SRAM_POWER_HOME)/$(1); design=$$home/source/design.json; \
 	files=$$(python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(' '.join(d['files'] + d['bench']['files']))" $$design) || exit 1; \
-	macros=$$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $$design) || exit 1; \
 	period=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" $$design) || exit 1; \
-	models="$(SRAM_POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
-	for macro in $$macros; do \
-	  case $$macro in \
-	    *_1P_*) core=RM_IHPSG13_1P_core_behavioral_bm_bist.v ;; \
-	    *_2P_*) core=RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v ;; \
-	    *) echo "SRAM POWER FAIL: $$macro has no core model"; exit 1 ;; \
-	  esac; \
-	  models="$$models $(SRAM_POWER_KIT)/sg13g2_sram/verilog/$$macro.v $(SRAM_POWER_KIT)/sg13g2_sram/verilog/$$core"; \
-	done; \
-	models=$$(printf '%s\n' $$models | LC_ALL=C sort -u); \
+	models=$$(bash scripts/bench_models.sh $$design) || { echo "SRAM POWER FAIL: no kit models for $$design"; exit 1; }; \
 	echo "$(1): building the bench with the SRAM state counters in $$home/obj"; \
 	verilator $(SRAM_POWER_FLAGS) -I$$home/source/rtl --Mdir $$home/obj -o pdm_tb \
 	  $$models $$files tb/sram_states.sv > $$home/build.log 2>&1 \

@@ -5,7 +5,6 @@
 
 SWEEPS_HOME    ?= build/sweeps_release
 SWEEPS_THREADS ?= 4
-SWEEPS_KIT      = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 SWEEPS_RUNS     = test=cfg_reset test=core_reset test=concurrency
 
 SWEEPS_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -21,18 +20,8 @@ SWEEPS_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 define SWEEPS_STEPS
 	@home=$(SWEEPS_HOME)/$(1); design=$(2); mkdir -p $$home; \
 	files=$$(python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(' '.join(d['files'] + d['bench']['files']))" $$design) || exit 1; \
-	macros=$$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $$design) || exit 1; \
 	period=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" $$design) || exit 1; \
-	models="$(SWEEPS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SWEEPS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
-	for macro in $$macros; do \
-	  case $$macro in \
-	    *_1P_*) core=RM_IHPSG13_1P_core_behavioral_bm_bist.v ;; \
-	    *_2P_*) core=RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v ;; \
-	    *) echo "SWEEPS RELEASE FAIL: $$macro has no core model"; exit 1 ;; \
-	  esac; \
-	  models="$$models $(SWEEPS_KIT)/sg13g2_sram/verilog/$$macro.v $(SWEEPS_KIT)/sg13g2_sram/verilog/$$core"; \
-	done; \
-	models=$$(printf '%s\n' $$models | LC_ALL=C sort -u); \
+	models=$$(bash scripts/bench_models.sh $$design) || { echo "SWEEPS RELEASE FAIL: no kit models for $$design"; exit 1; }; \
 	verilator $(SWEEPS_FLAGS) -I$$(dirname $$design)/rtl --Mdir $$home/obj -o pdm_tb \
 	  $$models $$files tb/sweeps_release.sv > $$home/build.log 2>&1 \
 	  || { tail -30 $$home/build.log; echo "SWEEPS RELEASE FAIL: the bench did not build"; exit 1; }; \
