@@ -311,11 +311,10 @@ access during a port reset      Waits without an acknowledge, also in the first 
                                 domain has left reset, against the reset values.
 ``rst_cfg_n`` in a transfer     The core loads the whole snapshot or none of it.   ``test=cfg_reset``
                                 The registers return to their reset values. The
-                                core keeps its settings. SWEEPS reads zero after
-                                the release until the first status transfer that
-                                starts after it, which loads a pair taken after
-                                the release at most 11 ``clk_cfg`` cycles after
-                                ``rst_cfg_n`` rises.
+                                core keeps its settings. SWEEPS reads zero until
+                                the first status transfer that starts after the
+                                release loads a pair taken after it, at most 11
+                                ``clk_cfg`` cycles after ``rst_cfg_n`` rises.
 ``rst_cfg_n`` as settings wait  When the core is waiting for its settings, it      ``test=cfg_reset``
                                 receives the snapshot then in flight, or else the
                                 reset set once the register port has left reset.

@@ -87,9 +87,10 @@ Sign-off
 Verdict
 -------
 
-**Verdict: SIGNOFF PASS for releases 1.5 and 2.1 (run 72). The project's
-SRAM power estimate is over the power target of each, so neither is signed
-off in full.**
+**Verdict: SIGNOFF PASS for releases 1.5 and 2.1 (run 72), release bars
+passed at the release commit 9baf034 (run 73). The project's SRAM power
+estimate is over the power target of each, so neither is signed off in
+full.**
 
 Run 72 built release 1.3's base, release 2.1 and release 3.0 in a fresh
 clone of 6996b26 with an empty build folder, and release 1.5's metal change
@@ -116,6 +117,15 @@ netlist, four-state reset on the RTL, the timing on revision 0.1.4 on
 sign-off's extraction, and for release 2.1 the SRAM budget at three corners
 on both revisions and the drop-in comparison on the final database. The SRAM
 power estimate failed on both (section 5).
+
+Run 73 ran ``make signoff SIGNOFF_ARGS="--release -j 4"`` on run 72's build
+at the release commit 9baf034. Every stage was current by its content
+stamps, so no stage ran again. Sign-off gave SIGNOFF PASS with the release
+bars to release 1.5 (30 checks), release 2.1 (29) and release 3.0 (29), the
+record comparison with run 72's figures among them. The lock is not judged
+in the clone, which has no locked copy beside it; ``signoff lock`` passed at
+9baf034 in a checkout beside the locked copy. Every project check passed
+again but the SRAM power estimate, so the goal ended with exit status 2.
 
 Figures
 -------

@@ -154,7 +154,29 @@ Release 2.1's setup on 0.1.4 is 35 ps better and its fast hold 9 ps worse
 than release 2.0's (+0.165 and +0.042 ns), and release 3.0's 24 ps and 4 ps
 lower than run 69's, from a placement of a different netlist.
 
-4. Not run or not checked
+4. Run 73, the release bars
+===========================
+
+Run 73 ran ``make signoff SIGNOFF_ARGS="--release -j 4"`` on run 72's build
+at the release commit 9baf034, from 18:32 to 19:00. The flow goals found
+every stage current (``eco.mk: the metal variant is current``), and sign-off
+ran with the release bars on all three configurations.
+
+.. code-block:: text
+
+   SIGNOFF PASS pdm-metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS pdm150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS pdm150sp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SRAM POWER FAIL: 55.9 mW with the SRAMs' joint states against 54 mW
+   SRAM POWER FAIL: 62.6 mW with the SRAMs' joint states against 58 mW
+   SRAM POWER FAIL: 60.8 mW with the SRAMs' joint states against 58 mW
+
+The record check compared run 72's figures (17 of 17 each). Every other
+project check passed on all three. ``signoff lock`` passed at 9baf034 in
+the working checkout beside the locked copy. The pending row stands, and
+the goal ended with an error status for the three power estimates alone.
+
+5. Not run or not checked
 =========================
 
 - The metal change's own scan connection was timed by sign-off in shift

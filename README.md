@@ -37,7 +37,10 @@ RTL on new base layers (0x000A2100). Release 3.0's RTL carries the mend too.
 Sign-off gives **SIGNOFF PASS** to all three layouts of run 72
 (`runs/037-sweeps-port-reset.rst`), a clean build in a fresh clone with an
 empty build folder: release 1.5 with `eco/pdm_metal.toml`, release 2.1 with
-`signoff/pdm150.toml` and release 3.0 with `signoff/pdm150sp.toml`. Every
+`signoff/pdm150.toml` and release 3.0 with `signoff/pdm150sp.toml`. Run 73,
+`make signoff SIGNOFF_ARGS="--release -j 4"` on that build at the release
+commit 9baf034 of releases 1.5 and 2.1, found every stage current and passed
+the release bars of all three configurations. Every
 project check passed on all three but one: floorplan, clocks, GDS layers and
 keep-out, spares, scan shift on each final netlist, four-state reset on each
 RTL, the timing of both modes at three corners on revision 0.1.4, the SRAM
@@ -65,8 +68,8 @@ Each release is named by its commit. The following table lists them.
 | 1.3 | 6295478 | f5a5de3 | run 45 (`runs/027-release-1.3-build.rst`) | SIGNOFF PASS, timing on 0.1.4 passed, release bars passed at 6295478 (sections 5 and 6 of that record, run 47 a clean build of 6295478) |
 | 1.4 | 7cea398 | 87b7d73 | run 51 (`runs/030-release-1.4-build.rst`) | SIGNOFF PASS for release 1.4 (`eco/pdm_metal.toml`) and release 1.3 (`signoff/pdm.toml`), timing on 0.1.4 passed on both, release bars passed at 7cea398 with each configuration (sections 5 and 6 of that record, run 52 a clean build of 7cea398) |
 | 2.0 | 8c1b8da | c5de200 | run 62 (`runs/033-release-2.0-build.rst`) | SIGNOFF PASS (`signoff/pdm150.toml`), timing on 0.1.4 passed, releases 1.3 and 1.4 signed off in the same run, release bars passed at 8c1b8da with all three configurations (sections 4 and 5 of that record, run 64 a clean build of 8c1b8da) |
-| 1.5 | named with run 73 | 6996b26 (base), 8f763b7 (metal change) | run 72 (`runs/037-sweeps-port-reset.rst`) | SIGNOFF PASS (`eco/pdm_metal.toml`), timing on 0.1.4 passed; SRAM power estimate 55.88 mW over the 54 mW target (pending, `tool:`), so not signed off in full |
-| 2.1 | named with run 73 | 6996b26 | run 72 (`runs/037-sweeps-port-reset.rst`) | SIGNOFF PASS (`signoff/pdm150.toml`), timing on 0.1.4 passed; SRAM power estimate 62.62 mW over 58 mW (pending, `tool:`), so not signed off in full |
+| 1.5 | 9baf034 | 6996b26 (base), 8f763b7 (metal change) | run 72 (`runs/037-sweeps-port-reset.rst`) | SIGNOFF PASS (`eco/pdm_metal.toml`), timing on 0.1.4 passed, release bars passed at 9baf034 (run 73, section 4 of that record); SRAM power estimate 55.88 mW over the 54 mW target (pending, `tool:`), so not signed off in full |
+| 2.1 | 9baf034 | 6996b26 | run 72 (`runs/037-sweeps-port-reset.rst`) | SIGNOFF PASS (`signoff/pdm150.toml`), timing on 0.1.4 passed, release bars passed at 9baf034 (run 73); SRAM power estimate 62.62 mW over 58 mW (pending, `tool:`), so not signed off in full |
 
 ## Release 3.0 beside release 2.1
 
