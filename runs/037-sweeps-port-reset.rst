@@ -181,6 +181,12 @@ the goal ended with an error status for the three power estimates alone.
 
 - The metal change's own scan connection was timed by sign-off in shift
   mode and traced by the scan shift simulation, but no ATPG was run.
+- In run 73 ORFS merged the GDS of release 1.3's base and ECO stages again,
+  by its own rule on file dates, so both GDS files were rewritten with a new
+  timestamp. The databases stayed byte-identical (ECO stage ``22af10a8...``),
+  the metal variant's GDS was not rewritten, and the mask comparison with
+  the new file gave the same 9 changed layers. The GDS files were not
+  compared byte for byte, since each carries its write time.
 - Release 1.4 and release 2.0 were not built again, and their power was not
   estimated on their own databases. Release 1.4 has release 1.5's SRAM
   activity, release 2.0 release 2.1's.
