@@ -39,9 +39,9 @@ Sign-off gives **SIGNOFF PASS** to all three layouts of run 72
 empty build folder: release 1.5 with `eco/pdm_metal.toml`, release 2.1 with
 `signoff/pdm150.toml` and release 3.0 with `signoff/pdm150sp.toml`. Run 73,
 `make signoff SIGNOFF_ARGS="--release -j 4"` on that build at the release
-commit 9baf034 of releases 1.5 and 2.1, found every stage current and passed
-the release bars of all three configurations. Every
-project check passed on all three but one: floorplan, clocks, GDS layers and
+commit 9baf034 of releases 1.5 and 2.1, found every flow stage current by
+its content stamps and passed the release bars of all three configurations.
+Every project check passed on all three but one: floorplan, clocks, GDS layers and
 keep-out, spares, scan shift on each final netlist, four-state reset on each
 RTL, the timing of both modes at three corners on revision 0.1.4, the SRAM
 clock budget of the grades and the drop-in comparison of release 2.1. The
