@@ -422,11 +422,11 @@ SEGMENT, SHIFT and THRESHOLD take effect at the first sweep start after an
 apply has reached the core (section 3.4 of the interface specification).
 ``cfg_wdata[31:23]`` are not read, because no register has a field there.
 Releases 1.4 and 1.5 answer a read of address 0x6 with the ID register
-(section 10), where release 1.3 reads zero. After a register-port reset
-SWEEPS reads zero until the first status transfer that starts after the
-release, at most 11 ``clk_cfg`` cycles after ``rst_cfg_n`` rises (releases
-1.5, 2.1 and 3.0). Release 1.3's, 1.4's and 2.0's can return the count
-pair that the core held when the reset was asserted.
+(section 10), where release 1.3 reads zero. After a register-port reset in
+functional mode SWEEPS reads zero until the first status transfer that starts
+after the release, at most 11 ``clk_cfg`` cycles after ``rst_cfg_n`` rises
+(releases 1.5, 2.1 and 3.0). Release 1.3's, 1.4's and 2.0's can return the
+count pair that the core held when the reset was asserted.
 
 Spare cells
 ===========

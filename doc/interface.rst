@@ -324,8 +324,9 @@ access in scan mode             With ``scan_en`` low, as in functional mode, wit
                                 the core also on ``clk_cfg``. The reset ports act
                                 at once, so a request is acknowledged from the
                                 first edge after the release. The bounds in
-                                ``clk_cfg`` cycles of sections 3.4 and 4.1 hold
-                                only in functional mode.
+                                ``clk_cfg`` cycles of sections 3.4 and 4.1, and
+                                the rule for SWEEPS in the row "``rst_cfg_n`` in
+                                a transfer", hold only in functional mode.
 read of ID                      Returns the release's ID in every state in which   ``test=registers``,
                                 the port answers: in traffic, during a             ``test=core_reset``,
                                 core reset, in scan mode with ``scan_en`` low,     ``test=cfg_reset``,

@@ -500,15 +500,15 @@ first status transfer after the reset, at most 5 ``clk_cfg`` cycles after
 
 A register-port reset clears SWEEPS and drops ``status_ack``, and the core's
 request stays high through the reset with the counts of its start, or rises
-with the counts of the moment the acknowledge falls. That request is
-acknowledged without a load. The flag ``status_open_q``, cleared by the port
-reset, is set on the first edge on which the synchronized request is low,
-and a load needs it. The next transfer then starts from the core's own
+with the counts of the moment the acknowledge falls. In functional mode that
+request is acknowledged without a load. The flag ``status_open_q``, cleared by
+the port reset, is set on the first edge on which the synchronized request is
+low, and a load needs it. The next transfer then starts from the core's own
 handshake and carries counts taken after the release. Counted from the
-release, the stale request is acknowledged on the third ``clk_cfg`` edge,
-and each of the three later crossings takes at most three edges of the
-receiving clock, so the first load comes on the 11th ``clk_cfg`` edge at the
-latest at 135 MHz and on the 9th at 150 MHz. SWEEPS reads zero until then.
+release, the stale request is acknowledged on the third ``clk_cfg`` edge, and
+each of the three later crossings takes at most three edges of the receiving
+clock, so the first load comes on the 11th ``clk_cfg`` edge at the latest at
+135 MHz and on the 9th at 150 MHz. SWEEPS reads zero until then.
 
 Floorplan
 =========

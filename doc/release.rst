@@ -11,9 +11,9 @@ Releases 1.5 and 2.1 hand over ``pdm``, the polarization-diversity phase
 demodulator, as IHP SG13G2 hard macros with five SRAMs for 135 MHz and
 150 MHz. Both mend SWEEPS after a register-port reset, which in releases 1.4
 and 2.0 could return the count pair that the core held when the reset was
-asserted, however long the reset lasted. After the mend, SWEEPS reads zero
-from the reset until the first status transfer that starts after the
-release, and that transfer carries counts taken after it.
+asserted, however long the reset lasted. After the mend, in functional
+mode, SWEEPS reads zero from the reset until the first status transfer that
+starts after the release, and that transfer carries counts taken after it.
 
 - Release 1.5 is release 1.3's layout with the ID register of release 1.4 at
   metal revision 2 and the mend, both made in the metal and via layers from
@@ -179,14 +179,14 @@ stays high through the reset with the counts of its start, or rises with the
 counts of the moment the acknowledge falls, and on the first edges after the
 release that word was loaded into ``core_status_q``. The flag
 ``status_open_q`` in ``pdm_regs`` is cleared by the port reset and set on the
-first edge on which the synchronized request is low, and a load needs it. The
-request that waited is acknowledged without a load, and the next transfer
-carries counts taken after the release (plan, section "Status crossing").
-The first load comes at most on the 11th ``clk_cfg`` edge after ``rst_cfg_n``
-rises at 135 MHz and the 9th at 150 MHz. The testbench shows the 10th and
-the 9th (``make sweeps-release``, verification document, section "SWEEPS
-after a port reset"). The locked bench's ``test=cfg_reset`` checks every
-read after resets of 4 to 52 cycles.
+first edge on which the synchronized request is low, and a load needs it. In
+functional mode the request that waited is acknowledged without a load, the
+next transfer carries counts taken after the release (plan, section "Status
+crossing"), and the first load comes at most on the 11th ``clk_cfg`` edge
+after ``rst_cfg_n`` rises at 135 MHz and the 9th at 150 MHz. The testbench
+shows the 10th and the 9th (``make sweeps-release``, verification document,
+section "SWEEPS after a port reset"). The locked bench's ``test=cfg_reset``
+checks every read after resets of 4 to 52 cycles.
 
 Release 1.5 in metal
 --------------------

@@ -26,13 +26,14 @@ blue, is `runs/routed.png`.
 
 ## Status
 
-Releases 1.5 and 2.1 mend SWEEPS after a register-port reset: a read of
-SWEEPS now returns zero until the first status transfer that starts after
-the release, which carries counts taken after it (interface specification,
-section "Resets and scan"). Release 1.5 is release 1.3's layout with the ID
-register of release 1.4 at metal revision 2 (0x000A1302) and the mend made
-in metal on spares. Release 2.1 is the 150 MHz grade with the mend in its
-RTL on new base layers (0x000A2100). Release 3.0's RTL carries the mend too.
+Releases 1.5 and 2.1 mend SWEEPS after a register-port reset: in functional
+mode a read of SWEEPS now returns zero until the first status transfer that
+starts after the release, which carries counts taken after it (interface
+specification, section "Resets and scan"). Release 1.5 is release 1.3's
+layout with the ID register of release 1.4 at metal revision 2 (0x000A1302)
+and the mend made in metal on spares. Release 2.1 is the 150 MHz grade with
+the mend in its RTL on new base layers (0x000A2100). Release 3.0's RTL
+carries the mend too.
 
 Sign-off gives **SIGNOFF PASS** to all three layouts of run 72
 (`runs/037-sweeps-port-reset.rst`), a clean build in a fresh clone with an
@@ -203,7 +204,7 @@ Sign-off times the cells with revision 0.1.3, and the figures on revision
 | LVS, antennas | clean | pass, pass | sign-off, run 72 |
 | Spare cells | 2 to 3% of the standard-cell area, every logic cell within 150 um of a complete group | 74 groups, 1,332 cells; all 44,124 logic cells within 150 um of a complete group, worst 129.2 um | `make check-spare-reach`, `make check-spares`, run 72 |
 | ID register | 0x000A2100 at 0x6 | 0x000A2100 on the RTL and the final netlist | locked bench with the ID patch, sign-off's gatesim, run 72 |
-| SWEEPS after a port reset | zero or a pair of the last 13 `clk_cfg` cycles | zero until the first load, at most on the 9th `clk_cfg` edge, counts taken after the release | locked bench, `test=cfg_reset`; `make sweeps-release` |
+| SWEEPS after a port reset | zero or a pair of the last 13 `clk_cfg` cycles | in functional mode zero until the first load, at most on the 9th `clk_cfg` edge, counts taken after the release | locked bench, `test=cfg_reset`; `make sweeps-release` |
 | Release 1.5 | SIGNOFF PASS, base layers of release 1.3 | SIGNOFF PASS; release 1.3's database byte-identical to record 034 | run 72 |
 
 ## Layout of the repository
