@@ -176,7 +176,27 @@ project check passed on all three. ``signoff lock`` passed at 9baf034 in
 the working checkout beside the locked copy. The pending row stands, and
 the goal ended with an error status for the three power estimates alone.
 
-5. Not run or not checked
+5. Run 74, the SRAM power row tried again
+=========================================
+
+On run 72's build, sign-off 1.6d ran its power check alone for each
+configuration (``signoff run CONFIG --only power -j 4`` with a folder of its
+own), and ``make metal-sram-power``, ``make pdm150-sram-power`` and
+``make pdm150sp-sram-power`` read those reports (``SIGNOFF_DIR``).
+
+============ ============= ============== ========================
+Release      Sign-off (mW) Estimate (mW)  Goal (mW)
+============ ============= ============== ========================
+1.5          47.649        55.881         54
+2.1          53.476        62.620         58
+3.0          57.480        60.800         58
+============ ============= ============== ========================
+
+The figures are those of run 72, and each macro's internal power again
+equals the computation from independent enable probabilities, with a
+residual below 0.001%. The pending row stands.
+
+6. Not run or not checked
 =========================
 
 - The metal change's own scan connection was timed by sign-off in shift

@@ -76,5 +76,6 @@ Each run of the flow that decided something is listed here; the records beside t
 | 71 | 2026-12-27 | release 1.5's metal change (eco/sweeps.change, ID at metal revision 2 and the SWEEPS flag) on a copy of run 72's release 1.3 database, in the working checkout: 18 spares, 45 nets rerouted, no violation; sign-off 30 passed, failed record alone (excepted endpoints 1,530 against 1,528); every project check passed; SRAM power estimate 55.88 mW over 54 mW | +0.354 | 0.00 | +0.066 | - | 0 deck markers | 1,033,561 | 037 |
 | 72 | 2026-12-27 | clean build in a fresh clone (6996b26, metal change at 8f763b7): release 1.3's base byte-identical to record 034; release 1.5 SIGNOFF PASS, figures recorded; release 2.1 (mend on new base layers) SIGNOFF PASS 28 and every project check but the SRAM power estimate (62.62 mW over 58 mW); release 3.0 with the mend SIGNOFF PASS 28, estimate 60.80 mW | +0.300 (2.1) | 0.00 | +0.056 (2.1) | 0 | 0 deck markers | 1,039,657 (2.1) | 037 |
 | 73 | 2026-12-27 | make signoff SIGNOFF_ARGS="--release -j 4" at the release commit 9baf034 on run 72's build, every stage current: SIGNOFF PASS with the release bars for pdm-metal 30, pdm150 29, pdm150sp 29, record 17 of 17 each; every project check passed but the three SRAM power estimates (pending) | +0.300 (2.1) | 0.00 | +0.056 (2.1) | - | 0 deck markers | 1,039,657 (2.1) | 037 |
+| 74 | 2026-12-27 | power check alone of signoff 1.6d (`--only power -j 4`) on run 72's build for pdm-metal, pdm150 and pdm150sp, then make metal-sram-power, pdm150-sram-power and pdm150sp-sram-power on those reports: sign-off 47.649, 53.476 and 57.480 mW as in run 72, each macro's internal power again equal to the independent-pin computation (residual below 0.001%), estimates 55.88, 62.62 and 60.80 mW unchanged | - | - | - | - | not run | - | 037 |
 
 The placed design of run 9 is shown in `placed.png`: the SRAM column on the west side (X0, X1 and Y1 back to back, Y0), the phase store in the south-east corner and the keep-out in the north-east corner. The routed block of release 1.5, from run 72, is shown in `routed.png` (made by `make metal-picture`), with Metal1 to Metal5, TopMetal1, the SRAMs, the 72 spare groups as orange boxes and the two groups that its metal change uses in blue; the keep-out is crossed only by the TopMetal1 straps. From run 15 on, the slack and hold of a sign-off run are sign-off's, with hold the worst of both modes; the figures of run 45 are recorded in `signoff.csv`. From run 35 on, the slack and hold are sign-off's on cell Liberty 0.1.3; the records give those on 0.1.4 beside them. The routed block of release 2.1, from run 72, is shown in `routed150.png` (made by `make pdm150-picture`), with its 74 spare groups. The derivative of release 3.0 is shown placed in `placed150sp.png` (run 67, cells coloured by unit) and routed in `routed150sp.png` (run 72, made by `make pdm150sp-picture`), with its 62 spare groups.
